@@ -1,0 +1,401 @@
+Crosstrees-CGRA interfaces
+==========================
+
+Top-level ports (``cgra_top``)
+------------------------------
+
+Every output is driven from a flop. Every input is registered at the port
+except the four ready inputs (``dfe_out_tready``, ``l1_out_ready``,
+``axil_bready``, ``axil_rready``), each of which drives the load enable of its
+output register directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 983.04 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, asynchronous assertion
+   * - ``axi_aclk``
+     - in
+     - 1
+     -
+     - AXI clock, ``clk`` divided by two, edge-aligned
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - ``axi_aclk``
+     - AXI reset, active low
+   * - ``dfe_in_tdata``
+     - in
+     - 64
+     - ``clk``
+     - input beat, two complex 16-bit samples
+   * - ``dfe_in_tvalid``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``dfe_in_tready``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``dfe_out_tdata``
+     - out
+     - 64
+     - ``clk``
+     - output beat
+   * - ``dfe_out_tvalid``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``dfe_out_tready``
+     - in
+     - 1
+     - ``clk``
+     - not registered at the port
+   * - ``l1_in_data``
+     - in
+     - 64
+     - ``clk``
+     - command and load beats
+   * - ``l1_in_valid``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``l1_in_ready``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``l1_out_data``
+     - out
+     - 64
+     - ``clk``
+     - read-back beats
+   * - ``l1_out_valid``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``l1_out_ready``
+     - in
+     - 1
+     - ``clk``
+     - not registered at the port
+   * - ``axil_awaddr``
+     - in
+     - 12
+     - ``axi_aclk``
+     -
+   * - ``axil_awvalid``, ``axil_awready``
+     - in, out
+     - 1
+     - ``axi_aclk``
+     -
+   * - ``axil_wdata``
+     - in
+     - 32
+     - ``axi_aclk``
+     -
+   * - ``axil_wstrb``
+     - in
+     - 4
+     - ``axi_aclk``
+     - must be 4'hF
+   * - ``axil_wvalid``, ``axil_wready``
+     - in, out
+     - 1
+     - ``axi_aclk``
+     -
+   * - ``axil_bresp``
+     - out
+     - 2
+     - ``axi_aclk``
+     - OKAY (0) or SLVERR (2)
+   * - ``axil_bvalid``, ``axil_bready``
+     - out, in
+     - 1
+     - ``axi_aclk``
+     - ``axil_bready`` not registered at the port
+   * - ``axil_araddr``
+     - in
+     - 12
+     - ``axi_aclk``
+     -
+   * - ``axil_arvalid``, ``axil_arready``
+     - in, out
+     - 1
+     - ``axi_aclk``
+     -
+   * - ``axil_rdata``
+     - out
+     - 32
+     - ``axi_aclk``
+     -
+   * - ``axil_rresp``
+     - out
+     - 2
+     - ``axi_aclk``
+     -
+   * - ``axil_rvalid``, ``axil_rready``
+     - out, in
+     - 1
+     - ``axi_aclk``
+     - ``axil_rready`` not registered at the port
+   * - ``irq``
+     - out
+     - 1
+     - ``axi_aclk``
+     - level interrupt
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, clock-gate test enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 40
+     -
+     - bits 31:0 tile chains (row r, chain c at 4r+c), 39:32 spine chains
+   * - ``scan_out``
+     - out
+     - 40
+     -
+     - as ``scan_in``
+
+The AXI4-Lite ports have no ``prot`` signals.
+
+Tile ports (``cgra_row``)
+-------------------------
+
+Every tile output comes from a flop and every tile input goes to one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``link_in_valid``
+     - in
+     - 1
+     - step valid of the incoming data beat
+   * - ``link_in_data``
+     - in
+     - 64
+     - incoming link word
+   * - ``link_in_ctx_valid``
+     - in
+     - 1
+     - step valid, L cycles ahead of the data
+   * - ``link_in_ctx_addr``
+     - in
+     - 7
+     - context address of the step
+   * - ``link_out_valid``
+     - out
+     - 1
+     -
+   * - ``link_out_data``
+     - out
+     - 64
+     - ``{result1, result0}``
+   * - ``link_out_perm``
+     - out
+     - 3
+     - pattern index for the permute unit after the row
+   * - ``link_out_emit``
+     - out
+     - 1
+     - the step's ``emit`` bit
+   * - ``link_out_ctx_valid``
+     - out
+     - 1
+     - L cycles ahead of ``link_out_valid``
+   * - ``link_out_ctx_addr``
+     - out
+     - 7
+     -
+   * - ``ld_valid``
+     - in
+     - 1
+     - load for this tile
+   * - ``ld_addr``
+     - in
+     - 10
+     - target [9:8], word [7:0]
+   * - ``ld_data``
+     - in
+     - 64
+     -
+   * - ``rb_req_valid``
+     - in
+     - 1
+     - read-back request for this tile
+   * - ``rb_req_addr``
+     - in
+     - 10
+     - as ``ld_addr``
+   * - ``rb_valid``
+     - out
+     - 1
+     - read-back answer, a fixed latency after the request
+   * - ``rb_data``
+     - out
+     - 64
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     -
+   * - ``scan_in``
+     - in
+     - 4
+     -
+   * - ``scan_out``
+     - out
+     - 4
+     -
+
+Registers
+---------
+
+AXI4-Lite addresses are byte addresses of 32-bit words. Registers at 0x000 to
+0x00C are in the AXI domain and answer while the core is in reset. All others
+are in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43475241
+   * - 0x004
+     - ``RESET_STATUS``
+     - RO
+     - [0] core domain in reset
+   * - 0x008
+     - ``IRQ_STATUS``
+     - R/W1C
+     - [0] DONE, [1] DFE_OVERFLOW, [2] L1_CMD_ERROR
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - [2:0], as ``IRQ_STATUS``
+   * - 0x100
+     - ``SEQ_CTRL``
+     - WO (reads 0)
+     - [0] START
+   * - 0x104
+     - ``SEQ_STATUS``
+     - RO
+     - [0] BUSY, [1] START_PENDING, [2] LOAD_ACTIVE
+   * - 0x108
+     - ``SEQ_START``
+     - RW
+     - [6:0] first context address
+   * - 0x10C
+     - ``SEQ_LENGTH``
+     - RW
+     - [7:0] steps per pass, 0 to 128
+   * - 0x110
+     - ``SEQ_REPEAT``
+     - RW
+     - [15:0] passes minus one
+   * - 0x114
+     - ``SEQ_BANKS``
+     - RW
+     - [15:0] banks owned by the array while busy, bit 2r+k for bank k of
+       row r
+   * - 0x118
+     - ``BANK_OWNER``
+     - RO
+     - [15:0] current owner bits
+   * - 0x120 to 0x12C
+     - ``SEQ_IN_MASK0`` to ``SEQ_IN_MASK3``
+     - RW
+     - bit i of mask j: address 32j+i consumes a DFE input beat
+   * - 0x130
+     - ``DFE_DROP_COUNT``
+     - RO, write clears
+     - [31:0] dropped output beats, saturating
+   * - 0x400 + 0x40u + 8e
+     - ``PERM_PAT_LO``
+     - RW
+     - unit u (0 to 6), entry e (0 to 7), pattern bits [31:0]
+   * - 0x404 + 0x40u + 8e
+     - ``PERM_PAT_HI``
+     - RW
+     - pattern bits [39:32] in [7:0]
+
+Reserved bits read 0 and ignore writes. Core-domain registers reset to 0.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - AXI read and write presented in the same cycle, any addresses
+     - the read is served first
+   * - write to a sequencer register or pattern table while BUSY or
+       START_PENDING
+     - SLVERR, no change
+   * - START while BUSY or START_PENDING
+     - SLVERR, no change
+   * - L1 load or read-back of an array-owned bank while BUSY
+     - waits at the spine until BUSY ends, then is carried out
+   * - L1 load or read-back of a context memory or tile register while
+       BUSY or START_PENDING
+     - waits at the spine until BUSY ends
+   * - L1 request still in flight when START is written
+     - carried out before the first step issues
+   * - L1 command issued while START_PENDING
+     - waits until the program is busy (other banks) or has ended
+   * - row 7 emits while the DFE output FIFO is full
+     - beat dropped, ``DFE_DROP_COUNT`` incremented, DFE_OVERFLOW set
+   * - core-domain access while the core is in reset
+     - SLVERR at once, read data 0, nothing passed on
+   * - core reset while a bridge access is in flight
+     - SLVERR, and the core never carries the access out
+   * - AXI reset while a bridge access is in flight
+     - the access completes in the core, the response is dropped
+   * - two interrupt events in one cycle, or an event while software clears
+       its flag
+     - the flag is set

@@ -1,0 +1,701 @@
+Crosstrees-CGRA specification
+=============================
+
+Crosstrees-CGRA is one vector-lane coarse-grained reconfigurable array of a
+baseband SoC, built in ASAP7 for a core clock of 983.04 MHz. Eight row tiles
+(``cgra_row``) form a pipeline. Samples arrive from the DFE at the south edge,
+climb the four tiles of the west column, cross at the north end, come down the
+four tiles of the east column and leave to the DFE at the south edge. Between
+consecutive rows a lane-permute unit in the spine reorders the eight byte lanes
+of each 64-bit beat. The spine (``cgra_top``) also holds the context
+sequencer, the stream ports, the L1 load port and the AXI4-Lite slave.
+
+You configure the array over AXI4-Lite, load the sample banks, context
+memories and tile registers over the L1 port, and then start a program. The
+sequencer issues one step per cycle, and every row executes the context word
+of that step when the step's beat reaches it. The array never stalls.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - level
+     - contents
+     - cells (estimate)
+     - macros
+   * - ``cgra_top``
+     - 7 lane-permute units, context sequencer, DFE stream ports, L1 port with
+       load fan-out and read-back tree, AXI4-Lite slave, registers and bridge,
+       reset synchronizers
+     - 15,000 of its own
+     - 8 ``cgra_row``
+   * - ``cgra_row``
+     - 2 processing elements, switchbox, 2 sample banks with address
+       generators, context memory and decode, load and read-back unit
+     - 26,000
+     - 2 ``fakeram_256x64``, 1 ``fakeram7_128x64``
+
+Ports and registers are listed in doc/interface.rst.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func`` period
+     - ``shift`` period
+     - domain
+   * - ``clk``
+     - 1017.25 ps (983.04 MHz)
+     - 10 ns
+     - everything except the AXI4-Lite slave
+   * - ``axi_aclk``
+     - 2034.5 ps (491.52 MHz)
+     - 10 ns
+     - AXI4-Lite slave, interrupt registers, AXI side of the bridge
+
+``axi_aclk`` is divided by two from the core clock outside the array, and its
+rising edges coincide with every second rising edge of ``clk``. Both clocks
+are timed together. The block cannot know which ``clk`` edge is an
+``axi_aclk`` edge, so every signal between the domains is registered on both
+sides and the bridge uses a four-phase handshake.
+
+Each domain has an active-low reset (``rst_n`` for ``clk``, ``axi_aresetn``
+for ``axi_aclk``). Each is synchronized by two flops with asynchronous clear
+and then passed through two further flops without clear. The output of the
+fourth flop is the domain's clocked reset. Every other control register of
+the domain resets synchronously on it, and so do the port readies and valids.
+Datapath registers have no reset. ``test_mode`` bypasses the two synchronizer
+flops, so that the tester controls the reset directly.
+
+Reset assertion therefore takes effect at the third rising edge of the
+domain's clock after the reset input falls. Until that edge the ports work
+normally, and a transfer accepted there is discarded when the reset acts.
+From that edge until the reset ends, every ready and valid output of the
+domain is 0. Release takes four or five edges after the reset input rises.
+The first transfer can be made in the first cycle in which a ready is 1
+again. A reset must be held low for at least four cycles of its own clock.
+
+The core's clocked reset is registered once more in the spine and drives the
+``rst_n`` input of each tile, which the tile treats as a synchronous reset.
+
+A reset of one domain alone behaves as follows.
+
+* Core domain in reset: ``dfe_in_tready``, ``l1_in_ready`` and every core
+  valid output are 0. The FIFOs are emptied, the sequencer and its registers,
+  the pattern tables and every tile register return to their reset values,
+  and a program in progress is abandoned. The AXI slave answers every access
+  to a core-domain address at once with SLVERR (read data 0) and passes
+  nothing on, while the AXI-domain registers answer normally. A bridge access
+  in flight when the core reset acts is completed with SLVERR.
+* AXI domain in reset: every AXI ready and valid and ``irq`` are 0, and the
+  interrupt registers return to 0. The core keeps running with its
+  configuration. A bridge request in flight completes in the core and its
+  response is dropped.
+* The core side of the bridge accepts a request only after it has seen the
+  request line low at least once since its own reset ended, so a request that
+  was answered with SLVERR during a core reset is never carried out later.
+* SRAM contents (sample banks, context memories) survive both resets and are
+  undefined at power-up. Register files and accumulators are datapath state:
+  they are not reset and their contents after a reset are undefined.
+
+Modes
+-----
+
+In ``func`` both clocks run at their functional periods with ``scan_en`` and
+``test_mode`` at 0. In ``shift`` the tester drives both clock ports at
+100 MHz in phase, ``scan_en`` and ``test_mode`` are 1 and both resets are
+held inactive. Every flop is a scan flop except the four synchronizer flops.
+No chain mixes ``clk`` and ``axi_aclk`` registers. Each tile has four chains,
+which the spine passes straight to the top's scan ports. The spine adds its
+own chains.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
+wrapper, with ``scan_en`` as test enable.
+
+Row tile
+--------
+
+Data flow
+~~~~~~~~~
+
+Each row receives one 64-bit link beat per step from the permute unit before
+it (row 0 from the DFE input), executes the step's context word in both
+elements, and sends one 64-bit beat to the permute unit after it (row 7 to
+the DFE output). A beat consists of a valid bit, 64 data bits, a 3-bit
+pattern index for the permute unit after the row (``link_out_perm``) and an
+emit bit (``link_out_emit``). The link also carries the step's 7-bit context
+address with its own valid bit, ahead of the data by the context lead L.
+
+Element ``e`` (0 or 1) produces a 32-bit result per step. The row's output
+beat is ``{result1, result0}``.
+
+Lane modes
+~~~~~~~~~~
+
+A 32-bit operand holds lanes as follows. Lanes are signed for arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode (code)
+     - lanes
+     - complex sample
+     - accumulator lanes
+   * - W32 (0)
+     - one 32-bit lane
+     - none
+     - one of 80 bits, ``acc[79:0]``
+   * - W16 (1)
+     - bits [15:0] and [31:16]
+     - I in [15:0], Q in [31:16]
+     - two of 40 bits, lane i at ``acc[40i+39:40i]``
+   * - W8 (2)
+     - four bytes
+     - sample 0 (I byte 0, Q byte 1), sample 1 (I byte 2, Q byte 3)
+     - four of 20 bits, lane i at ``acc[20i+19:20i]``
+
+Code 3 is reserved. The reference model rejects a program that uses it.
+
+A bank word holds two complex 16-bit samples: I0 [15:0], Q0 [31:16],
+I1 [47:32], Q1 [63:48]. Its low and high halves are W16 operands.
+
+Operations
+~~~~~~~~~~
+
+Let ``w`` be the lane width. Arithmetic wraps modulo ``2^w`` unless the
+operation saturates. ``sat_n(x)`` limits ``x`` to the signed range of
+``n`` bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - lane result
+   * - 0
+     - PASS
+     - a
+   * - 1
+     - ADD
+     - a + b
+   * - 2
+     - SUB
+     - a - b
+   * - 3
+     - ADDS
+     - sat_w(a + b)
+   * - 4
+     - SUBS
+     - sat_w(a - b)
+   * - 5
+     - MIN
+     - the smaller of a and b
+   * - 6
+     - MAX
+     - the larger of a and b
+   * - 7
+     - ABS
+     - sat_w(\|a\|), b is not used
+   * - 8
+     - AND
+     - a & b (bitwise over the word)
+   * - 9
+     - OR
+     - a \| b
+   * - 10
+     - XOR
+     - a ^ b
+   * - 11
+     - SHL
+     - a shifted left by (b mod w), zeros in
+   * - 12
+     - SHRA
+     - a shifted right arithmetically by (b mod w)
+   * - 13
+     - MUL
+     - product p = a * b per lane, 2w bits
+   * - 14
+     - CMUL
+     - complex product a * b per complex sample
+   * - 15
+     - CMULC
+     - complex product a * conj(b) per complex sample
+
+For SHL and SHRA the shift count of each lane is the low log2(w) bits of the
+same lane of b.
+
+CMUL gives ``re = aI*bI - aQ*bQ`` and ``im = aI*bQ + aQ*bI``. CMULC gives
+``re = aI*bI + aQ*bQ`` and ``im = aQ*bI - aI*bQ``. In W16 the products are
+accumulator lanes 0 (re) and 1 (im). In W8, sample k gives lanes 2k (re) and
+2k+1 (im). CMUL and CMULC in W32 are reserved: the reference model rejects
+them.
+
+Multiplier operations (13 to 15) produce one product per accumulator lane in
+every mode: one in W32, two in W16 and four in W8. Each product is
+sign-extended to the accumulator lane width A (80, 40 or 20 bits).
+
+Accumulator control
+~~~~~~~~~~~~~~~~~~~
+
+The 2-bit ``acc`` field acts on multiplier operations only. ALU operations
+(0 to 12) leave the accumulator unchanged and ignore the field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - accumulator lane
+     - value v passed to read-out
+   * - 0
+     - NONE
+     - unchanged
+     - p
+   * - 1
+     - LOAD
+     - p
+     - p
+   * - 2
+     - ADD
+     - sat_A(acc + p)
+     - new acc
+   * - 3
+     - SUB
+     - sat_A(acc - p)
+     - new acc
+
+The accumulator of a step sees the update of the previous valid step of the
+same element, whatever the gap between them.
+
+Read-out
+~~~~~~~~
+
+For multiplier operations each lane value v is rounded and saturated. With
+rounding shift ``s`` (element register, 0 to 31), the lane becomes
+``floor((v + 2^(s-1)) / 2^s)`` for s > 0, or v for s = 0, computed without
+overflow, and is then saturated to the output lane width o (32 in W32, 16 in
+W16, 8 in W8). Lane i is packed at bits ``[o*i + o-1 : o*i]`` of the 32-bit
+word. For ALU operations the word is the ALU result.
+
+The word then passes through the element's byte shuffle (element register,
+bytes listed from byte 3 down to byte 0 of the output, in terms of input
+bytes b3 b2 b1 b0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - output bytes
+   * - 0
+     - b3 b2 b1 b0
+   * - 1
+     - b1 b0 b3 b2
+   * - 2
+     - b2 b3 b0 b1
+   * - 3
+     - b0 b1 b2 b3
+   * - 4
+     - b1 b0 b1 b0
+   * - 5
+     - b3 b2 b3 b2
+   * - 6
+     - b0 b0 b0 b0
+   * - 7
+     - b3 b1 b2 b0
+
+The shuffled word is the element's result. It goes to the link output, to
+the element's register-file write port and to the bank write data.
+
+Switchbox sources
+~~~~~~~~~~~~~~~~~
+
+Operands A and B of each element are selected by 3-bit source fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - source
+   * - 0
+     - link word, bits [31:0]
+   * - 1
+     - link word, bits [63:32]
+   * - 2
+     - own register file: operand A reads port A, operand B reads port B
+   * - 3
+     - other element's register file, same port letter as the operand
+   * - 4
+     - bank 0 read word, bits [31:0]
+   * - 5
+     - bank 0 read word, bits [63:32]
+   * - 6
+     - bank 1 read word, bits [31:0]
+   * - 7
+     - bank 1 read word, bits [63:32]
+
+Register file ``e`` has two read ports, A and B. Their addresses are the
+fields ``rf_ra`` and ``rf_rb`` of element ``e``, whichever element uses the
+data. A bank source gives the word that the same step reads from that bank.
+There is no source that returns an element's own last result.
+
+Register files
+~~~~~~~~~~~~~~
+
+Each element has ``RF_DEPTH`` 32-bit entries (8, see the trial synthesis
+record). The context word's address fields are 4 bits wide. An address of
+``RF_DEPTH`` or more is rejected by the reference model. When ``rf_we`` is 1
+the result is written to entry ``rf_wa``.
+
+Sample banks and address generators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row has two banks of 256 words of 64 bits, single-ported and without a
+write mask, each with an address generator (``bank_agu``) and a 32-bit
+packing register. The generator's address is ``(base + offset) mod 256``.
+When a step advances it, ``t = offset + stride`` and the offset becomes
+``t - length`` if ``t >= length``, else ``t``, kept to 9 bits. Writing the
+generator's register, and a tile reset, set the offset to 0.
+
+.. list-table:: Bank operation field (3 bits per bank)
+   :header-rows: 1
+
+   * - code
+     - name
+     - action
+   * - 0
+     - NONE
+     - no access
+   * - 1
+     - READ
+     - read the word at the generator's address, then advance
+   * - 2
+     - READ_HOLD
+     - read the word, no advance
+   * - 3
+     - WRITE
+     - write ``{result1, result0}``, then advance
+   * - 4
+     - PACK0
+     - packing register takes result0, no access
+   * - 5
+     - PACK1
+     - packing register takes result1, no access
+   * - 6
+     - WRITE_PACK0
+     - write ``{result0, packing register}``, then advance
+   * - 7
+     - WRITE_PACK1
+     - write ``{result1, packing register}``, then advance
+
+Reads happen before the step's operands are taken and writes after its
+results are made, so a step can read one bank and write the other.
+
+Context word
+~~~~~~~~~~~~
+
+The context memory holds 128 words of 64 bits. Element 0 uses bits [26:0]
+and element 1 bits [53:27], with the same layout relative to the element's
+first bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits (element 0)
+     - field
+   * - [3:0]
+     - ``op``
+   * - [5:4]
+     - ``lane``
+   * - [8:6]
+     - ``src_a``
+   * - [11:9]
+     - ``src_b``
+   * - [15:12]
+     - ``rf_ra``
+   * - [19:16]
+     - ``rf_rb``
+   * - [20]
+     - ``rf_we``
+   * - [24:21]
+     - ``rf_wa``
+   * - [26:25]
+     - ``acc``
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [56:54]
+     - ``bank0`` operation
+   * - [59:57]
+     - ``bank1`` operation
+   * - [62:60]
+     - ``perm``, pattern index of the permute unit after the row
+   * - [63]
+     - ``emit``, the step's beat leaves row 7 to the DFE output
+
+Only row 7's ``emit`` bit has an effect. Row 7's ``perm`` field is not used.
+
+Tile registers
+~~~~~~~~~~~~~~
+
+Written and read over the load bus (target 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - register
+     - fields
+   * - 0
+     - ``AGU0``
+     - base [7:0], stride [15:8], length [24:16]
+   * - 1
+     - ``AGU1``
+     - as ``AGU0``
+   * - 2
+     - ``PE0_CFG``
+     - rounding shift [4:0], shuffle [10:8]
+   * - 3
+     - ``PE1_CFG``
+     - as ``PE0_CFG``
+
+Other words read as 0 and ignore writes. All tile registers reset to 0.
+
+Schedule rules
+~~~~~~~~~~~~~~
+
+Because the array never stalls, a step with valid 0 (a bubble) changes no
+state anywhere, and three rules make every result independent of bubbles.
+The reference model rejects a program that breaks any of them.
+
+#. A register-file entry is read no sooner than 6 valid steps after the step
+   that writes it. The operand register loads at edge 0, the result
+   register at edge 4, the entry at edge 5, and the first operand register
+   that can see the new value loads at edge 6.
+#. Over the whole program, each bank is either read or written by the
+   array, never both (packing counts as a write).
+#. A step takes a bank source only from a bank that the same step reads.
+
+Reads of a register-file entry that the program has not written return the
+entry's value from before the program.
+
+Pipeline and context lead
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Element stages
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - OP
+     - switchbox output into operand registers A and B
+   * - M1
+     - partial products and compression to carry-save form, or the ALU
+   * - M2
+     - the last compression levels and the carry-propagate add
+   * - AC
+     - saturating lane accumulate (one-cycle loop), or pass of the ALU result
+   * - RS
+     - rounding, saturation, packing and byte shuffle into the result register
+
+Every operation takes the same four cycles from the operand registers to the
+result register.
+
+The context address reaches the tile input register L cycles before the
+step's data. Counting edges from the one at which the address is registered
+at the tile's input:
+
+.. list-table:: Context lead cycle table
+   :header-rows: 1
+
+   * - edge
+     - context path
+     - data path
+   * - c
+     - tile input register
+     -
+   * - c+1
+     - address register beside the context memory
+     -
+   * - c+2
+     - context memory read
+     -
+   * - c+3
+     - word register
+     -
+   * - c+4
+     - decoded control registers
+     -
+   * - c+5
+     - bank address registers
+     - (``link_out_ctx`` register loads, see below)
+   * - c+6
+     - bank read
+     -
+   * - c+7
+     - bank output registers
+     - tile input register
+   * - c+8
+     - operand registers (OP)
+     - operand registers (OP)
+   * - c+12
+     - result register (RS)
+     - result register
+
+So L = 7. Each row sends its context address on ``link_out_ctx_*`` from a
+register loaded at edge c+5, seven cycles before its result, and the spine
+delays address and data alike.
+
+Row-to-row hop
+~~~~~~~~~~~~~~
+
+The hop is exactly four cycles: result register to spine link register, spine
+link register through the permute network to the permute register, permute
+register to the next tile's input register, and input register through the
+switchbox to the operand register. A step thus takes 8 cycles a row.
+
+Spine
+-----
+
+Lane-permute units
+~~~~~~~~~~~~~~~~~~
+
+Unit u (0 to 6) sits between row u and row u+1. Its setting for a beat is
+entry ``link_out_perm`` of its 8-entry pattern table. A pattern has 40 bits,
+2 bits for each of the 20 switches of a Benes network on the eight byte
+lanes of the beat (lane i is bits [8i+7:8i]).
+
+The network has five stages, s = 0 to 4, which pair lanes differing in bit
+2, 1, 0, 1 and 2 of the lane index. Switch k of a stage (0 to 3) takes the
+k-th lowest lane p whose paired bit is 0 and its partner q. Its setting is
+pattern bits ``[2(4s+k)+1 : 2(4s+k)]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - output p
+     - output q
+   * - 0 (straight)
+     - input p
+     - input q
+   * - 1 (cross)
+     - input q
+     - input p
+   * - 2 (broadcast p)
+     - input p
+     - input p
+   * - 3 (broadcast q)
+     - input q
+     - input q
+
+Pattern 0 is the identity. Tables reset to 0.
+
+Context sequencer
+~~~~~~~~~~~~~~~~~
+
+A program is given by a start address S, a length N (1 to 128) and a repeat
+count R. It runs R+1 passes over the context addresses S, S+1, ... S+N-1
+(modulo 128). A start with N = 0 runs no step and completes at once.
+
+Each step whose address has its bit set in ``SEQ_IN_MASK`` consumes one beat
+from the DFE input. The sequencer issues such a step only when the input FIFO
+holds a beat that no earlier issued step has claimed. Otherwise it issues a
+bubble and tries again in the next cycle. Steps that consume no input issue
+in every cycle. Row 0 receives the claimed beat as its link word, and zero
+for a step that consumes none.
+
+The sequencer sends the step's address to row 0 and the step's data beat
+L cycles later, and pops the claimed beat then. Row 7's beat is pushed to the
+DFE output FIFO when both its valid and its emit bit are 1.
+
+Busy, start and ownership
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writing START while idle makes the start pending. While a start is pending,
+the L1 port issues no new load or read-back request. The sequencer then
+waits until every request issued earlier has been carried out at its tile,
+sets the bank owner bits from ``SEQ_BANKS``, becomes busy and issues the
+first step.
+
+The sequencer stays busy until the last valid step has left row 7, which is
+counted exactly, step by step. While busy, a host load or read-back to an
+array-owned bank, and every load or read-back of a context memory or tile
+register, waits at the spine. Loads and read-backs to other banks proceed.
+When busy ends, the owner bits clear, waiting requests proceed and the DONE
+interrupt flag is set.
+
+DFE ports
+~~~~~~~~~
+
+The input port takes beats into a 16-entry FIFO. ``dfe_in_tready`` is 1
+when the FIFO can take a beat. Beats leave the FIFO only for consuming
+steps.
+
+The output port is a constant-rate sink. Issue never depends on
+``dfe_out_tready``. ``dfe_out_tvalid`` is 1 whenever the 16-entry output FIFO
+holds a beat. A beat pushed while the FIFO is full is dropped and counted in
+``DFE_DROP_COUNT``, and the DFE_OVERFLOW interrupt flag is set.
+
+L1 port
+~~~~~~~
+
+Beats on ``l1_in`` are commands. A command is a header beat, followed for a
+LOAD by its data beats.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:60]
+     - command: 1 LOAD, 2 READ
+   * - [42:40]
+     - row
+   * - [33:32]
+     - target: 0 bank 0, 1 bank 1, 2 context memory, 3 tile registers
+   * - [23:16]
+     - first word address
+   * - [8:0]
+     - word count (0 to 256)
+
+Other header bits are ignored. A header with another command is consumed,
+does nothing and sets the L1_CMD_ERROR interrupt flag. Word addresses step by
+one per word and wrap within the target (256 words for banks, 128 for the
+context memory, 256 for tile registers). A LOAD writes its data beats in
+order. A READ returns one beat per word on ``l1_out``, in order, at up to one
+beat per cycle. Commands are carried out in order, and a read after a load
+to the same word returns the loaded data.
+
+Load bus and read-back
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spine broadcasts the load bus (``ld_addr``, ``ld_data``) and read-back
+address (``rb_req_addr``) to all tiles through registers about every 100 um,
+and gives each tile its own ``ld_valid`` and ``rb_req_valid``. Requests reach
+every tile in the order issued. The tile answers a read-back request with
+``rb_valid`` and ``rb_data`` a fixed number of cycles later. The read-back
+tree brings the answers to the north end with equal latency from every
+tile, and the L1 port issues read requests only while its 32-entry output
+FIFO has room for every answer in flight.
+
+The load address is 10 bits: target [9:8] and word [7:0].
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+The slave handles one access at a time. When a read and a write are both
+waiting, the read is served first, so a read and a write of one register
+presented together return the value from before the write. A write is
+accepted only with ``axil_awvalid`` and ``axil_wvalid`` both high, and takes
+the whole word: a write with ``axil_wstrb`` other than 4'hF is answered with
+SLVERR and changes nothing. An unmapped address gives SLVERR, with read data
+0. Core-domain registers pass through the bridge. Writes to the sequencer
+registers (0x100 to 0x12C) or to the pattern tables while the sequencer is
+busy or a start is pending are answered with SLVERR and change nothing.
+
+``irq`` is 1 while any flag of ``IRQ_STATUS`` is set with its enable.
