@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it. Each fault below was shown with a
+failing case, and the plan and this specification were fixed before the
+RTL was written. Bench runs are named by their plusargs (``test=NAME``), and
+the floorplan and timing runs by their make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-1
+     - high
+     - With a context lead of 2 cycles the decoded controls arrived at edge
+       4 while the step's data reached the operand registers at edge 3, so
+       every step ran with an earlier step's controls and a bank operand
+       arrived 3 cycles late.
+     - Lead L = 7, derived in the cycle table of doc/plan.rst. The
+       sequencer sends each data beat L cycles after its step.
+     - ``test=schedule`` (link, register-file and bank operands in turn,
+       back to back), ``test=cmac16 +gaps``
+   * - DR-2
+     - high
+     - The sequencer went idle one cycle after its last issue while row 7
+       still had about 64 cycles of work, so a waiting read-back returned
+       stale data, a context load overwrote live words and a load just
+       before a start reached row 0 late.
+     - Busy is counted step by step until the last step has left row 7.
+       Owner bits, context writes and waiting host accesses change only
+       then. A start waits until every earlier request is carried out.
+     - ``test=program_races``, RTL assertion of no host and array access
+       to one macro in one cycle
+   * - DR-3
+     - high
+     - A ready registered at the port let a refused beat count as taken,
+       so data changed under a high valid and the next beat went out twice.
+     - ``dfe_out_tready``, ``l1_out_ready``, ``axil_bready`` and
+       ``axil_rready`` drive their output register's load enable directly.
+     - ``test=backpressure`` with protocol assertions
+   * - DR-4
+     - high
+     - A gap in the input shifted the step distance between a write and a
+       later read, so results depended on gaps.
+     - Schedule rules in doc/plan.rst, checked by the reference model.
+     - ``test=cmac16`` and ``test=cmac16 +gaps`` give the same outputs
+   * - DR-5
+     - medium
+     - Issue depended on ``dfe_out_tready``, but a receiver that waits for
+       valid before ready deadlocked.
+     - Issue never depends on ``dfe_out_tready``. Overflow beyond the
+       FIFO is dropped, counted and flagged.
+     - ``test=backpressure`` (sink waiting for valid, overflow count, flag
+       and ``irq``)
+   * - DR-6
+     - medium
+     - The 256x64 macro has no write mask, so a second half-word write lost
+       the first.
+     - Whole-word writes only, from both elements or through the packing
+       register.
+     - ``test=loads`` (PACK0 then WRITE_PACK1, then an L1 read)
+   * - DR-7
+     - medium
+     - The platform's 256x64 model ORs writes and the 128x64 model is an
+       empty stub.
+     - Own behavioural models of both macros in sim/, used by every
+       simulation.
+     - ``test=loads`` (0x0F then 0xF0 reads 0xF0, zeros read zeros)
+   * - DR-8
+     - medium
+     - A reset just before an edge left a ready high at that edge, and a
+       one-cycle core reset during a waiting AXI write gave SLVERR while
+       the core still carried the write out.
+     - Readies gated by the clocked reset. The bridge takes a request only
+       after seeing it low once since reset. Resets held four cycles.
+     - ``test=reset_core``
+   * - DR-9
+     - medium
+     - The plan claimed about 950 ps of logic per cycle, against about
+       815 ps after clock-to-Q, setup, uncertainty and the 5% derate.
+     - Budget restated as 810 ps. The last compression levels move into
+       M2.
+     - Synthesis of ``pe`` alone at SS with 5% OCV (runs/)
+   * - DR-10
+     - medium
+     - A tile pitch of 90.7 um put tiles off the row grid and mirrored pins
+       off the top's tracks.
+     - Tile height 86.4 um, pitch 90.72 um, signal pins on M4, east column
+       offset (see R-6).
+     - Floorplan check of every tile pin against the top's tracks
+   * - DR-11
+     - none
+     - Tile insertion delay was charged to the DFE output budget.
+     - No fault: budgets count from the mean clock arrival. Port registers
+       sit on one branch near their pins.
+     - Top timing at SS after the clock tree, sign-off clocks check
+   * - R-1
+     - high
+     - The register-file rule allowed a read 5 steps after the write. The
+       entry changes at edge 5, so without bubbles the read got the old
+       value and with one bubble the new one.
+     - Minimum distance 6 steps, derived from the stage table, in the
+       specification and the model's checker.
+     - ``test=schedule`` (read exactly 6 steps after the write), model
+       self-test rejects 5
+   * - R-2
+     - high
+     - A program could start while read-back requests were still on their
+       way down the spine, so a bank saw a host and an array access at
+       once.
+     - A pending start holds new L1 requests, and the first step issues
+       only after every earlier request has been carried out at its tile.
+     - ``test=program_races``, RTL collision assertion
+   * - R-3
+     - medium
+     - The synchronizer output fell at any point in the cycle and gated the
+       readies directly, so a sender could see ready 1 while the array
+       discarded the beat, and the AXI domain sampled a changing signal.
+     - Two more flops without clear after each synchronizer. Only that
+       clocked reset drives readies, synchronous resets and the status
+       seen by the other domain.
+     - ``test=reset_core`` (reset asserted 100 ps before an edge)
+   * - R-4
+     - medium
+     - Nothing marked which steps take an input beat or send an output
+       beat, so an accumulation of 16 products sent 16 beats.
+     - ``emit`` bit in the context word qualifies row 7's push.
+       ``SEQ_IN_MASK`` gives the sequencer each step's input consumption.
+     - ``test=cmac16``, ``test=schedule``
+   * - R-5
+     - medium
+     - The top's IR analysis had no power for the tiles, so the mesh would
+       be judged with about an eighth of the real current.
+     - Each tile's own sign-off power, SRAMs included, is entered as the
+       ``cgra_row`` macro power of the top's analysis.
+     - Top IR run, with the analysed total checked against tiles plus
+       spine (not built yet)
+   * - R-6
+     - high
+     - An east-column offset of 0.024 um puts the tiles' fins 3 nm off the
+       die's 27 nm fin grid.
+     - Offset of 0.216 um (8 fin pitches, 4.5 M4 pitches).
+     - Floorplan check, fin grid and tracks
