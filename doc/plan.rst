@@ -699,3 +699,61 @@ registers (0x100 to 0x12C) or to the pattern tables while the sequencer is
 busy or a start is pending are answered with SLVERR and change nothing.
 
 ``irq`` is 1 while any flag of ``IRQ_STATUS`` is set with its enable.
+
+Timing budget
+-------------
+
+The clock period is 1017.25 ps at SS (0.63 V, 100 C). From it you take the
+30 ps setup uncertainty, about 95 ps of scan-flop clock-to-Q and about 36 ps
+of setup, which leaves 856 ps. The 5% late derate then brings the logic
+budget of a stage to about 815 ps, and the design is planned at 810 ps.
+
+A sum of two 16x16 products needs about six levels of 3:2 compression
+(about 600 ps of full adders at SS) plus 150 to 200 ps of partial-product
+selection and lane gating. M1 therefore ends two compression levels early,
+and M2 finishes them before its carry-propagate add. The saturating
+accumulate is a single stage whose loop closes in one cycle.
+
+SRAM clock-to-Q is about 218 ps, 240 ps with the 10% derate that the
+typical-only views carry. Every SRAM output is registered beside the macro
+before it meets the switchbox, and every SRAM input comes from a register
+beside the macro, with room for the hold buffers that its 50 ps hold
+requirement needs at every corner.
+
+The DFE ports have 661 ps of outside delay. That leaves 1017.25 - 661 - 30
+= 326 ps between the pin and the port register, so every DFE input goes
+straight to a flop and every DFE output comes straight from one. The L1
+ports leave 527 ps and the AXI4-Lite ports, on the 2034.5 ps clock, 988 ps.
+
+Long spine paths (load fan-out, read-back, configuration) are registered
+about every 100 um.
+
+Power
+-----
+
+The static drop is limited to 3% of the supply on each rail. Because the
+tile's grid hangs off the top's grid, the two drops add, so the limit is
+shared as 2.2% at the top and 0.8% inside the tile. SRAM power is taken as
+3.0 mW for each 256x64 macro and 1.8 mW for each 128x64 macro. The top's
+analysis counts each tile with its own signed-off power, SRAMs included.
+
+Floorplan
+---------
+
+The two 256x64 banks (16.72 x 42 um each) stand one above the other along
+the tile's east edge with their pins facing west, so they set the tile
+height: 2 x 42 um plus margins gives 86.4 um, which is 320 rows of 0.27 um
+and 1,800 M4 pitches of 0.048 um. The tile width follows from the
+synthesized cell area at a starting utilization of 53%.
+
+The top places the tiles on a vertical pitch of 90.72 um (336 rows, a
+multiple of 2.16 um), which leaves 4.32 um channels. Four tiles and three
+channels take 358.6 um, and two tile columns with a 20 um spine between
+them take about 236 um, so the core is close to 2:3. The west column (rows
+0 to 3, south to north) is placed MY so that the port edge faces the spine.
+The east column (rows 7 to 4, south to north) is placed MX, so its port
+edge also faces west and ``link_in`` comes to the north. Under MX a pin on
+the tile's track grid lands half an M4 pitch off the top's grid, so the
+east column is offset by 0.216 um, which is 4.5 M4 pitches and exactly 8
+fin pitches of 27 nm. An offset of 0.024 um would also fix the tracks but
+would take the tiles' fins off the die's fin grid.
