@@ -1,0 +1,80 @@
+# Top level, shift mode
+
+source constraints/budgets.tcl
+
+# Core clock
+create_clock -name clk -period $shift_period [get_ports clk]
+
+# AXI clock, driven by the tester in phase with the core clock
+create_clock -name axi_aclk -period $shift_period [get_ports axi_aclk]
+
+# Uncertainty of both clocks
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# Derate cells and nets
+set_timing_derate -early -cell_delay [expr {1.0 - $cell_derate}]
+set_timing_derate -late -cell_delay [expr {1.0 + $cell_derate}]
+set_timing_derate -early -net_delay [expr {1.0 - $net_derate}]
+set_timing_derate -late -net_delay [expr {1.0 + $net_derate}]
+
+# Hold scan_en high, since this mode only shifts
+set_case_analysis 1 [get_ports scan_en]
+
+# Hold test_mode high, as the tester does, so that the synchronizers are bypassed
+set_case_analysis 1 [get_ports test_mode]
+
+# Hold the core reset inactive, as the tester does throughout the shift
+set_case_analysis 1 [get_ports rst_n]
+
+# Hold the AXI reset inactive, as the tester does throughout the shift
+set_case_analysis 1 [get_ports axi_aresetn]
+
+# Drive the inputs and load the outputs
+set_driving_cell -lib_cell $port_driver -pin $port_driver_pin [all_inputs]
+set_load $port_load [all_outputs]
+
+# Budgets from the mean arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_aclk]
+
+# DFE input stream and the output stream's ready
+set dfe_inputs [get_ports {dfe_in_tdata* dfe_in_tvalid dfe_out_tready}]
+set_input_delay {*}$core -max $dfe_delay $dfe_inputs
+set_input_delay {*}$core -min $port_min_delay $dfe_inputs
+
+# DFE output stream and the input stream's ready
+set dfe_outputs [get_ports {dfe_out_tdata* dfe_out_tvalid dfe_in_tready}]
+set_output_delay {*}$core -max $dfe_delay $dfe_outputs
+set_output_delay {*}$core -min $port_min_delay $dfe_outputs
+
+# L1 fabric inputs
+set l1_inputs [get_ports {l1_in_data* l1_in_valid l1_out_ready}]
+set_input_delay {*}$core -max $l1_delay $l1_inputs
+set_input_delay {*}$core -min $port_min_delay $l1_inputs
+
+# L1 fabric outputs
+set l1_outputs [get_ports {l1_out_data* l1_out_valid l1_in_ready}]
+set_output_delay {*}$core -max $l1_delay $l1_outputs
+set_output_delay {*}$core -min $port_min_delay $l1_outputs
+
+# AXI4-Lite inputs
+set axil_inputs [get_ports -filter "direction == input" {axil_*}]
+set_input_delay {*}$axi -max $axil_delay $axil_inputs
+set_input_delay {*}$axi -min $port_min_delay $axil_inputs
+
+# AXI4-Lite outputs and the interrupt
+set axil_outputs [get_ports -filter "direction == output" {axil_* irq}]
+set_output_delay {*}$axi -max $axil_delay $axil_outputs
+set_output_delay {*}$axi -min $port_min_delay $axil_outputs
+
+# Scan inputs
+set scan_input_max [expr {$scan_input_share * $shift_period}]
+set_input_delay {*}$core -max $scan_input_max [get_ports {scan_in*}]
+set_input_delay {*}$core -min $port_min_delay [get_ports {scan_in*}]
+
+# Scan outputs
+set scan_output_max [expr {$scan_output_share * $shift_period}]
+set_output_delay {*}$core -max $scan_output_max [get_ports {scan_out*}]
+set_output_delay {*}$core -min $port_min_delay [get_ports {scan_out*}]
