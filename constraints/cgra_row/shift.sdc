@@ -43,8 +43,8 @@ set_input_delay {*}$spine -max $input_max [get_ports rst_n]
 set_input_delay {*}$spine -min $tile_input_min [get_ports rst_n]
 
 # Scan inputs
-set_input_delay {*}$spine -max $input_max [get_ports {scan_en scan_in*}]
-set_input_delay {*}$spine -min $tile_input_min [get_ports {scan_en scan_in*}]
+set_input_delay {*}$spine -max $input_max [get_ports {scan_in*}]
+set_input_delay {*}$spine -min $tile_input_min [get_ports {scan_in*}]
 
 # Link to the permute unit after the row
 set_output_delay {*}$spine -max $output_max [get_ports {link_out_*}]

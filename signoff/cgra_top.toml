@@ -1,0 +1,62 @@
+# Top-level sign-off
+include = "signoff/cgra_top.limits.toml"
+design = "designs/cgra_top.json"
+
+# Netlist and layout of the top flow
+[files]
+synth = "build/cgra_top/synth/netlist.v"
+def = "build/cgra_top/final.def"
+gds = "build/cgra_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cgra_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cgra_top/shift.sdc"]
+
+# Row tile, hardened and placed eight times
+[[macro]]
+name = "cgra_row"
+lef = "build/cgra_row/views/cgra_row.lef"
+gds = "build/cgra_row/final.gds"
+lib = { slow = "build/cgra_row/views/cgra_row_SS.lib", typical = "build/cgra_row/views/cgra_row_TT.lib", fast = "build/cgra_row/views/cgra_row_FF.lib" }
+
+# Sample banks inside the tiles
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Context memories inside the tiles
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# Scan chains, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, so only the layout has them"
+
+# Reset synchronizers in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "each raw reset clears only the two synchronizer flops of its own domain"
+
+# Reset bypass in shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers and the tester holds both resets inactive for the whole shift"
+
+# Test controls
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "the tester holds scan_en for a whole load or capture and test_mode for a whole test, and each mode fixes both by case analysis"
