@@ -1,0 +1,55 @@
+# Row tile settings
+
+# Design
+set DESIGN_NAME cgra_row
+set BANK_MACRO fakeram_256x64
+set CONTEXT_MACRO fakeram7_128x64
+
+# Floorplan
+set CORE_UTILIZATION 53
+set TILE_HEIGHT 86.4
+set TILE_WIDTH_STEP 2.16
+set PLACE_SITE asap7sc7p5t
+set MACRO_GRID 0.048
+set MACRO_HALO 1.08
+set BANK_PIN_CHANNEL 16.2
+set TAP_CELL TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+
+# Pins, south to north along the west edge
+set PIN_LAYER M4
+set PIN_TRACK_OFFSET 0.012
+set PIN_TRACK_PITCH 0.048
+set PIN_GROUP_GAP 8
+set PIN_ORDER {
+  link_in_valid link_in_data link_in_ctx_valid link_in_ctx_addr
+  clk rst_n
+  ld_valid ld_addr ld_data
+  rb_req_valid rb_req_addr rb_valid rb_data
+  scan_en scan_in scan_out
+  link_out_ctx_valid link_out_ctx_addr link_out_valid link_out_data link_out_perm link_out_emit
+}
+
+# Scan
+set SCAN_ENABLE_PORT scan_en
+set SCAN_TIE_CELL TIELOx1_ASAP7_75t_R
+set SCAN_TIE_FANOUT 64
+
+# Power grid
+set SUPPLY_PIN_LAYER M6
+set RAIL_WIDTH 0.018
+set RAIL_PITCH 0.54
+set STRAP_M5_WIDTH 0.12
+set STRAP_M5_SPACING 0.072
+set STRAP_M5_PITCH 5.4
+set STRAP_M5_OFFSET 0.3
+set STRAP_M6_WIDTH 0.288
+set STRAP_M6_SPACING 0.096
+set STRAP_M6_PITCH 5.4
+set STRAP_M6_OFFSET 0.513
+
+# Placement
+set SIGNAL_LAYERS M2-M6
+set CLOCK_LAYERS M4-M6
+set PLACE_DENSITY 0.65
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
