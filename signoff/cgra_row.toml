@@ -17,6 +17,23 @@ sdc = ["constraints/cgra_row/func.sdc", "constraints/cgra_row/drivers.sdc"]
 name = "shift"
 sdc = ["constraints/cgra_row/shift.sdc", "constraints/cgra_row/drivers.sdc"]
 
+# Port budgets against the spine's registers, one set for all eight tiles
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.030, 0.2543]
+output_ns = [-0.030, 0.2034]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.030, 2.5]
+output_ns = [-0.030, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Sample banks, with the project's model in place of the kit's
 [[macro]]
 name = "fakeram_256x64"
