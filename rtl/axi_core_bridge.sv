@@ -35,6 +35,7 @@ module axi_core_bridge (
   logic [31:0] request_wdata;
   logic        waiting;
   logic        ack_seen;
+  logic        access_seen;
   logic        reset_seen;
 
   // Core side registers
@@ -51,12 +52,16 @@ module axi_core_bridge (
   // Sample the core side. These flops have no reset, so that after an AXI
   // reset they show the core's true state from the first cycle on.
   always_ff @(posedge axi_clk) begin
-    ack_seen   <= acknowledge;
-    reset_seen <= reset_flag;
+    ack_seen    <= acknowledge;
+    access_seen <= in_access;
+    reset_seen  <= reset_flag;
   end
 
+  // Start only when the core has finished every earlier access. An AXI reset
+  // can drop a request that the core is still carrying out, and its late
+  // acknowledge must not answer the next request.
   assign core_in_reset = reset_seen;
-  assign idle          = !waiting && !ack_seen;
+  assign idle          = !waiting && !ack_seen && !access_seen;
 
   // Raise the request, drop it on acknowledge or core reset
   always_ff @(posedge axi_clk) begin
