@@ -17,13 +17,13 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 # Flops without a scan twin, scan cells, clock gates and cells the kit bars for congestion
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-# Synthesize one level: 1 level, 2 output folder, 3 sources, 4 constraints
+# Synthesize one level: 1 level, 2 output folder, 3 sources, 4 constraints, 5 more environment
 define synthesize
 	@mkdir -p $(2)
 	@echo "synthesis: $(1)"
 	@SECONDS=0; DESIGN_HOME=$(CURDIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS="$(STD_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_RTL="$(3)" SYNTH_SDC="$(4)" SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_RTL="$(3)" SYNTH_SDC="$(4)" SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) $(5) \
 	gatesyn tools/synth.tcl $(1) $(2) > $(2).log 2>&1 \
 	|| { grep -E "Error|error:" $(2).log | tail -20; exit 1; }; \
 	echo "synthesis: $(1) took $${SECONDS} s" | tee -a $(dir $(2))times.log

@@ -17,6 +17,11 @@ foreach lib $::env(SYNTH_MACRO_LIBS) {
 # Bar flops without a scan twin, scan cells and clock gates
 set_dont_use $::env(SYNTH_DONT_USE)
 
+# Free the clear flop for the spine's reset synchronizers, which stay out of the chains
+if {$level eq "cgra_top"} {
+  unset_dont_use DFFASRHQNx1*
+}
+
 # Keep registers as written for the sign-off register check
 set_register_policy keep
 set_keep_registers
@@ -26,6 +31,11 @@ set_design_rules -same_polarity
 read_rtl -top $level $::env(SYNTH_RTL)
 if {$level eq "cgra_top"} {
   read_rtl -blackbox cgra_row
+}
+
+# Keep every module apart when counting cells by module
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
+  set_keep_hierarchy -all
 }
 link_design
 
