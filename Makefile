@@ -42,15 +42,15 @@ ROW_RTL ?= $(RTL)
 ROW_SDC ?= constraints/cgra_row/func.sdc constraints/cgra_row/drivers.sdc
 ROW_SETTINGS := flow/cgra_row/settings.tcl
 ROW_ENV := SETTINGS=$(ROW_SETTINGS) RESULTS_DIR=$(ROW) REPORTS_DIR=$(ROW)/reports \
-  NETLIST=$(ROW)/1_synth.v SDC_FILE="$(ROW_SDC)"
+  NETLIST=$(ROW)/synth/netlist.v SDC_FILE="$(ROW_SDC)"
 ROW_LAYOUT_FILES := $(ROW_SETTINGS) $(FLOW_COMMON)/libraries.tcl $(KIT_FILES)
 ROW_PLACED_DEF := $(ROW)/3_place.def
 ROW_PLACED_NETLIST := $(ROW)/3_place.v
-ROW_SYNTH_NETLIST := $(ROW)/1_synth.v
+ROW_SYNTH_NETLIST := $(ROW)/synth/netlist.v
 
-.PHONY: all synth-row floorplan-row place-row eqcheck-row row-def row-netlist row-synth-netlist FORCE
+.PHONY: all synth-row count-row floorplan-row place-row eqcheck-row row-def row-netlist row-synth-netlist FORCE
 all: place-row eqcheck-row
-synth-row: $(ROW)/1_synth.v
+synth-row: $(ROW_SYNTH_NETLIST)
 floorplan-row: $(ROW)/2_3_grid.odb
 place-row: $(ROW)/3_place.odb
 eqcheck-row: $(ROW)/eqcheck.pass
@@ -65,13 +65,17 @@ row-synth-netlist:
 
 $(ROW)/1_synth.stamp: FORCE
 	$(call stamp,$(ROW_RTL) $(ROW_SDC) $(SDC_HELPERS) tools/synth.tcl $(STD_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) $(SYNTH_DONT_USE))
-$(ROW)/1_synth.v: $(ROW)/1_synth.stamp
-	$(call synthesize,cgra_row,$(ROW)/1_synth,$(ROW_RTL),$(ROW_SDC))
-	@cp $(ROW)/1_synth/netlist.v $@
-	@head -4 $(ROW)/1_synth/cells.rpt | tail -1
+$(ROW_SYNTH_NETLIST): $(ROW)/1_synth.stamp
+	$(call synthesize,cgra_row,$(ROW)/synth,$(ROW_RTL),$(ROW_SDC))
+	@grep -m1 "cells$$" $(ROW)/synth/cells.rpt
 
-$(ROW)/2_1_floorplan.stamp: FORCE $(ROW)/1_synth.v
-	$(call stamp,$(ROW)/1_synth.v flow/cgra_row/floorplan.tcl $(ROW_LAYOUT_FILES),$(PNR_VERSION))
+# Count cells by module, with every module kept apart
+count-row: $(ROW)/count/cells.rpt
+$(ROW)/count/cells.rpt: $(ROW)/1_synth.stamp
+	$(call synthesize,cgra_row,$(ROW)/count,$(ROW_RTL),$(ROW_SDC),SYNTH_KEEP_HIERARCHY=1)
+
+$(ROW)/2_1_floorplan.stamp: FORCE $(ROW_SYNTH_NETLIST)
+	$(call stamp,$(ROW_SYNTH_NETLIST) flow/cgra_row/floorplan.tcl $(ROW_LAYOUT_FILES),$(PNR_VERSION))
 $(ROW)/2_1_floorplan.odb: $(ROW)/2_1_floorplan.stamp
 	$(call layout_stage,$(ROW_ENV),flow/cgra_row/floorplan.tcl,$(ROW)/logs/2_1_floorplan.log)
 
@@ -97,7 +101,7 @@ $(ROW_PLACED_DEF) $(ROW_PLACED_NETLIST): $(ROW)/3_place.odb
 $(ROW)/eqcheck.stamp: FORCE $(ROW_PLACED_NETLIST)
 	$(call stamp,$(ROW_PLACED_NETLIST) $(ROW_RTL) tools/eqcheck_job.tcl $(STD_LIBS) $(MACRO_LIBS),$(EQ_VERSION) $(SYNTH_VERSION))
 $(ROW)/eqcheck.pass: $(ROW)/eqcheck.stamp
-	$(call equivalence,$(ROW)/eqcheck,cgra_row,$(ROW_PLACED_NETLIST),$(ROW_RTL),$(ROW)/1_synth/stages,scan_out,scan_en)
+	$(call equivalence,$(ROW)/eqcheck,cgra_row,$(ROW_PLACED_NETLIST),$(ROW_RTL),$(ROW)/synth/stages,scan_out,scan_en)
 	@touch $@
 
 FORCE:

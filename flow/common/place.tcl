@@ -9,7 +9,7 @@ set failures {}
 
 # Refuse constraints that match nothing
 if {$sdc_unmatched > 0} {
-  lappend failures "$sdc_unmatched constraints match nothing"
+  lappend failures "$sdc_unmatched warnings of constraints that match nothing"
 }
 
 # Refuse unconstrained endpoints
@@ -106,8 +106,10 @@ set report $::env(REPORTS_DIR)/3_place
 report_tns > $report.tns.rpt
 report_wns > $report.wns.rpt
 report_worst_slack -max > $report.worst.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report.setup.rpt
-report_checks -path_delay min -group_path_count 3 -digits 1 > $report.hold.rpt
+report_checks -path_delay max -group_path_count 1 -sort_by_slack -format summary > $report.groups.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $report.ends.rpt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report.setup.rpt
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1 > $report.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
