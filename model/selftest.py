@@ -2,6 +2,9 @@
 # Crosstrees-CGRA model self-test
 
 import sys
+
+sys.dont_write_bytecode = True
+
 import traceback
 
 from checker import ScheduleError, check
@@ -266,6 +269,21 @@ def register_map():
     expect("DONE", device.axi_read(REG_IRQ_STATUS), (IRQ_DONE, OKAY))
     device.axi_write(REG_IRQ_STATUS, IRQ_DONE)
     expect("DONE cleared", device.axi_read(REG_IRQ_STATUS), (0, OKAY))
+
+
+# Register-file ports follow the owner's address fields
+@test
+def register_file_ports():
+    row = Row(0)
+    row.rf[0] = [0x100 + k for k in range(8)]
+    row.rf[1] = [0x200 + k for k in range(8)]
+    context = Context(
+        e0=element(OP_ADD, a=SRC_RF_OWN, b=SRC_RF_OTHER, ra=3, rb=6),
+        e1=element(OP_ADD, a=SRC_RF_OTHER, b=SRC_RF_OWN, ra=5, rb=1, wa=2))
+    out, _, _ = row.step(context.encode(), 0, 100, "step 0")
+    # e0: own port A entry 3 plus RF1 port B entry 1; e1: RF0 port A entry 3 plus own entry 1
+    expect("results", out, ((0x103 + 0x201) << 32) | (0x103 + 0x201))
+    expect("write", row.rf[1][2], 0x304)
 
 
 # Whole array, including packing and busy rules
