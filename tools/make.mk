@@ -25,7 +25,7 @@ define synthesize
 	SYNTH_LIBS="$(STD_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_RTL="$(3)" SYNTH_SDC="$(4)" SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) $(5) \
 	gatesyn tools/synth.tcl $(1) $(2) > $(2).log 2>&1 \
-	|| { grep -E "Error|error:" $(2).log | tail -20; exit 1; }; \
+	|| { grep -E "ERROR|Error" $(2).log | tail -20; exit 1; }; \
 	echo "synthesis: $(1) took $${SECONDS} s" | tee -a $(dir $(2))times.log
 endef
 
