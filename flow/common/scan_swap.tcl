@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || ![$master isSequential]} {
     continue
   }
+  if {[lsearch -glob $SCAN_PLAIN_CELLS $name] >= 0} {
+    continue
+  }
   if {![regexp {^DFFHQNx([0-9]+)_(.*)$} $name -> size suffix]} {
     error "scan: [$inst getName] is a $name, which has no scan twin"
   }
