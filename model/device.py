@@ -220,7 +220,6 @@ class Cgra:
         self.l1_out = []
         self.step_count = 0
         self.steps_done = 0
-        self.trace = None
         self.irq_status = 0
         self.irq_enable = 0
         self.reset_core()
@@ -361,8 +360,6 @@ class Cgra:
         for r, row in enumerate(self.rows):
             out, perm, emit = row.step(row.context[address], beat,
                                        self.step_count, where)
-            if self.trace is not None:
-                self.trace.append((r, out))
             if r < ROWS - 1:
                 beat = benes(out, self.patterns[r][perm])
             elif emit:

@@ -15,7 +15,7 @@ from context import (BANK_NONE, BANK_PACK0, BANK_PACK1, BANK_READ,
                      SRC_BANK0_LO, SRC_BANK1_HI, SRC_BANK1_LO, SRC_LINK_HI,
                      SRC_LINK_LO, SRC_RF_OTHER, SRC_RF_OWN, Context, Program,
                      agu_word, element, pe_cfg_word)
-from datapath import (ACC_ADD, ACC_LOAD, ACC_NONE, ACC_SUB, ALU_OPS, LANE_W8,
+from datapath import (ACC_ADD, ACC_LOAD, ACC_NONE, ACC_SUB, LANE_W8,
                       LANE_W16, LANE_W32, OP_ABS, OP_ADD, OP_CMUL, OP_CMULC,
                       OP_MAX, OP_MUL, OP_PASS, OP_SHRA, OP_SUBS, OP_XOR,
                       WORD_MASK, benes_pattern)

@@ -1,7 +1,6 @@
 # Crosstrees-CGRA testbench script writer
 
 from checker import check
-from context import ROWS
 from device import (L1_LOAD, L1_READ, OKAY, REG_SEQ_BANKS, REG_SEQ_CTRL,
                     REG_SEQ_IN_MASK, REG_SEQ_LENGTH, REG_SEQ_REPEAT,
                     REG_SEQ_START, TARGET_CONTEXT, TARGET_REGISTERS, Cgra,
@@ -190,15 +189,6 @@ class Script:
         if finish:
             self.wait_idle()
         return self.device.dfe_out[before:]
-
-    def read_back_all(self, rows=range(ROWS), targets=(0, 1)):
-        """READ every defined word of the given banks, in runs."""
-        for r in rows:
-            for k in targets:
-                bank = self.device.rows[r].banks[k]
-                defined = {a: v for a, v in enumerate(bank) if v is not None}
-                for first, run in _runs(defined):
-                    self.l1_read(r, k, first, len(run))
 
 
 def _runs(words):

@@ -8,10 +8,9 @@ sys.dont_write_bytecode = True
 import traceback
 
 from checker import ScheduleError, check
-from context import (BANK_NONE, BANK_PACK0, BANK_READ, BANK_WRITE,
-                     BANK_WRITE_PACK1, SRC_BANK0_LO, SRC_LINK_HI, SRC_LINK_LO,
-                     SRC_RF_OTHER, SRC_RF_OWN, Context, Element, Program,
-                     agu_word, element, pe_cfg_word)
+from context import (BANK_PACK0, BANK_READ, BANK_WRITE, BANK_WRITE_PACK1,
+                     SRC_BANK0_LO, SRC_LINK_HI, SRC_RF_OTHER, SRC_RF_OWN,
+                     Context, Element, Program, agu_word, element)
 from datapath import *  # noqa: F401,F403
 from device import (IRQ_DONE, IRQ_L1_CMD_ERROR, L1_LOAD, L1_READ, OKAY,
                     REG_BANK_OWNER, REG_ID, REG_IRQ_STATUS, REG_SEQ_BANKS,
