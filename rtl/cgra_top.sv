@@ -49,7 +49,7 @@ module cgra_top (
 );
 
   // Cycles from a tile's rb_req pins to its rb_valid pins
-  localparam int TILE_READ_LATENCY = 4;
+  localparam int TILE_READ_LATENCY = 5;
 
   // Register stages from the L1 port's request register to the tile pins
   localparam int LOAD_STAGES = 3;

@@ -2,7 +2,7 @@
 module l1_port
   import cgra_pkg::*;
 #(
-  parameter int DRAIN_CYCLES = 7
+  parameter int DRAIN_CYCLES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
