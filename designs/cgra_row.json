@@ -34,12 +34,18 @@
   "bench": {
     "top": "cgra_tb",
     "files": [
+      "rtl/axi_core_bridge.sv",
+      "rtl/axil_slave.sv",
       "rtl/cgra_top.sv",
       "rtl/context_sequencer.sv",
+      "rtl/csr.sv",
       "rtl/delay_line.sv",
       "rtl/dfe_stream_in.sv",
       "rtl/dfe_stream_out.sv",
+      "rtl/l1_port.sv",
       "rtl/lane_permute.sv",
+      "rtl/load_fanout.sv",
+      "rtl/readback_tree.sv",
       "rtl/reset_sync.sv",
       "rtl/sync_fifo.sv",
       "tb/*.sv"

@@ -2,15 +2,20 @@
   "top": "cgra_top",
   "files": [
     "rtl/cgra_pkg.sv",
+    "rtl/axi_core_bridge.sv",
+    "rtl/axil_slave.sv",
     "rtl/bank_agu.sv",
     "rtl/cgra_row.sv",
     "rtl/cgra_top.sv",
     "rtl/clock_gate.sv",
     "rtl/context_sequencer.sv",
+    "rtl/csr.sv",
     "rtl/delay_line.sv",
     "rtl/dfe_stream_in.sv",
     "rtl/dfe_stream_out.sv",
+    "rtl/l1_port.sv",
     "rtl/lane_permute.sv",
+    "rtl/load_fanout.sv",
     "rtl/pe.sv",
     "rtl/pe_accumulator.sv",
     "rtl/pe_alu.sv",
@@ -18,6 +23,7 @@
     "rtl/pe_product_adder.sv",
     "rtl/pe_readout.sv",
     "rtl/pe_regfile.sv",
+    "rtl/readback_tree.sv",
     "rtl/reset_sync.sv",
     "rtl/row_context.sv",
     "rtl/row_load.sv",

@@ -2,6 +2,10 @@
 include = "signoff/cgra_top.limits.toml"
 design = "designs/cgra_top.json"
 
+# Folder of the tile's abstract and timing views
+[vars]
+tile_views = "build/cgra_row/views"
+
 # Netlist and layout of the top flow
 [files]
 synth = "build/cgra_top/synth/netlist.v"
@@ -20,9 +24,9 @@ sdc = ["constraints/cgra_top/shift.sdc"]
 # Row tile, hardened and placed eight times
 [[macro]]
 name = "cgra_row"
-lef = "build/cgra_row/views/cgra_row.lef"
+lef = "$tile_views/cgra_row.lef"
 gds = "build/cgra_row/final.gds"
-lib = { slow = "build/cgra_row/views/cgra_row_SS.lib", typical = "build/cgra_row/views/cgra_row_TT.lib", fast = "build/cgra_row/views/cgra_row_FF.lib" }
+lib = { slow = "$tile_views/cgra_row_SS.lib", typical = "$tile_views/cgra_row_TT.lib", fast = "$tile_views/cgra_row_FF.lib" }
 
 # Sample banks inside the tiles
 [[macro]]
