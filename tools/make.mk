@@ -6,6 +6,10 @@ PNR_VERSION := $(shell laypnr --version 2>&1)
 SIM_VERSION := $(shell poppy --version 2>&1)
 EQ_VERSION := $(shell eqcheck --version 2>&1)
 
+# Scripts behind the recipes, which the stage stamps record
+SYNTH_SCRIPTS := tools/synth.tcl
+EQ_SCRIPTS := tools/eqcheck_job.tcl
+
 # Thread counts
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
