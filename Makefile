@@ -64,7 +64,7 @@ row-synth-netlist:
 	@echo $(ROW_SYNTH_NETLIST)
 
 $(ROW)/1_synth.stamp: FORCE
-	$(call stamp,$(ROW_RTL) $(ROW_SDC) $(SDC_HELPERS) tools/synth.tcl $(STD_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) $(SYNTH_DONT_USE))
+	$(call stamp,$(ROW_RTL) $(ROW_SDC) $(SDC_HELPERS) $(SYNTH_SCRIPTS) $(STD_LIBS) $(MACRO_LIBS),$(SYNTH_VERSION) $(SYNTH_DONT_USE))
 $(ROW_SYNTH_NETLIST): $(ROW)/1_synth.stamp
 	$(call synthesize,cgra_row,$(ROW)/synth,$(ROW_RTL),$(ROW_SDC))
 	@grep -m1 "cells$$" $(ROW)/synth/cells.rpt
@@ -99,7 +99,7 @@ $(ROW_PLACED_DEF) $(ROW_PLACED_NETLIST): $(ROW)/3_place.odb
 	@test -f $@
 
 $(ROW)/eqcheck.stamp: FORCE $(ROW_PLACED_NETLIST)
-	$(call stamp,$(ROW_PLACED_NETLIST) $(ROW_RTL) tools/eqcheck_job.tcl $(STD_LIBS) $(MACRO_LIBS),$(EQ_VERSION) $(SYNTH_VERSION))
+	$(call stamp,$(ROW_PLACED_NETLIST) $(ROW_RTL) $(EQ_SCRIPTS) $(STD_LIBS) $(MACRO_LIBS),$(EQ_VERSION) $(SYNTH_VERSION))
 $(ROW)/eqcheck.pass: $(ROW)/eqcheck.stamp
 	$(call equivalence,$(ROW)/eqcheck,cgra_row,$(ROW_PLACED_NETLIST),$(ROW_RTL),$(ROW)/synth/stages,scan_out,scan_en)
 	@touch $@
