@@ -1,0 +1,68 @@
+# Top-level settings
+
+# Design
+set DESIGN_NAME cgra_top
+set TILE_MASTER cgra_row
+
+# Floorplan
+set PLACE_SITE asap7sc7p5t
+set TILE_PITCH 90.72
+set CORE_MARGIN 2.16
+set END_STRIP 2.16
+
+# The spine takes all the width that a 2:3 core leaves beside the tiles.
+# At the planned 20 um the spine's rows were 84.5% full after global placement.
+set CORE_ASPECT [expr {2.0 / 3.0}]
+set FIN_PITCH 0.027
+set WEST_ORIENTATION MY
+set EAST_ORIENTATION MX
+set TILE_HALO_X 1.08
+set TILE_HALO_Y 1.08
+set TAP_CELL TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+
+# Tiles by row, west column from the south, then east column from the south
+set WEST_ROWS {0 1 2 3}
+set EAST_ROWS {7 6 5 4}
+
+# Scan, leaving out the reset synchronizer flops, whose asynchronous clear no scan flop has
+set SCAN_ENABLE_PORT scan_en
+set SCAN_PLAIN_CELLS {DFFASRHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL}
+set SCAN_TIE_CELL TIELOx1_ASAP7_75t_R
+set SCAN_TIE_FANOUT 64
+
+# Pins
+set PIN_LAYERS_HORIZONTAL {M4 M6}
+set PIN_LAYERS_VERTICAL {M5 M7}
+set PIN_CORNER_AVOIDANCE 2.16
+set SCAN_PIN_REACH 4.0
+set SOUTH_PINS {dfe_in_* dfe_out_* clk rst_n scan_en test_mode scan_in[35:32] scan_out[35:32]}
+set NORTH_PINS {l1_in_* l1_out_* axil_* irq axi_aclk axi_aresetn scan_in[39:36] scan_out[39:36]}
+set SOUTH_WEST_PINS {scan_in[7:0] scan_out[7:0]}
+set SOUTH_EAST_PINS {scan_in[31:24] scan_out[31:24]}
+set NORTH_WEST_PINS {scan_in[15:8] scan_out[15:8]}
+set NORTH_EAST_PINS {scan_in[23:16] scan_out[23:16]}
+
+# Power grid
+set RAIL_WIDTH 0.018
+set SPINE_STRAP_WIDTH 0.12
+set SPINE_STRAP_PITCH 4.32
+set SPINE_STRAP_OFFSET 1.08
+set TILE_STRAP_WIDTH 0.544
+set TILE_STRAP_PITCH 8.64
+set TILE_STRAP_OFFSET 2.16
+set MESH_STRAP_WIDTH 1.6
+set MESH_PAIR_PITCH 8.0
+set MESH_OFFSET 1.0
+set M8_RESISTANCE 8.4e-3
+set M9_RESISTANCE 8.9e-3
+set BUMP_PITCH 40.0
+set BUMP_PAD 16.0
+set BUMP_FEED_STEP 4.0
+
+# Placement
+set SIGNAL_LAYERS M2-M7
+set CLOCK_LAYERS M4-M7
+set PLACE_DENSITY 0.6
+set SLVT_SHARE_LIMIT 28
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
