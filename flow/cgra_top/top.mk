@@ -1,0 +1,103 @@
+# Top level: the spine with its eight row tiles
+
+TOP := build/cgra_top
+TOP_THREADS ?= 4
+TOP_RTL ?= $(RTL)
+TOP_SDC ?= constraints/cgra_top/func.sdc
+TOP_SETTINGS := flow/cgra_top/settings.tcl
+
+# Tile views, written from the tile's placed database
+TILE_VIEWS := $(ROW)/views
+TILE_SOURCE_DB ?= $(ROW)/3_place.odb
+TILE_VIEW_SDC ?= constraints/cgra_row/func.sdc
+TILE_LEF := $(TILE_VIEWS)/cgra_row.lef
+TILE_LIB := $(TILE_VIEWS)/cgra_row_SS.lib
+TILE_MEMORY_LIBS := $(MACRO_LIBS)
+TYPICAL_STD_LIBS := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
+FAST_STD_LIBS := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))
+SLOW_STD_LIBS := $(STD_LIBS)
+TILE_VIEW_FILES := $(TILE_SOURCE_DB) $(TILE_VIEW_SDC) $(SDC_HELPERS) flow/cgra_top/tile_views.tcl $(SET_RC_TCL)
+TILE_VIEW_ENV = TILE_DB=$(TILE_SOURCE_DB) TILE_SDC="$(TILE_VIEW_SDC)" TILE_VIEWS=$(TILE_VIEWS) \
+  SET_RC_TCL=$(SET_RC_TCL)
+
+# Layout stages read the tile's abstract and slow view beside the cells
+TOP_ENV := SETTINGS=$(TOP_SETTINGS) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports \
+  NETLIST=$(TOP)/synth/netlist.v SDC_FILE="$(TOP_SDC)" \
+  ADDITIONAL_LEFS=$(TILE_LEF) LIB_FILES="$(SLOW_STD_LIBS) $(TILE_LIB)"
+TOP_LAYOUT_FILES := $(TOP_SETTINGS) flow/cgra_top/checks.tcl $(FLOW_COMMON)/libraries.tcl \
+  $(TILE_LEF) $(TILE_LIB) $(KIT_FILES)
+TOP_TIMING_FILES := $(FLOW_COMMON)/timing.tcl $(TOP_SDC) $(SDC_HELPERS)
+
+.PHONY: tile-views synth-top floorplan-top place-top power-sources-top top-def top-netlist
+tile-views: $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/cgra_row_TT.lib $(TILE_VIEWS)/cgra_row_FF.lib
+synth-top: $(TOP)/synth/netlist.v
+floorplan-top: $(TOP)/2_4_grid.odb
+place-top: $(TOP)/3_place.odb
+power-sources-top: flow/cgra_top/power_sources.toml
+
+# Paths that the sign-off configuration and CI read
+top-def:
+	@echo $(TOP)/3_place.def
+top-netlist:
+	@echo $(TOP)/3_place.v
+
+# Run the top's stages and the tile views on the top's own thread count
+$(TOP)/% $(TILE_VIEWS)/%: PNR_THREADS := $(TOP_THREADS)
+$(TOP)/%: SYNTH_THREADS := $(TOP_THREADS)
+
+# Write the tile's views, one corner a session, so that no view takes another corner's arcs
+$(TILE_VIEWS)/views.stamp: FORCE $(TILE_SOURCE_DB)
+	$(call stamp,$(TILE_VIEW_FILES) $(SLOW_STD_LIBS) $(TYPICAL_STD_LIBS) $(FAST_STD_LIBS) $(TILE_MEMORY_LIBS),$(PNR_VERSION))
+$(TILE_LIB): $(TILE_VIEWS)/views.stamp
+	$(call layout_stage,$(TILE_VIEW_ENV) TILE_CORNER=SS LIB_FILES="$(SLOW_STD_LIBS) $(TILE_MEMORY_LIBS)",flow/cgra_top/tile_views.tcl,$(TILE_VIEWS)/logs/views_SS.log)
+$(TILE_VIEWS)/cgra_row_TT.lib: $(TILE_LIB)
+	$(call layout_stage,$(TILE_VIEW_ENV) TILE_CORNER=TT LIB_FILES="$(TYPICAL_STD_LIBS) $(TILE_MEMORY_LIBS)",flow/cgra_top/tile_views.tcl,$(TILE_VIEWS)/logs/views_TT.log)
+$(TILE_VIEWS)/cgra_row_FF.lib: $(TILE_VIEWS)/cgra_row_TT.lib
+	$(call layout_stage,$(TILE_VIEW_ENV) TILE_CORNER=FF LIB_FILES="$(FAST_STD_LIBS) $(TILE_MEMORY_LIBS)",flow/cgra_top/tile_views.tcl,$(TILE_VIEWS)/logs/views_FF.log)
+$(TILE_LEF): $(TILE_LIB)
+	@test -f $@
+
+# Synthesize the spine with the tile as a black box timed by its slow view
+$(TOP)/1_synth.stamp: FORCE $(TILE_LIB)
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SDC_HELPERS) tools/synth.tcl $(SLOW_STD_LIBS) $(TILE_LIB),$(SYNTH_VERSION) $(SYNTH_DONT_USE))
+$(TOP)/synth/netlist.v: MACRO_LIBS := $(TILE_LIB)
+$(TOP)/synth/netlist.v: $(TOP)/1_synth.stamp
+	$(call synthesize,cgra_top,$(TOP)/synth,$(TOP_RTL),$(TOP_SDC))
+	@grep -m1 "cells$$" $(TOP)/synth/cells.rpt
+
+# Floorplan and tile placement
+$(TOP)/2_1_floorplan.stamp: FORCE $(TOP)/synth/netlist.v
+	$(call stamp,$(TOP)/synth/netlist.v flow/cgra_top/floorplan.tcl flow/cgra_top/tiles.tcl $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.stamp
+	$(call layout_stage,$(TOP_ENV),flow/cgra_top/floorplan.tcl,$(TOP)/logs/2_1_floorplan.log)
+
+# Scan flop swap
+$(TOP)/2_2_scan.stamp: FORCE $(TOP)/2_1_floorplan.odb
+	$(call stamp,$(TOP)/2_1_floorplan.odb $(FLOW_COMMON)/scan_swap.tcl $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+$(TOP)/2_2_scan.odb: $(TOP)/2_2_scan.stamp
+	$(call layout_stage,$(TOP_ENV),$(FLOW_COMMON)/scan_swap.tcl,$(TOP)/logs/2_2_scan.log)
+
+# Pins
+$(TOP)/2_3_pins.stamp: FORCE $(TOP)/2_2_scan.odb
+	$(call stamp,$(TOP)/2_2_scan.odb flow/cgra_top/pins.tcl $(TOP_TIMING_FILES) $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+$(TOP)/2_3_pins.odb: $(TOP)/2_3_pins.stamp
+	@mkdir -p $(TOP)/reports
+	$(call layout_stage,$(TOP_ENV),flow/cgra_top/pins.tcl,$(TOP)/logs/2_3_pins.log)
+
+# Power grid and bump feed points
+$(TOP)/2_4_grid.stamp: FORCE $(TOP)/2_3_pins.odb
+	$(call stamp,$(TOP)/2_3_pins.odb flow/cgra_top/grid.tcl $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+$(TOP)/2_4_grid.odb $(TOP)/power_sources.toml: $(TOP)/2_4_grid.stamp
+	$(call layout_stage,$(TOP_ENV),flow/cgra_top/grid.tcl,$(TOP)/logs/2_4_grid.log)
+flow/cgra_top/power_sources.toml: $(TOP)/power_sources.toml
+	@cmp -s $< $@ || { cp $< $@; echo "$@: bump feed points changed"; }
+
+# Global placement
+$(TOP)/3_place.stamp: FORCE $(TOP)/2_4_grid.odb
+	$(call stamp,$(TOP)/2_4_grid.odb flow/cgra_top/place.tcl $(TOP_TIMING_FILES) $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+$(TOP)/3_place.odb: $(TOP)/3_place.stamp
+	@mkdir -p $(TOP)/reports
+	$(call layout_stage,$(TOP_ENV),flow/cgra_top/place.tcl,$(TOP)/logs/3_place.log)
+	@cat $(TOP)/reports/3_place.summary.rpt
+$(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb
+	@test -f $@
