@@ -64,6 +64,8 @@ module context_sequencer
   logic [CTX_LEAD-1:0] lead_consume;
 
   logic consume;
+  logic consume_following;
+  logic consume_first;
   logic beat_free;
   logic issue;
   logic pass_end;
@@ -142,11 +144,24 @@ module context_sequencer
   // Decide the next step
   assign start_write = cfg_valid_q && cfg_write_q && (cfg_addr_q == CTRL_WORD) && cfg_wdata_q[0];
   assign launch      = start_pending && load_drained;
-  assign consume     = in_mask[issue_address];
   assign beat_free   = (in_count != claimed);
   assign issue       = issuing && (!consume || beat_free);
   assign pass_end    = (step_index == length - 8'd1);
   assign program_end = pass_end && (pass_index == repeat_count);
+
+  // Look up the input mask one step ahead, off the issue path
+  assign consume_first     = in_mask[start_address];
+  assign consume_following = in_mask[issue_address + 1'b1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      consume <= 1'b0;
+    end else if (launch) begin
+      consume <= consume_first;
+    end else if (issue) begin
+      consume <= pass_end ? consume_first : consume_following;
+    end
+  end
 
   // Run start, issue and drain
   always_ff @(posedge clk) begin
@@ -209,7 +224,7 @@ module context_sequencer
     if (!rst_n) begin
       in_flight <= 8'd0;
     end else begin
-      in_flight <= in_flight + 8'(issue) - 8'(step_exit);
+      in_flight <= issue ? (in_flight + 8'd1 - 8'(step_exit)) : (in_flight - 8'(step_exit));
     end
   end
 

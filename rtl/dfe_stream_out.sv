@@ -82,7 +82,10 @@ module dfe_stream_out (
     .full      (full)
   );
 
-  // Load the output register on the pin's ready
+  // Load the output register on the pin's ready. The data flops take the
+  // ready through a clock gate, so the pin drives one gate, not 64 enables.
+  logic out_clk;
+
   assign load = !dfe_out_tvalid || dfe_out_tready;
   assign pop  = load && !empty;
 
@@ -94,10 +97,15 @@ module dfe_stream_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      dfe_out_tdata <= head_data;
-    end
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    dfe_out_tdata <= head_data;
   end
 
   // Register the configuration bus
@@ -114,18 +122,23 @@ module dfe_stream_out (
     cfg_addr_q  <= cfg_addr;
   end
 
-  // Count drops, saturating; a write clears the count
+  // Count drops, saturating; a write clears the count. The saturation flag
+  // is kept in its own flop to take the 32-bit compare off the enable.
   logic clear;
+  logic saturated;
 
   assign clear = cfg_valid_q && cfg_write_q && (cfg_addr_q == DROP_COUNT_WORD);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_count <= 32'd0;
+      saturated  <= 1'b0;
     end else if (clear) begin
       drop_count <= {31'd0, drop};
-    end else if (drop && (drop_count != 32'hFFFF_FFFF)) begin
+      saturated  <= 1'b0;
+    end else if (drop && !saturated) begin
       drop_count <= drop_count + 1'b1;
+      saturated  <= (drop_count == 32'hFFFF_FFFE);
     end
   end
 

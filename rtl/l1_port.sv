@@ -215,12 +215,17 @@ module l1_port
   assign load_drained = (drain_timer == '0) && !req_valid;
   assign load_active  = (state != TAKE_HEADER) || !load_drained;
 
-  // Reserve an output entry for every read in flight
+  // Reserve an output entry for every read in flight. An entry is given
+  // back one cycle after it leaves, to keep the ready pin off the counter.
+  logic entry_freed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved <= '0;
+      entry_freed <= 1'b0;
+      reserved    <= '0;
     end else begin
-      reserved <= reserved + OUT_COUNT_BITS'(issue_read) - OUT_COUNT_BITS'(out_pop);
+      entry_freed <= out_pop;
+      reserved    <= reserved + OUT_COUNT_BITS'(issue_read) - OUT_COUNT_BITS'(entry_freed);
     end
   end
 
@@ -240,7 +245,9 @@ module l1_port
     .full      ()
   );
 
-  // Load the output register on the pin's ready
+  // Load the output register on the pin's ready through a clock gate
+  logic out_clk;
+
   assign out_load = !l1_out_valid || l1_out_ready;
   assign out_pop  = out_load && !out_empty;
 
@@ -252,10 +259,15 @@ module l1_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_pop) begin
-      l1_out_data <= out_head;
-    end
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    l1_out_data <= out_head;
   end
 
 endmodule

@@ -19,7 +19,7 @@ module sync_fifo #(
 
   logic [WIDTH-1:0]    entry [DEPTH];
   logic [PTR_BITS-1:0] write_ptr;
-  logic [PTR_BITS-1:0] read_ptr;
+  logic [DEPTH-1:0]    read_select;
   logic                write_ok;
   logic                read_ok;
 
@@ -28,20 +28,26 @@ module sync_fifo #(
   assign write_ok = push && !full;
   assign read_ok  = pop && !empty;
 
-  // Advance pointers and count
+  // Advance pointers and count. The pop can come late from a ready pin, so
+  // the read side keeps a one-hot pointer, and both outcomes are formed first
+  // so that the pop only selects between them.
+  logic [COUNT_BITS-1:0] count_kept;
+  logic [COUNT_BITS-1:0] count_taken;
+
+  assign count_kept  = count + COUNT_BITS'(write_ok);
+  assign count_taken = count_kept - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      count     <= '0;
+      write_ptr   <= '0;
+      read_select <= DEPTH'(1);
+      count       <= '0;
     end else begin
       if (write_ok) begin
         write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end
-      if (read_ok) begin
-        read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-      end
-      count <= count + COUNT_BITS'(write_ok) - COUNT_BITS'(read_ok);
+      read_select <= read_ok ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
+      count       <= read_ok ? count_taken : count_kept;
     end
   end
 
@@ -64,6 +70,12 @@ module sync_fifo #(
     assign entry[i] = word;
   end
 
-  assign head_data = entry[read_ptr];
+  // Select the head entry
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | (entry[i] & {WIDTH{read_select[i]}});
+    end
+  end
 
 endmodule
