@@ -21,6 +21,53 @@ sdc = ["constraints/cgra_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/cgra_top/shift.sdc"]
 
+# Functional ports in shift mode, at their functional budgets
+[[timing.port]]
+name = ["dfe_in_*", "dfe_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.661]
+output_ns = [0.0, 0.661]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["l1_in_*", "l1_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.460]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["axil_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 1.017]
+output_ns = [0.0, 1.017]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan chains, a quarter of the period each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2543]
+output_ns = [0.0, 0.2543]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks, resets and test controls
+[[timing.port]]
+name = ["clk", "axi_aclk", "rst_n", "axi_aresetn", "scan_en", "test_mode"]
+driver = "BUFx2_ASAP7_75t_R"
+
 # Row tile, hardened and placed eight times
 [[macro]]
 name = "cgra_row"
