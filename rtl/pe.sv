@@ -49,45 +49,95 @@ module pe
   end
 
   // OP: operand registers
-  logic        op_clk;
-  logic [31:0] op_a;
-  logic [31:0] op_b;
-  logic [3:0]  op_code;
-  logic [1:0]  op_lane;
-  logic [1:0]  op_acc;
-  logic        op_rf_we;
-  logic [3:0]  op_rf_wa;
-  logic        op_multiply;
+  // The multiplier and the ALU keep their own operand registers, each loaded
+  // only for its own steps.
+  logic [3:0][8:0]      direct_a;
+  logic [3:0][8:0]      routed_a;
+  logic [3:0][4:0][2:0] digit_b;
+  logic [15:0]          negate;
+  logic                 in_multiply;
 
-  clock_gate u_op_gate (
+  pe_operands u_operands (
+    .operand_a(in_a),
+    .operand_b(in_b),
+    .lane     (in_lane),
+    .op       (in_op),
+    .direct_a (direct_a),
+    .routed_a (routed_a),
+    .digit_b  (digit_b),
+    .negate   (negate)
+  );
+
+  assign in_multiply = (in_op >= OP_MUL);
+
+  logic                 op_control_clk;
+  logic                 op_multiplier_clk;
+  logic                 op_alu_clk;
+  logic [31:0]          op_a;
+  logic [31:0]          op_b;
+  logic [3:0][8:0]      op_direct_a;
+  logic [3:0][8:0]      op_routed_a;
+  logic [3:0][4:0][2:0] op_digit_b;
+  logic [15:0]          op_negate;
+  logic [3:0]           op_code;
+  logic [1:0]           op_lane;
+  logic [1:0]           op_acc;
+  logic                 op_rf_we;
+  logic [3:0]           op_rf_wa;
+  logic                 op_multiply;
+
+  clock_gate u_op_control_gate (
     .clk        (clk),
     .enable     (in_valid),
     .test_enable(scan_en),
-    .gated_clk  (op_clk)
+    .gated_clk  (op_control_clk)
   );
 
-  always_ff @(posedge op_clk) begin
-    op_a     <= in_a;
-    op_b     <= in_b;
-    op_code  <= in_op;
-    op_lane  <= in_lane;
-    op_acc   <= in_acc;
-    op_rf_we <= in_rf_we;
-    op_rf_wa <= in_rf_wa;
+  clock_gate u_op_multiplier_gate (
+    .clk        (clk),
+    .enable     (in_valid & in_multiply),
+    .test_enable(scan_en),
+    .gated_clk  (op_multiplier_clk)
+  );
+
+  clock_gate u_op_alu_gate (
+    .clk        (clk),
+    .enable     (in_valid & ~in_multiply),
+    .test_enable(scan_en),
+    .gated_clk  (op_alu_clk)
+  );
+
+  always_ff @(posedge op_control_clk) begin
+    op_code     <= in_op;
+    op_lane     <= in_lane;
+    op_acc      <= in_acc;
+    op_rf_we    <= in_rf_we;
+    op_rf_wa    <= in_rf_wa;
+    op_multiply <= in_multiply;
   end
 
-  assign op_multiply = (op_code >= OP_MUL);
+  always_ff @(posedge op_multiplier_clk) begin
+    op_direct_a <= direct_a;
+    op_routed_a <= routed_a;
+    op_digit_b  <= digit_b;
+    op_negate   <= negate;
+  end
+
+  always_ff @(posedge op_alu_clk) begin
+    op_a <= in_a;
+    op_b <= in_b;
+  end
 
   // M1: byte tiles or the ALU
   logic [15:0][16:0] tile;
   logic [31:0]       alu_result;
 
   pe_multiplier u_multiplier (
-    .operand_a(op_a),
-    .operand_b(op_b),
-    .lane     (op_lane),
-    .op       (op_code),
-    .tile     (tile)
+    .direct_a(op_direct_a),
+    .routed_a(op_routed_a),
+    .digit_b (op_digit_b),
+    .negate  (op_negate),
+    .tile    (tile)
   );
 
   pe_alu u_alu (
@@ -103,7 +153,6 @@ module pe
   logic              m1_alu_clk;
   logic [15:0][16:0] m1_tile;
   logic [31:0]       m1_alu;
-  logic [3:0]        m1_code;
   logic [1:0]        m1_lane;
   logic [1:0]        m1_acc;
   logic              m1_rf_we;
@@ -132,7 +181,6 @@ module pe
   );
 
   always_ff @(posedge m1_control_clk) begin
-    m1_code     <= op_code;
     m1_lane     <= op_lane;
     m1_acc      <= op_acc;
     m1_rf_we    <= op_rf_we;
@@ -154,7 +202,6 @@ module pe
   pe_product_adder u_product_adder (
     .tile   (m1_tile),
     .lane   (m1_lane),
-    .op     (m1_code),
     .product(product)
   );
 

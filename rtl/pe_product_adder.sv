@@ -4,24 +4,18 @@ module pe_product_adder
 (
   input  logic [15:0][16:0] tile,
   input  logic [1:0]        lane,
-  input  logic [3:0]        op,
   output logic [79:0]       product
 );
 
   logic lane_w8;
   logic lane_w16;
-  logic complex_mul;
-  logic conjugate_mul;
-  logic complex_any;
 
-  assign lane_w8       = (lane == LANE_W8);
-  assign lane_w16      = (lane == LANE_W16);
-  assign complex_mul   = (op == OP_CMUL);
-  assign conjugate_mul = (op == OP_CMULC);
-  assign complex_any   = complex_mul | conjugate_mul;
+  assign lane_w8  = (lane == LANE_W8);
+  assign lane_w16 = (lane == LANE_W16);
 
   // Place the W32 tiles
-  // Tiles of two unsigned bytes are never negative in W32 and take 16 bits.
+  // Tiles of two unsigned bytes are never negative in W32 and take 16 bits,
+  // so only the seven signed tiles carry the 2^16 that the bias takes back.
   localparam logic [63:0] WIDE_BIAS = 64'd0 - (64'd1 << 41) - (64'd1 << 49) - (64'd1 << 57);
 
   logic [15:0][63:0] wide_term;
@@ -62,62 +56,30 @@ module pe_product_adder
     end
   end
 
-  // Select the W16 biases
-  localparam logic [32:0] HALF_BIAS   = 33'd0 - (33'd1 << 16) - (33'd1 << 25) - (33'd1 << 32);
-  localparam logic [32:0] HALF_NEGATE = 33'd1 + (33'd1 << 9) + (33'd1 << 16);
-
-  logic [32:0] half_bias_re;
-  logic [32:0] half_bias_im;
-
-  always_comb begin
-    half_bias_re = HALF_BIAS;
-    half_bias_im = HALF_BIAS;
-    if (complex_mul) begin
-      half_bias_re = HALF_BIAS + HALF_BIAS + HALF_NEGATE;
-      half_bias_im = HALF_BIAS + HALF_BIAS;
-    end else if (conjugate_mul) begin
-      half_bias_re = HALF_BIAS + HALF_BIAS;
-      half_bias_im = HALF_BIAS + HALF_BIAS + HALF_NEGATE;
-    end
-  end
+  // Take back the 2^16 of the eight tiles of each W16 lane
+  localparam logic [32:0] HALF_BIAS = 33'd0 - (33'd2 << 16) - (33'd2 << 25) - (33'd2 << 32);
 
   // Sum the W16 lanes
-  // Lane 0 takes a_L * b_L, plus a_H * b_H for complex products. Lane 1
-  // takes a_H * b_H, or a_L * b_H plus a_H * b_L for complex products.
+  // Lane 0 adds a_L x b_L and a_H x b_H, lane 1 a_L x b_H and a_H x b_L.
+  // For real products M1 has cleared or rerouted the tiles to fit.
   logic [32:0] half_sum_low;
   logic [32:0] half_sum_high;
 
   always_comb begin
-    half_sum_low  = half_bias_re;
-    half_sum_high = half_bias_im;
+    half_sum_low  = HALF_BIAS;
+    half_sum_high = HALF_BIAS;
     for (int k = 0; k < 4; k++) begin
-      half_sum_low  = half_sum_low + half_term[0][k] + (complex_any ? half_term[3][k] : 33'd0);
-      half_sum_high = half_sum_high + (complex_any ? half_term[1][k] : half_term[3][k]) + (complex_any ? half_term[2][k] : 33'd0);
+      half_sum_low  = half_sum_low + half_term[0][k] + half_term[3][k];
+      half_sum_high = half_sum_high + half_term[1][k] + half_term[2][k];
     end
   end
 
-  // Select the W8 biases
-  localparam logic [17:0] QUARTER_SINGLE = 18'h30000;
-  localparam logic [17:0] QUARTER_PAIR   = 18'h20000;
-
-  logic [17:0] quarter_bias_re;
-  logic [17:0] quarter_bias_im;
-
-  always_comb begin
-    quarter_bias_re = QUARTER_SINGLE;
-    quarter_bias_im = QUARTER_SINGLE;
-    if (complex_mul) begin
-      quarter_bias_re = QUARTER_PAIR + 18'd1;
-      quarter_bias_im = QUARTER_PAIR;
-    end else if (conjugate_mul) begin
-      quarter_bias_re = QUARTER_PAIR;
-      quarter_bias_im = QUARTER_PAIR + 18'd1;
-    end
-  end
+  // Take back the 2^16 of the two tiles of each W8 lane
+  localparam logic [17:0] QUARTER_BIAS = 18'h20000;
 
   // Sum the W8 lanes
   // Sample s gives lane 2s from tiles (2s,2s) and (2s+1,2s+1), and lane 2s+1
-  // from (2s,2s+1) and (2s+1,2s); a real product takes its diagonal tile.
+  // from (2s,2s+1) and (2s+1,2s).
   logic [3:0][17:0] quarter_sum;
 
   for (genvar s = 0; s < 2; s++) begin : g_sample
@@ -126,8 +88,8 @@ module pe_product_adder
     localparam int CROSS_HIGH    = 10 * s + 4;
     localparam int DIAGONAL_HIGH = 10 * s + 5;
 
-    assign quarter_sum[2*s]   = quarter_bias_re + 18'(tile[DIAGONAL_LOW]) + (complex_any ? 18'(tile[DIAGONAL_HIGH]) : 18'd0);
-    assign quarter_sum[2*s+1] = quarter_bias_im + (complex_any ? 18'(tile[CROSS_LOW]) : 18'(tile[DIAGONAL_HIGH])) + (complex_any ? 18'(tile[CROSS_HIGH]) : 18'd0);
+    assign quarter_sum[2*s]   = QUARTER_BIAS + 18'(tile[DIAGONAL_LOW]) + 18'(tile[DIAGONAL_HIGH]);
+    assign quarter_sum[2*s+1] = QUARTER_BIAS + 18'(tile[CROSS_LOW]) + 18'(tile[CROSS_HIGH]);
   end
 
   // Sign-extend into the accumulator lanes

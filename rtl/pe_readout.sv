@@ -82,30 +82,46 @@ module pe_readout
   end
 
   // Check that each shifted lane fits its output width
-  // A lane that fits but sits at the largest value overflows when rounded up.
-  logic       wide_fits;
-  logic       wide_top;
-  logic [1:0] half_fits;
-  logic [1:0] half_top;
-  logic [3:0] quarter_fits;
-  logic [3:0] quarter_top;
+  // The check reads the unshifted value, so it runs beside the shifter: a
+  // lane fits when every bit from s + o - 1 up equals its sign.
+  logic [48:0]      wide_equal;
+  logic [48:0]      wide_below;
+  logic [1:0][24:0] half_equal;
+  logic [1:0][24:0] half_below;
+  logic [3:0][12:0] quarter_equal;
+  logic [3:0][12:0] quarter_below;
+  logic             wide_fits;
+  logic [1:0]       half_fits;
+  logic [3:0]       quarter_fits;
 
-  assign wide_fits = (stage[5][79:31] == {49{stage[5][79]}});
-  assign wide_top  = (stage[5][79:0] == 80'h7fffffff);
+  for (genvar x = 0; x < 49; x++) begin : g_wide_fits
+    assign wide_equal[x] = (value[31+x] == value[79]);
+    assign wide_below[x] = (6'(x) < {1'b0, rshift});
+  end
+
+  assign wide_fits = &(wide_equal | wide_below);
 
   for (genvar h = 0; h < 2; h++) begin : g_half_fits
-    assign half_fits[h] = (stage[5][40*h+15 +: 25] == {25{stage[5][40*h+39]}});
-    assign half_top[h]  = (stage[5][40*h +: 40] == 40'h7fff);
+    for (genvar x = 0; x < 25; x++) begin : g_bit
+      assign half_equal[h][x] = (value[40*h+15+x] == value[40*h+39]);
+      assign half_below[h][x] = (5'(x) < rshift);
+    end
+
+    assign half_fits[h] = &(half_equal[h] | half_below[h]);
   end
 
   for (genvar q = 0; q < 4; q++) begin : g_quarter_fits
-    assign quarter_fits[q] = (stage[5][20*q+7 +: 13] == {13{stage[5][20*q+19]}});
-    assign quarter_top[q]  = (stage[5][20*q +: 20] == 20'h7f);
+    for (genvar x = 0; x < 13; x++) begin : g_bit
+      assign quarter_equal[q][x] = (value[20*q+7+x] == value[20*q+19]);
+      assign quarter_below[q][x] = (5'(x) < rshift);
+    end
+
+    assign quarter_fits[q] = &(quarter_equal[q] | quarter_below[q]);
   end
 
   // Round the low part of each lane
   // A spacer bit between bytes passes the carry on (1 + 0) or stops it (0 + 0).
-  logic [3:0]  byte_break;
+  logic [2:0]  byte_break;
   logic [3:0]  byte_round;
   logic [34:0] spaced_x;
   logic [34:0] spaced_y;
@@ -114,15 +130,15 @@ module pe_readout
 
   always_comb begin
     if (lane_w8) begin
-      byte_break = 4'b0111;
+      byte_break = 3'b111;
       byte_round = quarter_round;
       low        = {stage[5][67:60], stage[5][47:40], stage[5][27:20], stage[5][7:0]};
     end else if (lane_w16) begin
-      byte_break = 4'b0010;
+      byte_break = 3'b010;
       byte_round = {1'b0, half_round[1], 1'b0, half_round[0]};
       low        = {stage[5][55:40], stage[5][15:0]};
     end else begin
-      byte_break = 4'b0000;
+      byte_break = 3'b000;
       byte_round = {3'b000, wide_round};
       low        = stage[5][31:0];
     end
@@ -150,12 +166,14 @@ module pe_readout
   end
 
   // Saturate each lane to its output width and pack
+  // A non-negative lane that fits can still round up past its largest value,
+  // which shows as a set sign bit of the rounded lane.
   logic [31:0] wide_word;
   logic [31:0] half_word;
   logic [31:0] quarter_word;
 
   always_comb begin
-    if (wide_fits && !(wide_top && wide_round)) begin
+    if (wide_fits && !(rounded[31] && !value[79])) begin
       wide_word = rounded;
     end else begin
       wide_word = {value[79], {31{~value[79]}}};
@@ -164,7 +182,7 @@ module pe_readout
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      if (half_fits[h] && !(half_top[h] && half_round[h])) begin
+      if (half_fits[h] && !(rounded[16*h+15] && !value[40*h+39])) begin
         half_word[16*h +: 16] = rounded[16*h +: 16];
       end else begin
         half_word[16*h +: 16] = {value[40*h+39], {15{~value[40*h+39]}}};
@@ -174,7 +192,7 @@ module pe_readout
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      if (quarter_fits[q] && !(quarter_top[q] && quarter_round[q])) begin
+      if (quarter_fits[q] && !(rounded[8*q+7] && !value[20*q+19])) begin
         quarter_word[8*q +: 8] = rounded[8*q +: 8];
       end else begin
         quarter_word[8*q +: 8] = {value[20*q+19], {7{~value[20*q+19]}}};
