@@ -67,7 +67,7 @@
       "+test=backpressure",
       "+test=program_races"
     ],
-    "instance": "dut.u_row0"
+    "instance": "dut.g_row[0].u_row"
   },
   "spec": "doc/plan.rst",
   "model": "model/*.py",
