@@ -169,6 +169,6 @@ module row_load
   end
 
   // Check that a load and a read-back never meet at one memory
-  load_read_exclusive: assert property (@(posedge clk) disable iff (!rst_n) (load_select & read_select) == 3'b000);
+  load_read_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (load_select & read_select) == 3'b000);
 
 endmodule
