@@ -16,6 +16,7 @@ ci:
 	  echo "ci: $$name $$verdict in $$((SECONDS - start)) s"; \
 	  [ $$verdict = passed ]; \
 	}; \
+	step design-files python3 scripts/design_files.py; \
 	step row-function signoff run signoff/cgra_row.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_SIGNOFF)/cgra_row.function; \
 	step top-function signoff run signoff/cgra_top.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_SIGNOFF)/cgra_top.function; \
 	if step row-place $(MAKE) --no-print-directory place-row; then \
@@ -27,7 +28,7 @@ ci:
 	    step top-early signoff run signoff/cgra_top.toml -j $(CI_CORES) --early $(TOP)/synth/netlist.v --out $(CI_SIGNOFF)/cgra_top.early; \
 	  fi; \
 	fi; \
-	steps="row-function top-function row-place row-floorplan row-early row-eqcheck top-synth top-early"; \
+	steps="design-files row-function top-function row-place row-floorplan row-early row-eqcheck top-synth top-early"; \
 	total=$$(echo $$steps | wc -w); bad=$$(echo $$failed | wc -w); \
 	for name in $$steps; do [ -f $(CI_LOG)/$$name.log ] || { failed="$$failed $$name(not-run)"; bad=$$((bad + 1)); }; done; \
 	echo "ci: took $$SECONDS s, failed:$${failed:- none}"; \

@@ -9,6 +9,7 @@
     "rtl/pe_accumulator.sv",
     "rtl/pe_alu.sv",
     "rtl/pe_multiplier.sv",
+    "rtl/pe_operands.sv",
     "rtl/pe_product_adder.sv",
     "rtl/pe_readout.sv",
     "rtl/pe_regfile.sv",
