@@ -363,6 +363,9 @@ are in the core domain.
      - pattern bits [39:32] in [7:0]
 
 Reserved bits read 0 and ignore writes. Core-domain registers reset to 0.
+A write to a read-only register is answered OKAY and changes nothing, except
+that writes to 0x100 to 0x12C while the sequencer is busy or a start is
+pending are answered SLVERR. Address bits [1:0] are ignored.
 
 Requests that meet
 ------------------

@@ -356,7 +356,9 @@ write mask, each with an address generator (``bank_agu``) and a 32-bit
 packing register. The generator's address is ``(base + offset) mod 256``.
 When a step advances it, ``t = offset + stride`` and the offset becomes
 ``t - length`` if ``t >= length``, else ``t``, kept to 9 bits. Writing the
-generator's register, and a tile reset, set the offset to 0.
+generator's register, and a tile reset, set the offset to 0. Otherwise the
+offset carries over from one pass to the next and from one program to the
+next, so you write the register before a program that needs a fresh start.
 
 .. list-table:: Bank operation field (3 bits per bank)
    :header-rows: 1
@@ -463,7 +465,9 @@ Written and read over the load bus (target 3).
      - ``PE1_CFG``
      - as ``PE0_CFG``
 
-Other words read as 0 and ignore writes. All tile registers reset to 0.
+Other words, and reserved bits, read as 0 and ignore writes. All tile
+registers reset to 0. A read-back of a tile register gives the register
+zero-extended to 64 bits.
 
 Schedule rules
 ~~~~~~~~~~~~~~
@@ -600,7 +604,10 @@ Context sequencer
 
 A program is given by a start address S, a length N (1 to 128) and a repeat
 count R. It runs R+1 passes over the context addresses S, S+1, ... S+N-1
-(modulo 128). A start with N = 0 runs no step and completes at once.
+(modulo 128). A start with N = 0 waits like any other start, runs no step,
+never takes the bank owner bits and sets the DONE flag. A length above 128
+runs that many steps a pass, with the addresses wrapping. The reference model
+accepts lengths up to 128 only.
 
 Each step whose address has its bit set in ``SEQ_IN_MASK`` consumes one beat
 from the DFE input. The sequencer issues such a step only when the input FIFO
@@ -661,12 +668,13 @@ LOAD by its data beats.
    * - [23:16]
      - first word address
    * - [8:0]
-     - word count (0 to 256)
+     - word count (0 to 511)
 
 Other header bits are ignored. A header with another command is consumed,
 does nothing and sets the L1_CMD_ERROR interrupt flag. Word addresses step by
 one per word and wrap within the target (256 words for banks, 128 for the
-context memory, 256 for tile registers). A LOAD writes its data beats in
+context memory, 256 for tile registers), also past the target's end. A LOAD
+writes its data beats in
 order. A READ returns one beat per word on ``l1_out``, in order, at up to one
 beat per cycle. Commands are carried out in order, and a read after a load
 to the same word returns the loaded data.
@@ -684,6 +692,39 @@ tile, and the L1 port issues read requests only while its 32-entry output
 FIFO has room for every answer in flight.
 
 The load address is 10 bits: target [9:8] and word [7:0].
+
+Latencies and depths
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - tile read-back, request at the tile pins to answer at the tile pins
+     - 5 cycles
+   * - L1 READ, header taken at ``l1_in`` to the first answer taken at
+       ``l1_out``
+     - 18 cycles
+   * - load bus stages from the L1 port to a tile
+     - 3
+   * - read-back return stages to the north end
+     - 4
+   * - quiet time after the last L1 request before a pending start issues
+     - 8 cycles
+   * - core-domain register access over the bridge, seen at the AXI ports
+     - about 28 ``clk`` cycles
+   * - DFE input FIFO
+     - 16 beats
+   * - DFE output FIFO, output register included
+     - 16 beats
+   * - L1 input buffer
+     - 4 beats
+   * - L1 output FIFO
+     - 32 beats
+
+The DFE output FIFO judges fullness at the start of a cycle, so a beat that
+arrives while 16 are held is dropped even if one leaves in the same cycle.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
