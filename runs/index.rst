@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is one run of a make target on the commit named. Slack is setup at
+SS with 5% OCV and 30 ps uncertainty unless the column says otherwise, hold
+at FF. Placement figures use estimated parasitics and ideal clocks. A dash
+means the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - pe-syn-1
+     - before 8b6cd78
+     - synthesis of ``pe`` alone
+     - -66
+     - -
+     - -
+     - -
+     - -
+     - -
+     - pe_synthesis.rst
+   * - pe-syn-2
+     - fefe789
+     - synthesis and trial placement of ``pe`` alone
+     - +11.6 (placed)
+     - 0
+     - -
+     - -
+     - -
+     - 1333.5
+     - pe_synthesis.rst
+   * - row-place-1
+     - 8520837
+     - global placement of ``cgra_row``
+     - +41.0
+     - 0
+     - +24.5 (SS)
+     - -
+     - -
+     - 5223.0
+     - row_trial.rst
+   * - row-place-2
+     - fefe789
+     - global placement of ``cgra_row``
+     - +52.2
+     - 0
+     - -
+     - -
+     - -
+     - 5502.0
+     - row_trial.rst
+   * - top-place-1
+     - 8520837
+     - global placement of ``cgra_top``, spine at 20 um
+     - +65.8
+     - 0
+     - -
+     - 10 cells of congestion, 116% peak
+     - -
+     - -
+     - top_trial.rst
+   * - top-place-2
+     - a7deb3c
+     - global placement of ``cgra_top``, spine at 26.082 um
+     - -131.8
+     - -224.8
+     - -
+     - 29, 0.2% of the die above 100%
+     - -
+     - -
+     - top_trial.rst
