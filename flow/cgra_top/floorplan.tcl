@@ -95,7 +95,18 @@ puts [format "floorplan: east column %.3f um up, %d fin pitches, %.3f um off the
 set core_height [expr {3 * $pitch + $tile_height + $east_shift + 2 * $strip}]
 set core_height [expr {int(ceil($core_height / double($row_height))) * $row_height}]
 set spine [expr {int(floor(($CORE_ASPECT * $core_height - 2 * $tile_width) / $site_width)) * $site_width}]
+
+# Widen the spine to its least width where the tiles leave less, within the outline's tolerance
+set least_spine [expr {int(ceil($SPINE_LEAST_WIDTH * $dbu / $site_width)) * $site_width}]
+if {$spine < $least_spine} {
+  set spine $least_spine
+}
 set core_width [expr {2 * $tile_width + $spine}]
+set aspect [expr {double($core_width) / $core_height}]
+if {abs($aspect / $CORE_ASPECT - 1.0) > $CORE_ASPECT_TOLERANCE} {
+  error [format "floorplan: width to height %.4f is more than %.0f%% off %.4f" $aspect \
+    [expr {100 * $CORE_ASPECT_TOLERANCE}] $CORE_ASPECT]
+}
 make_floorplan $core_width $core_height $margin $dbu
 
 # Place the tiles

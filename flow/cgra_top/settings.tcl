@@ -10,9 +10,11 @@ set TILE_PITCH 90.72
 set CORE_MARGIN 2.16
 set END_STRIP 2.16
 
-# The spine takes all the width that a 2:3 core leaves beside the tiles.
-# At the planned 20 um the spine's rows were 84.5% full after global placement.
+# The spine takes all the width that a 2:3 core leaves beside the tiles, and at least its least width.
+# At 20 um the spine's rows were 84.5% full after global placement and at 17.4 um 90%, against 60% at 26.1 um.
 set CORE_ASPECT [expr {2.0 / 3.0}]
+set CORE_ASPECT_TOLERANCE 0.05
+set SPINE_LEAST_WIDTH 26.082
 set FIN_PITCH 0.027
 set WEST_ORIENTATION MY
 set EAST_ORIENTATION MX

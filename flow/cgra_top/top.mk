@@ -42,8 +42,9 @@ top-netlist:
 	@echo $(TOP)/3_place.v
 
 # Run the top's stages and the tile views on the top's own thread count
-$(TOP)/% $(TILE_VIEWS)/%: PNR_THREADS := $(TOP_THREADS)
-$(TOP)/%: SYNTH_THREADS := $(TOP_THREADS)
+# The settings are private, since a tile stage that they pull in must keep the tile's own.
+$(TOP)/% $(TILE_VIEWS)/%: private PNR_THREADS := $(TOP_THREADS)
+$(TOP)/%: private SYNTH_THREADS := $(TOP_THREADS)
 
 # Write the tile's views, one corner a session, so that no view takes another corner's arcs
 $(TILE_VIEWS)/views.stamp: FORCE $(TILE_SOURCE_DB)
@@ -60,7 +61,7 @@ $(TILE_LEF): $(TILE_LIB)
 # Synthesize the spine with the tile as a black box timed by its slow view
 $(TOP)/1_synth.stamp: FORCE $(TILE_LIB)
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SDC_HELPERS) tools/synth.tcl $(SLOW_STD_LIBS) $(TILE_LIB),$(SYNTH_VERSION) $(SYNTH_DONT_USE))
-$(TOP)/synth/netlist.v: MACRO_LIBS := $(TILE_LIB)
+$(TOP)/synth/netlist.v: private MACRO_LIBS := $(TILE_LIB)
 $(TOP)/synth/netlist.v: $(TOP)/1_synth.stamp
 	$(call synthesize,cgra_top,$(TOP)/synth,$(TOP_RTL),$(TOP_SDC))
 	@grep -m1 "cells$$" $(TOP)/synth/cells.rpt
