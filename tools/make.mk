@@ -55,3 +55,12 @@ define equivalence
 	|| { tail -30 check.log; exit 1; }; \
 	tail -5 check.log; echo "equivalence: $(2) took $${SECONDS} s"
 endef
+
+# Shift patterns through the scan chains of a netlist: 1 folder, 2 testbench top, 3 sources, 4 chain report
+define scan_shift
+	@mkdir -p $(1)
+	@echo "scan shift: $(lastword $(filter %.v,$(3)))"
+	@plusargs=$$(awk '/^chain/ {printf "+length%s=%s +inverting%s=%s ", $$2, $$4, $$2, $$6}' $(4)); \
+	SECONDS=0; timeout 900 poppy sim $(3) --top $(2) -nospecify $$plusargs > $(1)/sim.log 2>&1; status=$$?; \
+	grep "^scan shift\|passed, " $(1)/sim.log; echo "scan shift: took $${SECONDS} s"; exit $$status
+endef
