@@ -35,6 +35,11 @@ set SCAN_ENABLE_PORT scan_en
 set SCAN_PLAIN_CELLS {}
 set SCAN_TIE_CELL TIELOx1_ASAP7_75t_R
 set SCAN_TIE_FANOUT 64
+set SCAN_CHAINS 4
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set SCAN_STRIP_HEIGHT 2.7
+set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 
 # Power grid
 set SUPPLY_PIN_LAYER M6
@@ -53,4 +58,26 @@ set STRAP_M6_OFFSET 0.513
 set SIGNAL_LAYERS M2-M6
 set CLOCK_LAYERS M4-M6
 set PLACE_DENSITY 0.65
+set PORT_BUFFER BUFx2_ASAP7_75t_R
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Clock tree
+set SRAM_CLOCK_PIN clk
+set CLOCK_WIRE_LAYER M5
+set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
+set CTS_BUFFERS {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set CTS_MAX_SKEW 25.0
+
+# Timing repair, in ps
+# Hold keeps 10 ps in hand: about 5 ps that flat timing of the top loses inside the tile, and the rest for extraction.
+set SETUP_MARGIN 10.0
+set HOLD_MARGIN 10.0
+set ECO_HOLD_MARGIN 5.0
+
+# Routing and fill
+set ROUTE_BOTTOM_LAYER M2
+set ROUTE_TOP_LAYER M6
+set FILL_CELLS {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
