@@ -49,7 +49,7 @@ ROW_PLACED_NETLIST := $(ROW)/3_place.v
 ROW_SYNTH_NETLIST := $(ROW)/synth/netlist.v
 
 .PHONY: all synth-row count-row floorplan-row place-row eqcheck-row row-def row-netlist row-synth-netlist FORCE
-all: place-row eqcheck-row
+all: place-row eqcheck-row final-row scan-row
 synth-row: $(ROW_SYNTH_NETLIST)
 floorplan-row: $(ROW)/2_3_grid.odb
 place-row: $(ROW)/3_place.odb
@@ -104,7 +104,123 @@ $(ROW)/eqcheck.pass: $(ROW)/eqcheck.stamp
 	$(call equivalence,$(ROW)/eqcheck,cgra_row,$(ROW_PLACED_NETLIST),$(ROW_RTL),$(ROW)/synth/stages,scan_out,scan_en)
 	@touch $@
 
+# Row tile from stitching to GDS, timed at both corners with a flow SDC that leaves scan_en free
+# Freeing scan_en times the shift paths too, so that they get hold repair.
+ROW_FAST_LIBS := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*)))
+ROW_FLOW_SDC := $(ROW)/flow_func.sdc
+ROW_ROUTE_SDC := $(ROW_FLOW_SDC) constraints/cgra_row/drivers.sdc
+ROW_ROUTE_ENV := $(ROW_ENV) SDC_FILE="$(ROW_ROUTE_SDC)" FAST_LIB_FILES="$(ROW_FAST_LIBS) $(MACRO_LIBS)" \
+  PLATFORM_DIR=$(PLATFORM_DIR)
+ROW_ROUTE_FILES := $(ROW_LAYOUT_FILES) $(FLOW_COMMON)/corners.tcl $(FLOW_COMMON)/timing.tcl \
+  $(FLOW_COMMON)/report.tcl $(ROW_ROUTE_SDC) $(SDC_HELPERS) $(ROW_FAST_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules
+ROW_GDS_FILES := $(PLATFORM_DIR)/KLayout/asap7.lyt $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds))
+ROW_IMAGE := doc/images/cgra_row.png
+
+.PHONY: stitch-row cts-row grt-row route-row eco-row final-row gds-row image-row row-final-def
+stitch-row: $(ROW)/3_2_stitch.odb
+cts-row: $(ROW)/4_cts.odb
+grt-row: $(ROW)/5_1_grt.odb
+route-row: $(ROW)/5_2_route.odb
+eco-row: $(ROW)/6_1_eco.odb
+final-row: $(ROW)/final.gds
+gds-row: $(ROW)/final.gds
+image-row: $(ROW_IMAGE)
+row-final-def:
+	@echo $(ROW)/final.def
+
+$(ROW_FLOW_SDC): constraints/cgra_row/func.sdc
+	@mkdir -p $(@D)
+	@grep -v '^set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+	@! cmp -s $< $@ || { echo "$@: $< has no case analysis on scan_en to free"; rm -f $@; exit 1; }
+
+# Scan stitching by location
+$(ROW)/3_2_stitch.stamp: FORCE $(ROW)/3_place.odb
+	$(call stamp,$(ROW)/3_place.odb $(FLOW_COMMON)/scan_stitch.tcl $(ROW_LAYOUT_FILES),$(PNR_VERSION))
+$(ROW)/3_2_stitch.odb: $(ROW)/3_2_stitch.stamp
+	$(call layout_stage,$(ROW_ENV),$(FLOW_COMMON)/scan_stitch.tcl,$(ROW)/logs/3_2_stitch.log)
+	@grep "^scan stitch" $(ROW)/logs/3_2_stitch.log
+
+# Port buffers, electrical repair and legal placement
+$(ROW)/3_3_detail.stamp: FORCE $(ROW)/3_2_stitch.odb $(ROW_FLOW_SDC)
+	$(call stamp,$(ROW)/3_2_stitch.odb $(FLOW_COMMON)/detail_place.tcl $(ROW_ROUTE_FILES),$(PNR_VERSION))
+$(ROW)/3_3_detail.odb: $(ROW)/3_3_detail.stamp
+	$(call layout_stage,$(ROW_ROUTE_ENV),$(FLOW_COMMON)/detail_place.tcl,$(ROW)/logs/3_3_detail.log)
+	@cat $(ROW)/reports/3_3_detail.summary.rpt
+
+# Clock tree and repair behind it
+$(ROW)/4_cts.stamp: FORCE $(ROW)/3_3_detail.odb $(ROW_FLOW_SDC)
+	$(call stamp,$(ROW)/3_3_detail.odb $(FLOW_COMMON)/cts.tcl $(ROW_ROUTE_FILES),$(PNR_VERSION))
+$(ROW)/4_cts.odb: $(ROW)/4_cts.stamp
+	$(call layout_stage,$(ROW_ROUTE_ENV),$(FLOW_COMMON)/cts.tcl,$(ROW)/logs/4_cts.log)
+	@cat $(ROW)/reports/4_cts.summary.rpt
+
+# Global route, judged before detailed routing
+$(ROW)/5_1_grt.stamp: FORCE $(ROW)/4_cts.odb $(ROW_FLOW_SDC)
+	$(call stamp,$(ROW)/4_cts.odb $(FLOW_COMMON)/global_route.tcl $(ROW_ROUTE_FILES),$(PNR_VERSION))
+$(ROW)/5_1_grt.odb: $(ROW)/5_1_grt.stamp
+	$(call layout_stage,$(ROW_ROUTE_ENV),$(FLOW_COMMON)/global_route.tcl,$(ROW)/logs/5_1_grt.log)
+	@cat $(ROW)/reports/5_1_grt.summary.rpt
+
+# Detailed route
+$(ROW)/5_2_route.stamp: FORCE $(ROW)/5_1_grt.odb
+	$(call stamp,$(ROW)/5_1_grt.odb $(FLOW_COMMON)/detail_route.tcl $(ROW_LAYOUT_FILES),$(PNR_VERSION))
+$(ROW)/5_2_route.odb: $(ROW)/5_2_route.stamp
+	$(call layout_stage,$(ROW_ENV),$(FLOW_COMMON)/detail_route.tcl,$(ROW)/logs/5_2_route.log)
+	@cat $(ROW)/reports/5_2_route.summary.rpt
+
+# Filler cells
+$(ROW)/5_3_fill.stamp: FORCE $(ROW)/5_2_route.odb
+	$(call stamp,$(ROW)/5_2_route.odb $(FLOW_COMMON)/fill.tcl $(ROW_LAYOUT_FILES),$(PNR_VERSION))
+$(ROW)/5_3_fill.odb: $(ROW)/5_3_fill.stamp
+	$(call layout_stage,$(ROW_ENV),$(FLOW_COMMON)/fill.tcl,$(ROW)/logs/5_3_fill.log)
+
+# Timing ECO on the routed layout, which copies it through when nothing fails
+$(ROW)/6_1_eco.stamp: FORCE $(ROW)/5_3_fill.odb $(ROW_FLOW_SDC)
+	$(call stamp,$(ROW)/5_3_fill.odb $(FLOW_COMMON)/eco.tcl $(ROW_ROUTE_FILES),$(PNR_VERSION))
+$(ROW)/6_1_eco.odb: $(ROW)/6_1_eco.stamp
+	$(call layout_stage,$(ROW_ROUTE_ENV),$(FLOW_COMMON)/eco.tcl,$(ROW)/logs/6_1_eco.log)
+	@grep "^eco:" $(ROW)/logs/6_1_eco.log
+
+# Final database, DEF, netlist and parasitics
+$(ROW)/6_final.stamp: FORCE $(ROW)/6_1_eco.odb $(ROW_FLOW_SDC)
+	$(call stamp,$(ROW)/6_1_eco.odb $(FLOW_COMMON)/final.tcl $(ROW_ROUTE_FILES),$(PNR_VERSION))
+$(ROW)/6_final.odb: $(ROW)/6_final.stamp
+	$(call layout_stage,$(ROW_ROUTE_ENV),$(FLOW_COMMON)/final.tcl,$(ROW)/logs/6_final.log)
+	@cat $(ROW)/reports/6_final.summary.rpt
+$(ROW)/final.def $(ROW)/final.v $(ROW)/final.spef: $(ROW)/6_final.odb
+	@test -f $@
+
+# GDS merged from the final DEF and the cells' layouts; the SRAMs have none and stay black boxes
+$(ROW)/final.gds: $(ROW)/final.def $(FLOW_COMMON)/gds_merge.py $(ROW_GDS_FILES)
+	@echo "gds merge: cgra_row"
+	@GDS_DEF=$< GDS_OUT=$@ GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  GDS_CELLS="$(filter %.gds,$(ROW_GDS_FILES))" GDS_BLACK_BOXES="$(MACROS)" \
+	  klayout -zz -r $(FLOW_COMMON)/gds_merge.py > $(ROW)/logs/gds.log 2>&1 || { tail -5 $(ROW)/logs/gds.log; exit 1; }
+	@tail -1 $(ROW)/logs/gds.log
+
+# Layout picture for the documents, generated from the GDS
+$(ROW_IMAGE): $(ROW)/final.gds $(FLOW_COMMON)/layout_image.py
+	@mkdir -p $(@D)
+	@IMAGE_GDS=$< IMAGE_PNG=$@ IMAGE_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp timeout 300 klayout -zz -r $(FLOW_COMMON)/layout_image.py
+
+# Scan shift simulation of the final netlist, with cell models written from the slow Liberty
+# The clock gate is a Liberty cell without a function, so the project's own model stands in for it.
+ROW_SCAN := $(ROW)/scan
+ROW_SCAN_SOURCES := $(ROW_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),sim/$(macro).sv) \
+  tb/scan/cgra_row_scan_tb.sv $(ROW)/final.v
+.PHONY: scan-row
+scan-row: $(ROW_SCAN)/scan.pass
+$(ROW_SCAN)/cells.v: $(STD_LIBS)
+	@mkdir -p $(@D)
+	@timeout 300 yosys -q -p "$(foreach lib,$(STD_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+$(ROW_SCAN)/scan.pass: $(ROW_SCAN_SOURCES) $(ROW)/reports/3_2_stitch.chains.rpt
+	$(call scan_shift,$(ROW_SCAN),cgra_row_scan_tb,$(ROW_SCAN_SOURCES),$(ROW)/reports/3_2_stitch.chains.rpt)
+	@touch $@
+
 FORCE:
+
+# Tile views from the final database
+TILE_SOURCE_DB := $(ROW)/6_final.odb
 
 # Top level, kept in its own include
 -include flow/cgra_top/top.mk
