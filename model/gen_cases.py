@@ -26,7 +26,7 @@ from device import (ID_VALUE, IRQ_DONE, IRQ_L1_CMD_ERROR, OKAY, REG_BANK_OWNER,
                     REG_SEQ_START, REG_SEQ_STATUS, SLVERR, TARGET_BANK0,
                     TARGET_BANK1, TARGET_CONTEXT, TARGET_REGISTERS, l1_header,
                     pattern_register)
-from script import Script
+from script import DFE_EXPECT, Script
 
 COMMAND = "python3 model/gen_cases.py --out tests/cases"
 
@@ -507,6 +507,87 @@ def case_schedule():
     return script
 
 
+# Accumulation with one emit, and steps that take no input
+ACCUMULATE_TAPS = 16
+ACCUMULATE_SKIPPED = (3, 7, 11, 12)
+
+
+def accumulate_program(rng, lane, start, passes, base):
+    width = 16 if lane == LANE_W16 else 8
+    program = Program(start=start, length=ACCUMULATE_TAPS, repeat=passes - 1)
+    for i, address in enumerate(program.addresses()):
+        if i not in ACCUMULATE_SKIPPED:
+            program.in_mask |= 1 << address
+    fill_pass_through(program, rows=range(ROWS - 1), emit=0)
+
+    # Row 7 multiplies the link by a coefficient and emits the last step of each pass
+    row = program.rows[ROWS - 1]
+    row.agu0 = agu_word(base=base, stride=1, length=ACCUMULATE_TAPS)
+    row.pe0_cfg = pe_cfg_word(shift=17 if width == 16 else 9)
+    row.pe1_cfg = pe_cfg_word(shift=16 if width == 16 else 8, shuffle=1)
+    coefficient_range = 1 << (width - 4)
+    for i, address in enumerate(program.addresses()):
+        acc = ACC_LOAD if i == 0 else ACC_SUB if i == 9 else ACC_ADD
+        row.contexts[address] = Context(
+            e0=element(OP_CMUL, lane, SRC_LINK_LO, SRC_BANK0_LO, acc=acc),
+            e1=element(OP_CMULC, lane, SRC_LINK_HI, SRC_BANK0_HI, acc=acc),
+            bank0=BANK_READ, emit=1 if i == ACCUMULATE_TAPS - 1 else 0)
+        word = 0
+        for j in range(64 // width):
+            part = rng.randrange(-coefficient_range, coefficient_range)
+            word |= (part & ((1 << width) - 1)) << (width * j)
+        row.bank_words[0][base + i] = word
+    return finish_program(program)
+
+
+# Expect the beats of steps that run on input queued before the start
+def start_on_queued_beats(script):
+    before = len(script.device.dfe_out)
+    script.start()
+    for value in script.device.dfe_out[before:]:
+        script._word(DFE_EXPECT, 0, value)
+        script.counts["dfe_expect"] += 1
+
+
+def case_accumulate():
+    rng = random.Random(12)
+    script = Script("accumulate", COMMAND,
+                    "16-step accumulations that emit on their last step only, "
+                    "with four steps of each pass taking no DFE input, and input "
+                    "beats that stay in the FIFO for the next program")
+    skipped = len(ACCUMULATE_SKIPPED)
+
+    for lane, start, passes, base in ((LANE_W16, 64, 4, 32), (LANE_W8, 90, 3, 64)):
+        program = accumulate_program(rng, lane, start, passes, base)
+        consumed = (ACCUMULATE_TAPS - skipped) * passes
+        spare = 6
+        beats = [random_beat(rng) for _ in range(consumed + spare)]
+        script.comment(f"{'W16' if lane == LANE_W16 else 'W8'}: {passes} passes of "
+                       f"{ACCUMULATE_TAPS} steps, {consumed} beats in, {passes} out, "
+                       f"16 beats queued before the start")
+        script.configure(program)
+        script.wait_idle()
+        script.dfe_send(beats[:16])
+        script.wait_cycles(40)
+        start_on_queued_beats(script)
+        script.dfe_send(beats[16:])
+        script.wait_idle()
+
+        script.comment(f"the {spare} spare beats wait in the input FIFO for a "
+                       f"pass-through program")
+        drain = Program(start=120, length=1, repeat=spare - 1)
+        drain.consume_all()
+        fill_pass_through(drain)
+        script.configure(finish_program(drain))
+        start_on_queued_beats(script)
+        script.wait_idle()
+
+    script.axi_read(REG_IRQ_STATUS, expect=(IRQ_DONE, OKAY))
+    script.axi_write(REG_IRQ_STATUS, IRQ_DONE)
+    script.end()
+    return script
+
+
 # Register map
 def core_registers():
     registers = [REG_SEQ_CTRL, REG_SEQ_STATUS, REG_SEQ_START, REG_SEQ_LENGTH,
@@ -605,6 +686,7 @@ CASES = {
     "loads": case_loads,
     "schedule": case_schedule,
     "registers": case_registers,
+    "accumulate": case_accumulate,
 }
 
 

@@ -206,6 +206,8 @@ def schedule_rule_rejections():
     check(small_program(good + [idle] * 3, repeat=3))
     raises("read 3 steps after write", "rule 1",
            lambda: check(small_program([rf_write(2), idle, idle, rf_read(2)])))
+    raises("own element reads 5 steps after write", "rule 1",
+           lambda: check(small_program([rf_write(2)] + [idle] * 4 + [rf_read(2)])))
     raises("other element reads 5 steps after write", "rule 1",
            lambda: check(small_program([rf_write(4)] + [idle] * 4 + [rf_read(4, False)])))
     across = [rf_read(1), idle, idle, rf_write(1)]
