@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=backpressure",
-      "+test=program_races"
+      "+test=program_races",
+      "+test=accumulate"
     ],
     "instance": "dut.g_row[0].u_row"
   },

@@ -78,7 +78,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=backpressure",
-      "+test=program_races"
+      "+test=program_races",
+      "+test=accumulate"
     ]
   },
   "spec": "doc/plan.rst",
