@@ -79,3 +79,13 @@ means the stage does not give the figure.
      - -
      - -
      - top_trial.rst
+   * - top-place-3
+     - b4db72c and the port and sequencer seating
+     - global placement of ``cgra_top``, spine at 26.082 um beside 112.32 um tiles
+     - +90.8
+     - 0
+     - -
+     - 19
+     - -
+     - 5448.6 (spine cells)
+     - top_place.rst

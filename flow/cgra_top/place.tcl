@@ -20,9 +20,31 @@ fail_on "unconstrained endpoints" [unconstrained_endpoints $report.unconstrained
 fail_on "tile placement" [check_tiles $block]
 fail_on "supply pins" [unconnected_supplies $block]
 
+# Seat the port registers beside their pins in the spine's end rows
+source [file dirname [info script]]/guides.tcl
+set tiles [find_tiles $block]
+set spine_lx [[[dict get $tiles [lindex $WEST_ROWS 0]] getBBox] xMax]
+set spine_ux [[[dict get $tiles [lindex $EAST_ROWS 0]] getBBox] xMin]
+set seated [seat_port_registers $block $spine_lx $spine_ux $PORT_REGISTER_ROWS]
+puts "place: [llength $seated] port registers seated beside their pins"
+
+# Seat the sequencer's registers at the south end, beside row 0's link inputs and the DFE input FIFO
+set core [$block getCoreArea]
+set south_box [list $spine_lx [expr {[$core yMin] + round($SEQUENCER_SEAT_LOW * $dbu)}] \
+  $spine_ux [expr {[$core yMin] + round($SEQUENCER_SEAT_HIGH * $dbu)}]]
+set sequencer [seat_unit $block $SEQUENCER_REGISTERS $south_box]
+puts "place: [llength $sequencer] sequencer registers seated at the south end"
+lappend seated {*}$sequencer
+
 # Place the spine's cells and connect those that repair added
 global_placement -timing_driven -density $PLACE_DENSITY
 global_connect
+
+# Free the seated registers for legalization and repair
+foreach name $seated {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
 fail_on "tile placement after global placement" [check_tiles $block]
 fail_on "supply pins after global placement" [unconnected_supplies $block]
 foreach net {VDD VSS} {
