@@ -33,6 +33,14 @@ set SCAN_PLAIN_CELLS {DFFASRHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx
 set SCAN_TIE_CELL TIELOx1_ASAP7_75t_R
 set SCAN_TIE_FANOUT 64
 
+# The spine's chains, by clock port, since no chain may mix clk and axi_aclk registers
+# Chains 32 to 35 have their ports at the south end and 36 to 39 at the north end, beside the AXI slave.
+set SCAN_SPINE_CHAINS {clk {32 33 34 35 36 37 38} axi_aclk {39}}
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set SCAN_STRIP_HEIGHT 2.7
+set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
+
 # Pins
 set PIN_LAYERS_HORIZONTAL {M4 M6}
 set PIN_LAYERS_VERTICAL {M5 M7}
@@ -72,3 +80,19 @@ set SEQUENCER_SEAT_LOW 8.0
 set SEQUENCER_SEAT_HIGH 40.0
 set SLVT_SHARE_LIMIT 28
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set PORT_BUFFER BUFx2_ASAP7_75t_R
+set SETUP_MARGIN 10.0
+set HOLD_MARGIN 10.0
+set ECO_HOLD_MARGIN 5.0
+
+# Clock tree
+set CLOCK_WIRE_LAYER M5
+set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
+set CTS_BUFFERS {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set CTS_MAX_SKEW 30.0
+set AXI_CLOCK_PORT axi_aclk
+set AXI_DELAY_BUFFER BUFx4_ASAP7_75t_R
+set AXI_DELAY_STEP 20.0
+set AXI_DELAY_LIMIT 40
+set BRIDGE_REGISTERS u_bridge.*
+set CLOCK_PORT_GROUPS {dfe {dfe_in_* dfe_out_*} l1 {l1_in_* l1_out_*} axil {axil_* irq}}

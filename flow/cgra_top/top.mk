@@ -114,3 +114,49 @@ $(TOP_IMAGE): $(TOP)/3_place.def flow/cgra_top/image.tcl
 	  QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_splash flow/cgra_top/image.tcl > $(TOP)/logs/image.log 2>&1 \
 	  || { tail -5 $(TOP)/logs/image.log; exit 1; }
 	@grep "^image:" $(TOP)/logs/image.log
+
+# Top from stitching to GDS, timed at both corners with a flow SDC that leaves scan_en free
+# Freeing scan_en times the shift paths too, so that they get hold repair.
+TOP_FLOW_SDC := $(TOP)/flow_func.sdc
+TOP_FAST_LIBS := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*)))
+TOP_ROUTE_ENV := $(TOP_ENV) SDC_FILE="$(TOP_FLOW_SDC)" FAST_LIB_FILES="$(TOP_FAST_LIBS) $(TILE_VIEWS)/cgra_row_FF.lib" \
+  PLATFORM_DIR=$(PLATFORM_DIR)
+TOP_ROUTE_FILES := $(TOP_LAYOUT_FILES) $(FLOW_COMMON)/corners.tcl $(FLOW_COMMON)/timing.tcl $(FLOW_COMMON)/report.tcl \
+  $(TOP_FLOW_SDC) $(SDC_HELPERS) $(TOP_FAST_LIBS) $(TILE_VIEWS)/cgra_row_FF.lib $(PLATFORM_DIR)/rcx_patterns.rules
+
+.PHONY: stitch-top detail-top cts-top grt-top route-top eco-top final-top gds-top
+stitch-top: $(TOP)/3_2_stitch.odb
+detail-top: $(TOP)/3_3_detail.odb
+cts-top: $(TOP)/4_cts.odb
+grt-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/6_1_eco.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/final.gds
+
+$(TOP_FLOW_SDC): $(TOP_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+	@! cmp -s $< $@ || { echo "$@: $< has no case analysis on scan_en to free"; rm -f $@; exit 1; }
+
+# Spine scan chains by clock and location
+$(TOP)/3_2_stitch.stamp: FORCE $(TOP)/3_place.odb
+	$(call stamp,$(TOP)/3_place.odb flow/cgra_top/scan_stitch.tcl $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+$(TOP)/3_2_stitch.odb: $(TOP)/3_2_stitch.stamp
+	$(call layout_stage,$(TOP_ENV),flow/cgra_top/scan_stitch.tcl,$(TOP)/logs/3_2_stitch.log)
+	@grep "^scan stitch" $(TOP)/logs/3_2_stitch.log
+
+# Port buffers, electrical repair and legal placement
+$(TOP)/3_3_detail.stamp: FORCE $(TOP)/3_2_stitch.odb $(TOP_FLOW_SDC)
+	$(call stamp,$(TOP)/3_2_stitch.odb $(FLOW_COMMON)/detail_place.tcl $(TOP_ROUTE_FILES),$(PNR_VERSION))
+$(TOP)/3_3_detail.odb: $(TOP)/3_3_detail.stamp
+	$(call layout_stage,$(TOP_ROUTE_ENV),$(FLOW_COMMON)/detail_place.tcl,$(TOP)/logs/3_3_detail.log)
+	@cat $(TOP)/reports/3_3_detail.summary.rpt
+
+# Clock trees, the AXI tree matched at the bridge, and repair behind them
+$(TOP)/4_cts.stamp: FORCE $(TOP)/3_3_detail.odb $(TOP_FLOW_SDC)
+	$(call stamp,$(TOP)/3_3_detail.odb flow/cgra_top/cts.tcl flow/cgra_top/clock_report.tcl $(TOP_ROUTE_FILES),$(PNR_VERSION))
+$(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
+	$(call layout_stage,$(TOP_ROUTE_ENV),flow/cgra_top/cts.tcl,$(TOP)/logs/4_cts.log)
+	@grep "^cts:" $(TOP)/logs/4_cts.log
+	@cat $(TOP)/reports/4_cts.summary.rpt $(TOP)/reports/4_cts.clocks.rpt

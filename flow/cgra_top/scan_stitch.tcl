@@ -1,0 +1,173 @@
+# Spine scan chains by clock and location
+source $::env(SETTINGS)
+source $::env(FLOW_COMMON)/libraries.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the clock port behind a flop, through clock gates, buffers and inverters
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set cell [$driver getInst]
+    set clock_pin [$cell findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      set clock_pin [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    }
+    set net [$clock_pin getNet]
+  }
+  return none
+}
+
+# Find the gate or net that clocks a flop, to count where a chain changes branch
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Collect the spine's scan flops by clock port, with their places
+array set flops {}
+foreach inst [$block getInsts] {
+  if {![string match "SDF*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port $inst]
+  if {![dict exists $SCAN_SPINE_CHAINS $port]} {
+    error "scan stitch: [$inst getName] is clocked from $port, which has no chains"
+  }
+  lassign [$inst getLocation] x y
+  lappend flops($port) [list $inst $x $y]
+}
+
+# Order each clock's flops in a serpentine over strips of rows, south to north
+proc serpentine {entries strip} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set band [expr {$y / $strip}]
+    lappend keyed [list [expr {$band % 2 ? -$x : $x}] $band $inst]
+  }
+  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+}
+set strip [expr {round($SCAN_STRIP_HEIGHT * $dbu)}]
+
+# Cut each clock's order into balanced chains and stitch them from their ports
+set report [open $::env(REPORTS_DIR)/3_2_stitch.chains.rpt w]
+set lengths {}
+dict for {port chains} $SCAN_SPINE_CHAINS {
+  if {![info exists flops($port)]} {
+    error "scan stitch: no scan flops on $port"
+  }
+  set ordered [serpentine $flops($port) $strip]
+  set count [llength $ordered]
+  set start 0
+  foreach chain $chains index [lsearch -all $chains *] {
+    set length [expr {$count / [llength $chains] + ($index < $count % [llength $chains] ? 1 : 0)}]
+    set members [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # Feed the first flop from the chain's scan input
+    set in_port [$block findBTerm "$SCAN_IN_PORT\[$chain\]"]
+    set out_port [$block findBTerm "$SCAN_OUT_PORT\[$chain\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+      error "scan stitch: no ports for chain $chain"
+    }
+    set previous [$in_port getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "$SCAN_IN_PORT\[$chain\]"]
+      $in_port connect $previous
+    }
+
+    # Link each flop's QN to the next flop's SI
+    set changes 0
+    set branch [clock_branch [lindex $members 0]]
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set qn [$inst findITerm QN]
+      set previous [$qn getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        $qn connect $previous
+      }
+      set here [clock_branch $inst]
+      if {$here ne $branch} {
+        incr changes
+        set branch $here
+      }
+    }
+
+    # Drive the scan output through a buffer beside the last flop, in place of the constant that held it
+    # The buffer keeps the wire to the pin off the last flop's functional paths.
+    set last [lindex $members end]
+    set buffer [odb::dbInst_create $block [$db findMaster $SCAN_OUT_BUFFER] "scan_out_buffer_$chain"]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set out_net [odb::dbNet_create $block "scan_out_buffer_$chain"]
+    [$buffer findITerm Y] connect $out_net
+    $out_port disconnect
+    $out_port connect $out_net
+    $buffer setDoNotTouch 1
+
+    # Every flop inverts, since the scan flop has QN only
+    set inverting [expr {$length % 2}]
+    lappend lengths $length
+    set first_y [expr {[lindex [[lindex $members 0] getLocation] 1] / double($dbu)}]
+    set last_y [expr {[lindex [$last getLocation] 1] / double($dbu)}]
+    puts [format "scan stitch: chain %d on %s has %d flops from y=%.1f to %.1f um, %s, %d clock-gate branch changes" \
+      $chain $port $length $first_y $last_y [expr {$inverting ? {inverting} : {not inverting}}] $changes]
+    puts $report "chain $chain length $length inverting $inverting clock $port branch_changes $changes first [[lindex $members 0] getName] last [$last getName]"
+  }
+}
+close $report
+
+# Remove the constant cells and buffers that drive nothing any longer
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match "TIE*" $master] && ![string match "BUF*" $master] || [string match "scan_out_buffer_*" [$inst getName]]} {
+      continue
+    }
+    set loads -1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        set output $net
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set again 1
+    }
+  }
+}
+puts "scan stitch: [llength $lengths] spine chains of [join $lengths {, }] flops, $removed constant cells and buffers removed"
+
+write_db $::env(RESULTS_DIR)/3_2_stitch.odb
