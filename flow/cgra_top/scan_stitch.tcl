@@ -85,8 +85,14 @@ dict for {port chains} $SCAN_SPINE_CHAINS {
     set members [lrange $ordered $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # Feed the first flop from the chain's scan input
+    # Run a chain whose ports lie at the south end from north to south, so that it ends beside its pins
     set in_port [$block findBTerm "$SCAN_IN_PORT\[$chain\]"]
+    lassign [$in_port getFirstPinLocation] found pin_x pin_y
+    if {$pin_y < ([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2} {
+      set members [lreverse $members]
+    }
+
+    # Feed the first flop from the chain's scan input
     set out_port [$block findBTerm "$SCAN_OUT_PORT\[$chain\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
       error "scan stitch: no ports for chain $chain"

@@ -39,7 +39,7 @@ set SCAN_SPINE_CHAINS {clk {32 33 34 35 36 37 38} axi_aclk {39}}
 set SCAN_IN_PORT scan_in
 set SCAN_OUT_PORT scan_out
 set SCAN_STRIP_HEIGHT 2.7
-set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
+set SCAN_OUT_BUFFER BUFx4_ASAP7_75t_R
 
 # Pins
 set PIN_LAYERS_HORIZONTAL {M4 M6}
@@ -96,3 +96,8 @@ set AXI_DELAY_STEP 20.0
 set AXI_DELAY_LIMIT 40
 set BRIDGE_REGISTERS u_bridge.*
 set CLOCK_PORT_GROUPS {dfe {dfe_in_* dfe_out_*} l1 {l1_in_* l1_out_*} axil {axil_* irq}}
+
+# Routing, signals on M2 to M7 under the grid's M8 and M9
+set ROUTE_BOTTOM_LAYER M2
+set ROUTE_TOP_LAYER M7
+set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

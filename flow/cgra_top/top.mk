@@ -160,3 +160,50 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	$(call layout_stage,$(TOP_ROUTE_ENV),flow/cgra_top/cts.tcl,$(TOP)/logs/4_cts.log)
 	@grep "^cts:" $(TOP)/logs/4_cts.log
 	@cat $(TOP)/reports/4_cts.summary.rpt $(TOP)/reports/4_cts.clocks.rpt
+
+# Global route, judged before detailed routing
+$(TOP)/5_1_grt.stamp: FORCE $(TOP)/4_cts.odb $(TOP_FLOW_SDC)
+	$(call stamp,$(TOP)/4_cts.odb $(FLOW_COMMON)/global_route.tcl $(TOP_ROUTE_FILES),$(PNR_VERSION))
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
+	$(call layout_stage,$(TOP_ROUTE_ENV),$(FLOW_COMMON)/global_route.tcl,$(TOP)/logs/5_1_grt.log)
+	@cat $(TOP)/reports/5_1_grt.summary.rpt
+
+# Detailed route
+$(TOP)/5_2_route.stamp: FORCE $(TOP)/5_1_grt.odb
+	$(call stamp,$(TOP)/5_1_grt.odb $(FLOW_COMMON)/detail_route.tcl $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
+	$(call layout_stage,$(TOP_ENV),$(FLOW_COMMON)/detail_route.tcl,$(TOP)/logs/5_2_route.log)
+	@cat $(TOP)/reports/5_2_route.summary.rpt
+
+# Filler cells
+$(TOP)/5_3_fill.stamp: FORCE $(TOP)/5_2_route.odb
+	$(call stamp,$(TOP)/5_2_route.odb $(FLOW_COMMON)/fill.tcl $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+$(TOP)/5_3_fill.odb: $(TOP)/5_3_fill.stamp
+	$(call layout_stage,$(TOP_ENV),$(FLOW_COMMON)/fill.tcl,$(TOP)/logs/5_3_fill.log)
+
+# Timing ECO on the routed layout, which copies it through when nothing fails
+$(TOP)/6_1_eco.stamp: FORCE $(TOP)/5_3_fill.odb $(TOP_FLOW_SDC)
+	$(call stamp,$(TOP)/5_3_fill.odb $(FLOW_COMMON)/eco.tcl $(TOP_ROUTE_FILES),$(PNR_VERSION))
+$(TOP)/6_1_eco.odb: $(TOP)/6_1_eco.stamp
+	$(call layout_stage,$(TOP_ROUTE_ENV),$(FLOW_COMMON)/eco.tcl,$(TOP)/logs/6_1_eco.log)
+	@grep "^eco:" $(TOP)/logs/6_1_eco.log
+
+# Final database, DEF, netlist and parasitics
+$(TOP)/6_final.stamp: FORCE $(TOP)/6_1_eco.odb $(TOP_FLOW_SDC)
+	$(call stamp,$(TOP)/6_1_eco.odb $(FLOW_COMMON)/final.tcl $(TOP_ROUTE_FILES),$(PNR_VERSION))
+$(TOP)/6_final.odb: $(TOP)/6_final.stamp
+	$(call layout_stage,$(TOP_ROUTE_ENV),$(FLOW_COMMON)/final.tcl,$(TOP)/logs/6_final.log)
+	@cat $(TOP)/reports/6_final.summary.rpt
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/6_final.odb
+	@test -f $@
+
+# GDS merged from the final DEF, the cells' layouts and the tile's GDS, whose SRAMs stay black boxes
+# The reader finds LEFs from the DEF's folder, so the tile's abstract goes by its full path.
+TOP_GDS_FILES := $(PLATFORM_DIR)/KLayout/asap7.lyt $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)) \
+  $(ROW)/final.gds
+$(TOP)/final.gds: $(TOP)/final.def $(FLOW_COMMON)/gds_merge.py $(TOP_GDS_FILES) $(TILE_LEF)
+	@echo "gds merge: cgra_top"
+	@GDS_DEF=$< GDS_OUT=$@ GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(abspath $(TILE_LEF))" \
+	  GDS_CELLS="$(filter %.gds,$(TOP_GDS_FILES))" GDS_BLACK_BOXES="$(MACROS)" \
+	  klayout -zz -r $(FLOW_COMMON)/gds_merge.py > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP)/logs/gds.log
