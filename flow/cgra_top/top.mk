@@ -207,3 +207,18 @@ $(TOP)/final.gds: $(TOP)/final.def $(FLOW_COMMON)/gds_merge.py $(TOP_GDS_FILES) 
 	  GDS_CELLS="$(filter %.gds,$(TOP_GDS_FILES))" GDS_BLACK_BOXES="$(MACROS)" \
 	  klayout -zz -r $(FLOW_COMMON)/gds_merge.py > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; exit 1; }
 	@tail -1 $(TOP)/logs/gds.log
+
+# Flat timing of both levels with extracted parasitics, each mode at SS and FF
+TOP_FLAT := $(TOP)/flat
+TOP_FLAT_FILES := flow/cgra_top/flat_timing.tcl $(TOP)/final.v $(TOP)/final.spef $(ROW)/final.v $(ROW)/final.spef \
+  constraints/cgra_top/func.sdc constraints/cgra_top/shift.sdc $(SDC_HELPERS)
+TOP_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_FLAT)/$(mode)_$(corner).summary.rpt))
+.PHONY: flat-top
+flat-top: $(TOP_FLAT_RUNS)
+	@cat $^
+$(TOP_FLAT)/%.summary.rpt: $(TOP_FLAT_FILES)
+	$(call layout_stage,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_SDC=constraints/cgra_top/$(word 1,$(subst _, ,$*)).sdc FLAT_REPORTS=$(TOP_FLAT) \
+	  LIB_FILES="$(if $(filter SS,$(word 2,$(subst _, ,$*))),$(SLOW_STD_LIBS),$(TOP_FAST_LIBS)) $(MACRO_LIBS)" \
+	  TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(ROW)/final.v TILE_SPEF=$(ROW)/final.spef,\
+	  flow/cgra_top/flat_timing.tcl,$(TOP_FLAT)/logs/$*.log)
