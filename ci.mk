@@ -18,7 +18,7 @@ ci:
 	}; \
 	step design-files python3 scripts/design_files.py; \
 	step row-function signoff run signoff/cgra_row.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_SIGNOFF)/cgra_row.function; \
-	step top-function signoff run signoff/cgra_top.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_SIGNOFF)/cgra_top.function; \
+	step top-function signoff run signoff/cgra_top.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_SIGNOFF)/cgra_top.function; \
 	if step row-place $(MAKE) --no-print-directory place-row; then \
 	  step row-floorplan openroad -python -no_splash -exit scripts/check_floorplan.py \
 	    --def $(ROW_PLACED_DEF) --netlist $(ROW_SYNTH_NETLIST); \
