@@ -45,6 +45,8 @@ proc clock_domain {inst} {
 }
 
 # Cut the order into balanced chains, south to north
+# Links cross clock-gate branches of the one clock without lockup latches: the tree bounds
+# their skew, and hold repair on the shift paths covers the rest.
 set chains $SCAN_CHAINS
 set report [open $::env(REPORTS_DIR)/3_2_stitch.chains.rpt w]
 set lengths {}
