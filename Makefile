@@ -139,6 +139,8 @@ $(ROW)/3_2_stitch.stamp: FORCE $(ROW)/3_place.odb
 $(ROW)/3_2_stitch.odb: $(ROW)/3_2_stitch.stamp
 	$(call layout_stage,$(ROW_ENV),$(FLOW_COMMON)/scan_stitch.tcl,$(ROW)/logs/3_2_stitch.log)
 	@grep "^scan stitch" $(ROW)/logs/3_2_stitch.log
+$(ROW)/reports/3_2_stitch.chains.rpt: $(ROW)/3_2_stitch.odb
+	@test -f $@
 
 # Port buffers, electrical repair and legal placement
 $(ROW)/3_3_detail.stamp: FORCE $(ROW)/3_2_stitch.odb $(ROW_FLOW_SDC)
