@@ -540,8 +540,14 @@ def accumulate_program(rng, lane, start, passes, base):
     return finish_program(program)
 
 
-# Expect the beats of steps that run on input queued before the start
-def start_on_queued_beats(script):
+# Write every sequencer register, so that a case played after another starts from known values
+def clear_sequencer(script):
+    for address in (REG_SEQ_START, REG_SEQ_LENGTH, REG_SEQ_REPEAT, REG_SEQ_BANKS) + tuple(REG_SEQ_IN_MASK):
+        script.axi_write(address, 0)
+
+
+# Expect the beats of steps that run at the start, on queued input or on none
+def start_expecting_output(script):
     before = len(script.device.dfe_out)
     script.start()
     for value in script.device.dfe_out[before:]:
@@ -556,6 +562,7 @@ def case_accumulate():
                     "with four steps of each pass taking no DFE input, and input "
                     "beats that stay in the FIFO for the next program")
     skipped = len(ACCUMULATE_SKIPPED)
+    clear_sequencer(script)
 
     for lane, start, passes, base in ((LANE_W16, 64, 4, 32), (LANE_W8, 90, 3, 64)):
         program = accumulate_program(rng, lane, start, passes, base)
@@ -569,7 +576,7 @@ def case_accumulate():
         script.wait_idle()
         script.dfe_send(beats[:16])
         script.wait_cycles(40)
-        start_on_queued_beats(script)
+        start_expecting_output(script)
         script.dfe_send(beats[16:])
         script.wait_idle()
 
@@ -579,8 +586,109 @@ def case_accumulate():
         drain.consume_all()
         fill_pass_through(drain)
         script.configure(finish_program(drain))
-        start_on_queued_beats(script)
+        start_expecting_output(script)
         script.wait_idle()
+
+    script.axi_read(REG_IRQ_STATUS, expect=(IRQ_DONE, OKAY))
+    script.axi_write(REG_IRQ_STATUS, IRQ_DONE)
+    script.end()
+    return script
+
+
+# Accumulator lanes in every row and element
+LANE_LOG = 100
+
+
+def preload_program(start, constants, rng):
+    """Eight steps in which every row copies its bank 0 words 0 to 7 into both register files."""
+    program = Program(start=start, length=8)
+    for row in program.rows:
+        row.agu0 = agu_word(base=0, stride=1, length=8)
+        for k in range(8):
+            low, high = constants.get(k, (rng.getrandbits(32), rng.getrandbits(32)))
+            row.bank_words[0][k] = beat(low, high)
+        for k, address in enumerate(program.addresses()):
+            row.contexts[address] = Context(
+                e0=element(OP_PASS, a=SRC_BANK0_LO, wa=k),
+                e1=element(OP_PASS, a=SRC_BANK0_HI, wa=k), bank0=BANK_READ)
+    return finish_program(program)
+
+
+def lane_program(start, steps0, steps1, shift, rng):
+    """Every row runs the same register-file products and logs each result to bank 1."""
+    program = Program(start=start, length=len(steps0))
+    for row in program.rows:
+        row.agu1 = agu_word(base=LANE_LOG, stride=1, length=256)
+        row.pe0_cfg = pe_cfg_word(shift=shift, shuffle=rng.randrange(8))
+        row.pe1_cfg = pe_cfg_word(shift=shift, shuffle=rng.randrange(8))
+        for address, first, second in zip(program.addresses(), steps0, steps1):
+            elements = [element(op, lane, SRC_RF_OWN, SRC_RF_OWN, ra=ra, rb=rb, acc=acc)
+                        for op, lane, ra, rb, acc in (first, second)]
+            row.contexts[address] = Context(e0=elements[0], e1=elements[1],
+                                            bank1=BANK_WRITE, emit=1)
+    return finish_program(program)
+
+
+def small_lane_steps(rng, count):
+    steps = []
+    for i in range(count):
+        if i % 4 == 0:
+            lane = LANE_W16 if i % 8 == 0 else LANE_W8
+        op = (OP_MUL, OP_CMUL, OP_CMULC)[rng.randrange(3)]
+        acc = ACC_LOAD if i % 4 == 0 else (ACC_ADD, ACC_SUB)[rng.randrange(2)]
+        steps.append((op, lane, rng.randrange(8), rng.randrange(8), acc))
+    return steps
+
+
+def saturating_w8_steps(ops):
+    steps = []
+    for op in ops:
+        for acc in (ACC_ADD, ACC_SUB):
+            steps += [(op, LANE_W8, 2, 3, ACC_LOAD)] + [(op, LANE_W8, 2, 3, acc)] * 19
+    return steps
+
+
+def case_lanes():
+    rng = random.Random(21)
+    script = Script("lanes", COMMAND,
+                    "the same products in every row and element: lane carries of "
+                    "small sums without rounding, 40-bit and 20-bit saturation in "
+                    "both directions in every lane, every result logged to bank 1")
+
+    def run_and_log(program, name):
+        script.comment(name)
+        script.configure(program)
+        start_expecting_output(script)
+        script.wait_idle()
+        if program.rows[0].agu1:
+            for r in range(ROWS):
+                script.l1_read(r, TARGET_BANK1, LANE_LOG, program.steps())
+            script.wait_idle()
+
+    clear_sequencer(script)
+    small = {k: (c16(rng.randrange(-9, 10), rng.randrange(-9, 10)),
+                 c8(*[rng.randrange(-6, 7) for _ in range(4)])) for k in range(8)}
+    for k in range(0, 8, 2):
+        small[k] = (small[k][1], small[k][0])
+    run_and_log(preload_program(0, small, rng), "small lanes into every register file")
+    run_and_log(lane_program(8, small_lane_steps(rng, 32), small_lane_steps(rng, 32), 0, rng),
+                "32 steps of small products without rounding, so a lane carry shows")
+
+    large = dict(RF_INIT_CONSTANTS_ROW4)
+    large[2] = (c8(-128, -128, -128, -128), c8(-128, -128, -128, -128))
+    large[3] = (c8(-128, 127, 127, -128), c8(-128, 127, 127, -128))
+    run_and_log(preload_program(40, large, rng), "extreme lanes into every register file")
+    sequence0 = [(OP_MUL, LANE_W32, 4, 5, ACC_LOAD), (OP_CMUL, LANE_W16, 6, 7, ACC_ADD),
+                 (OP_MUL, LANE_W16, 0, 0, ACC_SUB), (OP_CMUL, LANE_W16, 6, 7, ACC_ADD),
+                 (OP_CMUL, LANE_W16, 6, 7, ACC_SUB)]
+    sequence1 = [(OP_MUL, LANE_W32, 4, 5, ACC_LOAD), (OP_CMUL, LANE_W16, 6, 7, ACC_SUB),
+                 (OP_MUL, LANE_W16, 0, 0, ACC_ADD), (OP_CMUL, LANE_W16, 6, 7, ACC_SUB),
+                 (OP_CMULC, LANE_W16, 6, 7, ACC_ADD)]
+    run_and_log(lane_program(48, sequence0 + sequence1, sequence1 + sequence0, 25, rng),
+                "40-bit saturation, preloaded through a W32 product")
+    run_and_log(lane_program(0, saturating_w8_steps((OP_CMUL, OP_CMULC)),
+                             saturating_w8_steps((OP_CMULC, OP_CMUL)), 13, rng),
+                "20-bit saturation of every W8 lane, up and down")
 
     script.axi_read(REG_IRQ_STATUS, expect=(IRQ_DONE, OKAY))
     script.axi_write(REG_IRQ_STATUS, IRQ_DONE)
@@ -687,6 +795,7 @@ CASES = {
     "schedule": case_schedule,
     "registers": case_registers,
     "accumulate": case_accumulate,
+    "lanes": case_lanes,
 }
 
 
