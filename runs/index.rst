@@ -89,3 +89,13 @@ means the stage does not give the figure.
      - -
      - 5448.6 (spine cells)
      - top_place.rst
+   * - row-route-1
+     - 13222e9
+     - detailed route, GDS and whole sign-off of ``cgra_row`` (SIGNOFF OPEN)
+     - +34.1 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 5582.5
+     - cgra_row_layout.rst
