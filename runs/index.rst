@@ -90,7 +90,7 @@ means the stage does not give the figure.
      - 5448.6 (spine cells)
      - top_place.rst
    * - row-route-1
-     - 13222e9
+     - 469f7e6
      - detailed route, GDS and whole sign-off of ``cgra_row`` (SIGNOFF OPEN)
      - +34.1 (sign-off)
      - 0
