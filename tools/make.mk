@@ -9,6 +9,7 @@ EQ_VERSION := $(shell eqcheck --version 2>&1)
 # Scripts behind the recipes, which the stage stamps record
 SYNTH_SCRIPTS := tools/synth.tcl
 EQ_SCRIPTS := tools/eqcheck_job.tcl
+PNR_HOOKS := tools/layout_hooks.tcl
 
 # Thread counts
 SYNTH_THREADS ?= 8
@@ -37,7 +38,7 @@ endef
 define layout_stage
 	@mkdir -p $(dir $(3))
 	@echo "layout: $(notdir $(basename $(3)))"
-	@SECONDS=0; $(1) laypnr -threads $(PNR_THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
+	@SECONDS=0; $(1) LAYOUT_HOOKS=$(PNR_HOOKS) laypnr -threads $(PNR_THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
 	|| { grep -E "^Error|ERROR" $(3) | tail -20; exit 1; }; \
 	echo "layout: $(notdir $(basename $(3))) took $${SECONDS} s" | tee -a $(dir $(3))../times.log
 endef
