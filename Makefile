@@ -112,7 +112,7 @@ ROW_ROUTE_SDC := $(ROW_FLOW_SDC) constraints/cgra_row/drivers.sdc
 ROW_ROUTE_ENV := $(ROW_ENV) SDC_FILE="$(ROW_ROUTE_SDC)" FAST_LIB_FILES="$(ROW_FAST_LIBS) $(MACRO_LIBS)" \
   PLATFORM_DIR=$(PLATFORM_DIR)
 ROW_ROUTE_FILES := $(ROW_LAYOUT_FILES) $(FLOW_COMMON)/corners.tcl $(FLOW_COMMON)/timing.tcl \
-  $(FLOW_COMMON)/report.tcl $(ROW_ROUTE_SDC) $(SDC_HELPERS) $(ROW_FAST_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules
+  $(FLOW_COMMON)/report.tcl $(ROW_ROUTE_SDC) $(SDC_HELPERS) $(ROW_FAST_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules $(PNR_HOOKS)
 ROW_GDS_FILES := $(PLATFORM_DIR)/KLayout/asap7.lyt $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds))
 ROW_IMAGE := doc/images/cgra_row.png
 

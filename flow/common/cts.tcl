@@ -19,7 +19,8 @@ puts "cts: [llength $srams] SRAM clock pins held off the tree"
 
 # Price clock wires on their layer and build a tree of large buffers with bounded skew
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW
+source $::env(LAYOUT_HOOKS)
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS {*}[tree_options $CTS_MAX_SKEW]
 
 # Find the driver of a net, or NULL at a port
 proc net_driver {net} {
