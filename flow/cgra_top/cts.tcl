@@ -57,6 +57,17 @@ puts [format "cts: %d delay buffers at the root of %s, bridge now %.1f ps apart"
 if {abs($offset) > $AXI_DELAY_STEP} {
   error [format "cts: the bridge's clocks stay %.1f ps apart" $offset]
 }
+
+# Report how far each tile's clock pin leads the spine's mean, against the tile's own mean insertion
+# The tree balances the tile's latest registers against the spine's, so the lead comes out somewhat
+# over the mean insertion. Holding the pins back to the mean made flat timing worse, since the tiles
+# then came late on the DFE input budgets, which count from the mean over both levels.
+set insertion [string trim [read [set file [open $::env(TILE_INSERTION)]]][close $file]]
+set spine_mean [lindex [arrival_spread [register_clock_pins clk] slow] 1]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $TILE_MASTER"] -filter "name == clk"] {
+  puts [format "cts: %s leads the spine's mean by %.1f ps, against a mean insertion of %.1f ps" \
+    [get_full_name $pin] [expr {$spine_mean - [get_property $pin arrival_max_rise]}] $insertion]
+}
 detailed_placement
 time_trees
 

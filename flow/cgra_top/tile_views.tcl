@@ -46,6 +46,7 @@ if {$::clock_tree_built} {
 }
 
 # Take wire loads from routes where they exist, else from the placement
+# Extraction reaches the timer only with -for_timing; without it the views saw no wires at all.
 source $::env(SET_RC_TCL)
 set routed 0
 foreach net [$block getNets] {
@@ -55,10 +56,31 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
+
+# Write the tile's own insertion delay: the mean late arrival at its registers after its clock pin
+# The timing view's clock tree arcs give only the earliest and latest registers, so the top's clock
+# report holds its tiles' lead over the spine against this figure.
+set sum 0.0
+set count 0
+if {$::clock_tree_built} {
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match "ICG*" $master] || [string match "fakeram*" $master]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+}
+set insertion [expr {$count > 0 ? $sum / $count : 0.0}]
+set file [open $views/cgra_row_${corner}.insertion w]
+puts $file [format "%.1f" $insertion]
+close $file
+puts [format "tile views: mean insertion %.1f ps over %d registers" $insertion $count]
 
 # Write the abstract, every used layer blocked over the tile
 write_abstract_lef -bloat_occupied_layers $views/cgra_row.lef

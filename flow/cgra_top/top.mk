@@ -12,6 +12,7 @@ TILE_SOURCE_DB ?= $(ROW)/3_place.odb
 TILE_VIEW_SDC ?= constraints/cgra_row/func.sdc
 TILE_LEF := $(TILE_VIEWS)/cgra_row.lef
 TILE_LIB := $(TILE_VIEWS)/cgra_row_SS.lib
+TILE_INSERTION := $(TILE_VIEWS)/cgra_row_SS.insertion
 TILE_MEMORY_LIBS := $(MACRO_LIBS)
 TYPICAL_STD_LIBS := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
 FAST_STD_LIBS := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))
@@ -55,7 +56,7 @@ $(TILE_VIEWS)/cgra_row_TT.lib: $(TILE_LIB)
 	$(call layout_stage,$(TILE_VIEW_ENV) TILE_CORNER=TT LIB_FILES="$(TYPICAL_STD_LIBS) $(TILE_MEMORY_LIBS)",flow/cgra_top/tile_views.tcl,$(TILE_VIEWS)/logs/views_TT.log)
 $(TILE_VIEWS)/cgra_row_FF.lib: $(TILE_VIEWS)/cgra_row_TT.lib
 	$(call layout_stage,$(TILE_VIEW_ENV) TILE_CORNER=FF LIB_FILES="$(FAST_STD_LIBS) $(TILE_MEMORY_LIBS)",flow/cgra_top/tile_views.tcl,$(TILE_VIEWS)/logs/views_FF.log)
-$(TILE_LEF): $(TILE_LIB)
+$(TILE_LEF) $(TILE_INSERTION): $(TILE_LIB)
 	@test -f $@
 
 # Synthesize the spine with the tile as a black box timed by its slow view
@@ -155,9 +156,9 @@ $(TOP)/3_3_detail.odb: $(TOP)/3_3_detail.stamp
 
 # Clock trees, the AXI tree matched at the bridge, and repair behind them
 $(TOP)/4_cts.stamp: FORCE $(TOP)/3_3_detail.odb $(TOP_FLOW_SDC)
-	$(call stamp,$(TOP)/3_3_detail.odb flow/cgra_top/cts.tcl flow/cgra_top/clock_report.tcl $(TOP_ROUTE_FILES),$(PNR_VERSION))
+	$(call stamp,$(TOP)/3_3_detail.odb flow/cgra_top/cts.tcl flow/cgra_top/clock_report.tcl $(TOP_ROUTE_FILES) $(TILE_INSERTION),$(PNR_VERSION))
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
-	$(call layout_stage,$(TOP_ROUTE_ENV),flow/cgra_top/cts.tcl,$(TOP)/logs/4_cts.log)
+	$(call layout_stage,$(TOP_ROUTE_ENV) TILE_INSERTION=$(TILE_INSERTION),flow/cgra_top/cts.tcl,$(TOP)/logs/4_cts.log)
 	@grep "^cts:" $(TOP)/logs/4_cts.log
 	@cat $(TOP)/reports/4_cts.summary.rpt $(TOP)/reports/4_cts.clocks.rpt
 
