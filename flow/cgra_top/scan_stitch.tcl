@@ -123,17 +123,21 @@ dict for {port chains} $SCAN_SPINE_CHAINS {
       }
     }
 
-    # Drive the scan output through a buffer beside the last flop, in place of the constant that held it
-    # The buffer keeps the wire to the pin off the last flop's functional paths.
+    # Drive the scan output through a buffer beside the last flop, in place of the cell that held it constant
+    # The buffer keeps the wire to the pin off the last flop's functional paths. It drives the port's own net,
+    # so that the netlist needs no assignment between two names.
     set last [lindex $members end]
+    set out_net [$out_port getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
     set buffer [odb::dbInst_create $block [$db findMaster $SCAN_OUT_BUFFER] "scan_out_buffer_$chain"]
     $buffer setLocation {*}[$last getLocation]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
-    set out_net [odb::dbNet_create $block "scan_out_buffer_$chain"]
     [$buffer findITerm Y] connect $out_net
-    $out_port disconnect
-    $out_port connect $out_net
     $buffer setDoNotTouch 1
 
     # Every flop inverts, since the scan flop has QN only

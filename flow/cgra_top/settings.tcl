@@ -9,6 +9,7 @@ set PLACE_SITE asap7sc7p5t
 set TILE_PITCH 90.72
 set CORE_MARGIN 2.16
 set END_STRIP 2.16
+set END_STRIP_REACH 10.8
 
 # The spine takes all the width that a 2:3 core leaves beside the tiles, and at least its least width.
 # At 20 um the spine's rows were 84.5% full after global placement and at 17.4 um 90%, against 60% at 26.1 um.

@@ -30,17 +30,23 @@ fail_on "tile placement" [check_tiles $block]
 cut_rows -halo_width_x $TILE_HALO_X -halo_width_y $TILE_HALO_Y
 
 # Trim the rows that cross a channel to the spine, so that no cell stands between two tiles of a column
+# The end strips' rows are trimmed too, to the spine and a short reach beside it, since the placer
+# otherwise spills the crowded ends' cells up to 100 um along them, away from the logic they serve.
 set spine_lx [expr {$west_x + $tile_width + round($TILE_HALO_X * $dbu)}]
 set spine_ux [expr {$east_x - round($TILE_HALO_X * $dbu)}]
+set reach [expr {int(round($END_STRIP_REACH * $dbu) / [$site getWidth]) * [$site getWidth]}]
 set stack_ly [expr {[$core yMin] + $strip}]
 set stack_uy [expr {[$core yMax] - $strip}]
 set trimmed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
+  set row_lx $spine_lx
+  set row_ux $spine_ux
   if {[$box yMin] < $stack_ly || [$box yMax] > $stack_uy} {
-    continue
+    set row_lx [expr {max([$box xMin], $spine_lx - $reach)}]
+    set row_ux [expr {min([$box xMax], $spine_ux + $reach)}]
   }
-  if {[$box xMin] >= $spine_lx && [$box xMax] <= $spine_ux} {
+  if {[$box xMin] >= $row_lx && [$box xMax] <= $row_ux} {
     continue
   }
   set name [$row getName]
@@ -48,11 +54,11 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   set y [$box yMin]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $row_site $spine_lx $y $orient HORIZONTAL \
-    [expr {($spine_ux - $spine_lx) / [$row_site getWidth]}] [$row_site getWidth]
+  odb::dbRow_create $block $name $row_site $row_lx $y $orient HORIZONTAL \
+    [expr {($row_ux - $row_lx) / [$row_site getWidth]}] [$row_site getWidth]
   incr trimmed
 }
-puts "tiles: $trimmed channel rows trimmed to the spine"
+puts "tiles: $trimmed channel and end rows trimmed to the spine"
 
 # Place taps in the rows that are left
 tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL -endcap_master $TAP_CELL \
