@@ -223,3 +223,22 @@ $(TOP_FLAT)/%.summary.rpt: $(TOP_FLAT_FILES)
 	  LIB_FILES="$(if $(filter SS,$(word 2,$(subst _, ,$*))),$(SLOW_STD_LIBS),$(TOP_FAST_LIBS)) $(MACRO_LIBS)" \
 	  TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(ROW)/final.v TILE_SPEF=$(ROW)/final.spef,\
 	  flow/cgra_top/flat_timing.tcl,$(TOP_FLAT)/logs/$*.log)
+
+# Scan shift simulation of both final netlists through all forty chains
+# The tile chains pass straight from the top's ports, so chain 4r+k is tile r's chain k.
+TOP_SCAN := $(TOP)/scan
+TOP_SCAN_SOURCES := $(TOP_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),sim/$(macro).sv) \
+  tb/scan/cgra_top_scan_tb.sv $(ROW)/final.v $(TOP)/final.v
+.PHONY: scan-top
+scan-top: $(TOP_SCAN)/scan.pass
+$(TOP_SCAN)/cells.v: $(STD_LIBS)
+	@mkdir -p $(@D)
+	@timeout 300 yosys -q -p "$(foreach lib,$(STD_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+$(TOP_SCAN)/chains.rpt: $(ROW)/reports/3_2_stitch.chains.rpt $(TOP)/reports/3_2_stitch.chains.rpt
+	@mkdir -p $(@D)
+	@for row in 0 1 2 3 4 5 6 7; do \
+	  awk -v row=$$row '/^chain/ {print "chain", 4 * row + $$2, "length", $$4, "inverting", $$6}' $<; done > $@
+	@grep "^chain" $(TOP)/reports/3_2_stitch.chains.rpt >> $@
+$(TOP_SCAN)/scan.pass: $(TOP_SCAN_SOURCES) $(TOP_SCAN)/chains.rpt
+	$(call scan_shift,$(TOP_SCAN),cgra_top_scan_tb,$(TOP_SCAN_SOURCES),$(TOP_SCAN)/chains.rpt)
+	@touch $@
