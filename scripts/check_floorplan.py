@@ -136,7 +136,8 @@ def main():
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
     taps = [inst for inst in insts if inst.getMaster().getType() in ("CORE_WELLTAP", "ENDCAP") or inst.getMaster().getName().startswith("TAPCELL")]
     fills = [inst for inst in insts if inst.getMaster().getType() in ("CORE_SPACER", "CORE_ANTENNACELL") or re.match(r"(FILLER|DECAP)", inst.getMaster().getName())]
-    cells = [inst for inst in insts if inst not in macros and inst not in taps and inst not in fills]
+    apart = {inst.getName() for inst in macros + taps + fills}
+    cells = [inst for inst in insts if inst.getName() not in apart]
     macro_area = sum(area(rect(inst.getBBox())) for inst in macros)
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
     # Count the core as the rows and the macros that cut them
@@ -291,35 +292,44 @@ def main():
     # Check the scan flops
     flops = [inst for inst in cells if re.match(r"(S?DF|ASYNC_DFF)", inst.getMaster().getName())]
     scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
-    plain = [inst.getName() for inst in flops if inst not in scan]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
     report("scan/flops", bool(scan) and not plain, f"{len(scan)} scan flops, {len(plain)} flops without scan" + (f" ({', '.join(plain[:3])})" if plain else ""))
 
-    # Trace stitched chains
-    lengths = []
-    for bterm in sorted((bterm for bterm in signals if re.match(r"scan_in\[", bterm.getName())), key=lambda bterm: bterm.getName()):
-        net, count, seen = bterm.getNet(), 0, set()
-        while net is not None and net.getName() not in seen:
+    # Trace stitched chains through buffers and inverters
+    def hop(net):
+        """The next scan flop, 'end' at a scan output, or None."""
+        waiting, seen = [(net, 0)], set()
+        while waiting:
+            net, depth = waiting.pop(0)
+            if net is None or net.getName() in seen or depth > 6:
+                continue
             seen.add(net.getName())
-            if any(re.match(r"scan_out\[", other.getName()) for other in net.getBTerms()):
-                break
-            following = None
+            if any(re.match(r"scan_out\[", bterm.getName()) for bterm in net.getBTerms()):
+                return "end"
             for iterm in net.getITerms():
-                pin, master = iterm.getMTerm().getName(), iterm.getInst().getMaster().getName()
-                if master.startswith("SDF") and pin == "SI":
-                    count += 1
-                    following = next((out.getNet() for out in iterm.getInst().getITerms() if out.getMTerm().getName() in ("QN", "Q")), None)
-                elif re.match(r"(BUF|INV|HB)", master) and iterm.isInputSignal():
-                    following = next((out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal()), None)
-                if following is not None:
-                    break
-            net = following
+                master = iterm.getInst().getMaster().getName()
+                if master.startswith("SDF") and iterm.getMTerm().getName() == "SI":
+                    return iterm.getInst()
+            for iterm in net.getITerms():
+                if re.match(r"(BUF|INV|HB)", iterm.getInst().getMaster().getName()) and iterm.isInputSignal():
+                    waiting += [(out.getNet(), depth + 1) for out in iterm.getInst().getITerms() if out.isOutputSignal()]
+        return None
+
+    lengths, ended = [], 0
+    for bterm in sorted((bterm for bterm in signals if re.match(r"scan_in\[", bterm.getName())), key=lambda bterm: bterm.getName()):
+        count, flop, visited = 0, hop(bterm.getNet()), set()
+        while flop not in (None, "end") and flop.getName() not in visited:
+            visited.add(flop.getName())
+            count += 1
+            flop = hop(next((out.getNet() for out in flop.getITerms() if out.getMTerm().getName() in ("QN", "Q")), None))
+        ended += flop == "end"
         lengths.append(count)
     if not any(lengths):
         print(f"note  scan/chains: not stitched in this database, {len(lengths)} scan inputs", flush=True)
     else:
         spread = (max(lengths) - min(lengths)) / max(lengths)
-        report("scan/chains", len(lengths) == 4 and min(lengths) > 0 and spread <= CHAIN_SPREAD and sum(lengths) == len(scan),
-               f"chain lengths {lengths}, {sum(lengths)} of {len(scan)} scan flops, spread {100 * spread:.0f}%")
+        report("scan/chains", len(lengths) == 4 and ended == 4 and min(lengths) > 0 and spread <= CHAIN_SPREAD and sum(lengths) == len(scan),
+               f"chain lengths {lengths}, {ended} reach scan_out, {sum(lengths)} of {len(scan)} scan flops, spread {100 * spread:.0f}%")
 
     print(f"floorplan check: {len(failures)} failed" + (f" ({', '.join(failures)})" if failures else ""), flush=True)
     return 1 if failures else 0
