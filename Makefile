@@ -226,3 +226,6 @@ TILE_SOURCE_DB := $(ROW)/6_final.odb
 
 # Top level, kept in its own include
 -include flow/cgra_top/top.mk
+
+# Continuous integration
+include ci.mk

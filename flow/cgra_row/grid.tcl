@@ -27,6 +27,31 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $BANK_MAC
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
+# Keep the supply pins on the strap layer alone
+# The rail ends at the die edge also become pin shapes, which the top would
+# otherwise see as M1 and M2 supply pins on every tile edge.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    set shapes {}
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getName] eq $SUPPLY_PIN_LAYER} {
+        lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      odb::dbBox_create $pin {*}$shape
+    }
+    $pin setPlacementStatus $status
+  }
+  puts "grid: $net_name pins on $SUPPLY_PIN_LAYER only"
+}
+
 # Check that both nets hold together
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
