@@ -1,5 +1,5 @@
 # Top-level sign-off
-include = "signoff/cgra_top.limits.toml"
+include = ["signoff/cgra_top.limits.toml", "flow/cgra_top/power_sources.toml"]
 design = "designs/cgra_top.json"
 
 # Folder of the tile's abstract and timing views
@@ -99,15 +99,14 @@ from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "each raw reset clears only the two synchronizer flops of its own domain"
 
-# Reset bypass in shift mode
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_aresetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the synchronizers and the tester holds both resets inactive for the whole shift"
-
 # Test controls
 [[crossing]]
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "the tester holds scan_en for a whole load or capture and test_mode for a whole test, and each mode fixes both by case analysis"
+
+# Byte address bits of the AXI4-Lite slave, which the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "every register is a 32-bit word, so address bits [1:0] are ignored"
