@@ -614,13 +614,14 @@ def preload_program(start, constants, rng):
     return finish_program(program)
 
 
-def lane_program(start, steps0, steps1, shift, rng):
+def lane_program(start, steps0, steps1, shift, rng, shift1=None):
     """Every row runs the same register-file products and logs each result to bank 1."""
     program = Program(start=start, length=len(steps0))
     for row in program.rows:
         row.agu1 = agu_word(base=LANE_LOG, stride=1, length=256)
         row.pe0_cfg = pe_cfg_word(shift=shift, shuffle=rng.randrange(8))
-        row.pe1_cfg = pe_cfg_word(shift=shift, shuffle=rng.randrange(8))
+        row.pe1_cfg = pe_cfg_word(shift=shift if shift1 is None else shift1,
+                                  shuffle=rng.randrange(8))
         for address, first, second in zip(program.addresses(), steps0, steps1):
             elements = [element(op, lane, SRC_RF_OWN, SRC_RF_OWN, ra=ra, rb=rb, acc=acc)
                         for op, lane, ra, rb, acc in (first, second)]
@@ -645,6 +646,13 @@ def saturating_w8_steps(ops):
     for op in ops:
         for acc in (ACC_ADD, ACC_SUB):
             steps += [(op, LANE_W8, 2, 3, ACC_LOAD)] + [(op, LANE_W8, 2, 3, acc)] * 19
+    return steps
+
+
+def ramp_steps(lane, entry):
+    steps = []
+    for acc in (ACC_ADD, ACC_SUB):
+        steps += [(OP_MUL, lane, entry, entry, ACC_LOAD)] + [(OP_MUL, lane, entry, entry, acc)] * 15
     return steps
 
 
@@ -689,6 +697,15 @@ def case_lanes():
     run_and_log(lane_program(0, saturating_w8_steps((OP_CMUL, OP_CMULC)),
                              saturating_w8_steps((OP_CMULC, OP_CMUL)), 13, rng),
                 "20-bit saturation of every W8 lane, up and down")
+
+    # Ramp the largest products up and down, so that the read-out fit check meets every top bit
+    ramps = {0: (c16(32767, 32767), c16(32767, 32767)),
+             1: (c8(127, 127, 127, 127), c8(127, 127, 127, 127))}
+    run_and_log(preload_program(80, ramps, rng), "largest lanes into every register file")
+    run_and_log(lane_program(88, ramp_steps(LANE_W16, 0), ramp_steps(LANE_W16, 0), 16, rng, 18),
+                "W16 sums from 2^30 to 2^34 and back, read out at shifts 16 and 18")
+    run_and_log(lane_program(0, ramp_steps(LANE_W8, 1), ramp_steps(LANE_W8, 1), 4, rng, 7),
+                "W8 sums from 2^14 to 2^18 and back, read out at shifts 4 and 7")
 
     script.axi_read(REG_IRQ_STATUS, expect=(IRQ_DONE, OKAY))
     script.axi_write(REG_IRQ_STATUS, IRQ_DONE)
