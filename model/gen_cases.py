@@ -598,6 +598,9 @@ def case_accumulate():
 # Accumulator lanes in every row and element
 LANE_LOG = 100
 
+# Shuffles that keep every byte, so that no lane is hidden from the log
+WHOLE_SHUFFLES = (0, 1, 2, 3, 7)
+
 
 def preload_program(start, constants, rng):
     """Eight steps in which every row copies its bank 0 words 0 to 7 into both register files."""
@@ -619,9 +622,9 @@ def lane_program(start, steps0, steps1, shift, rng, shift1=None):
     program = Program(start=start, length=len(steps0))
     for row in program.rows:
         row.agu1 = agu_word(base=LANE_LOG, stride=1, length=256)
-        row.pe0_cfg = pe_cfg_word(shift=shift, shuffle=rng.randrange(8))
+        row.pe0_cfg = pe_cfg_word(shift=shift, shuffle=rng.choice(WHOLE_SHUFFLES))
         row.pe1_cfg = pe_cfg_word(shift=shift if shift1 is None else shift1,
-                                  shuffle=rng.randrange(8))
+                                  shuffle=rng.choice(WHOLE_SHUFFLES))
         for address, first, second in zip(program.addresses(), steps0, steps1):
             elements = [element(op, lane, SRC_RF_OWN, SRC_RF_OWN, ra=ra, rb=rb, acc=acc)
                         for op, lane, ra, rb, acc in (first, second)]
