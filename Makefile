@@ -229,3 +229,4 @@ TILE_SOURCE_DB := $(ROW)/6_final.odb
 
 # Continuous integration
 include ci.mk
+include handoff.mk
