@@ -96,3 +96,71 @@ chain c of row tile r. Chains 32 to 39 are the spine's own. No chain mixes
 the two clock domains. The scan flops have an inverting output, so a chain
 can invert the pattern. The scan test bench shows the polarity of every
 chain.
+
+Hand-off views
+--------------
+
+Run ``make handoff`` to build every view into build/handoff/ from the final
+results of both flows. Any flow stage that is out of date is rebuilt first.
+The target fails, and names the file, when a view cannot be made yet.
+build/handoff/MANIFEST lists each view with its checksum and the commit it
+was built from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in build/handoff/
+     - made from
+   * - tile abstract
+     - ``lef/cgra_row.lef``
+     - ``make tile-views``, from the tile's final database
+   * - tile timing views
+     - ``lib/cgra_row_SS.lib``, ``lib/cgra_row_TT.lib``,
+       ``lib/cgra_row_FF.lib``
+     - ``make tile-views``, one corner in each session
+   * - tile GDS
+     - ``gds/cgra_row.gds``
+     - the tile flow's final GDS
+   * - assembled GDS
+     - ``gds/cgra_top.gds``
+     - the top flow's final GDS, merged with the tile's
+   * - flat netlist
+     - ``netlist/cgra_top_flat.v``
+     - the tile's final netlist followed by the top's
+   * - parasitics
+     - ``spef/cgra_row.spef``, ``spef/cgra_top.spef``
+     - extraction in the final stage of each flow
+   * - constraints by mode
+     - ``sdc/constraints/``
+     - the top's and the tile's constraints with ``budgets.tcl``
+   * - tile port budgets
+     - ``budgets/tile_ports.rst``
+     - scripts/tile_budgets.tcl, from constraints/budgets.tcl
+   * - pin order of the DFE and L1 fabric ports
+     - ``pin_order.rst``
+     - scripts/pin_order.py, from the top's final DEF
+
+The assembled GDS is handed off only when scripts/check_assembly.py finds
+eight instances of ``cgra_row`` whose layout equals the tile's own GDS on
+every layer. The SRAMs stay black boxes in both GDS files.
+
+The flat netlist defines ``cgra_row`` once, ahead of ``cgra_top``, which
+instantiates it eight times. The SRAMs remain cells that the macros'
+Liberty files describe.
+
+Each SPEF comes from OpenROAD's ``extract_parasitics`` with the kit's rules
+on that level's final database. The kit has one RC set, so one file serves
+every corner. For flat timing, read the top's SPEF and then the tile's once
+for each copy with ``read_spef -path``, as flow/cgra_top/flat_timing.tcl
+does.
+
+The constraints keep their folders, so that ``source
+constraints/budgets.tcl`` works when you read them from build/handoff/sdc/.
+They also source the sign-off command's SDC helper, ``sdc.tcl``, which sets
+the port delays from the mean clock arrival at the registers. Keep it at
+the path that the constraints name.
+
+The pin order is also committed as doc/pin_order.rst. Run ``make
+pin-order`` after the top's pins move, and commit the new page with the
+layout that moved them.
