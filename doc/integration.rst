@@ -157,7 +157,7 @@ does.
 
 The constraints keep their folders, so that ``source
 constraints/budgets.tcl`` works when you read them from build/handoff/sdc/.
-They also source the sign-off command's SDC helper, ``sdc.tcl``, which sets
+They also source ``sdc.tcl`` of the sign-off command, whose procedures set
 the port delays from the mean clock arrival at the registers. Keep it at
 the path that the constraints name.
 

@@ -7,7 +7,7 @@ if {[llength $argv] < 2} {
 set budgets [lindex $argv 0]
 set rows {}
 
-# Evaluate each mode's budget arithmetic over the shared figures, leaving every tool command out
+# Evaluate each mode's budget arithmetic over the common figures, leaving every tool command out
 foreach argument [lrange $argv 1 end] {
   if {![regexp {^(\w+)=(.+)$} $argument -> mode sdc]} {
     puts stderr "tile budgets: $argument is not MODE=SDC"
