@@ -58,15 +58,29 @@ if {abs($offset) > $AXI_DELAY_STEP} {
   error [format "cts: the bridge's clocks stay %.1f ps apart" $offset]
 }
 
-# Report how far each tile's clock pin leads the spine's mean, against the tile's own mean insertion
-# The tree balances the tile's latest registers against the spine's, so the lead comes out somewhat
-# over the mean insertion. Holding the pins back to the mean made flat timing worse, since the tiles
-# then came late on the DFE input budgets, which count from the mean over both levels.
+# Hold each tile's clock pin back while a delay buffer brings its lead over the spine's mean nearer the tile's own insertion
+# The tree balances the tile's latest registers against the spine's, so without this the tiles' registers
+# arrive on average ahead of the spine's, which shifts the mean that flat timing counts the port budgets from.
 set insertion [string trim [read [set file [open $::env(TILE_INSERTION)]]][close $file]]
-set spine_mean [lindex [arrival_spread [register_clock_pins clk] slow] 1]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $TILE_MASTER"] -filter "name == clk"] {
-  puts [format "cts: %s leads the spine's mean by %.1f ps, against a mean insertion of %.1f ps" \
-    [get_full_name $pin] [expr {$spine_mean - [get_property $pin arrival_max_rise]}] $insertion]
+  set held 0
+  set lead [expr {[lindex [arrival_spread [register_clock_pins clk] slow] 1] - [get_property $pin arrival_max_rise]}]
+  while {$held < $TILE_DELAY_LIMIT} {
+    lassign [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] found x y
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $TILE_DELAY_BUFFER \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name tile_clock_delay -net_name tile_clock_delay]
+    time_trees
+    set next [expr {[lindex [arrival_spread [register_clock_pins clk] slow] 1] - [get_property $pin arrival_max_rise]}]
+    if {abs($next - $insertion) >= abs($lead - $insertion)} {
+      remove_buffers [list [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]]
+      time_trees
+      break
+    }
+    set lead $next
+    incr held
+  }
+  puts [format "cts: %s leads the spine's mean by %.1f ps after %d delay buffers, against a mean insertion of %.1f ps" \
+    [get_full_name $pin] $lead $held $insertion]
 }
 detailed_placement
 time_trees

@@ -25,7 +25,7 @@ add_pdn_stripe -grid top -layer M9 -width $MESH_STRAP_WIDTH -pitch $MESH_PAIR_PI
   -spacing $mesh_spacing -offset $MESH_OFFSET
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $SPINE_STACK_CUT_PITCH -max_rows $SPINE_STACK_ROWS
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join each tile's M6 straps to the M8 mesh through M7 straps across the tile

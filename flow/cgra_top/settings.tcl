@@ -59,6 +59,8 @@ set RAIL_WIDTH 0.018
 set SPINE_STRAP_WIDTH 0.12
 set SPINE_STRAP_PITCH 4.32
 set SPINE_STRAP_OFFSET 1.08
+set SPINE_STACK_CUT_PITCH 0.08
+set SPINE_STACK_ROWS 4
 set TILE_STRAP_WIDTH 0.544
 set TILE_STRAP_PITCH 8.64
 set TILE_STRAP_OFFSET 2.16
@@ -96,6 +98,8 @@ set AXI_DELAY_BUFFER BUFx4_ASAP7_75t_R
 set AXI_DELAY_STEP 20.0
 set AXI_DELAY_LIMIT 40
 set BRIDGE_REGISTERS u_bridge.*
+set TILE_DELAY_BUFFER BUFx2_ASAP7_75t_R
+set TILE_DELAY_LIMIT 4
 set CLOCK_PORT_GROUPS {dfe {dfe_in_* dfe_out_*} l1 {l1_in_* l1_out_*} axil {axil_* irq}}
 
 # Routing, signals on M2 to M7 under the grid's M8 and M9
