@@ -99,3 +99,13 @@ means the stage does not give the figure.
      - 0
      - 5582.5
      - cgra_row_layout.rst
+   * - top-route-1
+     - e8f0cac
+     - final database and GDS of ``cgra_top``, ECO copied through
+     - +39.0 (flat +20.2)
+     - 0
+     - +9.1 (flat +9.1)
+     - 0
+     - 0 (router)
+     - 6323.0 (spine cells)
+     - top_route.rst
