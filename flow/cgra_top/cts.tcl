@@ -12,7 +12,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Each tile's clock pin is a sink whose view gives the tile's own insertion delay, so the tree reaches
 # the tile that much before the spine's registers, and registers on both sides of every tile port line up.
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW
+source $::env(LAYOUT_HOOKS)
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS {*}[tree_options $CTS_MAX_SKEW]
 
 # Time the trees as built
 proc time_trees {} {

@@ -123,7 +123,7 @@ TOP_FAST_LIBS := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5
 TOP_ROUTE_ENV := $(TOP_ENV) SDC_FILE="$(TOP_FLOW_SDC)" FAST_LIB_FILES="$(TOP_FAST_LIBS) $(TILE_VIEWS)/cgra_row_FF.lib" \
   PLATFORM_DIR=$(PLATFORM_DIR)
 TOP_ROUTE_FILES := $(TOP_LAYOUT_FILES) $(FLOW_COMMON)/corners.tcl $(FLOW_COMMON)/timing.tcl $(FLOW_COMMON)/report.tcl \
-  $(TOP_FLOW_SDC) $(SDC_HELPERS) $(TOP_FAST_LIBS) $(TILE_VIEWS)/cgra_row_FF.lib $(PLATFORM_DIR)/rcx_patterns.rules
+  $(TOP_FLOW_SDC) $(SDC_HELPERS) $(TOP_FAST_LIBS) $(TILE_VIEWS)/cgra_row_FF.lib $(PLATFORM_DIR)/rcx_patterns.rules $(PNR_HOOKS)
 
 .PHONY: stitch-top detail-top cts-top grt-top route-top eco-top final-top gds-top
 stitch-top: $(TOP)/3_2_stitch.odb
