@@ -31,8 +31,20 @@ set axi_reset_bound 2034.5
 set scan_input_share 0.25
 set scan_output_share 0.25
 
-# Tile ports
+# Tile ports in shift mode
 set tile_input_share 0.25
 set tile_output_share 0.20
 set tile_input_min 30.0
 set tile_output_min -30.0
+
+# Tile ports in functional mode, the spine's share of the period by group
+# The load bus, read-back, reset and scan ports cross the spine from shared
+# registers, so the spine keeps most of the period and the tile registers them
+# at the pin. The link ports meet spine registers beside the tile.
+set tile_link_in_share 0.25
+set tile_load_share 0.75
+set tile_reset_share 0.70
+set tile_scan_in_share 0.65
+set tile_link_out_share 0.30
+set tile_readback_share 0.70
+set tile_scan_out_share 0.70

@@ -415,7 +415,12 @@ proc check {} {
   # The spine's share of a tile input is its latest arrival past the mean, and of a tile output
   # the time that the spine's paths take up to the next edge at the mean.
   source constraints/budgets.tcl
-  set budget [dict create input [expr {$tile_input_share * $core_period}] output [expr {$tile_output_share * $core_period}]]
+  set budget [dict create]
+  foreach {name share} [list link_in $tile_link_in_share load $tile_load_share rst_n $tile_reset_share \
+      scan_in $tile_scan_in_share link_out $tile_link_out_share readback $tile_readback_share \
+      scan_out $tile_scan_out_share] {
+    dict set budget $name [expr {$share * $core_period}]
+  }
   set groups {
     link_in input {^link_in_} load input {^(ld_|rb_req_)} rst_n input {^rst_n$} scan_in input {^scan_in}
     link_out output {^link_out_} readback output {^rb_(valid|data)} scan_out output {^scan_out}
@@ -463,8 +468,8 @@ proc check {} {
       continue
     }
     lassign [dict get $worst $name] share pin
-    verdict budgets/$name [expr {$copies == 8 && $share <= [dict get $budget $way]}] \
-      [format "spine's share at most %.1f ps over %d tile copies (%s), budget %.1f ps" $share $copies $pin [dict get $budget $way]]
+    verdict budgets/$name [expr {$copies == 8 && $share <= [dict get $budget $name]}] \
+      [format "spine's share at most %.1f ps over %d tile copies (%s), budget %.1f ps" $share $copies $pin [dict get $budget $name]]
   }
 }
 

@@ -27,33 +27,38 @@ set_load $port_load [all_outputs]
 # Budgets from the spine's registers
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
-set input_max [expr {$tile_input_share * $core_period}]
-set output_max [expr {$tile_output_share * $core_period}]
 
 # Link from the permute unit before the row
-set_input_delay {*}$spine -max $input_max [get_ports {link_in_*}]
+set link_in_max [expr {$tile_link_in_share * $core_period}]
+set_input_delay {*}$spine -max $link_in_max [get_ports {link_in_*}]
 set_input_delay {*}$spine -min $tile_input_min [get_ports {link_in_*}]
 
 # Load bus and read-back requests
-set_input_delay {*}$spine -max $input_max [get_ports {ld_* rb_req_*}]
+set load_max [expr {$tile_load_share * $core_period}]
+set_input_delay {*}$spine -max $load_max [get_ports {ld_* rb_req_*}]
 set_input_delay {*}$spine -min $tile_input_min [get_ports {ld_* rb_req_*}]
 
 # Clocked reset
-set_input_delay {*}$spine -max $input_max [get_ports rst_n]
+set reset_max [expr {$tile_reset_share * $core_period}]
+set_input_delay {*}$spine -max $reset_max [get_ports rst_n]
 set_input_delay {*}$spine -min $tile_input_min [get_ports rst_n]
 
 # Scan inputs
-set_input_delay {*}$spine -max $input_max [get_ports {scan_in*}]
+set scan_in_max [expr {$tile_scan_in_share * $core_period}]
+set_input_delay {*}$spine -max $scan_in_max [get_ports {scan_in*}]
 set_input_delay {*}$spine -min $tile_input_min [get_ports {scan_in*}]
 
 # Link to the permute unit after the row
-set_output_delay {*}$spine -max $output_max [get_ports {link_out_*}]
+set link_out_max [expr {$tile_link_out_share * $core_period}]
+set_output_delay {*}$spine -max $link_out_max [get_ports {link_out_*}]
 set_output_delay {*}$spine -min $tile_output_min [get_ports {link_out_*}]
 
 # Read-back answers
-set_output_delay {*}$spine -max $output_max [get_ports {rb_valid rb_data*}]
+set readback_max [expr {$tile_readback_share * $core_period}]
+set_output_delay {*}$spine -max $readback_max [get_ports {rb_valid rb_data*}]
 set_output_delay {*}$spine -min $tile_output_min [get_ports {rb_valid rb_data*}]
 
 # Scan outputs
-set_output_delay {*}$spine -max $output_max [get_ports {scan_out*}]
+set scan_out_max [expr {$tile_scan_out_share * $core_period}]
+set_output_delay {*}$spine -max $scan_out_max [get_ports {scan_out*}]
 set_output_delay {*}$spine -min $tile_output_min [get_ports {scan_out*}]
