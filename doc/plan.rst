@@ -769,6 +769,82 @@ ports leave 527 ps and the AXI4-Lite ports, on the 2034.5 ps clock, 988 ps.
 Long spine paths (load fan-out, read-back, configuration) are registered
 about every 100 um.
 
+Tile port budgets
+-----------------
+
+Every tile input goes straight to a register and every tile output leaves
+from one. One set of budgets serves all eight tiles. The budgets count from
+the mean clock arrival at the registers, as the top's do, and give the spine
+its share of the period by port group. The tile keeps the rest, less the
+30 ps uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - direction
+     - spine's share
+     - spine (ps)
+     - tile (ps)
+   * - ``link_in_*``
+     - input
+     - 25%
+     - 254
+     - 733
+   * - ``ld_*``, ``rb_req_*``
+     - input
+     - 75%
+     - 763
+     - 224
+   * - ``rst_n``
+     - input
+     - 70%
+     - 712
+     - 275
+   * - ``scan_in``
+     - input
+     - 65%
+     - 661
+     - 326
+   * - ``link_out_*``
+     - output
+     - 30%
+     - 305
+     - 682
+   * - ``rb_valid``, ``rb_data``
+     - output
+     - 70%
+     - 712
+     - 275
+   * - ``scan_out``
+     - output
+     - 70%
+     - 712
+     - 275
+
+The links meet spine registers beside the tile pins. A spine register at SS
+(SDFHx2, 60 ps clock slew, driving a pin up to 40 um away) has a clock-to-Q of
+139 ps, 146 ps derated, and its clock can trail the mean by 30 ps. With about
+25 ps of repeater and wire that is 201 ps, so 25% leaves 53 ps of margin on
+``link_in``. On ``link_out`` the spine register's derated setup of 39 ps, a
+clock up to 30 ps early and about 55 ps of repeater and hold buffers take
+124 ps, and 30% leaves room for the detours of the crowded spine.
+
+The load bus, read-back, reset and scan ports are driven from registers
+that serve several tiles over up to 100 um of spine, through up to eight
+buffers. On the routed top these groups took 550 to 690 ps on the spine's
+side (run top-route-1), so the spine keeps 65 to 75% of the period and the
+tile registers them at its pins.
+
+The minimum input delay is +30 ps. A spine register's fastest clock-to-Q at
+FF is 62 ps derated and its clock can lead the mean by 30 ps, so its data
+never changes sooner than 32 ps after the mean. The minimum output delay is
+-30 ps. A spine register holds for 7 ps at FF after a clock that can trail
+the mean by 30 ps, so the tile must hold its outputs for 37 ps.
+
+In shift mode the maximum delays are 25% of the 10 ns period on inputs and
+20% on outputs, and the minimum delays are the same as in functional mode.
+
 Power
 -----
 
