@@ -107,7 +107,8 @@ the floorplan and timing runs by their make targets.
        value and with one bubble the new one.
      - Minimum distance 6 steps, derived from the stage table, in the
        specification and the model's checker.
-     - ``test=schedule`` (read exactly 6 steps after the write), model
+     - ``test=schedule`` (reads exactly 6 steps after the write, back to
+       back, with a bubble after every step and with random gaps), model
        self-test rejects 5
    * - R-2
      - high
@@ -116,7 +117,8 @@ the floorplan and timing runs by their make targets.
        once.
      - A pending start holds new L1 requests, and the first step issues
        only after every earlier request has been carried out at its tile.
-     - ``test=program_races``, RTL collision assertion
+     - ``test=program_races`` (START written during a 200-word READ and
+       during a 200-word LOAD of an owned bank), RTL collision assertion
    * - R-3
      - medium
      - The synchronizer output fell at any point in the cycle and gated the
@@ -132,7 +134,8 @@ the floorplan and timing runs by their make targets.
        beat, so an accumulation of 16 products sent 16 beats.
      - ``emit`` bit in the context word qualifies row 7's push.
        ``SEQ_IN_MASK`` gives the sequencer each step's input consumption.
-     - ``test=cmac16``, ``test=schedule``
+     - ``test=accumulate`` (16 products emitted once a pass, steps that
+       take no input, spare beats kept in the FIFO)
    * - R-5
      - medium
      - The top's IR analysis had no power for the tiles, so the mesh would
