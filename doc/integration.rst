@@ -92,7 +92,8 @@ Scan
 
 Drive both clocks at 100 MHz in phase, with ``scan_en`` and ``test_mode`` at
 1 and both resets inactive. ``scan_in[4r+c]`` and ``scan_out[4r+c]`` are
-chain c of row tile r. Chains 32 to 39 are the spine's own. No chain mixes
+chain c of row tile r. Chains 32 to 43 are the spine's ``clk`` chains and
+chain 44 holds the spine's ``axi_aclk`` registers. No chain mixes
 the two clock domains. The scan flops have an inverting output, so a chain
 can invert the pattern. The scan test bench shows the polarity of every
 chain.

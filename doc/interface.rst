@@ -174,12 +174,12 @@ output register directly.
      - bypasses the reset synchronizers
    * - ``scan_in``
      - in
-     - 40
+     - 45
      -
-     - bits 31:0 tile chains (row r, chain c at 4r+c), 39:32 spine chains
+     - bits 31:0 tile chains (row r, chain c at 4r+c), 43:32 spine chains on clk, 44 the spine chain on axi_aclk
    * - ``scan_out``
      - out
-     - 40
+     - 45
      -
      - as ``scan_in``
 

@@ -44,8 +44,8 @@ module cgra_top (
   // Scan
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [39:0] scan_in,
-  output logic [39:0] scan_out
+  input  logic [44:0] scan_in,
+  output logic [44:0] scan_out
 );
 
   // Cycles from a tile's rb_req pins to its rb_valid pins
@@ -147,7 +147,7 @@ module cgra_top (
   end
 
   // Spine chains are stitched in the layout
-  assign scan_out[39:32] = 8'd0;
+  assign scan_out[44:32] = 13'd0;
 
   // Lane-permute units between rows
   for (genvar u = 0; u < 7; u++) begin : g_permute

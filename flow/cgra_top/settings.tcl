@@ -35,8 +35,9 @@ set SCAN_TIE_CELL TIELOx1_ASAP7_75t_R
 set SCAN_TIE_FANOUT 64
 
 # The spine's chains, by clock port, since no chain may mix clk and axi_aclk registers
-# Chains 32 to 35 have their ports at the south end and 36 to 39 at the north end, beside the AXI slave.
-set SCAN_SPINE_CHAINS {clk {32 33 34 35 36 37 38} axi_aclk {39}}
+# Chains 32 to 37 have their ports at the south end and 38 to 44 at the north end, beside the AXI slave.
+# Twelve clk chains keep the spine's chains within 10% of the tile's, and the axi_aclk chain holds that domain alone.
+set SCAN_SPINE_CHAINS {clk {32 33 34 35 36 37 38 39 40 41 42 43} axi_aclk {44}}
 set SCAN_IN_PORT scan_in
 set SCAN_OUT_PORT scan_out
 set SCAN_STRIP_HEIGHT 2.7
@@ -47,8 +48,8 @@ set PIN_LAYERS_HORIZONTAL {M4 M6}
 set PIN_LAYERS_VERTICAL {M5 M7}
 set PIN_CORNER_AVOIDANCE 2.16
 set SCAN_PIN_REACH 4.0
-set SOUTH_PINS {dfe_in_* dfe_out_* clk rst_n scan_en test_mode scan_in[35:32] scan_out[35:32]}
-set NORTH_PINS {l1_in_* l1_out_* axil_* irq axi_aclk axi_aresetn scan_in[39:36] scan_out[39:36]}
+set SOUTH_PINS {dfe_in_* dfe_out_* clk rst_n scan_en test_mode scan_in[37:32] scan_out[37:32]}
+set NORTH_PINS {l1_in_* l1_out_* axil_* irq axi_aclk axi_aresetn scan_in[44:38] scan_out[44:38]}
 set SOUTH_WEST_PINS {scan_in[7:0] scan_out[7:0]}
 set SOUTH_EAST_PINS {scan_in[31:24] scan_out[31:24]}
 set NORTH_WEST_PINS {scan_in[15:8] scan_out[15:8]}

@@ -224,7 +224,7 @@ $(TOP_FLAT)/%.summary.rpt: $(TOP_FLAT_FILES)
 	  TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(ROW)/final.v TILE_SPEF=$(ROW)/final.spef,\
 	  flow/cgra_top/flat_timing.tcl,$(TOP_FLAT)/logs/$*.log)
 
-# Scan shift simulation of both final netlists through all forty chains
+# Scan shift simulation of both final netlists through every chain
 # The tile chains pass straight from the top's ports, so chain 4r+k is tile r's chain k.
 TOP_SCAN := $(TOP)/scan
 TOP_SCAN_SOURCES := $(TOP_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),sim/$(macro).sv) \

@@ -49,8 +49,8 @@ module reset_check_tb;
   logic        irq;
   logic        scan_en;
   logic        test_mode;
-  logic [39:0] scan_in;
-  logic [39:0] scan_out;
+  logic [44:0] scan_in;
+  logic [44:0] scan_out;
 
   longint      core_edges;
   longint      axi_edges;
