@@ -19,9 +19,13 @@ config.lef_files = lefs
 config.read_lef_with_def = False
 
 # Read the cells' layouts so that the DEF's instances resolve to them
+# A tile's GDS carries its own copies of the kit's cells, so keep the first
+# layout of each cell name rather than drawing the shapes of both.
 cells = pya.Layout()
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in cell_gds:
-    cells.read(path)
+    cells.read(path, cell_options)
 config.macro_layouts = [cells]
 config.macro_resolution_mode = 0
 options.lefdef_config = config
