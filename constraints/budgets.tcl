@@ -42,7 +42,7 @@ set tile_output_min -30.0
 # registers, so the spine keeps most of the period and the tile registers them
 # at the pin. The link ports meet spine registers beside the tile.
 set tile_link_in_share 0.25
-set tile_load_share 0.75
+set tile_load_share 0.72
 set tile_reset_share 0.70
 set tile_scan_in_share 0.65
 set tile_link_out_share 0.30

@@ -793,9 +793,9 @@ its share of the period by port group. The tile keeps the rest, less the
      - 733
    * - ``ld_*``, ``rb_req_*``
      - input
-     - 75%
-     - 763
-     - 224
+     - 72%
+     - 732
+     - 255
    * - ``rst_n``
      - input
      - 70%
@@ -833,7 +833,7 @@ clock up to 30 ps early and about 55 ps of repeater and hold buffers take
 The load bus, read-back, reset and scan ports are driven from registers
 that serve several tiles over up to 100 um of spine, through up to eight
 buffers. On the routed top these groups took 550 to 690 ps on the spine's
-side (run top-route-1), so the spine keeps 65 to 75% of the period and the
+side (run top-route-1), so the spine keeps 65 to 72% of the period and the
 tile registers them at its pins.
 
 The minimum input delay is +30 ps. A spine register's fastest clock-to-Q at
