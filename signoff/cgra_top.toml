@@ -110,3 +110,8 @@ reason = "the tester holds scan_en for a whole load or capture and test_mode for
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "every register is a 32-bit word, so address bits [1:0] are ignored"
+
+# Each tile's own sign-off power on the workload, SRAMs included, since its
+# timing view carries none and the top's drop must see every tile's current
+[power]
+macro_mw.cgra_row = 24.8
