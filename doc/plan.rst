@@ -874,3 +874,11 @@ the tile's track grid lands half an M4 pitch off the top's grid, so the
 east column is offset by 0.216 um, which is 4.5 M4 pitches and exactly 8
 fin pitches of 27 nm. An offset of 0.024 um would also fix the tracks but
 would take the tiles' fins off the die's fin grid.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4d5bd82, which gave the spine its twelve
+``clk`` scan chains and one ``axi_aclk`` chain. A later RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and the
+run record that gives it.
