@@ -863,10 +863,17 @@ height: 2 x 42 um plus margins gives 86.4 um, which is 320 rows of 0.27 um
 and 1,800 M4 pitches of 0.048 um. The tile width follows from the
 synthesized cell area at a starting utilization of 53%.
 
+The tile synthesized to about 3,360 um2 of cells, which with the 1,766 um2
+of macros at 53% gives a core of 112.32 x 86.4 um (9,704 um2, 2,080 sites
+by 320 rows, 1.3:1).
+
 The top places the tiles on a vertical pitch of 90.72 um (336 rows, a
 multiple of 2.16 um), which leaves 4.32 um channels. Four tiles and three
-channels take 358.6 um, and two tile columns with a 20 um spine between
-them take about 236 um, so the core is close to 2:3. The west column (rows
+channels take 358.6 um. The spine's own logic (about 23,300 cells and
+10,300 flops) filled a 20 um spine to 85% with hot spots of 117%, so the
+spine takes 26.082 um. Two tile columns and the spine make a core of
+250.722 x 363.150 um (91,050 um2, width to height 0.69, within 5% of 2:3)
+inside a die of 255.042 x 367.470 um (93,720 um2). The west column (rows
 0 to 3, south to north) is placed MY so that the port edge faces the spine.
 The east column (rows 7 to 4, south to north) is placed MX, so its port
 edge also faces west and ``link_in`` comes to the north. Under MX a pin on
