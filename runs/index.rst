@@ -109,3 +109,73 @@ means the stage does not give the figure.
      - 0 (router)
      - 6323.0 (spine cells)
      - top_route.rst
+   * - eq-budgets
+     - 2f9210d
+     - equivalence of the placed tile with the load bus at 75%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - final_pass.rst (undecided after 5 minutes)
+   * - row-route-2
+     - dc68695
+     - detailed route, GDS and ECO of ``cgra_row`` with port budgets by group
+     - +24.7 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0 (router)
+     - 5615.0
+     - final_pass.rst
+   * - row-signoff-2
+     - dc68695
+     - whole sign-off of ``cgra_row`` (SIGNOFF PASS)
+     - +32.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5615.0
+     - final_pass.rst
+   * - top-route-2
+     - dc68695
+     - final database and GDS of ``cgra_top`` with 45 scan ports
+     - +20.0 (flow)
+     - 0
+     - +9.6 (flow)
+     - 0
+     - 0 (router)
+     - 6285.8 (spine cells)
+     - final_pass.rst
+   * - top-flat-2
+     - dc68695
+     - flat timing of both levels with extracted parasitics
+     - +23.1 (func SS)
+     - 0
+     - +9.6 (func FF)
+     - -
+     - -
+     - -
+     - final_pass.rst
+   * - targets-1
+     - dc68695
+     - targets check of both final layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - final_pass.rst (all but budgets/load pass)
+   * - ci-1
+     - f711d9c
+     - ``.ci/run`` from a clean checkout, 890 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - final_pass.rst (top early run failed on missing tile views, fixed)
