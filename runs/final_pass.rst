@@ -65,10 +65,10 @@ Results
      - +9.6 ps
    * - setup at SS, sign-off
      - +32.7 ps
-     - see runs/index.rst, top-signoff-2
+     - +26.0 ps
    * - hold at FF, sign-off
      - +9.9 ps
-     - see runs/index.rst, top-signoff-2
+     - +9.5 ps
    * - flat timing, func SS setup and FF hold
      -
      - +23.1 ps and +9.6 ps
@@ -83,15 +83,28 @@ Results
      - 0
    * - workload power at TT
      - 24.77 mW, 16.14 mW of it SRAM
-     - see top-signoff-2
+     - 208.6 mW, 198.4 mW of it in the eight tiles
    * - static drop
      - 0.41%
-     - see top-signoff-2
+     - 0.65%
 
 The tile's whole sign-off (``signoff run signoff/cgra_row.toml -j 8
 --record``) ended::
 
   SIGNOFF PASS cgra_row: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's whole sign-off (``signoff run signoff/cgra_top.toml -j 8
+--record``) ended::
+
+  SIGNOFF FAIL cgra_top (not signed off): 26 passed; failed: levels, goals, record; open: gatesim
+
+The three failures were stale pending rows ("nothing fails under the pending
+row"), so those checks passed and the rows were removed. The analysed power
+of 208.6 mW is the eight tiles' 8 x 24.8 mW plus the spine's 10.2 mW, as
+the review case R-5 asks. Gate-level simulation stays open: from a random
+or all-ones start the tile's RTL assertions fire before the tile reset acts.
+The same runs pass with assertions off, which points at the assertions'
+guard and not at the spine's netlist.
 
 The targets check (``make check-targets``) passed every item but
 ``budgets/load``. A clean checkout ran ``.ci/run`` in 890 s and failed only

@@ -149,6 +149,16 @@ means the stage does not give the figure.
      - 0 (router)
      - 6285.8 (spine cells)
      - final_pass.rst
+   * - top-signoff-2
+     - dc68695
+     - whole sign-off of ``cgra_top`` (26 passed, gatesim open)
+     - +26.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 6207.2 (spine cells)
+     - final_pass.rst
    * - top-flat-2
      - dc68695
      - flat timing of both levels with extracted parasitics
