@@ -142,8 +142,8 @@ the floorplan and timing runs by their make targets.
        be judged with about an eighth of the real current.
      - Each tile's own sign-off power, SRAMs included, is entered as the
        ``cgra_row`` macro power of the top's analysis.
-     - Top IR run, with the analysed total checked against tiles plus
-       spine (not built yet)
+     - Top sign-off run top-signoff-2: 208.6 mW analysed, the eight tiles'
+       8 x 24.8 mW plus the spine's 10.2 mW, drop 0.65%
    * - R-6
      - high
      - An east-column offset of 0.024 um puts the tiles' fins 3 nm off the
