@@ -65,3 +65,11 @@ define scan_shift
 	SECONDS=0; timeout 900 poppy sim $(3) --top $(2) -nospecify $$plusargs > $(1)/sim.log 2>&1; status=$$?; \
 	grep "^scan shift\|passed, " $(1)/sim.log; echo "scan shift: took $${SECONDS} s"; exit $$status
 endef
+
+# Stop at once when a flow tool is absent, since no step can stand in for it
+.PHONY: check-tools
+check-tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: synthesis, layout, simulation and equivalence tools found"
