@@ -48,12 +48,12 @@ ROW_PLACED_DEF := $(ROW)/3_place.def
 ROW_PLACED_NETLIST := $(ROW)/3_place.v
 ROW_SYNTH_NETLIST := $(ROW)/synth/netlist.v
 
-.PHONY: all synth-row count-row floorplan-row place-row eqcheck-row row-def row-netlist row-synth-netlist FORCE
-all: place-row eqcheck-row final-row scan-row
+.PHONY: all synth-row count-row floorplan-row place-row equiv-row row-def row-netlist row-synth-netlist FORCE
+all: place-row equiv-row final-row scan-row
 synth-row: $(ROW_SYNTH_NETLIST)
 floorplan-row: $(ROW)/2_3_grid.odb
 place-row: $(ROW)/3_place.odb
-eqcheck-row: $(ROW)/eqcheck.pass
+equiv-row: $(ROW)/equiv.pass
 
 # Paths that the sign-off configuration and CI read
 row-def:
@@ -98,10 +98,10 @@ $(ROW)/3_place.odb: $(ROW)/3_place.stamp
 $(ROW_PLACED_DEF) $(ROW_PLACED_NETLIST): $(ROW)/3_place.odb
 	@test -f $@
 
-$(ROW)/eqcheck.stamp: FORCE $(ROW_PLACED_NETLIST)
+$(ROW)/equiv.stamp: FORCE $(ROW_PLACED_NETLIST)
 	$(call stamp,$(ROW_PLACED_NETLIST) $(ROW_RTL) $(EQ_SCRIPTS) $(STD_LIBS) $(MACRO_LIBS),$(EQ_VERSION) $(SYNTH_VERSION))
-$(ROW)/eqcheck.pass: $(ROW)/eqcheck.stamp
-	$(call equivalence,$(ROW)/eqcheck,cgra_row,$(ROW_PLACED_NETLIST),$(ROW_RTL),$(ROW)/synth/stages,scan_out,scan_en)
+$(ROW)/equiv.pass: $(ROW)/equiv.stamp
+	$(call equivalence,$(ROW)/equiv,cgra_row,$(ROW_PLACED_NETLIST),$(ROW_RTL),$(ROW)/synth/stages,scan_out,scan_en)
 	@touch $@
 
 # Row tile from stitching to GDS, timed at both corners with a flow SDC that leaves scan_en free

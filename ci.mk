@@ -23,13 +23,13 @@ ci:
 	  step row-floorplan openroad -python -no_splash -exit scripts/check_floorplan.py \
 	    --def $(ROW_PLACED_DEF) --netlist $(ROW_SYNTH_NETLIST); \
 	  step row-early signoff run signoff/cgra_row.toml -j $(CI_CORES) --early $(ROW_PLACED_DEF) --out $(CI_SIGNOFF)/cgra_row.early; \
-	  step row-eqcheck $(MAKE) --no-print-directory eqcheck-row; \
+	  step row-equiv $(MAKE) --no-print-directory equiv-row; \
 	  if step top-synth $(MAKE) --no-print-directory synth-top && \
 	     step tile-views $(MAKE) --no-print-directory tile-views; then \
 	    step top-early signoff run signoff/cgra_top.toml -j $(CI_CORES) --early $(TOP)/synth/netlist.v --out $(CI_SIGNOFF)/cgra_top.early; \
 	  fi; \
 	fi; \
-	steps="design-files row-function top-function row-place row-floorplan row-early row-eqcheck top-synth tile-views top-early"; \
+	steps="design-files row-function top-function row-place row-floorplan row-early row-equiv top-synth tile-views top-early"; \
 	total=$$(echo $$steps | wc -w); bad=$$(echo $$failed | wc -w); \
 	for name in $$steps; do [ -f $(CI_LOG)/$$name.log ] || { failed="$$failed $$name(not-run)"; bad=$$((bad + 1)); }; done; \
 	echo "ci: took $$SECONDS s, failed:$${failed:- none}"; \
