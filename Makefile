@@ -114,9 +114,8 @@ ROW_ROUTE_ENV := $(ROW_ENV) SDC_FILE="$(ROW_ROUTE_SDC)" FAST_LIB_FILES="$(ROW_FA
 ROW_ROUTE_FILES := $(ROW_LAYOUT_FILES) $(FLOW_COMMON)/corners.tcl $(FLOW_COMMON)/timing.tcl \
   $(FLOW_COMMON)/report.tcl $(ROW_ROUTE_SDC) $(SDC_HELPERS) $(ROW_FAST_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules $(PNR_HOOKS)
 ROW_GDS_FILES := $(PLATFORM_DIR)/KLayout/asap7.lyt $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds))
-ROW_IMAGE := doc/images/cgra_row.png
 
-.PHONY: stitch-row cts-row grt-row route-row eco-row final-row gds-row image-row row-final-def
+.PHONY: stitch-row cts-row grt-row route-row eco-row final-row gds-row row-final-def
 stitch-row: $(ROW)/3_2_stitch.odb
 cts-row: $(ROW)/4_cts.odb
 grt-row: $(ROW)/5_1_grt.odb
@@ -124,7 +123,6 @@ route-row: $(ROW)/5_2_route.odb
 eco-row: $(ROW)/6_1_eco.odb
 final-row: $(ROW)/final.gds
 gds-row: $(ROW)/final.gds
-image-row: $(ROW_IMAGE)
 row-final-def:
 	@echo $(ROW)/final.def
 
@@ -200,11 +198,6 @@ $(ROW)/final.gds: $(ROW)/final.def $(FLOW_COMMON)/gds_merge.py $(ROW_GDS_FILES)
 	  klayout -zz -r $(FLOW_COMMON)/gds_merge.py > $(ROW)/logs/gds.log 2>&1 || { tail -5 $(ROW)/logs/gds.log; exit 1; }
 	@tail -1 $(ROW)/logs/gds.log
 
-# Layout picture for the documents, generated from the GDS
-$(ROW_IMAGE): $(ROW)/final.gds $(FLOW_COMMON)/layout_image.py
-	@mkdir -p $(@D)
-	@IMAGE_GDS=$< IMAGE_PNG=$@ IMAGE_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp timeout 300 klayout -zz -r $(FLOW_COMMON)/layout_image.py
-
 # Scan shift simulation of the final netlist, with cell models written from the slow Liberty
 # The clock gate is a Liberty cell without a function, so the project's own model stands in for it.
 ROW_SCAN := $(ROW)/scan
@@ -226,6 +219,9 @@ TILE_SOURCE_DB := $(ROW)/6_final.odb
 
 # Top level, kept in its own include
 -include flow/cgra_top/top.mk
+
+# Pictures for the documents
+include flow/images.mk
 
 # Continuous integration
 include ci.mk
