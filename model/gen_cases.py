@@ -659,12 +659,52 @@ def ramp_steps(lane, entry):
     return steps
 
 
+# Cross-lane saturation operands
+CROSS_LANE_CONSTANTS = {
+    0: (c8(127, -128, -128, -128), c8(127, -128, -128, -128)),
+    1: (0x8000_0000, 0x8000_0000),
+    2: (c16(0, -1), c16(0, -1)),
+    3: (0x0080_0001, 0x0080_0001),
+    4: (c16(0, 1), c16(0, 1)),
+    5: (c16(16384, 0), c16(16384, 0)),
+    6: (c16(-16384, 0), c16(-16384, 0)),
+}
+
+
+def cross_lane_steps():
+    """Saturate one lane while a neighbouring lane holds the other sign."""
+    # Take W8 lane 3 to its top beside a negative lane 1, then all 80 bits, and read them as W8
+    steps = [(OP_CMUL, LANE_W8, 0, 0, ACC_LOAD)] + [(OP_CMUL, LANE_W8, 0, 0, ACC_ADD)] * 15
+    steps += [(OP_MUL, LANE_W32, 1, 1, ACC_ADD), (OP_MUL, LANE_W8, 1, 1, ACC_ADD)]
+
+    # Saturate W16 lane 0 up beside a lane 1 of -1, then down beside 0
+    steps += [(OP_MUL, LANE_W32, 2, 3, ACC_LOAD), (OP_MUL, LANE_W16, 5, 5, ACC_ADD),
+              (OP_MUL, LANE_W32, 4, 3, ACC_LOAD), (OP_MUL, LANE_W16, 5, 6, ACC_ADD)]
+    return steps
+
+
+# W8 lane 0 pushed past either end beside a lane 3 of the other sign
+EDGE_W8_CONSTANTS = {
+    2: (c16(16, -1), c16(16, -1)),
+    3: (c16(32767, 1), c16(32767, 1)),
+    4: (c16(-16, 1), c16(-16, 1)),
+    5: (c8(127, 1, 1, 1), c8(127, 1, 1, 1)),
+    6: (c8(-128, 1, 1, 1), c8(-128, 1, 1, 1)),
+}
+
+EDGE_W8_STEPS = [(OP_MUL, LANE_W16, 2, 3, ACC_LOAD), (OP_MUL, LANE_W8, 5, 5, ACC_ADD),
+                 (OP_MUL, LANE_W16, 4, 3, ACC_LOAD), (OP_MUL, LANE_W8, 5, 6, ACC_ADD)]
+
+
 def case_lanes():
     rng = random.Random(21)
+    extra = random.Random(22)
     script = Script("lanes", COMMAND,
                     "the same products in every row and element: lane carries of "
-                    "small sums without rounding, 40-bit and 20-bit saturation in "
-                    "both directions in every lane, every result logged to bank 1")
+                    "small sums without rounding and at shifts 1 and 3, 40-bit and "
+                    "20-bit saturation in both directions in every lane and beside a "
+                    "lane of the other sign, 80-bit saturation read in 20-bit lanes, "
+                    "every result logged to bank 1")
 
     def run_and_log(program, name):
         script.comment(name)
@@ -682,8 +722,13 @@ def case_lanes():
     for k in range(0, 8, 2):
         small[k] = (small[k][1], small[k][0])
     run_and_log(preload_program(0, small, rng), "small lanes into every register file")
-    run_and_log(lane_program(8, small_lane_steps(rng, 32), small_lane_steps(rng, 32), 0, rng),
+    small_steps = (small_lane_steps(rng, 32), small_lane_steps(rng, 32))
+    run_and_log(lane_program(8, *small_steps, 0, rng),
                 "32 steps of small products without rounding, so a lane carry shows")
+    for shift0, shift1 in ((3, 1), (1, 3)):
+        run_and_log(lane_program(8, *small_steps, shift0, extra, shift1),
+                    f"the same products read out at shifts {shift0} and {shift1}, "
+                    f"so that every low bit of the shifter shows")
 
     large = dict(RF_INIT_CONSTANTS_ROW4)
     large[2] = (c8(-128, -128, -128, -128), c8(-128, -128, -128, -128))
@@ -700,15 +745,23 @@ def case_lanes():
     run_and_log(lane_program(0, saturating_w8_steps((OP_CMUL, OP_CMULC)),
                              saturating_w8_steps((OP_CMULC, OP_CMUL)), 13, rng),
                 "20-bit saturation of every W8 lane, up and down")
+    run_and_log(preload_program(40, CROSS_LANE_CONSTANTS, extra),
+                "cross-lane operands into every register file")
+    run_and_log(lane_program(48, cross_lane_steps(), cross_lane_steps(), 0, extra),
+                "80-bit saturation read back in 20-bit lanes, and 40-bit saturation "
+                "beside a lane of the other sign")
 
     # Ramp the largest products up and down, so that the read-out fit check meets every top bit
     ramps = {0: (c16(32767, 32767), c16(32767, 32767)),
              1: (c8(127, 127, 127, 127), c8(127, 127, 127, 127))}
+    ramps.update(EDGE_W8_CONSTANTS)
     run_and_log(preload_program(80, ramps, rng), "largest lanes into every register file")
     run_and_log(lane_program(88, ramp_steps(LANE_W16, 0), ramp_steps(LANE_W16, 0), 16, rng, 18),
                 "W16 sums from 2^30 to 2^34 and back, read out at shifts 16 and 18")
     run_and_log(lane_program(0, ramp_steps(LANE_W8, 1), ramp_steps(LANE_W8, 1), 4, rng, 7),
                 "W8 sums from 2^14 to 2^18 and back, read out at shifts 4 and 7")
+    run_and_log(lane_program(120, EDGE_W8_STEPS, EDGE_W8_STEPS, 0, extra),
+                "20-bit saturation of W8 lane 0 beside a lane 3 of the other sign")
 
     script.axi_read(REG_IRQ_STATUS, expect=(IRQ_DONE, OKAY))
     script.axi_write(REG_IRQ_STATUS, IRQ_DONE)
