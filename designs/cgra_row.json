@@ -13,6 +13,7 @@
     "rtl/pe_product_adder.sv",
     "rtl/pe_readout.sv",
     "rtl/pe_regfile.sv",
+    "rtl/reset_observer.sv",
     "rtl/row_context.sv",
     "rtl/row_load.sv",
     "rtl/row_switchbox.sv",

@@ -25,6 +25,7 @@
     "rtl/pe_readout.sv",
     "rtl/pe_regfile.sv",
     "rtl/readback_tree.sv",
+    "rtl/reset_observer.sv",
     "rtl/reset_sync.sv",
     "rtl/row_context.sv",
     "rtl/row_load.sv",

@@ -889,3 +889,16 @@ The RTL is frozen at commit 4d5bd82, which gave the spine its twelve
 ``clk`` scan chains and one ``axi_aclk`` chain. A later RTL change needs a
 reason from a sign-off report, a review finding or a failing test, and the
 run record that gives it.
+
+Changes since the freeze:
+
+* The tile's assertions are armed by ``reset_observer`` once the tile reset
+  has been low for four edges, the least reset that the interface allows. A
+  two-state random or all-ones start had made them fire before the reset
+  reached the tile, so that the top's gate-level runs failed on the
+  assertions alone (run top-signoff-2, check gatesim, 0 of 24). The declared
+  start values of the observer are set after any drawn start state, so a
+  random start cannot arm it, and once armed each assertion is as strict as
+  before. The top's 24 gate-level runs pass with the change (run
+  top-gatesim-3). Synthesis removes the observer, since only assertions read
+  it, and the tile netlist is unchanged.

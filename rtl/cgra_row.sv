@@ -41,6 +41,15 @@ module cgra_row
     tile_rst_n <= rst_n;
   end
 
+  // Arm the checks once a reset has been seen
+  logic checks_armed;
+
+  reset_observer u_checks_reset (
+    .clk  (clk),
+    .rst_n(tile_rst_n),
+    .armed(checks_armed)
+  );
+
   // Register the link data at the tile edge (c+7)
   logic        link_valid;
   logic [63:0] link_word;
@@ -277,10 +286,10 @@ module cgra_row
     end
 
     // Check that the host and the array never meet at the bank
-    bank_host_exclusive: assert property (@(posedge clk) disable iff (tile_rst_n !== 1'b1) !(array_access && host_access));
+    bank_host_exclusive: assert property (@(posedge clk) disable iff (!checks_armed || tile_rst_n !== 1'b1) !(array_access && host_access));
 
     // Check that the array never reads and writes one bank in a cycle
-    bank_array_exclusive: assert property (@(posedge clk) disable iff (tile_rst_n !== 1'b1) !(bank_read[k] && array_write));
+    bank_array_exclusive: assert property (@(posedge clk) disable iff (!checks_armed || tile_rst_n !== 1'b1) !(bank_read[k] && array_write));
   end
 
   // Select the operands
@@ -362,7 +371,7 @@ module cgra_row
   assign link_out_valid = result_valid;
 
   // Check that both elements finish with the tile's staged step
-  element_aligned: assert property (@(posedge clk) disable iff (tile_rst_n !== 1'b1) element_valid == {2{result_valid}});
+  element_aligned: assert property (@(posedge clk) disable iff (!checks_armed || tile_rst_n !== 1'b1) element_valid == {2{result_valid}});
 
   assign scan_out = 4'b0000;
 

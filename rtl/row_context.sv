@@ -257,11 +257,20 @@ module row_context
   assign perm             = result_stage[12][F_PERM-F_BANK0 +: 3];
   assign emit             = result_stage[12][F_EMIT-F_BANK0];
 
+  // Arm the checks once a reset has been seen
+  logic checks_armed;
+
+  reset_observer u_checks_reset (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // Check that the host never meets a step at the memory
-  context_host_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step_read && (host_load || host_read)));
+  context_host_idle: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(step_read && (host_load || host_read)));
 
   // Check that the data follows its address by the context lead
-  context_lead_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step_valid[6] |=> data_valid);
-  context_lead_bubble: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !step_valid[6] |=> !data_valid);
+  context_lead_step: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) step_valid[6] |=> data_valid);
+  context_lead_bubble: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !step_valid[6] |=> !data_valid);
 
 endmodule

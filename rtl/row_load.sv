@@ -168,7 +168,16 @@ module row_load
     endcase
   end
 
+  // Arm the checks once a reset has been seen
+  logic checks_armed;
+
+  reset_observer u_checks_reset (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // Check that a load and a read-back never meet at one memory
-  load_read_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (load_select & read_select) == 3'b000);
+  load_read_exclusive: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (load_select & read_select) == 3'b000);
 
 endmodule
