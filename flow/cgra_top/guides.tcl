@@ -1,13 +1,11 @@
 # Placement guidance of the spine
 
-# Find the register behind a port, through at most a few buffers and inverters
-proc port_register {bterm} {
-  set net [$bterm getNet]
+# Find the register on a net, through at most a few buffers and inverters, among its loads or behind its driver
+proc net_register {net loads} {
   for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
     set next {}
     foreach iterm [$net getITerms] {
-      set wanted [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-      if {$wanted} {
+      if {$loads ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
         lappend next $iterm
       }
     }
@@ -27,9 +25,61 @@ proc port_register {bterm} {
     if {[llength $inputs] != 1 || [llength $outputs] != 1} {
       return NULL
     }
-    set net [expr {[$bterm getIoType] eq "INPUT" ? [[lindex $outputs 0] getNet] : [[lindex $inputs 0] getNet]}]
+    set net [expr {$loads ? [[lindex $outputs 0] getNet] : [[lindex $inputs 0] getNet]}]
   }
   return NULL
+}
+
+# Find the register behind a port
+proc port_register {bterm} {
+  return [net_register [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]]
+}
+
+# Write the distance from each pin group's registers to the pins, for the ports and the tile pins
+# A group is named by the first two words of a bus name, or the first where there are only two.
+proc report_pin_registers {block file} {
+  set dbu [$block getDbUnitsPerMicron]
+  array set distances {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [set inst [port_register $bterm]] eq "NULL"} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend distances(port\ [pin_group [$bterm getName]]) [pin_distance $inst $x $y $dbu]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+          [set register [net_register $net [$iterm isOutputSignal]]] eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend distances(tile\ [pin_group [[$iterm getMTerm] getName]]) \
+        [pin_distance $register [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $dbu]
+    }
+  }
+  set out [open $file w]
+  foreach group [lsort [array names distances]] {
+    set values $distances($group)
+    puts $out [format "%-14s %4d pins, register %6.1f um from its pin on average, %6.1f um at most" $group \
+      [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  }
+  close $out
+}
+
+# Name a pin's group, as in dfe_in, l1_out, axil or link_in
+proc pin_group {name} {
+  set words [split [regsub {\[\d+\]$} $name {}] _]
+  return [join [lrange $words 0 [expr {[llength $words] > 2 ? 1 : 0}]] _]
+}
+
+# Measure from a pin to the middle of a cell
+proc pin_distance {inst x y dbu} {
+  set box [$inst getBBox]
+  return [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
 }
 
 # Seat each port register in the spine's nearest free sites to its pin, south or north, and hold it there
@@ -187,4 +237,164 @@ proc seat_unit {block patterns box} {
     }
   }
   return [lmap inst $registers {$inst getName}]
+}
+
+# Name a cell's unit, the first level of its name, as in g_permute[3] or u_l1_port
+proc unit_name {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^([^.]+)\.} $name -> unit]} {
+    return $unit
+  }
+  return ""
+}
+
+# Collect each fence's cells: the registers whose names begin with one of its prefixes, and the logic that feeds
+# no other fence's registers
+# Synthesis keeps the unit's name on registers only, so the logic is found by its cone.
+proc fence_members {block fences} {
+  set registers [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {fence prefixes} $fences {
+      if {[lsearch -exact [lmap prefix $prefixes {string equal -length [string length $prefix] $prefix $name}] 1] >= 0} {
+        dict lappend registers $fence $inst
+        break
+      }
+    }
+  }
+  array set feeds {}
+  dict for {fence insts} $registers {
+    set pending {}
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![$iterm isClocked]} {
+          lappend pending $iterm
+        }
+      }
+    }
+    array unset seen
+    while {[llength $pending] > 0} {
+      set iterm [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential] ||
+            [info exists seen([$inst getName])]} {
+          continue
+        }
+        set seen([$inst getName]) 1
+        lappend feeds([$inst getName]) $fence
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend pending $input
+          }
+        }
+      }
+    }
+  }
+  set members $registers
+  foreach name [array names feeds] {
+    if {[llength $feeds($name)] == 1} {
+      dict lappend members [lindex $feeds($name) 0] [$block findInst $name]
+    }
+  }
+  return $members
+}
+
+# Find the tile pins and ports that a cell reaches, through buffers and inverters, over nets of small fanout
+# Each pin comes as its owner and its place.
+proc cell_pins {inst fanout} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal] || [$iterm isClocked]} {
+      continue
+    }
+    set forward [$iterm isOutputSignal]
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $fanout} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          lassign [$bterm getFirstPinLocation] found x y
+          if {$found} {
+            lappend pins [list port $x $y]
+          }
+        }
+        foreach other [$net getITerms] {
+          set master [[$other getInst] getMaster]
+          if {[$master isBlock]} {
+            set box [$other getBBox]
+            lappend pins [list [$other getInst] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            continue
+          }
+          if {[$master isSequential] || ($forward ? ![$other isInputSignal] : ![$other isOutputSignal])} {
+            continue
+          }
+          set ins [lmap it [[$other getInst] getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}]
+          set outs [lmap it [[$other getInst] getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}]
+          if {[llength $ins] == 1 && [llength $outs] == 1} {
+            lappend next [[lindex [expr {$forward ? $outs : $ins}] 0] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $pins
+}
+
+# Size a fence across the spine for some cells, centred on the span of their pins
+proc fence_box {cells pins lx ux fill} {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set height [expr {round($area / $fill / ($ux - $lx))}]
+  set ys [lsort -integer [lmap pin $pins {lindex $pin 2}]]
+  set centre [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  return [list $lx [expr {$centre - $height / 2}] $ux [expr {$centre + $height - $height / 2}]]
+}
+
+# Move a box along the spine, the least distance that keeps it inside the rows and clear of the boxes before it
+proc clear_box {box boxes low high} {
+  lassign $box lx ly ux uy
+  set height [expr {$uy - $ly}]
+  set candidates [list [expr {min(max($ly, $low), $high - $height)}]]
+  foreach other $boxes {
+    lassign $other olx oly oux ouy
+    lappend candidates [expr {$oly - $height}] $ouy
+  }
+  set best ""
+  foreach y [lsort -unique -integer $candidates] {
+    if {$y < $low || $y + $height > $high} {
+      continue
+    }
+    set clear 1
+    foreach other $boxes {
+      lassign $other olx oly oux ouy
+      if {$lx < $oux && $olx < $ux && $y < $ouy && $oly < $y + $height} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best eq "" || abs($y - $ly) < abs($best - $ly))} {
+      set best $y
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  return [list $lx $best $ux [expr {$best + $height}]]
 }

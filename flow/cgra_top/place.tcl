@@ -36,9 +36,21 @@ set sequencer [seat_unit $block $SEQUENCER_REGISTERS $south_box]
 puts "place: [llength $sequencer] sequencer registers seated at the south end"
 lappend seated {*}$sequencer
 
+# Fence the spine's units by their data flow
+source [file dirname [info script]]/regions.tcl
+
 # Place the spine's cells and connect those that repair added
 global_placement -timing_driven -density $PLACE_DENSITY
 global_connect
+
+# Drop the fences after global placement
+# Legalization would keep the clock and repair buffers, which join no group, out of them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Free the seated registers for legalization and repair
 foreach name $seated {
@@ -88,6 +100,9 @@ set summary [format "place: %d spine cells, SLVT %.1f%%, LVT %.1f%%, RVT %.1f%%,
   [expr {100.0 * $cell_area / $row_area}] $cell_area $row_area]
 puts $summary
 report_design_area
+
+# Measure how far each pin group's registers stand from their pins
+report_pin_registers $block $report.pins.rpt
 
 # Save the placement, its DEF and the netlist
 write_db $::env(RESULTS_DIR)/3_place.odb
