@@ -21,6 +21,7 @@ export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export FLOW_COMMON := flow/common
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(MAKE_TRACKS) $(SET_RC_TCL)
+GDS_VERSION := $(shell klayout -v 2>&1)
 
 # Sources
 RTL_PACKAGE := rtl/cgra_pkg.sv
@@ -191,9 +192,11 @@ $(ROW)/final.def $(ROW)/final.v $(ROW)/final.spef: $(ROW)/6_final.odb
 	@test -f $@
 
 # GDS merged from the final DEF and the cells' layouts; the SRAMs have none and stay black boxes
-$(ROW)/final.gds: $(ROW)/final.def $(FLOW_COMMON)/gds_merge.py $(ROW_GDS_FILES)
+$(ROW)/gds.stamp: FORCE $(ROW)/final.def
+	$(call stamp,$(ROW)/final.def $(FLOW_COMMON)/gds_merge.py $(ROW_GDS_FILES),$(GDS_VERSION))
+$(ROW)/final.gds: $(ROW)/gds.stamp
 	@echo "gds merge: cgra_row"
-	@GDS_DEF=$< GDS_OUT=$@ GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	@GDS_DEF=$(ROW)/final.def GDS_OUT=$@ GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  GDS_CELLS="$(filter %.gds,$(ROW_GDS_FILES))" GDS_BLACK_BOXES="$(MACROS)" \
 	  klayout -zz -r $(FLOW_COMMON)/gds_merge.py > $(ROW)/logs/gds.log 2>&1 || { tail -5 $(ROW)/logs/gds.log; exit 1; }
 	@tail -1 $(ROW)/logs/gds.log

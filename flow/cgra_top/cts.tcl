@@ -90,7 +90,8 @@ time_trees
 set port_offset [report_clock_arrivals $::env(REPORTS_DIR)/4_cts.clocks.rpt slow]
 puts [format "cts: port registers at most %.1f ps off their clock's mean arrival" $port_offset]
 
-# Repair setup and then hold at both corners
+# Repair setup and then hold at both corners, with the spine held to its budgets
+hold_budgets
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN

@@ -89,6 +89,13 @@ set SETUP_MARGIN 10.0
 set HOLD_MARGIN 10.0
 set ECO_HOLD_MARGIN 5.0
 
+# Repair
+# The tile views time each tile pin by the tile's own delay, so the repairs hold the spine
+# to its share of the tile port budgets by a script of their own. Crosstalk buffers on nets
+# into and over the tiles stay off, since no check asks for them.
+set BUDGET_SCRIPT flow/cgra_top/tile_budgets.tcl
+set CROSSTALK_BUFFERS 0
+
 # Clock tree
 set CLOCK_WIRE_LAYER M5
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L

@@ -110,7 +110,7 @@ TOP_FLOW_SDC := $(TOP)/flow_func.sdc
 TOP_FAST_LIBS := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*)))
 TOP_ROUTE_ENV := $(TOP_ENV) SDC_FILE="$(TOP_FLOW_SDC)" FAST_LIB_FILES="$(TOP_FAST_LIBS) $(TILE_VIEWS)/cgra_row_FF.lib" \
   PLATFORM_DIR=$(PLATFORM_DIR)
-TOP_ROUTE_FILES := $(TOP_LAYOUT_FILES) $(FLOW_COMMON)/corners.tcl $(FLOW_COMMON)/timing.tcl $(FLOW_COMMON)/report.tcl \
+TOP_ROUTE_FILES := $(TOP_LAYOUT_FILES) flow/cgra_top/tile_budgets.tcl $(FLOW_COMMON)/corners.tcl $(FLOW_COMMON)/timing.tcl $(FLOW_COMMON)/report.tcl \
   $(TOP_FLOW_SDC) $(SDC_HELPERS) $(TOP_FAST_LIBS) $(TILE_VIEWS)/cgra_row_FF.lib $(PLATFORM_DIR)/rcx_patterns.rules $(PNR_HOOKS)
 
 .PHONY: stitch-top detail-top cts-top grt-top route-top eco-top final-top gds-top
@@ -190,9 +190,11 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/6_final.odb
 # The reader finds LEFs from the DEF's folder, so the tile's abstract goes by its full path.
 TOP_GDS_FILES := $(PLATFORM_DIR)/KLayout/asap7.lyt $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)) \
   $(ROW)/final.gds
-$(TOP)/final.gds: $(TOP)/final.def $(FLOW_COMMON)/gds_merge.py $(TOP_GDS_FILES) $(TILE_LEF)
+$(TOP)/gds.stamp: FORCE $(TOP)/final.def $(ROW)/final.gds $(TILE_LEF)
+	$(call stamp,$(TOP)/final.def $(FLOW_COMMON)/gds_merge.py $(TOP_GDS_FILES) $(TILE_LEF),$(GDS_VERSION))
+$(TOP)/final.gds: $(TOP)/gds.stamp
 	@echo "gds merge: cgra_top"
-	@GDS_DEF=$< GDS_OUT=$@ GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(abspath $(TILE_LEF))" \
+	@GDS_DEF=$(TOP)/final.def GDS_OUT=$@ GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(abspath $(TILE_LEF))" \
 	  GDS_CELLS="$(filter %.gds,$(TOP_GDS_FILES))" GDS_BLACK_BOXES="$(MACROS)" \
 	  klayout -zz -r $(FLOW_COMMON)/gds_merge.py > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; exit 1; }
 	@tail -1 $(TOP)/logs/gds.log

@@ -15,6 +15,7 @@ proc time_routes {} {
   read_spef $::env(RESULTS_DIR)/6_1_eco.spef
 }
 time_routes
+hold_budgets
 
 # Find what is left to mend: setup, hold at either corner, slew and capacitance
 proc open_violations {} {

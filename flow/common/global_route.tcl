@@ -14,6 +14,7 @@ set route_log [utl::teeStringEnd]
 
 # Repair on the global routes, then route what the repair changed
 estimate_parasitics -global_routing
+hold_budgets
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
