@@ -189,3 +189,13 @@ means the stage does not give the figure.
      - -
      - -
      - final_pass.rst (top early run failed on missing tile views, fixed)
+   * - top-regions-9
+     - dfc4122
+     - global route of ``cgra_top`` with each lane-permute unit fenced beside its channel
+     - +17.8 (internal +97.9)
+     - 0
+     - +10.2
+     - 0
+     - -
+     - 6531.2
+     - top_regions.rst
