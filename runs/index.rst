@@ -189,13 +189,13 @@ means the stage does not give the figure.
      - -
      - -
      - final_pass.rst (top early run failed on missing tile views, fixed)
-   * - top-regions-9
-     - dfc4122
+   * - top-regions-10
+     - 4190d11
      - global route of ``cgra_top`` with each lane-permute unit fenced beside its channel
-     - +17.8 (internal +97.9)
+     - +37.1 (internal +107.8)
      - 0
-     - +10.2
+     - +11.2
      - 0
      - -
-     - 6531.2
+     - 6075.2
      - top_regions.rst

@@ -204,6 +204,52 @@ during the run, so neither is listed. The placement figure of each run is
 its ``reports/3_place.summary.rpt``, the global route one its
 ``reports/5_1_grt.summary.rpt``.
 
+On the current repair flow
+--------------------------
+
+Commit dd3f906 then changed the top's repairs (spine budgets at the tile
+pins, no crosstalk buffers). On commit 4190d11 the fenced flow
+(``top-regions-10``) and the same flow with the stage's unfenced placement
+(``topfp-2``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - place WNS (ps)
+     - place internal (ps)
+     - place wire (um)
+     - global route WNS (ps)
+     - global route internal (ps)
+     - overflow
+     - global route wire (um)
+     - cells, placed / routed
+   * - ``topfp-2``
+     - +70.0
+     - +93.0
+     - 375,381
+     - +35.6
+     - +54.8
+     - 0
+     - 404,911
+     - 25,737 / 31,435
+   * - ``top-regions-10``
+     - +67.2
+     - +102.2
+     - 379,485
+     - +37.1
+     - +107.8
+     - 0
+     - 401,051
+     - 25,509 / 31,934
+
+Unfenced, the placer again put ``g_permute[0]`` at y = 209 um, and the worst
+internal paths are the permute units' own: ``g_permute[0].out_data`` at
+placement and ``g_permute[6].out_data`` after global route (+54.8 ps). With
+the fences the internal slack after global route is 53 ps better, the wire
+1.0% shorter, and the routed spine 1.6% larger (6,075.2 against
+6,036.7 um2).
+
 What is fenced and why
 ----------------------
 
