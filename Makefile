@@ -91,7 +91,7 @@ $(ROW)/2_3_grid.odb: $(ROW)/2_3_grid.stamp
 	$(call layout_stage,$(ROW_ENV),flow/cgra_row/grid.tcl,$(ROW)/logs/2_3_grid.log)
 
 $(ROW)/3_place.stamp: FORCE $(ROW)/2_3_grid.odb
-	$(call stamp,$(ROW)/2_3_grid.odb $(FLOW_COMMON)/place.tcl $(FLOW_COMMON)/timing.tcl $(ROW_SDC) $(SDC_HELPERS) $(ROW_LAYOUT_FILES),$(PNR_VERSION))
+	$(call stamp,$(ROW)/2_3_grid.odb $(FLOW_COMMON)/place.tcl $(FLOW_COMMON)/timing.tcl $(PNR_HOOKS) $(ROW_SDC) $(SDC_HELPERS) $(ROW_LAYOUT_FILES),$(PNR_VERSION))
 $(ROW)/3_place.odb: $(ROW)/3_place.stamp
 	@mkdir -p $(ROW)/reports
 	$(call layout_stage,$(ROW_ENV),$(FLOW_COMMON)/place.tcl,$(ROW)/logs/3_place.log)

@@ -115,8 +115,11 @@ check-targets: $(TARGETS_ROW_DEF) $(TARGETS_TOP_DEF) $(TARGETS_TOP_SPEF) $(TILE_
 # Full sign-off: every level to GDS, the sign-off command on each level in turn, then the project's own checks
 # It fails unless every step passes, and a sign-off run passes only with SIGNOFF PASS, since OPEN is not signed off.
 # make -n returns at once, because the recipe calls make and would otherwise run for real.
-SIGNOFF_JOBS ?= 4
+# Each whole run renews its figures in runs/signoff.csv, which the record check holds later runs to,
+# so commit that file with the run's record.
+SIGNOFF_JOBS ?= 8
 SIGNOFF_COMMAND ?= signoff
+SIGNOFF_FLAGS ?= --record
 RESET_CHECK ?= tests/reset_check/run.sh
 SIGNOFF_LOG := $(HANDOFF)/signoff
 SIGNOFF_BUILD := gds-row tile-views gds-top
@@ -146,8 +149,8 @@ signoff:
 	  ! grep -h "WNS" $(TOP)/flat/*.summary.rpt | grep -q "WNS -"; \
 	}; \
 	if step build $(MAKE) --no-print-directory $(SIGNOFF_BUILD); then \
-	  step cgra_row judge $(SIGNOFF_COMMAND) run signoff/cgra_row.toml -j $(SIGNOFF_JOBS); \
-	  step cgra_top judge $(SIGNOFF_COMMAND) run signoff/cgra_top.toml -j $(SIGNOFF_JOBS); \
+	  step cgra_row judge $(SIGNOFF_COMMAND) run signoff/cgra_row.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  step cgra_top judge $(SIGNOFF_COMMAND) run signoff/cgra_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  step scan-row $(MAKE) --no-print-directory scan-row; \
 	  step scan-top $(MAKE) --no-print-directory scan-top; \
 	  step reset-check env RESET_CHECK_OUT=$(SIGNOFF_LOG)/reset_check $(RESET_CHECK); \

@@ -27,7 +27,7 @@ TOP_ENV := SETTINGS=$(TOP_SETTINGS) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/report
   ADDITIONAL_LEFS=$(TILE_LEF) LIB_FILES="$(SLOW_STD_LIBS) $(TILE_LIB)"
 TOP_LAYOUT_FILES := $(TOP_SETTINGS) flow/cgra_top/checks.tcl $(FLOW_COMMON)/libraries.tcl \
   $(TILE_LEF) $(TILE_LIB) $(KIT_FILES)
-TOP_TIMING_FILES := $(FLOW_COMMON)/timing.tcl $(TOP_SDC) $(SDC_HELPERS)
+TOP_TIMING_FILES := $(FLOW_COMMON)/timing.tcl $(PNR_HOOKS) $(TOP_SDC) $(SDC_HELPERS)
 
 .PHONY: tile-views synth-top floorplan-top place-top power-sources-top top-def top-netlist
 tile-views: $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/cgra_row_TT.lib $(TILE_VIEWS)/cgra_row_FF.lib
@@ -96,7 +96,7 @@ flow/cgra_top/power_sources.toml: $(TOP)/power_sources.toml
 
 # Global placement
 $(TOP)/3_place.stamp: FORCE $(TOP)/2_4_grid.odb
-	$(call stamp,$(TOP)/2_4_grid.odb flow/cgra_top/place.tcl $(TOP_TIMING_FILES) $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+	$(call stamp,$(TOP)/2_4_grid.odb flow/cgra_top/place.tcl flow/cgra_top/guides.tcl flow/cgra_top/regions.tcl $(TOP_TIMING_FILES) $(TOP_LAYOUT_FILES),$(PNR_VERSION))
 $(TOP)/3_place.odb: $(TOP)/3_place.stamp
 	@mkdir -p $(TOP)/reports
 	$(call layout_stage,$(TOP_ENV),flow/cgra_top/place.tcl,$(TOP)/logs/3_place.log)
