@@ -127,9 +127,10 @@ SIGNOFF_BUILD := gds-row tile-views gds-top
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@rm -f $(SIGNOFF_LOG)/*.log $(SIGNOFF_LOG)/summary.txt
-	@if pgrep -f 'signoff[.]cli' > /dev/null; then \
-	  echo "signoff: another sign-off run is active, start this one when it has ended:"; \
-	  pgrep -af 'signoff[.]cli' | cut -c1-160; exit 1; fi
+	@whole=$$(pgrep -af 'signoff[.]cli.* run ' | grep -v -e ' --only' -e ' --early'); \
+	if [ -n "$$whole" ]; then \
+	  echo "signoff: another whole sign-off run is active, start this one when it has ended:"; \
+	  echo "$$whole" | cut -c1-160; exit 1; fi
 	@if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then echo "signoff: dry run, nothing started"; exit 0; fi; \
 	failed=""; summary=""; SECONDS=0; \
 	step() { \
