@@ -26,13 +26,25 @@ of that step when the step's beat reaches it. The array never stalls.
      - 7 lane-permute units, context sequencer, DFE stream ports, L1 port with
        load fan-out and read-back tree, AXI4-Lite slave, registers and bridge,
        reset synchronizers
-     - 15,000 of its own
+     - 15,000 of its own; measured 23,277 synthesized and 34,692 placed
      - 8 ``cgra_row``
    * - ``cgra_row``
      - 2 processing elements, switchbox, 2 sample banks with address
        generators, context memory and decode, load and read-back unit
      - 26,000
      - 2 ``fakeram_256x64``, 1 ``fakeram7_128x64``
+
+The spine came out half again as large as its estimate. Synthesis gave
+23,277 cells with 10,349 flops (the synthesis of run top-signoff-2): the
+seven lane-permute units hold 3,815 flops in their pattern tables and
+stages, the L1 port 2,603 in its input and output FIFOs and the DFE ports
+2,308 in theirs.
+Layout adds the clock trees, port and hold buffers and electrical repair,
+which took the spine to 34,692 cells after routing in run top-signoff-2.
+That run also held 4,821 buffers against crosstalk on nets into and over the
+tiles, which no limit asks for, and without them the spine has 31,574 cells
+(run top-repair-1). The estimate stands corrected by these figures, and
+nothing was added to or cut from the design to meet it.
 
 Ports and registers are listed in doc/interface.rst.
 
@@ -881,6 +893,18 @@ the tile's track grid lands half an M4 pitch off the top's grid, so the
 east column is offset by 0.216 um, which is 4.5 M4 pitches and exactly 8
 fin pitches of 27 nm. An offset of 0.024 um would also fix the tracks but
 would take the tiles' fins off the die's fin grid.
+
+The spine's units follow the data flow. The sequencer and the DFE ports sit
+at the south end beside their pins, and the AXI-Lite slave and the bridge at
+the north end. During global placement each lane-permute unit is fenced
+across the spine beside the channel between the two rows that it joins,
+about 18 um high. A west and an east channel meet the spine at the same
+height, so their two units stack there. The fences
+are dropped before legalization, so that clock and repair buffers are
+placed freely. The L1 port, the load fan-out and the read-back tree are left
+to the placer. The north end cannot hold the whole L1 port beside the
+permute unit there, and the load fan-out and the read-back tree serve all
+eight tiles. runs/top_regions.rst gives the runs that showed this.
 
 RTL freeze
 ----------

@@ -199,3 +199,33 @@ means the stage does not give the figure.
      - -
      - 6075.2
      - top_regions.rst
+   * - top-gatesim-3
+     - 137a7ac
+     - gate-level runs of ``cgra_top`` (``--only gatesim``), 24 of 24 pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - doc/plan.rst, RTL freeze
+   * - row-gatesim-3
+     - 137a7ac
+     - gate-level runs and coverage of ``cgra_row`` (``--only gatesim,coverage``), 24 of 24 and 3 of 3 pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - doc/plan.rst, RTL freeze
+   * - top-repair-1
+     - dd3f906
+     - ``cgra_top`` to GDS on the top-signoff-2 placement, with the tile budgets held and no crosstalk buffers
+     - +20.0 (flow)
+     - 0
+     - +9.5 (flow)
+     - 0
+     - 0
+     - 6039.3 (spine cells)
+     - top_repair.rst
