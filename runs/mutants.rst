@@ -91,8 +91,8 @@ Mutant 90, sign of the upper half of W16 lane 0
 
 In ``u_pe1`` the select of ``segment_negative[1]`` is inverted (line 102).
 In W16 an overflow of lane 0 then saturates bits 39 to 20 with the sign of
-lane 1, and in W32 an 80-bit overflow fills bits 39 to 20 from bit 39
-instead of bit 79. The old saturation steps always had both lanes of one
+lane 1, and in W32 an 80-bit overflow fills bits 39 to 20 with the inverse
+of bit 39 instead of bit 79. The old saturation steps always had both lanes of one
 sign when one overflowed.
 
 The new steps load a W32 product of -65536 and 0x800001, which leaves lane
