@@ -229,3 +229,23 @@ means the stage does not give the figure.
      - 0
      - 6039.3 (spine cells)
      - top_repair.rst
+   * - row-mutants-3
+     - b104f90
+     - mutant check of ``cgra_row`` (build/mut/row), 30 of 30 and 20 of 20 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
+   * - top-mutants-3
+     - b104f90
+     - mutant check of ``cgra_top`` (build/mut/top), 29 of 30 and 18 of 20 caught, the other three equivalent
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
