@@ -1,19 +1,42 @@
-# Tile port budget table
+# Port budget table of both levels
 
 if {[llength $argv] < 2} {
-  puts stderr "usage: tclsh scripts/tile_budgets.tcl BUDGETS MODE=SDC..."
+  puts stderr "usage: tclsh scripts/tile_budgets.tcl BUDGETS LEVEL/MODE=SDC..."
   exit 2
 }
 set budgets [lindex $argv 0]
 set rows {}
+set sources [list $budgets]
 
-# Evaluate each mode's budget arithmetic over the common figures, leaving every tool command out
+# Quote one CSV field
+proc field {text} {
+  if {[regexp {[",]} $text]} {
+    return "\"[string map {\" \"\"} $text]\""
+  }
+  return $text
+}
+
+# Give the ports of a get_ports argument, with the direction filter spelt out
+proc ports_of {text} {
+  set direction ""
+  regexp {\-filter\s+"direction == (\w+)"} $text -> direction
+  regsub {\-filter\s+"[^"]*"} $text "" text
+  set names [string trim [string map {\{ "" \} "" \[ "" \] ""} [regsub {^\s*\[?\s*get_ports} $text ""]]]
+  if {$direction ne ""} {
+    set names "$names ($direction)"
+  }
+  return $names
+}
+
 foreach argument [lrange $argv 1 end] {
-  if {![regexp {^(\w+)=(.+)$} $argument -> mode sdc]} {
-    puts stderr "tile budgets: $argument is not MODE=SDC"
+  if {![regexp {^(\w+)/(\w+)=(.+)$} $argument -> level mode sdc]} {
+    puts stderr "port budgets: $argument is not LEVEL/MODE=SDC"
     exit 2
   }
-  puts stderr "tile budgets: $mode from $sdc"
+  puts stderr "port budgets: $level $mode from $sdc"
+  lappend sources $sdc
+
+  # Evaluate the budget arithmetic over the common figures, leaving every tool command out
   set figures [interp create -safe]
   set source [open $budgets]
   $figures eval [read $source]
@@ -21,63 +44,79 @@ foreach argument [lrange $argv 1 end] {
   set source [open $sdc]
   set lines [split [read $source] "\n"]
   close $source
+  set periods {}
+  set references {}
+  set port_sets {}
   foreach line $lines {
     if {[regexp {^\s*set\s+\w+\s+\[expr\s+\{[^\[\]]*\}\]\s*$} $line]} {
       $figures eval $line
+    } elseif {[regexp {^\s*create_clock\s+-name\s+(\w+)\s+-period\s+\$(\w+)} $line -> clock name]} {
+      dict set periods $clock [$figures eval [list set $name]]
+    } elseif {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]} $line -> name clock]} {
+      dict set references $name $clock
+    } elseif {[regexp {^\s*set\s+(\w+)\s+(\[get_ports\s.*\])\s*$} $line -> name ports]} {
+      dict set port_sets $name [ports_of $ports]
     }
   }
+  set uncertainty [$figures eval {set setup_uncertainty}]
 
-  # Collect the port delays by group
+  # Collect the port delays and bounds by group
   set found 0
+  set delays {}
   foreach line $lines {
-    if {![regexp {^\s*set_(input|output)_delay\s+.*-(max|min)\s+\$(\w+)\s+\[get_ports\s+\{?([^\}\]]+)\}?\]} $line -> way bound name ports]} {
+    if {[regexp {^\s*set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+\$(\w+)\s+(.+?)\s*$} $line -> way reference bound name target]} {
+      if {[string index $target 0] eq "\$"} {
+        set ports [dict get $port_sets [string range $target 1 end]]
+      } else {
+        set ports [ports_of $target]
+      }
+      set clock [dict get $references $reference]
+    } elseif {[regexp {^\s*set_max_delay\s+.*?\$(\w+)\s+-from\s+(\[get_ports\s.*\])\s*$} $line -> name target]} {
+      set way input
+      set bound max
+      set ports [ports_of $target]
+      set clock none
+    } else {
       continue
     }
     if {![$figures eval [list info exists $name]]} {
-      puts stderr "tile budgets: $sdc uses \$$name, which neither it nor $budgets sets"
+      puts stderr "port budgets: $sdc uses \$$name, which neither it nor $budgets sets"
       exit 1
     }
-    dict set delays [list $mode $way $ports] $bound [$figures eval [list set $name]]
+    dict set delays [list $way $ports $clock] $bound [$figures eval [list set $name]]
+    dict set delays [list $way $ports $clock] ${bound}_name $name
     incr found
   }
   if {$found == 0} {
-    puts stderr "tile budgets: no port delays in $sdc"
+    puts stderr "port budgets: no port delays in $sdc"
     exit 1
+  }
+
+  # Give each group its time outside and the time that it leaves inside
+  dict for {key bounds} $delays {
+    lassign $key way ports clock
+    set max [dict get $bounds max]
+    set min ""
+    if {[dict exists $bounds min]} {
+      set min [format %.2f [dict get $bounds min]]
+    }
+    if {$clock eq "none"} {
+      set inside ""
+      set kind bound
+    } else {
+      set inside [format %.2f [expr {[dict get $periods $clock] - $max - $uncertainty}]]
+      set kind $way
+    }
+    lappend rows [list $level $mode $ports $kind $clock [format %.2f $max] $min $inside \
+      [dict get $bounds max_name] [expr {[dict exists $bounds min_name] ? [dict get $bounds min_name] : ""}]]
   }
   interp delete $figures
 }
 
 # Write the table
-set header {mode ports direction "max (ps)" "min (ps)"}
-set body {}
-dict for {key bounds} $delays {
-  lassign $key mode way ports
-  lappend body [list $mode [join [lmap port $ports {string cat "``" $port "``"}] " "] $way \
-    [format %.2f [dict get $bounds max]] [format %.2f [dict get $bounds min]]]
+puts "# generated by scripts/tile_budgets.tcl from [join $sources {, }]; one set serves every copy of the tile; times in ps from the mean clock arrival at the registers"
+puts "level,mode,ports,direction,clock,outside max,outside min,inside,max from,min from"
+foreach row $rows {
+  puts [join [lmap cell $row {field $cell}] ,]
 }
-set widths [lmap column $header {string length $column}]
-foreach row $body {
-  set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
-}
-set rule [join [lmap width $widths {string repeat = $width}] "  "]
-proc line {cells widths} {
-  string trimright [join [lmap cell $cells width $widths {format %-*s $width $cell}] "  "]
-}
-puts "Tile port budgets"
-puts "================="
-puts ""
-puts "This table is generated by scripts/tile_budgets.tcl from $budgets and"
-puts "the tile's constraints. One set serves all eight copies of ``cgra_row``."
-puts "Each delay is the time outside the tile, counted from the mean clock"
-puts "arrival at the registers. An input delay is the latest (max) and"
-puts "earliest (min) arrival at the tile pin, and an output delay is the time"
-puts "that the spine needs after the tile pin before its capturing edge (max)"
-puts "or the hold time that it demands at the tile pin (min)."
-puts ""
-puts $rule
-puts [line $header $widths]
-puts $rule
-foreach row $body {
-  puts [line $row $widths]
-}
-puts $rule
+puts stderr "port budgets: [llength $rows] groups"
