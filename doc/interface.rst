@@ -370,35 +370,121 @@ pending are answered SLVERR. Address bits [1:0] are ignored.
 Requests that meet
 ------------------
 
+This section gives the outcome wherever two requests can meet on one address
+or resource, or says that their order is free. The test column names the
+bench run (``+test=NAME`` in the run list, designs/cgra_top.json) and the
+check inside it, by the progress line that the run prints or, for a script
+from tests/cases, by its comment line. A row marked "no test yet" is part of
+the specification, but no run checks it so far.
+
+AXI4-Lite accesses
+~~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 40 30
 
    * - case
      - outcome
+     - test
    * - AXI read and write presented in the same cycle, any addresses
      - the read is served first
+     - ``registers``, "read and write in one cycle" (IRQ_ENABLE and
+       SEQ_START, the read returns the value from before the write)
    * - write to a sequencer register or pattern table while BUSY or
        START_PENDING
      - SLVERR, no change
+     - ``registers``, "writes while busy", and script step "a program that
+       waits for its input beat keeps the sequencer busy"
    * - START while BUSY or START_PENDING
      - SLVERR, no change
+     - ``registers``, "writes while busy", and the same script step
+
+Program start and bank ownership
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - outcome
+     - test
    * - L1 load or read-back of an array-owned bank while BUSY
      - waits at the spine until BUSY ends, then is carried out
+     - ``program_races``, "read-back and context load queued during the
+       program" (the READ of row 7's bank 0 returns the 128 words that the
+       program wrote there)
    * - L1 load or read-back of a context memory or tile register while
        BUSY or START_PENDING
      - waits at the spine until BUSY ends
+     - context memory: ``program_races``, the same check (the program runs
+       row 7's old word and the next program the loaded one). Tile
+       registers: no test yet.
    * - L1 request still in flight when START is written
      - carried out before the first step issues
+     - ``program_races``, "START during a READ of 200 words" and "START
+       during a LOAD of 200 words", with and without a hold at the port,
+       under the tile's ``bank_host_exclusive`` assertion
    * - L1 command issued while START_PENDING
      - waits until the program is busy (other banks) or has ended
+     - owned bank: ``program_races``, the same checks (the rest of the
+       transfer follows the program). Other banks: no test yet.
+
+DFE streams
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - outcome
+     - test
    * - row 7 emits while the DFE output FIFO is full
      - beat dropped, ``DFE_DROP_COUNT`` incremented, DFE_OVERFLOW set
-   * - core-domain access while the core is in reset
-     - SLVERR at once, read data 0, nothing passed on
-   * - core reset while a bridge access is in flight
-     - SLVERR, and the core never carries the access out
-   * - AXI reset while a bridge access is in flight
-     - the access completes in the core, the response is dropped
+     - ``backpressure``, "output FIFO overflow" (40 beats against a low
+       ready leave 16 beats, a count of 24, the flag and ``irq``)
+
+Interrupt flags
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - outcome
+     - test
    * - two interrupt events in one cycle, or an event while software clears
        its flag
      - the flag is set
+     - no test yet
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - outcome
+     - test
+   * - core-domain access while the core is in reset
+     - SLVERR at once, read data 0, nothing passed on
+     - ``reset_core``, "core reset mid-cycle with traffic running" and
+       "core reset 100 ps before an edge with traffic running" (SEQ_STATUS
+       and PERM_PAT reads and a SEQ_START write during the reset answer
+       SLVERR)
+   * - core reset while a bridge access is in flight
+     - SLVERR with read data 0. The core never carries the access out after
+       the reset, and whatever it did of the access before the reset acted
+       is undone by the reset.
+     - ``reset_core``, "four-cycle core reset against a waiting AXI write"
+       (36 positions, SEQ_REPEAT reads 0 after every one), and the
+       SEQ_LENGTH read across each mid-traffic reset
+   * - AXI reset while a bridge access is in flight
+     - the access completes in the core, the response is dropped
+     - ``reset_axi``, "AXI reset against waiting core-register writes"
+       (SEQ_REPEAT holds each value written 0 to 5 cycles before the reset)
