@@ -377,6 +377,12 @@ check inside it, by the progress line that the run prints or, for a script
 from tests/cases, by its comment line. A row marked "no test yet" is part of
 the specification, but no run checks it so far.
 
+The AXI4-Lite port and the L1 port reach disjoint addresses. AXI4-Lite
+reaches the registers of the table above, the pattern tables included, and
+the L1 port reaches the sample banks, context memories and tile registers.
+The two ports therefore never meet on one address. Their order is free,
+except where START and bank ownership couple them, as the tables below give.
+
 AXI4-Lite accesses
 ~~~~~~~~~~~~~~~~~~
 
@@ -399,6 +405,87 @@ AXI4-Lite accesses
    * - START while BUSY or START_PENDING
      - SLVERR, no change
      - ``registers``, "writes while busy", and the same script step
+   * - AXI4-Lite write and L1 LOAD aimed at one register, bank, context
+       memory, tile register or pattern entry
+     - cannot happen, since no address is reachable from both ports. Each
+       write takes effect on its own, in either order.
+     - no test yet
+   * - AXI read presented while a write waits for the core, or a write
+       while a read waits
+     - served after the waiting access, which completes first. The slave
+       holds one access at a time.
+     - ``registers``, "a read presented while a write waits for the core"
+       (a read of ID 1 to 11 AXI cycles behind a SEQ_LENGTH write)
+   * - AXI read of a register after the response of a write to it
+     - returns the written value. A write to a core-domain register has
+       taken effect in the core before its response is sent.
+     - ``registers``, "field widths", and script step "write and read back,
+       reserved bits read 0"
+   * - write to ``DFE_DROP_COUNT``, ``IRQ_STATUS`` or ``IRQ_ENABLE`` while
+       BUSY
+     - carried out and answered OKAY. Only writes to 0x100 to 0x12C and to
+       the pattern tables are refused while BUSY.
+     - ``backpressure``, "drop count cleared while a program waits for
+       input", and ``registers``, script step "a program that waits for its
+       input beat keeps the sequencer busy" (``IRQ_ENABLE``)
+   * - read of a sequencer register or pattern entry while BUSY
+     - OKAY, with the value that the program runs with
+     - ``registers``, "writes while busy" (the reads after the refused
+       writes)
+   * - START that meets the end of the previous program
+     - A START answered OKAY starts exactly one program and a START
+       answered SLVERR starts none. A START written after a read has shown
+       BUSY 0 or DONE 1 for the previous program is accepted.
+     - accepted after BUSY 0: ``program_races``, each START after the wait
+       for ``SEQ_STATUS`` 0. Meeting the end: no test yet.
+
+Status and counters
+~~~~~~~~~~~~~~~~~~~
+
+The core changes ``SEQ_STATUS``, ``BANK_OWNER`` and ``DFE_DROP_COUNT`` by
+itself. A read of one of them returns its value in one cycle between the
+request and the answer, never a mix of two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - outcome
+     - test
+   * - ``SEQ_STATUS`` or ``BANK_OWNER`` read while a program starts or ends
+     - From the response of a START answered OKAY on, ``SEQ_STATUS`` shows
+       BUSY until the program has ended (at once for a ``SEQ_LENGTH`` of 0),
+       and ``BANK_OWNER`` reads ``SEQ_BANKS`` until then and 0 after. By the
+       time that a read shows BUSY 0 at the end of a program, DONE is
+       already set in ``IRQ_STATUS``.
+     - ``registers``, "writes while busy" (BUSY polled, ``BANK_OWNER`` 0x3
+       while busy and 0 after), and every script that reads DONE once
+       ``SEQ_STATUS`` reads 0 (``cmac16``, ``loads``, ``accumulate``)
+   * - ``SEQ_STATUS`` read right after START
+     - START_PENDING lasts at most 8 cycles in the sequencer, less than the
+       next AXI4-Lite access takes to reach the core, so a read returns it
+       as 0. It still matters for writes, which the register block refuses
+       from the cycle in which it takes the START.
+     - no test yet
+   * - ``SEQ_STATUS`` read while L1 commands run
+     - LOAD_ACTIVE is 1 while the L1 port holds a command with words left
+       to issue, whether they wait for data beats, for room in the L1 output
+       FIFO or for a bank or BUSY to be released, and for 8 cycles after each
+       request, until it has been carried out at its tile. A read presented
+       after the last beat of a command was taken at ``l1_in`` shows
+       LOAD_ACTIVE until then. Read-back answers on their way to ``l1_out``,
+       or waiting there, are not covered, so you count the answers to know
+       that a READ is complete.
+     - no test yet
+   * - ``DFE_DROP_COUNT`` read while beats are dropped
+     - the count of one cycle during the access. Successive reads never
+       decrease until a write clears the count.
+     - no test yet
+   * - ``DFE_DROP_COUNT`` written in a cycle in which a beat is dropped
+     - The count restarts at 1, because the clear takes effect and the drop
+       of that cycle is counted.
+     - no test yet
 
 Program start and bank ownership
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
