@@ -487,6 +487,47 @@ request and the answer, never a mix of two cycles.
        of that cycle is counted.
      - no test yet
 
+L1 commands
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - outcome
+     - test
+   * - two L1 commands back to back to one bank, context memory or tile
+       register
+     - carried out in order. A later LOAD of a word overwrites an earlier
+       one.
+     - ``loads``, script step "read after load of one word, across rows"
+       (row 5's bank 0 word 7 loaded three times, row 6's bank 1 word 1
+       loaded again between two READs)
+   * - LOAD followed at once by a READ of the same word
+     - the READ returns the loaded data
+     - ``loads``, script steps "full bank load and read-back, count 256",
+       "read after load of one word, across rows", "context memory load
+       with wrap, and read-back" and "tile registers, reserved bits and
+       unused words read 0", and "four words in each of the 16 banks"
+   * - READ followed at once by a LOAD of the same word
+     - the READ returns the data from before the LOAD
+     - ``loads``, script step "read after load of one word, across rows"
+       (row 6's bank 1 words 0 to 2 read, then word 1 loaded)
+   * - READ while the L1 output FIFO is full or ``l1_out_ready`` is low
+     - The port issues a read request only while the output FIFO has room
+       for every answer in flight, so the READ pauses and no answer is lost
+       or reordered.
+     - ``backpressure``, "single-cycle and long ready drops" (two 256-word
+       READs against random ``l1_out_ready``), and ``program_races``,
+       "START during a READ of 200 words, held at the port"
+   * - command behind one that waits for an owned bank, for BUSY to end or
+       for room in the output FIFO
+     - waits too, even when its own target is free, because commands are
+       carried out in order. Up to 4 beats wait in the L1 input buffer, and
+       then ``l1_in_ready`` is 0.
+     - no test yet
+
 Program start and bank ownership
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -517,6 +558,31 @@ Program start and bank ownership
      - waits until the program is busy (other banks) or has ended
      - owned bank: ``program_races``, the same checks (the rest of the
        transfer follows the program). Other banks: no test yet.
+   * - L1 load or read-back of a bank that the program does not own, while
+       BUSY
+     - carried out while the program runs
+     - ``program_races``, "free-bank read-back done" (row 3's bank 1 read
+       back before the program's last output beat)
+   * - START written right after the last beat of an L1 command was taken
+       at ``l1_in``
+     - The command is carried out before the first step, provided that no
+       earlier command still waits in the port. The bridge takes longer to
+       bring the START to the core than the port takes to issue a command
+       from its input buffer.
+     - ``program_races``, "START right after the last load beat" (the
+       context word loaded into row 0 runs in every step)
+   * - L1 request held until a program ends
+     - proceeds only once the last step has left row 7, when BUSY falls and
+       the owner bits clear, so it never meets a step at a bank or context
+       memory
+     - ``program_races``, "busy ends only after the last of 200
+       back-to-back steps"
+   * - host request and array access at one bank in one cycle, when the
+       program uses a bank missing from ``SEQ_BANKS``
+     - undefined. You list in ``SEQ_BANKS`` every bank that the program
+       reads or writes.
+     - no test yet (the tile's ``bank_host_exclusive`` assertion fails any
+       run in which it happens)
 
 DFE streams
 ~~~~~~~~~~~
