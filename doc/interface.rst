@@ -598,6 +598,31 @@ DFE streams
      - beat dropped, ``DFE_DROP_COUNT`` incremented, DFE_OVERFLOW set
      - ``backpressure``, "output FIFO overflow" (40 beats against a low
        ready leave 16 beats, a count of 24, the flag and ``irq``)
+   * - DFE input beats while no program runs
+     - taken until the input FIFO holds 16, and then ``dfe_in_tready`` is
+       0. The beats wait, in order, for the consuming steps of the next
+       program.
+     - ``backpressure``, "input FIFO depth" (16 of 20 beats taken and no
+       output, then a 20-step program passes all 20), and ``accumulate``,
+       the script steps with "16 beats queued before the start"
+   * - DFE input beats faster than the program consumes them
+     - The input FIFO fills and ``dfe_in_tready`` falls, so no input beat
+       is lost. Consuming steps take the beats in arrival order, and beats
+       left at the end of a program stay for the next one.
+     - ``accumulate``, script steps "W16: 4 passes of 16 steps" (4 of 16
+       steps take no input) and "the 6 spare beats wait in the input FIFO
+       for a pass-through program"
+   * - DFE input beats slower than the program consumes them
+     - The sequencer issues bubbles, and the results are those of a run
+       without gaps.
+     - ``cmac16 +gaps`` against ``cmac16``, and ``schedule``,
+       "register-file read 6 steps after its write, a bubble after every
+       step"
+   * - row 7 emits into a full output FIFO in the cycle in which a beat
+       leaves it
+     - dropped and counted, because fullness is judged at the start of the
+       cycle
+     - no test yet
 
 Interrupt flags
 ~~~~~~~~~~~~~~~
@@ -612,6 +637,17 @@ Interrupt flags
    * - two interrupt events in one cycle, or an event while software clears
        its flag
      - the flag is set
+     - no test yet
+   * - ``IRQ_STATUS`` read in the cycle in which a flag is set
+     - returns the flag either set or clear. Every later read shows it set
+       until software clears it.
+     - ``registers``, "interrupt flags" (``IRQ_STATUS`` polled until DONE
+       and L1_CMD_ERROR show)
+   * - interrupt event while the AXI domain is in reset
+     - lost. ``IRQ_STATUS`` reads 0 after the release.
+     - no test yet
+   * - program abandoned by a core reset
+     - sets no DONE
      - no test yet
 
 Resets
@@ -641,3 +677,54 @@ Resets
      - the access completes in the core, the response is dropped
      - ``reset_axi``, "AXI reset against waiting core-register writes"
        (SEQ_REPEAT holds each value written 0 to 5 cycles before the reset)
+   * - core reset while the answer of a bridge access crosses to the AXI
+       side
+     - answered OKAY with the core's read data, since the core had
+       completed the access. A write is then undone by the reset.
+     - ``reset_core``, "four-cycle core reset against a waiting AXI write"
+       (both answers occur), and the SEQ_LENGTH read across each
+       mid-traffic reset (OKAY with the old value or SLVERR with 0)
+   * - AXI-domain register access during a core reset
+     - answered normally
+     - ``reset_core``, "core reset mid-cycle with traffic running" (ID,
+       ``RESET_STATUS`` 1, ``IRQ_ENABLE`` written and read)
+   * - core-domain access in the first cycles after a core reset ends
+     - SLVERR without effect while ``RESET_STATUS`` still reads 1, and
+       carried out normally after. Which of the two an access meets is
+       free.
+     - ``reset_core``, the SEQ_LENGTH write at the release (read back as
+       written after OKAY, and as 0 after SLVERR)
+   * - AXI4-Lite access taken at the port before an AXI reset acts, but not
+       yet passed to the bridge
+     - discarded, without a response
+     - no test yet
+   * - core reset during L1 traffic
+     - Beats that the port has taken but not carried out when the reset
+       acts are discarded, read-back answers not yet taken at ``l1_out``
+       are lost and ``l1_out_valid`` falls. The first beat taken after the
+       release is a header.
+     - ``reset_core``, "core reset mid-cycle with traffic running" and
+       "core reset 100 ps before an edge with traffic running" (a 64-word
+       read-back held at ``l1_out`` and one-word READs streaming into
+       ``l1_in``, of which nothing comes out)
+   * - core reset during an L1 LOAD
+     - The words written before the reset acted keep their new value and
+       the others their old one, so the new words form a prefix in word
+       order. Which word is the last written is not defined.
+     - no test yet
+   * - core reset during a program and DFE traffic
+     - The program is abandoned and both DFE FIFOs are emptied. Bank words
+       that steps wrote before the reset acted keep their value, and the
+       sample banks and context memories are otherwise unchanged.
+     - ``reset_core``, the same checks (a 400-step program cut, then row
+       2's bank 0 read back and the context run again)
+   * - core reset while the DFE output FIFO drops beats
+     - No beat is dropped once the reset acts, so DFE_OVERFLOW cleared
+       during the reset stays clear and ``DFE_DROP_COUNT`` reads 0 after.
+     - ``reset_core``, "core reset while the output FIFO drops beats"
+   * - AXI reset during a program, DFE or L1 traffic
+     - The core is not affected. The program runs to its end, and DFE and
+       L1 transfers go on.
+     - program and DFE: ``reset_axi``, "read across the reset" (a 300-beat
+       program runs through a 10-cycle AXI reset, every beat comes out and
+       DONE is set). L1: no test yet.
