@@ -49,7 +49,10 @@ foreach argument [lrange $argv 1 end] {
   set port_sets {}
   foreach line $lines {
     if {[regexp {^\s*set\s+\w+\s+\[expr\s+\{[^\[\]]*\}\]\s*$} $line]} {
-      $figures eval $line
+      if {[catch {$figures eval $line} message]} {
+        puts stderr "port budgets: $sdc cannot work out \"[string trim $line]\": $message"
+        exit 1
+      }
     } elseif {[regexp {^\s*create_clock\s+-name\s+(\w+)\s+-period\s+\$(\w+)} $line -> clock name]} {
       dict set periods $clock [$figures eval [list set $name]]
     } elseif {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]} $line -> name clock]} {

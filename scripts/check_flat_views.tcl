@@ -1,0 +1,74 @@
+# Flat timing from the hand-off views
+
+set views $::env(FLAT_VIEWS)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set reference $::env(FLAT_REFERENCE)
+set copies $::env(FLAT_COPIES)
+set bound 0.1
+puts "flat views check: $mode mode at $corner from $views"
+
+# Read the corner's cells and the SRAMs, then the flat netlist alone
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $views/netlist/cgra_top_flat.v
+link_design cgra_top
+
+# Read the mode's constraints from their hand-off copies, which source the budgets beside them
+set ::clock_tree_built 1
+set here [pwd]
+cd $views/sdc
+read_sdc constraints/cgra_top/$mode.sdc
+source constraints/budgets.tcl
+cd $here
+set_propagated_clock [all_clocks]
+
+# Derate the SRAMs inside the tiles, as the tile's constraints do
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early -cell_delay [expr {1.0 - $sram_derate}] $srams
+set_timing_derate -late -cell_delay [expr {1.0 + $sram_derate}] $srams
+
+# Read each level's parasitics at the instance path that the list gives
+set list [open $views/spef/instances.txt]
+set annotated 0
+foreach line [split [read $list] "\n"] {
+  if {[llength $line] != 2 || [string match "#*" $line]} {
+    continue
+  }
+  lassign $line spef path
+  if {$path eq "-"} {
+    read_spef $views/spef/$spef
+  } else {
+    read_spef -path $path $views/spef/$spef
+    incr annotated
+  }
+}
+close $list
+if {$annotated != $copies} {
+  puts "ERROR: flat views check failed: $annotated tile copies annotated, expected $copies"
+  exit 1
+}
+puts "PASS  copies: $annotated tile copies annotated"
+
+# Take the setup WNS that the flat timing of the layout reported
+set file [open $reference]
+set text [read $file]
+close $file
+if {![regexp "$mode $corner: setup WNS (-?\[0-9.\]+) ps" $text -> expected]} {
+  puts "ERROR: flat views check failed: no $mode $corner setup WNS in $reference"
+  exit 1
+}
+
+# Compare the views' WNS with it
+set wns [worst_slack -max]
+set difference [expr {$wns - $expected}]
+set text [format "%s %s setup WNS %.3f ps from the views, %.1f ps from the layout's flat timing, difference %+.3f ps, bound %.1f ps" \
+  $mode $corner $wns $expected $difference $bound]
+if {abs($difference) > $bound} {
+  puts "FAIL  wns: $text"
+  puts "ERROR: flat views check failed: $text"
+  exit 1
+}
+puts "PASS  wns: $text"
+puts "flat views check: 0 failed"
