@@ -138,6 +138,12 @@ def main():
         "between the members of a bus.",
         "",
     ]
+    if args.csv:
+        lines[-1:-1] = [
+            "",
+            "The same ports, each with its clock and its budget outside the die, are",
+            f"listed in {args.csv}, which is generated with this page.",
+        ]
     missing = []
     records = []
     for prefix, title, owner in GROUPS:
