@@ -416,7 +416,7 @@ AXI4-Lite accesses
        holds one access at a time.
      - ``registers``, "a read presented while a write waits for the core"
        (a read of ID 1 to 11 AXI cycles behind a SEQ_LENGTH write)
-   * - AXI read of a register after the response of a write to it
+   * - AXI read of an RW register after the response of a write to it
      - returns the written value. A write to a core-domain register has
        taken effect in the core before its response is sent.
      - ``registers``, "field widths", and script step "write and read back,
@@ -436,8 +436,8 @@ AXI4-Lite accesses
      - A START answered OKAY starts exactly one program and a START
        answered SLVERR starts none. A START written after a read has shown
        BUSY 0 or DONE 1 for the previous program is accepted.
-     - accepted after BUSY 0: ``program_races``, each START after the wait
-       for ``SEQ_STATUS`` 0. Meeting the end: no test yet.
+     - ``program_races``, each START after the wait for ``SEQ_STATUS`` 0.
+       No test yet for a START that meets the end.
 
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
@@ -546,9 +546,9 @@ Program start and bank ownership
    * - L1 load or read-back of a context memory or tile register while
        BUSY or START_PENDING
      - waits at the spine until BUSY ends
-     - context memory: ``program_races``, the same check (the program runs
-       row 7's old word and the next program the loaded one). Tile
-       registers: no test yet.
+     - ``program_races``, the same check, for the context memory (the
+       program runs row 7's old word and the next program the loaded one).
+       No test yet for tile registers.
    * - L1 request still in flight when START is written
      - carried out before the first step issues
      - ``program_races``, "START during a READ of 200 words" and "START
@@ -556,8 +556,8 @@ Program start and bank ownership
        under the tile's ``bank_host_exclusive`` assertion
    * - L1 command issued while START_PENDING
      - waits until the program is busy (other banks) or has ended
-     - owned bank: ``program_races``, the same checks (the rest of the
-       transfer follows the program). Other banks: no test yet.
+     - ``program_races``, the same checks, for the owned bank (the rest of
+       the transfer follows the program). No test yet for other banks.
    * - L1 load or read-back of a bank that the program does not own, while
        BUSY
      - carried out while the program runs
@@ -673,10 +673,6 @@ Resets
      - ``reset_core``, "four-cycle core reset against a waiting AXI write"
        (36 positions, SEQ_REPEAT reads 0 after every one), and the
        SEQ_LENGTH read across each mid-traffic reset
-   * - AXI reset while a bridge access is in flight
-     - the access completes in the core, the response is dropped
-     - ``reset_axi``, "AXI reset against waiting core-register writes"
-       (SEQ_REPEAT holds each value written 0 to 5 cycles before the reset)
    * - core reset while the answer of a bridge access crosses to the AXI
        side
      - answered OKAY with the core's read data, since the core had
@@ -684,6 +680,10 @@ Resets
      - ``reset_core``, "four-cycle core reset against a waiting AXI write"
        (both answers occur), and the SEQ_LENGTH read across each
        mid-traffic reset (OKAY with the old value or SLVERR with 0)
+   * - AXI reset while a bridge access is in flight
+     - the access completes in the core, the response is dropped
+     - ``reset_axi``, "AXI reset against waiting core-register writes"
+       (SEQ_REPEAT holds each value written 0 to 5 cycles before the reset)
    * - AXI-domain register access during a core reset
      - answered normally
      - ``reset_core``, "core reset mid-cycle with traffic running" (ID,
@@ -702,11 +702,11 @@ Resets
      - Beats that the port has taken but not carried out when the reset
        acts are discarded, read-back answers not yet taken at ``l1_out``
        are lost and ``l1_out_valid`` falls. The first beat taken after the
-       release is a header.
+       release is decoded as a header.
      - ``reset_core``, "core reset mid-cycle with traffic running" and
        "core reset 100 ps before an edge with traffic running" (a 64-word
        read-back held at ``l1_out`` and one-word READs streaming into
-       ``l1_in``, of which nothing comes out)
+       ``l1_in``, of which nothing taken before the reset acted comes out)
    * - core reset during an L1 LOAD
      - The words written before the reset acted keep their new value and
        the others their old one, so the new words form a prefix in word
@@ -716,8 +716,10 @@ Resets
      - The program is abandoned and both DFE FIFOs are emptied. Bank words
        that steps wrote before the reset acted keep their value, and the
        sample banks and context memories are otherwise unchanged.
-     - ``reset_core``, the same checks (a 400-step program cut, then row
-       2's bank 0 read back and the context run again)
+     - ``reset_core``, "core reset mid-cycle with traffic running" and
+       "core reset 100 ps before an edge with traffic running" (a 400-step
+       program cut, then row 2's bank 0 read back and the context run
+       again)
    * - core reset while the DFE output FIFO drops beats
      - No beat is dropped once the reset acts, so DFE_OVERFLOW cleared
        during the reset stays clear and ``DFE_DROP_COUNT`` reads 0 after.
@@ -725,6 +727,6 @@ Resets
    * - AXI reset during a program, DFE or L1 traffic
      - The core is not affected. The program runs to its end, and DFE and
        L1 transfers go on.
-     - program and DFE: ``reset_axi``, "read across the reset" (a 300-beat
-       program runs through a 10-cycle AXI reset, every beat comes out and
-       DONE is set). L1: no test yet.
+     - ``reset_axi``, "read across the reset", for the program and DFE
+       traffic (a 300-beat program runs through a 10-cycle AXI reset, every
+       beat comes out and DONE is set). No test yet for L1 traffic.
