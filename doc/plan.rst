@@ -722,8 +722,12 @@ Latencies and depths
      - 3
    * - read-back return stages to the north end
      - 4
-   * - quiet time after the last L1 request before a pending start issues
+   * - quiet time after the last L1 request leaves the L1 port before a
+       pending start launches
      - 8 cycles
+   * - last L1 request leaving the L1 port to the first step of a pending
+       start, through the launch and issue registers
+     - 12 cycles
    * - core-domain register access over the bridge, seen at the AXI ports
      - about 28 ``clk`` cycles
    * - DFE input FIFO
