@@ -97,10 +97,11 @@ $(HANDOFF)/lib/cgra_row_%.lib: $(TILE_VIEWS)/cgra_row_%.lib $(HANDOFF_CHECKS)/ar
 $(HANDOFF)/gds/cgra_row.gds: $(ROW)/final.gds $(HANDOFF)/lef/cgra_row.lef
 	$(handoff_copy)
 
-# Assembled GDS, held to eight exact copies of the tile's own layout
-$(HANDOFF)/gds/cgra_top.gds: $(TOP)/final.gds $(ROW)/final.gds scripts/check_assembly.py
+# Assembled GDS, held to eight exact copies of the tile's own layout, each placed as the top's DEF gives
+$(HANDOFF)/gds/cgra_top.gds: $(TOP)/final.gds $(ROW)/final.gds $(TOP)/final.def scripts/check_assembly.py
 	@mkdir -p $(@D)
-	@ASSEMBLY_TOP_GDS=$< ASSEMBLY_TILE_GDS=$(ROW)/final.gds ASSEMBLY_COPIES=$(HANDOFF_COPIES) timeout 600 klayout -zz -r scripts/check_assembly.py \
+	@ASSEMBLY_TOP_GDS=$< ASSEMBLY_TILE_GDS=$(ROW)/final.gds ASSEMBLY_TOP_DEF=$(TOP)/final.def ASSEMBLY_COPIES=$(HANDOFF_COPIES) \
+	  timeout 600 klayout -zz -r scripts/check_assembly.py \
 	  > $(HANDOFF)/assembly.log 2>&1 || { cat $(HANDOFF)/assembly.log; echo "handoff: $< fails the assembly check"; exit 1; }
 	@grep "^assembly check" $(HANDOFF)/assembly.log
 	@cp $< $@
