@@ -141,7 +141,7 @@ $(HANDOFF_FLAT_CHECK): $(HANDOFF)/netlist/cgra_top_flat.v $(HANDOFF)/spef/cgra_t
 	$(call layout_stage,FLAT_VIEWS=$(HANDOFF) FLAT_MODE=func FLAT_CORNER=SS FLAT_COPIES=$(HANDOFF_COPIES) \
 	  FLAT_REFERENCE=$(TOP_FLAT)/func_SS.summary.rpt LIB_FILES="$(SLOW_STD_LIBS) $(MACRO_LIBS)",\
 	  scripts/check_flat_views.tcl,$(HANDOFF_CHECKS)/logs/flat_func_SS.log)
-	@grep -E "^(PASS|FAIL)" $(HANDOFF_CHECKS)/logs/flat_func_SS.log
+	@grep -E "^(PASS|FAIL|flat views check)" $(HANDOFF_CHECKS)/logs/flat_func_SS.log
 	@touch $@
 
 # Port budgets of both levels, one set for all eight copies of the tile

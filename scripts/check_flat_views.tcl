@@ -71,4 +71,18 @@ if {abs($difference) > $bound} {
   exit 1
 }
 puts "PASS  wns: $text"
+
+# Report the worst paths across each tile copy's pins, so that every copy is seen against the one set of budgets
+foreach tile [get_cells -filter "ref_name == cgra_row"] {
+  set line "flat views check: [get_full_name $tile]"
+  foreach {way direction} {into input "out of" output} {
+    set pins [get_pins -of_objects $tile -filter "direction == $direction"]
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $delay -through $pins]
+      set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+      append line ", $check $way $slack ps"
+    }
+  }
+  puts $line
+}
 puts "flat views check: 0 failed"
