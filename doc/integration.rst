@@ -2,8 +2,260 @@ Integration notes
 =================
 
 This page is for the team that places ``cgra_top`` in the baseband SoC. The
-ports and registers are in doc/interface.rst and the behaviour in
-doc/plan.rst.
+chip carries two copies of the array, one for each carrier group, and each
+copy is the same hardened block: eight ``cgra_row`` tiles in two columns
+beside the spine, with its own M8 and M9 power mesh. The ports and
+registers are in doc/interface.rst, the behaviour in doc/plan.rst and the
+exact place of every DFE and L1 pin in doc/pin_order.rst.
+
+Each figure on this page names the run that made it. Run clean-1 is the
+whole build and sign-off (``make signoff``) of commit 50950aa from a clean
+checkout. The other runs are listed in runs/index.rst. The SRAM macros have
+typical-only views, and the top's own figures read the tiles through their
+abstract and timing views, so a figure that rests on either is an estimate.
+The tables say so in their last column.
+
+Outline and orientation
+-----------------------
+
+The block is a rectangle with its origin at the south-west corner. The tiles
+stand in two columns of four, the spine between them, and every signal pin
+lies on the north or south edge within the spine's width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - die of ``cgra_top``
+     - 255.042 x 367.470 um (93,720 um2)
+     - clean-1, final DEF
+   * - core of ``cgra_top``
+     - 250.722 x 363.150 um, 2.16 um inside the die on every side
+     - clean-1, final DEF
+   * - tile ``cgra_row``
+     - 112.32 x 86.4 um
+     - clean-1, tile abstract
+   * - spine between the columns
+     - 26.082 um wide, from x = 114.480 to 140.562 um
+     - clean-1, final DEF
+   * - tile pitch in each column
+     - 90.72 um, which leaves channels of 4.32 um
+     - clean-1, final DEF
+
+.. list-table:: Tile copies inside ``cgra_top`` (clean-1, final DEF)
+   :header-rows: 1
+
+   * - rows
+     - column
+     - orientation
+     - lower-left corner (um)
+   * - 0, 1, 2, 3
+     - west, from the south
+     - MY (DEF ``FN``)
+     - x = 2.160, y = 4.320 + 90.72 r
+   * - 7, 6, 5, 4
+     - east, from the south
+     - MX (DEF ``FS``)
+     - x = 140.562, y = 4.536 + 90.72 (7 - r)
+
+Both orientations turn the tile's port edge, its west edge in R0, towards
+the spine. The east column stands 0.216 um higher than the west one, so that
+the mirrored tile pins fall on the top's M4 tracks and the tiles' fins stay
+on the die's fin grid. The tile abstract allows both mirrors.
+
+You can place ``cgra_top`` in R0, as sign-off did, or in MX. MX swaps the
+north and south edges and keeps every pin's x position, so the pins stay on
+their tracks, but it also swaps the rails of the bumps that the block
+expects (see Power). MY and R180 are not allowed, because with the kit's track
+offsets, which the block uses, no shift puts the mirrored M5 and M7 pins on
+their tracks together. The rotations are not
+allowed, since they turn the gates and the preferred routing directions.
+
+The pins lie on the block's M5 tracks at x = 0.012 + 0.048 n um and its M7
+tracks at x = 0.016 + 0.064 n um from the block's origin. A shift of the
+origin by a multiple of 0.192 um keeps both on the same tracks, and the rows
+repeat every 0.27 um in y.
+
+Pins
+----
+
+Every signal pin lies on the north or south edge, between x = 113.676 and
+141.456 um, as a shape on M5 (0.024 x 0.084 um) or M7 (0.032 x 0.069 um)
+that touches the edge. The east and west edges carry no pins.
+
+.. list-table:: Signal pins by edge (clean-1, final DEF)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - x (um)
+     - layers
+   * - south
+     - ``dfe_in_*``
+     - 66
+     - 115.116 to 137.104
+     - 42 on M5, 24 on M7
+   * - south
+     - ``dfe_out_*``
+     - 66
+     - 119.148 to 137.868
+     - 39 on M5, 27 on M7
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 4
+     - 119.244 to 120.592
+     - ``clk`` on M7, the others on M5
+   * - south
+     - ``scan_in``, ``scan_out`` of chains 0 to 7 (rows 0 and 1)
+     - 16
+     - 113.676 to 114.448
+     - M5 and M7
+   * - south
+     - chains 24 to 31 (rows 6 and 7)
+     - 16
+     - 140.652 to 141.456
+     - M5 and M7
+   * - south
+     - chains 32 to 37 (spine)
+     - 12
+     - 114.540 to 140.460
+     - M5 and M7
+   * - north
+     - ``l1_in_*``
+     - 66
+     - 126.864 to 137.232
+     - 38 on M5, 28 on M7
+   * - north
+     - ``l1_out_*``
+     - 66
+     - 120.972 to 137.292
+     - 39 on M5, 27 on M7
+   * - north
+     - ``axil_*``
+     - 106
+     - 116.880 to 140.560
+     - 61 on M5, 45 on M7
+   * - north
+     - ``axi_aclk``, ``axi_aresetn``, ``irq``
+     - 3
+     - 119.184 to 123.852
+     - ``axi_aresetn`` on M7, the others on M5
+   * - north
+     - chains 8 to 15 (rows 2 and 3)
+     - 16
+     - 113.676 to 114.448
+     - M5 and M7
+   * - north
+     - chains 16 to 23 (rows 4 and 5)
+     - 16
+     - 140.652 to 141.456
+     - M5 and M7
+   * - north
+     - chains 38 to 44 (spine)
+     - 14
+     - 114.540 to 140.364
+     - M5 and M7
+
+The pin order page gives each DFE and L1 pin's place, and doc/pin_order.csv
+gives the same with each port's clock and budget. It is generated from the
+top's final DEF, so it moves with the layout.
+
+Routing layers
+--------------
+
+The block uses every metal layer over its whole area, so you cannot route
+over it. Reach it only at its edge pins and through the bumps on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - use inside ``cgra_top``
+   * - M1 to M6
+     - the tiles' cells, wires and power straps, which cover each tile
+       entirely, and the spine's cells and wires
+   * - M7
+     - the spine's wires and the top pins, and power straps across every
+       tile (0.544 um wide, 8.64 um apart for each rail)
+   * - M8
+     - power mesh, horizontal straps
+   * - M9
+     - power mesh, vertical straps, which are also the power pins
+
+The top's signal wires stay between x = 107.6 and 145.9 um, over the spine
+and the tiles' inner edges (clean-1, final DEF). The gaps between the M8
+and M9 straps are not reserved for your wires, and nothing in them has been
+checked.
+
+Power
+-----
+
+The power pins ``VDD`` and ``VSS`` are the M9 straps of the mesh. They are
+1.6 um wide and run from y = 2.151 to 365.319 um, ``VDD`` at
+x = 7.16 + 8 k um (31 straps) and ``VSS`` at x = 3.16 + 8 k um
+(32 straps). The M8 straps have the same width and pitch across the die,
+``VDD`` at y = 7.16 + 8 k um and ``VSS`` at y = 3.16 + 8 k um. Below the
+mesh, M7 straps join the tiles' M6 straps, and M5 straps feed the spine's
+rows (clean-1, final DEF).
+
+Power enters through bumps on M9. Sign-off assumed 216 bumps of 16 um on a
+20 um checkerboard, 12 columns by 18 rows centred on the die, so that each
+rail has a bump every 40 um. The bump in the south-west corner is centred at
+(17.521, 13.735) um and is a ``VDD`` bump, and the rails alternate from
+there. Each pad covers two M9 straps of its rail, and the analysis feeds it
+at four points on each, 4 um apart. flow/cgra_top/grid.tcl derives these
+864 feed points for each rail from the mesh and writes them to
+flow/cgra_top/power_sources.toml, which the top's IR analysis reads as its
+ideal supplies (run clean-1 wrote the same file). Your bumps must sit on
+these centres, with the same rails, for the drops below to hold. Each pad
+still covers both of its straps if its centre moves no more than 0.8 um
+east or 1.5 um west. In MX the rails of the map swap, and the south-west bump
+becomes a ``VSS`` bump.
+
+The 3% static drop allowed on each rail is shared as 2.2% at the top and
+0.8% inside the tile, because the tile's grid hangs off the top's and the
+two drops add. The supply is 0.7 V.
+
+.. list-table:: Static IR drop (run clean-1)
+   :header-rows: 1
+
+   * - level
+     - limit
+     - ``VDD``
+     - ``VSS``
+     - rests on
+   * - ``cgra_row``
+     - 0.8%
+     - 0.397% (2.78 mV)
+     - 0.415% (2.90 mV)
+     - the tile's M6 pins as ideal supplies, SRAM power as stated, an
+       estimate
+   * - ``cgra_top``
+     - 2.2%
+     - 0.79% (5.52 mV)
+     - 0.59% (4.15 mV)
+     - the feed points as ideal supplies and each tile as a 24.8 mW macro,
+       an estimate
+   * - both, added
+     - 3%
+     - at most 1.19%
+     - at most 1.00%
+     - the sum of the worst points of the two levels, an estimate
+
+.. list-table:: Power on the sustained workload at TT (run clean-1)
+   :header-rows: 1
+
+   * - level
+     - power
+     - rests on
+   * - one tile
+     - 24.77 mW, 16.14 mW of it in the three SRAMs
+     - SRAM power taken as 3.0 mW for each 256x64 macro and 1.8 mW for each
+       128x64 macro, and activity from a run without cell delays, an
+       estimate
 
 Clocks
 ------
@@ -14,13 +266,73 @@ The block times the two clocks together and has no synchronizer between
 them, so the divider must keep that phase relation at every corner. The
 block does not need to know which ``clk`` edge carries the ``axi_aclk`` edge.
 
-Resets
-------
+The clock trees inside the block start at the ports. The ``clk`` tree runs
+up the spine and reaches each tile's ``clk`` pin early by about the tile's
+own insertion, so that the registers on both sides of every tile port see
+nearly the same edge. The ``axi_aclk`` tree is delayed at its root to match
+``clk`` at the bridge.
 
-``rst_n`` and ``axi_aresetn`` can be asserted at any time, each alone or
-both, and must be held low for at least four cycles of their own clock.
-Each is synchronized inside the block. Hold ``test_mode`` at 0 in mission
-mode, since it bypasses the synchronizers.
+.. list-table:: Clock insertion from the port to the registers, midway between early and late (run clean-1, flat timing)
+   :header-rows: 1
+
+   * - registers
+     - SS (ps)
+     - FF (ps)
+     - rests on
+   * - spine, ``clk``
+     - mean 412.5, 398.5 to 424.1
+     - mean 249.8, 236.7 to 259.1
+     - extracted parasitics of both levels
+   * - tiles, ``clk``
+     - mean 426.1, 376.5 to 450.8
+     - mean 253.1, 228.0 to 268.9
+     - extracted parasitics of both levels, SRAM clock pins included
+   * - spine, ``axi_aclk``
+     - mean 419.4, 417.8 to 421.2
+     - mean 234.7, 230.9 to 237.0
+     - extracted parasitics of both levels
+
+The 5% early and late derates of timing move each figure down or up by
+about 5%.
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from the clock port. Balance your clock tree so that the
+``clk`` and ``axi_aclk`` pins of ``cgra_top`` act as sinks with these
+insertion delays, and the outside delays of the next section hold at your
+own registers.
+
+The constraints create both clocks at their ports with no latency and no
+offset, and give every path between them the same uncertainty as a path
+within one clock, 30 ps for setup and 8 ps for hold (constraints/budgets.tcl).
+Sign-off therefore assumed that the two edges reach ``clk`` and ``axi_aclk``
+together, and the uncertainty is all that covers their skew and jitter.
+Keep the skew between the two ports within 8 ps, jitter included.
+
+Every path between the domains starts and ends in the bridge, and the
+layout of clean-1 has more room on them than the constraints grant:
+
+.. list-table:: Paths between the clocks (run clean-1, flat timing)
+   :header-rows: 1
+
+   * - paths
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - ``clk`` to ``axi_aclk``
+     - +673.3
+     - +31.7
+     - +32.1
+   * - ``axi_aclk`` to ``clk``
+     - +481.9
+     - +179.7
+     - +50.2
+
+A late ``axi_aclk`` takes its skew from the hold of the first row and the
+setup of the second, and an early one from the setup of the first and the
+hold of the second. So ``axi_aclk`` could arrive up to 31.7 ps after ``clk``
+or 50.2 ps before it before a check failed. No check holds a later layout to
+this room, so do not plan on it. These paths do not touch the SRAMs or the
+tiles, and the figures are no estimate.
 
 Port timing
 -----------
@@ -49,12 +361,132 @@ Port timing
      - 1,017 ps
      - one register at the pin
 
-The budgets count from the mean clock arrival at the block's registers. The
-four ready inputs (``dfe_out_tready``, ``l1_out_ready``, ``axil_bready``,
-``axil_rready``) are not registered at the pin. Each drives the load enable
-of its output register, inside the same budget. Every other input is
-registered at the pin and every output comes from a register. Drivers are
-taken as ``BUFx2_ASAP7_75t_R`` and loads as 4 fF.
+The minimum outside delay is 0 ps on every port. The four ready inputs
+(``dfe_out_tready``, ``l1_out_ready``, ``axil_bready``, ``axil_rready``)
+are not registered at the pin. Each drives the load enable of its output
+register, inside the same budget. Every other input is registered at the
+pin and every output comes from a register. Drivers are taken as
+``BUFx2_ASAP7_75t_R`` and loads as 4 fF.
+
+Resets
+------
+
+Each domain has its own active-low reset, which you can assert at any time,
+alone or with the other. Inside the block each reset passes two
+synchronizer flops with an asynchronous clear and two more flops without
+one. The constraints bound the path from ``rst_n`` to its synchronizer to
+one ``clk`` period and from ``axi_aresetn`` to one ``axi_aclk`` period, and
+leave the release to the synchronizer, so you can drive both from any
+source, with no timing relation to the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core domain, ``rst_n`` on ``clk``
+     - AXI domain, ``axi_aresetn`` on ``axi_aclk``
+   * - hold low
+     - at least four ``clk`` cycles
+     - at least four ``axi_aclk`` cycles
+   * - reset acts
+     - at the third rising ``clk`` edge after the fall, and a transfer
+       accepted before that edge is discarded
+     - at the third rising ``axi_aclk`` edge after the fall, and an access
+       taken before that edge but not yet passed to the bridge is discarded
+       without a response
+   * - while in reset
+     - ``dfe_in_tready``, ``l1_in_ready`` and every core valid output are
+       0, the FIFOs are emptied, a running program is abandoned, and the
+       tiles are reset one ``clk`` cycle later. The AXI slave answers every
+       core-domain access with SLVERR and ``RESET_STATUS`` reads 1.
+     - every AXI ready and valid and ``irq`` are 0, and the interrupt
+       registers clear. The core keeps running with its configuration.
+   * - release
+     - four or five ``clk`` edges after the rise
+     - four or five ``axi_aclk`` edges after the rise
+   * - first transfer
+     - in the first cycle in which a ready is 1 again
+     - in the first cycle in which a ready is 1 again
+
+At power-up, start both clocks first, since the synchronizers need their
+edges, then hold both resets low for four cycles of their own clock and
+release them in either order. Wait until ``RESET_STATUS`` reads 0 before
+the first access to a core-domain register. The sample banks and context
+memories keep their contents through both resets and are undefined at
+power-up. Hold ``test_mode`` at 0 in mission mode, since it bypasses the
+synchronizers.
+
+Test mode and scan
+------------------
+
+To shift, drive both clocks at 100 MHz in phase, with ``scan_en`` and
+``test_mode`` at 1 and both resets held at 1. ``test_mode`` bypasses the
+first two flops of each reset synchronizer, so that the tester drives the
+resets directly, and ``scan_en`` is the test enable of every clock gate.
+Every flop is a scan flop except the four synchronizer flops with a clear.
+The scan inputs have 2.5 ns of the 10 ns shift period outside the block and
+the scan outputs 2.5 ns.
+
+The block has 45 chains, and no chain mixes the two clocks. Chain 4r + c is
+chain c of row tile r, passed straight from the top's ports to the tile.
+
+.. list-table:: Scan chains (run clean-1, stitching reports of both levels)
+   :header-rows: 1
+
+   * - chains
+     - registers
+     - clock
+     - flops in each
+     - inverts the pattern
+   * - 4r, 4r + 1, 4r + 2 (r = 0 to 7)
+     - chains 0, 1 and 2 of tile r
+     - ``clk``
+     - 845
+     - yes
+   * - 4r + 3 (r = 0 to 7)
+     - chain 3 of tile r
+     - ``clk``
+     - 844
+     - no
+   * - 32 to 43
+     - the spine's ``clk`` registers
+     - ``clk``
+     - 842
+     - no
+   * - 44
+     - the spine's ``axi_aclk`` registers
+     - ``axi_aclk``
+     - 241
+     - yes
+
+A full load therefore takes 845 shift cycles. The scan flops have an
+inverting output, so a chain can invert the pattern, and ``make scan-top``
+shifts a pattern through all 45 chains of the final netlists and checks
+each chain's polarity.
+
+Sign-off times two modes, ``func`` and ``shift``. A capture cycle, with
+``scan_en`` at 0 and ``test_mode`` at 1, has no mode of its own.
+
+Placing two copies
+------------------
+
+The two copies are the same GDS, placed in the same orientation or one in
+R0 and one in MX. Along its east and west edges the block leaves 2.16 um
+clear on every layer (the tiles start 2.16 um inside the die and the mesh
+2.36 um), and those edges carry no pins. Another copy, or any other block,
+can therefore abut them with no keep-out. Along the north and south edges
+the mesh and the rows stop 2.151 um inside the die, but the pins touch the
+edge between x = 113.676 and 141.456 um on M5 and M7, so keep that stretch
+open for the wires that reach them. The rest of those edges can also abut.
+
+The bumps decide the pitch between the copies. Abutted, the copies stand
+255.042 um apart, which puts the second copy's feed points 15.042 um off a
+40 um bump grid that serves the first. With one uniform bump array, place
+the copies about a multiple of 40 um apart, such as 280.128 um (a multiple
+of 0.192 um, so that the pins of both copies sit on the same tracks), which
+leaves a channel of 25.086 um between them. Otherwise lay out the bump map
+for each copy from its own origin. The same holds in y if you stack the
+copies.
 
 DFE output
 ----------
@@ -79,31 +511,13 @@ Programming sequence
 
 L1 requests to banks that the program does not own go ahead while it runs.
 
-Power
------
-
-The top's grid is a mesh on M8 and M9, fed from bumps on M9 on a 40 um
-pitch for each rail, VDD and VSS interleaved. The bump locations are listed
-in flow/cgra_top/power_sources.toml. The static drop is limited to 2.2% of
-the supply at the top and 0.8% inside each tile.
-
-Scan
-----
-
-Drive both clocks at 100 MHz in phase, with ``scan_en`` and ``test_mode`` at
-1 and both resets inactive. ``scan_in[4r+c]`` and ``scan_out[4r+c]`` are
-chain c of row tile r. Chains 32 to 43 are the spine's ``clk`` chains and
-chain 44 holds the spine's ``axi_aclk`` registers. No chain mixes
-the two clock domains. The scan flops have an inverting output, so a chain
-can invert the pattern. The scan test bench shows the polarity of every
-chain.
-
 Hand-off views
 --------------
 
 Run ``make handoff`` to build every view into build/handoff/ from the final
 results of both flows. Any flow stage that is out of date is rebuilt first.
-The target fails, and names the file, when a view cannot be made yet.
+The target fails, and names the file, when a view cannot be made yet or
+fails the check that holds it to the layout it came from.
 build/handoff/MANIFEST lists each view with its checksum and the commit it
 was built from.
 
@@ -115,11 +529,13 @@ was built from.
      - made from
    * - tile abstract
      - ``lef/cgra_row.lef``
-     - ``make tile-views``, from the tile's final database
+     - ``make tile-views``, from the tile's final database, opened to MX
+       and MY and held to the tile's final DEF and GDS
    * - tile timing views
      - ``lib/cgra_row_SS.lib``, ``lib/cgra_row_TT.lib``,
        ``lib/cgra_row_FF.lib``
-     - ``make tile-views``, one corner in each session
+     - ``make tile-views``, one corner in each session, each held to the
+       tile's own port timing within 2 ps
    * - tile GDS
      - ``gds/cgra_row.gds``
      - the tile flow's final GDS
@@ -130,16 +546,19 @@ was built from.
      - ``netlist/cgra_top_flat.v``
      - the tile's final netlist followed by the top's
    * - parasitics
-     - ``spef/cgra_row.spef``, ``spef/cgra_top.spef``
-     - extraction in the final stage of each flow
+     - ``spef/cgra_row.spef``, ``spef/cgra_top.spef``,
+       ``spef/instances.txt``
+     - extraction in the final stage of each flow, and the instance that
+       each file annotates
    * - constraints by mode
      - ``sdc/constraints/``
      - the top's and the tile's constraints with ``budgets.tcl``
-   * - tile port budgets
-     - ``budgets/tile_ports.rst``
-     - scripts/tile_budgets.tcl, from constraints/budgets.tcl
+   * - port budgets of both levels
+     - ``budgets/budgets.csv``
+     - scripts/tile_budgets.tcl, from constraints/budgets.tcl and the
+       constraints of each mode
    * - pin order of the DFE and L1 fabric ports
-     - ``pin_order.rst``
+     - ``pin_order.rst``, ``pin_order.csv``
      - scripts/pin_order.py, from the top's final DEF
 
 The assembled GDS is handed off only when scripts/check_assembly.py finds
@@ -154,7 +573,8 @@ Each SPEF comes from OpenROAD's ``extract_parasitics`` with the kit's rules
 on that level's final database. The kit has one RC set, so one file serves
 every corner. For flat timing, read the top's SPEF and then the tile's once
 for each copy with ``read_spef -path``, as flow/cgra_top/flat_timing.tcl
-does.
+does. The hand-off target reruns that timing from these files alone and
+holds it to ``make flat-top``.
 
 The constraints keep their folders, so that ``source
 constraints/budgets.tcl`` works when you read them from build/handoff/sdc/.
@@ -162,6 +582,39 @@ They also source ``sdc.tcl`` of the sign-off command, whose procedures set
 the port delays from the mean clock arrival at the registers. Keep it at
 the path that the constraints name.
 
-The pin order is also committed as doc/pin_order.rst. Run ``make
-pin-order`` after the top's pins move, and commit the new page with the
-layout that moved them.
+The pin order is also committed as doc/pin_order.rst and doc/pin_order.csv.
+Run ``make pin-order`` after the top's pins move, and commit the new files
+with the layout that moved them.
+
+Open items
+----------
+
+signoff/pending lists no open item at this commit. The last two, the
+spine's share of the tile's load-bus budget and the top's gate-level runs,
+were closed by runs top-repair-1 and top-gatesim-3.
+
+These weaknesses of the design still stand:
+
+- The four-state reset check takes the else branch of an RTL ``if`` on an
+  unknown value, so a missing reset behind such a branch is caught only in
+  the netlist run, not in the RTL run.
+- The L1 port's output FIFO is placed in the middle of the spine rather
+  than at the north end. Its port registers sit at their pins and timing
+  closes.
+
+These gaps concern the integration itself:
+
+- No abstract or timing view of ``cgra_top`` itself is built, and the
+  top's final DEF is not among the hand-off views. You take the outline,
+  pins and obstructions from the assembled GDS or from this page, and the
+  timing from the flat netlist, the SPEF files and the constraints.
+- No check has run on a mirrored copy of the block. MX rests on the
+  mirror symmetry of the layout and of its bump map.
+- The drops hold only for the bump map of flow/cgra_top/power_sources.toml.
+  For another map, the top's IR check has to be run again with your bump
+  centres as its sources.
+- The skew room between ``clk`` and ``axi_aclk`` beyond the 8 ps hold
+  uncertainty is measured, not checked.
+- Capture cycles are not timed in a mode of their own.
+- Every figure that rests on the SRAMs' typical-only views or on the tiles'
+  abstract and timing views is an estimate, and so are power and drop.
