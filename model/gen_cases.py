@@ -26,6 +26,7 @@ from device import (ID_VALUE, IRQ_DONE, IRQ_L1_CMD_ERROR, OKAY, REG_BANK_OWNER,
                     REG_SEQ_START, REG_SEQ_STATUS, SLVERR, TARGET_BANK0,
                     TARGET_BANK1, TARGET_CONTEXT, TARGET_REGISTERS, l1_header,
                     pattern_register)
+from checker import check
 from script import DFE_EXPECT, Script
 
 COMMAND = "python3 model/gen_cases.py --out tests/cases"
@@ -140,7 +141,8 @@ def case_permute():
     reverse = 0x555555
     broadcast_lane5 = 0xFFAAFF
     for unit in range(PERMUTE_UNITS):
-        entries = {1: reverse if unit % 2 else broadcast_lane5,
+        entries = {0: random_permutation_pattern(rng),
+                   1: reverse if unit % 2 else broadcast_lane5,
                    2: random_permutation_pattern(rng),
                    3: random_permutation_pattern(rng)}
         for entry in range(4, 8):
@@ -166,8 +168,17 @@ def case_permute():
                 bank0=BANK_READ, perm=(5 * i + 3 * r) % 8, emit=1)
     finish_program(program)
 
-    script.comment("configure 7 units x 7 entries, bank data and contexts")
-    script.configure(program)
+    script.comment("write all 56 pattern entries over AXI while L1 loads every row's "
+                   "tile registers, bank words and context words")
+    configure_side_by_side(script, program)
+    script.comment("read back every pattern entry, tile register and context word")
+    for unit in range(PERMUTE_UNITS):
+        for entry in range(8):
+            script.axi_read(pattern_register(unit, entry))
+            script.axi_read(pattern_register(unit, entry, True))
+    for r in range(ROWS):
+        script.l1_read(r, TARGET_REGISTERS, 0, 4)
+        script.l1_read(r, TARGET_CONTEXT, program.start, program.length)
     script.start()
     script.comment(f"stream {program.steps()} beats")
     script.dfe_send([random_beat(rng) for _ in range(program.steps())])
@@ -177,6 +188,42 @@ def case_permute():
     script.axi_read(pattern_register(6, 7, True))
     script.end()
     return script
+
+
+# Queue each row's L1 loads, then write one permute unit's whole table while they run
+def configure_side_by_side(script, program):
+    check(program)
+    settings = [(REG_SEQ_START, program.start),
+                (REG_SEQ_LENGTH, program.length),
+                (REG_SEQ_REPEAT, program.repeat),
+                (REG_SEQ_BANKS, program.banks)]
+    settings += [(REG_SEQ_IN_MASK[j], (program.in_mask >> (32 * j)) & WORD_MASK)
+                 for j in range(4)]
+    for address, value in settings:
+        script.axi_write(address, value)
+    for r, row in enumerate(program.rows):
+        script.l1_load(r, TARGET_REGISTERS, 0, row.tile_registers())
+        for first, words in runs(row.contexts, lambda c: c.encode()):
+            script.l1_load(r, TARGET_CONTEXT, first, words)
+        for k in range(2):
+            for first, words in runs(row.bank_words[k], lambda word: word):
+                script.l1_load(r, k, first, words)
+        if r < PERMUTE_UNITS:
+            for entry in range(8):
+                pattern = program.patterns.get((r, entry), 0)
+                script.axi_write(pattern_register(r, entry), pattern & WORD_MASK)
+                script.axi_write(pattern_register(r, entry, True), pattern >> 32)
+
+
+# Group {address: value} into runs of consecutive addresses
+def runs(values, encode):
+    groups = []
+    for address in sorted(values):
+        if groups and groups[-1][0] + len(groups[-1][1]) == address:
+            groups[-1][1].append(encode(values[address]))
+        else:
+            groups.append((address, [encode(values[address])]))
+    return groups
 
 
 # L1 loads and read-backs
