@@ -20,7 +20,7 @@ Outline and orientation
 
 The block is a rectangle with its origin at the south-west corner. The tiles
 stand in two columns of four, the spine between them, and every signal pin
-lies on the north or south edge within the spine's width.
+lies on the north or south edge, about as wide a stretch as the spine.
 
 .. list-table::
    :header-rows: 1
@@ -68,10 +68,10 @@ on the die's fin grid. The tile abstract allows both mirrors.
 You can place ``cgra_top`` in R0, as sign-off did, or in MX. MX swaps the
 north and south edges and keeps every pin's x position, so the pins stay on
 their tracks, but it also swaps the rails of the bumps that the block
-expects (see Power). MY and R180 are not allowed, because with the kit's track
-offsets, which the block uses, no shift puts the mirrored M5 and M7 pins on
-their tracks together. The rotations are not
-allowed, since they turn the gates and the preferred routing directions.
+expects (see Power). MY and R180 are not allowed, because with the kit's
+track offsets, which the block uses, no shift puts the mirrored M5 and M7
+pins on their tracks together. The rotations are not allowed, since they
+turn the gates and the preferred routing directions.
 
 The pins lie on the block's M5 tracks at x = 0.012 + 0.048 n um and its M7
 tracks at x = 0.016 + 0.064 n um from the block's origin. A shift of the
@@ -212,12 +212,12 @@ flow/cgra_top/power_sources.toml, which the top's IR analysis reads as its
 ideal supplies (run clean-1 wrote the same file). Your bumps must sit on
 these centres, with the same rails, for the drops below to hold. Each pad
 still covers both of its straps if its centre moves no more than 0.8 um
-east or 1.5 um west. In MX the rails of the map swap, and the south-west bump
-becomes a ``VSS`` bump.
+east or 1.5 um west. In MX the rails of the map swap, and the south-west
+bump becomes a ``VSS`` bump.
 
 The 3% static drop allowed on each rail is shared as 2.2% at the top and
 0.8% inside the tile, because the tile's grid hangs off the top's and the
-two drops add. The supply is 0.7 V.
+two drops add. The IR analysis takes a supply of 0.7 V.
 
 .. list-table:: Static IR drop (run clean-1)
    :header-rows: 1
@@ -236,13 +236,13 @@ two drops add. The supply is 0.7 V.
    * - ``cgra_top``
      - 2.2%
      - 0.79% (5.52 mV)
-     - 0.59% (4.15 mV)
+     - 0.594% (4.16 mV)
      - the feed points as ideal supplies and each tile as a 24.8 mW macro,
        an estimate
    * - both, added
      - 3%
      - at most 1.19%
-     - at most 1.00%
+     - at most 1.01%
      - the sum of the worst points of the two levels, an estimate
 
 .. list-table:: Power on the sustained workload at TT (run clean-1)
@@ -252,10 +252,14 @@ two drops add. The supply is 0.7 V.
      - power
      - rests on
    * - one tile
-     - 24.77 mW, 16.14 mW of it in the three SRAMs
-     - SRAM power taken as 3.0 mW for each 256x64 macro and 1.8 mW for each
-       128x64 macro, and activity from a run without cell delays, an
-       estimate
+     - 24.77 mW, 16.14 mW of it counted for the three SRAM macros
+     - SRAM power only as their typical views and the stated 3.0 mW for each
+       256x64 macro and 1.8 mW for each 128x64 macro give it, and activity
+       from a run without cell delays, an estimate
+   * - ``cgra_top``
+     - 208.65 mW, 198.4 mW of it in the eight tiles and 10.2 mW in the
+       spine
+     - each tile at 24.8 mW, an estimate
 
 Clocks
 ------
@@ -272,25 +276,40 @@ own insertion, so that the registers on both sides of every tile port see
 nearly the same edge. The ``axi_aclk`` tree is delayed at its root to match
 ``clk`` at the bridge.
 
-.. list-table:: Clock insertion from the port to the registers, midway between early and late (run clean-1, flat timing)
+.. list-table:: Clock insertion from the port to the registers, midway between early and late (run clean-1)
    :header-rows: 1
 
    * - registers
      - SS (ps)
+     - TT (ps)
      - FF (ps)
      - rests on
    * - spine, ``clk``
      - mean 412.5, 398.5 to 424.1
+     - not timed
      - mean 249.8, 236.7 to 259.1
-     - extracted parasitics of both levels
+     - flat timing with the extracted parasitics of both levels
    * - tiles, ``clk``
      - mean 426.1, 376.5 to 450.8
+     - not timed
      - mean 253.1, 228.0 to 268.9
-     - extracted parasitics of both levels, SRAM clock pins included
+     - flat timing as above, SRAM clock pins included
    * - spine, ``axi_aclk``
      - mean 419.4, 417.8 to 421.2
+     - not timed
      - mean 234.7, 230.9 to 237.0
-     - extracted parasitics of both levels
+     - flat timing as above
+   * - all, ``clk``, the reference of the port budgets
+     - mean 422.7
+     - mean 317.1
+     - mean 257.7
+     - the top's sign-off, which reads the tiles through their timing
+       views, an estimate
+   * - all, ``axi_aclk``, the reference of the port budgets
+     - mean 424.6
+     - mean 306.9
+     - mean 239.7
+     - the top's sign-off, as above
 
 The 5% early and late derates of timing move each figure down or up by
 about 5%.
@@ -331,8 +350,8 @@ A late ``axi_aclk`` takes its skew from the hold of the first row and the
 setup of the second, and an early one from the setup of the first and the
 hold of the second. So ``axi_aclk`` could arrive up to 31.7 ps after ``clk``
 or 50.2 ps before it before a check failed. No check holds a later layout to
-this room, so do not plan on it. These paths do not touch the SRAMs or the
-tiles, and the figures are no estimate.
+this room, so do not plan on it. These paths touch neither the SRAMs nor
+the tiles, so these figures are not estimates.
 
 Port timing
 -----------
@@ -368,6 +387,34 @@ register, inside the same budget. Every other input is registered at the
 pin and every output comes from a register. Drivers are taken as
 ``BUFx2_ASAP7_75t_R`` and loads as 4 fF.
 
+Timing at sign-off
+------------------
+
+.. list-table:: Worst slack (run clean-1)
+   :header-rows: 1
+
+   * - check
+     - setup at SS
+     - hold at FF
+     - rests on
+   * - ``cgra_row``, sign-off
+     - +32.7 ps
+     - +9.9 ps
+     - SRAM paths on typical-only views with a 10% derate, an estimate
+   * - ``cgra_top``, sign-off
+     - +40.2 ps
+     - +8.4 ps
+     - the tiles' abstract and timing views, an estimate
+   * - both levels flat, ``func``
+     - +24.7 ps
+     - +8.5 ps
+     - the extracted parasitics of both levels, SRAM paths on typical-only
+       views, an estimate
+   * - both levels flat, ``shift``
+     - +6,916.7 ps
+     - +8.5 ps
+     - as above
+
 Resets
 ------
 
@@ -389,8 +436,8 @@ source, with no timing relation to the clocks.
      - at least four ``clk`` cycles
      - at least four ``axi_aclk`` cycles
    * - reset acts
-     - at the third rising ``clk`` edge after the fall, and a transfer
-       accepted before that edge is discarded
+     - at the third rising ``clk`` edge after the fall, and beats that a
+       port has taken but not carried out by then are discarded
      - at the third rising ``axi_aclk`` edge after the fall, and an access
        taken before that edge but not yet passed to the bridge is discarded
        without a response
@@ -462,7 +509,7 @@ chain c of row tile r, passed straight from the top's ports to the tile.
 A full load therefore takes 845 shift cycles. The scan flops have an
 inverting output, so a chain can invert the pattern, and ``make scan-top``
 shifts a pattern through all 45 chains of the final netlists and checks
-each chain's polarity.
+each chain's polarity. All 45 chains passed in run clean-1.
 
 Sign-off times two modes, ``func`` and ``shift``. A capture cycle, with
 ``scan_en`` at 0 and ``test_mode`` at 1, has no mode of its own.
@@ -591,7 +638,11 @@ Open items
 
 signoff/pending lists no open item at this commit. The last two, the
 spine's share of the tile's load-bus budget and the top's gate-level runs,
-were closed by runs top-repair-1 and top-gatesim-3.
+were closed by runs top-repair-1 and top-gatesim-3. Run clean-1 gave
+SIGNOFF PASS at both levels, and every check of ``make signoff`` that the
+sign-off command does not run passed with it: the scan shift of both
+levels, the reset check, flat timing, the floorplan check and the targets
+check.
 
 These weaknesses of the design still stand:
 
@@ -618,3 +669,8 @@ These gaps concern the integration itself:
 - Capture cycles are not timed in a mode of their own.
 - Every figure that rests on the SRAMs' typical-only views or on the tiles'
   abstract and timing views is an estimate, and so are power and drop.
+- The top's DRC ran on 193 of the die's 962 windows, and the 148,522
+  markers in the 15 rules that stock blocks also break were not judged.
+  The kit has no LVS deck, so LVS traced the metal and vias to the cells'
+  pins without extracting devices, with the SRAMs as black boxes in the
+  tile and the tiles as black boxes at the top (run clean-1).
