@@ -3,8 +3,8 @@ Integration notes
 
 This page is for the team that places ``cgra_top`` in the baseband SoC. The
 chip carries two copies of the array, one for each carrier group, and each
-copy is the same hardened block: eight ``cgra_row`` tiles in two columns
-beside the spine, with its own M8 and M9 power mesh. The ports and
+copy is the same hardened block, with eight ``cgra_row`` tiles in two
+columns beside the spine and its own M8 and M9 power mesh. The ports and
 registers are in doc/interface.rst, the behaviour in doc/plan.rst and the
 exact place of every DFE and L1 pin in doc/pin_order.rst.
 
@@ -13,7 +13,7 @@ whole build and sign-off (``make signoff``) of commit 50950aa from a clean
 checkout. The other runs are listed in runs/index.rst. The SRAM macros have
 typical-only views, and the top's own figures read the tiles through their
 abstract and timing views, so a figure that rests on either is an estimate.
-The tables say so in their last column.
+The table that gives such a figure says so beside it.
 
 Outline and orientation
 -----------------------
@@ -169,21 +169,35 @@ Routing layers
 The block uses every metal layer over its whole area, so you cannot route
 over it. Reach it only at its edge pins and through the bumps on M9.
 
-.. list-table::
+.. list-table:: Layer use, with the signal wire of the top and of one tile (run clean-1, sign-off)
    :header-rows: 1
 
-   * - layers
+   * - layer
      - use inside ``cgra_top``
-   * - M1 to M6
+     - top wire (mm)
+     - tile wire (mm)
+   * - M1
+     - cells and rails
+     - 0
+     - 0
+   * - M2 to M6
      - the tiles' cells, wires and power straps, which cover each tile
-       entirely, and the spine's cells and wires
+       entirely, and the spine's wires, with power straps on M5
+     - 31.7, 81.4, 46.9, 83.3 and 16.8
+     - 27.5, 48.8, 43.3, 20.4 and 16.0
    * - M7
      - the spine's wires and the top pins, and power straps across every
        tile (0.544 um wide, 8.64 um apart for each rail)
+     - 62.2
+     - 0
    * - M8
      - power mesh, horizontal straps
+     - 0
+     - 0
    * - M9
      - power mesh, vertical straps, which are also the power pins
+     - 0
+     - 0
 
 The top's signal wires stay between x = 107.6 and 145.9 um, over the spine
 and the tiles' inner edges (clean-1, final DEF). The gaps between the M8
@@ -523,12 +537,12 @@ clear on every layer (the tiles start 2.16 um inside the die and the mesh
 2.36 um), and those edges carry no pins. Another copy, or any other block,
 can therefore abut them with no keep-out. Along the north and south edges
 the mesh and the rows stop 2.151 um inside the die, but the pins touch the
-edge between x = 113.676 and 141.456 um on M5 and M7, so keep that stretch
+edge on M5 and M7 in the stretch given under Pins, so keep that stretch
 open for the wires that reach them. The rest of those edges can also abut.
 
 The bumps decide the pitch between the copies. Abutted, the copies stand
-255.042 um apart, which puts the second copy's feed points 15.042 um off a
-40 um bump grid that serves the first. With one uniform bump array, place
+one die width apart, which puts the second copy's feed points 15.042 um off
+a 40 um bump grid that serves the first. With one uniform bump array, place
 the copies about a multiple of 40 um apart, such as 280.128 um (a multiple
 of 0.192 um, so that the pins of both copies sit on the same tracks), which
 leaves a channel of 25.086 um between them. Otherwise lay out the bump map
@@ -636,13 +650,15 @@ with the layout that moved them.
 Open items
 ----------
 
-signoff/pending lists no open item at this commit. The last two, the
-spine's share of the tile's load-bus budget and the top's gate-level runs,
-were closed by runs top-repair-1 and top-gatesim-3. Run clean-1 gave
+signoff/pending holds no open item. The last two, the spine's share of the
+tile's load-bus budget and the top's gate-level runs, were closed by runs
+top-repair-1 and top-gatesim-3. Run clean-1 gave
 SIGNOFF PASS at both levels, and every check of ``make signoff`` that the
 sign-off command does not run passed with it: the scan shift of both
 levels, the reset check, flat timing, the floorplan check and the targets
-check.
+check. Its gate-level runs passed 24 of 24 at both levels, and its top had
+no buffers against crosstalk, which the top's repair has left out since run
+top-repair-1.
 
 These weaknesses of the design still stand:
 
@@ -669,8 +685,9 @@ These gaps concern the integration itself:
 - Capture cycles are not timed in a mode of their own.
 - Every figure that rests on the SRAMs' typical-only views or on the tiles'
   abstract and timing views is an estimate, and so are power and drop.
-- The top's DRC ran on 193 of the die's 962 windows, and the 148,522
-  markers in the 15 rules that stock blocks also break were not judged.
+- The top's DRC ran on 193 of the die's 962 windows and the tile's on 36 of
+  108, and markers in the rules that stock blocks also break (148,522 at
+  the top, 12,334 in the tile) were not judged.
   The kit has no LVS deck, so LVS traced the metal and vias to the cells'
   pins without extracting devices, with the SRAMs as black boxes in the
   tile and the tiles as black boxes at the top (run clean-1).
