@@ -409,7 +409,9 @@ AXI4-Lite accesses
        memory, tile register or pattern entry
      - cannot happen, since no address is reachable from both ports. Each
        write takes effect on its own, in either order.
-     - no test yet
+     - ``permute``, script step "write all 56 pattern entries over AXI while
+       L1 loads every row's tile registers, bank words and context words",
+       and the read-back step after it
    * - AXI read presented while a write waits for the core, or a write
        while a read waits
      - served after the waiting access, which completes first. The slave
@@ -436,8 +438,11 @@ AXI4-Lite accesses
      - A START answered OKAY starts exactly one program and a START
        answered SLVERR starts none. A START written after a read has shown
        BUSY 0 or DONE 1 for the previous program is accepted.
-     - ``program_races``, each START after the wait for ``SEQ_STATUS`` 0.
-       No test yet for a START that meets the end.
+     - ``program_races``, each START after the wait for ``SEQ_STATUS`` 0,
+       and "START that meets the end of a program" (a START 25 to 75 cycles
+       after the last input beat of a four-step program, each SLVERR
+       followed by no output, BUSY 0 and no second DONE, each OKAY by
+       exactly one more program, and both answers occur)
 
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
@@ -467,7 +472,9 @@ request and the answer, never a mix of two cycles.
        next AXI4-Lite access takes to reach the core, so a read returns it
        as 0. It still matters for writes, which the register block refuses
        from the cycle in which it takes the START.
-     - no test yet
+     - ``program_races``, "SEQ_STATUS after START" in each START during a
+       READ or LOAD of 200 words held at the port (six reads back to back
+       from the START response, START_PENDING 0 in every one)
    * - ``SEQ_STATUS`` read while L1 commands run
      - LOAD_ACTIVE is 1 while the L1 port holds a command with words left
        to issue, whether they wait for data beats, for room in the L1 output
@@ -477,15 +484,23 @@ request and the answer, never a mix of two cycles.
        LOAD_ACTIVE until then. Read-back answers on their way to ``l1_out``,
        or waiting there, are not covered, so you count the answers to know
        that a READ is complete.
-     - no test yet
+     - ``backpressure``, "LOAD_ACTIVE while a READ waits for room at
+       l1_out, and the commands behind it" (0x4 while a READ of 200 words
+       is held, 0 once every answer is taken) and "LOAD_ACTIVE while a LOAD
+       waits for its data beats"
    * - ``DFE_DROP_COUNT`` read while beats are dropped
      - the count of one cycle during the access. Successive reads never
        decrease until a write clears the count.
-     - no test yet
+     - ``backpressure``, "drop count read while beats are dropped" (reads
+       back to back during a 400-step program against a low ready, none
+       lower than the one before, 384 at the end)
    * - ``DFE_DROP_COUNT`` written in a cycle in which a beat is dropped
      - The count restarts at 1, because the clear takes effect and the drop
        of that cycle is counted.
-     - no test yet
+     - ``backpressure``, "drop count and DFE_OVERFLOW cleared while beats
+       are dropped" (a drop in every cycle, and the final count within the
+       bounds that the cycles of the read before the clear and of the
+       clearing write give)
 
 L1 commands
 ~~~~~~~~~~~
@@ -526,7 +541,11 @@ L1 commands
      - waits too, even when its own target is free, because commands are
        carried out in order. Up to 4 beats wait in the L1 input buffer, and
        then ``l1_in_ready`` is 0.
-     - no test yet
+     - ``backpressure``, "LOAD_ACTIVE while a READ waits for room at
+       l1_out, and the commands behind it" (loads of a free bank behind a
+       held READ, 4 beats taken and then ``l1_in_ready`` 0), and
+       ``program_races``, "a free-bank READ behind a context load that
+       waits for BUSY" (answered only after the program's last output beat)
 
 Program start and bank ownership
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,8 +566,10 @@ Program start and bank ownership
        BUSY or START_PENDING
      - waits at the spine until BUSY ends
      - ``program_races``, the same check, for the context memory (the
-       program runs row 7's old word and the next program the loaded one).
-       No test yet for tile registers.
+       program runs row 7's old word and the next program the loaded one),
+       and "tile registers loaded during the program read back after it"
+       (row 7's new write address and shuffle change none of the program's
+       beats or bank words)
    * - L1 request still in flight when START is written
      - carried out before the first step issues
      - ``program_races``, "START during a READ of 200 words" and "START
@@ -557,7 +578,9 @@ Program start and bank ownership
    * - L1 command issued while START_PENDING
      - waits until the program is busy (other banks) or has ended
      - ``program_races``, the same checks, for the owned bank (the rest of
-       the transfer follows the program). No test yet for other banks.
+       the transfer follows the program), and "START during a LOAD of 200
+       words to a free bank" (the loaded words read back while the program
+       still runs)
    * - L1 load or read-back of a bank that the program does not own, while
        BUSY
      - carried out while the program runs
@@ -581,8 +604,8 @@ Program start and bank ownership
        program uses a bank missing from ``SEQ_BANKS``
      - undefined. You list in ``SEQ_BANKS`` every bank that the program
        reads or writes.
-     - no test yet (the tile's ``bank_host_exclusive`` assertion fails any
-       run in which it happens)
+     - undefined, no test (the tile's ``bank_host_exclusive`` assertion
+       fails any run in which it happens)
 
 DFE streams
 ~~~~~~~~~~~
@@ -622,7 +645,10 @@ DFE streams
        leaves it
      - dropped and counted, because fullness is judged at the start of the
        cycle
-     - no test yet
+     - ``backpressure``, "full output FIFO while a beat leaves" (one beat
+       let out of the full FIFO while row 7 emits in every cycle, 47 of 64
+       beats dropped and counted, the 16 held and one later beat kept, at
+       three successive cycles)
 
 Interrupt flags
 ~~~~~~~~~~~~~~~
@@ -637,7 +663,10 @@ Interrupt flags
    * - two interrupt events in one cycle, or an event while software clears
        its flag
      - the flag is set
-     - no test yet
+     - ``backpressure``, "drop count and DFE_OVERFLOW cleared while beats
+       are dropped" (DFE_OVERFLOW reads set after its clear) and "drop
+       count read while beats are dropped" (a program that ends into a full
+       output FIFO leaves DONE and DFE_OVERFLOW set)
    * - ``IRQ_STATUS`` read in the cycle in which a flag is set
      - returns the flag either set or clear. Every later read shows it set
        until software clears it.
@@ -645,10 +674,13 @@ Interrupt flags
        and L1_CMD_ERROR show)
    * - interrupt event while the AXI domain is in reset
      - lost. ``IRQ_STATUS`` reads 0 after the release.
-     - no test yet
+     - ``reset_axi``, "interrupt events and L1 traffic during an AXI reset"
+       (DONE, DFE_OVERFLOW and L1_CMD_ERROR raised during the reset)
    * - program abandoned by a core reset
      - sets no DONE
-     - no test yet
+     - ``reset_core``, "core reset mid-cycle with traffic running" and
+       "core reset 100 ps before an edge with traffic running"
+       (``IRQ_STATUS`` 0 after the release)
 
 Resets
 ~~~~~~
@@ -697,7 +729,10 @@ Resets
    * - AXI4-Lite access taken at the port before an AXI reset acts, but not
        yet passed to the bridge
      - discarded, without a response
-     - no test yet
+     - ``reset_axi``, "AXI reset around the handshake of a core-register
+       write" (a master that drops its request at the reset and one that
+       sees the reset two edges late, SEQ_REPEAT old after every write
+       taken too late for the bridge, and no response after the release)
    * - core reset during L1 traffic
      - Beats that the port has taken but not carried out when the reset
        acts are discarded, read-back answers not yet taken at ``l1_out``
@@ -711,7 +746,9 @@ Resets
      - The words written before the reset acted keep their new value and
        the others their old one, so the new words form a prefix in word
        order. Which word is the last written is not defined.
-     - no test yet
+     - ``reset_core``, "core reset during an L1 LOAD" (64 words, with the
+       data beats paused and streaming, the new words a prefix no longer
+       than the data beats taken)
    * - core reset during a program and DFE traffic
      - The program is abandoned and both DFE FIFOs are emptied. Bank words
        that steps wrote before the reset acted keep their value, and the
@@ -729,4 +766,6 @@ Resets
        L1 transfers go on.
      - ``reset_axi``, "read across the reset", for the program and DFE
        traffic (a 300-beat program runs through a 10-cycle AXI reset, every
-       beat comes out and DONE is set). No test yet for L1 traffic.
+       beat comes out and DONE is set), and "interrupt events and L1
+       traffic during an AXI reset" for L1 traffic (a READ, a LOAD and a
+       READ of 64 words, every answer and word correct)
