@@ -249,3 +249,13 @@ means the stage does not give the figure.
      - -
      - -
      - mutants.rst
+   * - clean-1
+     - 50950aa
+     - ``make signoff`` from a clean checkout: both levels SIGNOFF PASS and every project check passed, 2,800 s
+     - +40.2 (top), +32.7 (tile)
+     - 0
+     - +8.4 (top), +9.9 (tile)
+     - 0
+     - 0
+     - 5996.5 (spine cells)
+     - clean_signoff.rst

@@ -17,16 +17,16 @@ cgra_row,wire_length_um,156012
 cgra_top,bench_cmac16_per_cycle,16
 cgra_top,bench_cmac8_per_cycle,32
 cgra_top,bench_cycles,1678
-cgra_top,cell_area_um2,6207.19
+cgra_top,cell_area_um2,5996.52
 cgra_top,core_area_um2,16531.3
 cgra_top,die_area_um2,93720.3
 cgra_top,excepted_endpoints,16
 cgra_top,exceptions,10
-cgra_top,hold_slack_ns,0.009464
+cgra_top,hold_slack_ns,0.008409
 cgra_top,max_delays_ns,3.05175
 cgra_top,period_ns,1.01725
-cgra_top,power_mw,208.627
-cgra_top,setup_slack_ns,0.025966
+cgra_top,power_mw,208.645
+cgra_top,setup_slack_ns,0.040171
 cgra_top,synth_cells,23277
 cgra_top,timed_endpoints,44812
-cgra_top,wire_length_um,320601
+cgra_top,wire_length_um,322279
