@@ -51,38 +51,65 @@ if {$annotated != $copies} {
 }
 puts "PASS  copies: $annotated tile copies annotated"
 
-# Take the setup WNS that the flat timing of the layout reported
+# Take the figures that the flat timing of the layout reported
 set file [open $reference]
 set text [read $file]
 close $file
-if {![regexp "$mode $corner: setup WNS (-?\[0-9.\]+) ps" $text -> expected]} {
-  puts "ERROR: flat views check failed: no $mode $corner setup WNS in $reference"
+if {![regexp "$mode $corner: setup WNS (-?\[0-9.\]+) ps, TNS \[-0-9.\]+ ps; hold WNS (-?\[0-9.\]+) ps" $text -> setup_wns hold_wns]} {
+  puts "ERROR: flat views check failed: no $mode $corner WNS in $reference"
   exit 1
 }
-
-# Compare the views' WNS with it
-set wns [worst_slack -max]
-set difference [expr {$wns - $expected}]
-set text [format "%s %s setup WNS %.3f ps from the views, %.1f ps from the layout's flat timing, difference %+.3f ps, bound %.1f ps" \
-  $mode $corner $wns $expected $difference $bound]
-if {abs($difference) > $bound} {
-  puts "FAIL  wns: $text"
-  puts "ERROR: flat views check failed: $text"
-  exit 1
+set expected [dict create "setup WNS" $setup_wns "hold WNS" $hold_wns]
+foreach {-> check way slack} [regexp -all -inline {worst (setup|hold) (into|out of) a tile (-?[0-9.]+) ps} $text] {
+  set name "$check $way a tile"
+  if {![dict exists $expected $name] || $slack < [dict get $expected $name]} {
+    dict set expected $name $slack
+  }
 }
-puts "PASS  wns: $text"
 
-# Report the worst paths across each tile copy's pins, so that every copy is seen against the one set of budgets
+# Find the same figures from the views, and the worst paths across each tile copy's pins
+set found [dict create "setup WNS" [worst_slack -max] "hold WNS" [worst_slack -min]]
 foreach tile [get_cells -filter "ref_name == cgra_row"] {
   set line "flat views check: [get_full_name $tile]"
   foreach {way direction} {into input "out of" output} {
     set pins [get_pins -of_objects $tile -filter "direction == $direction"]
     foreach {check delay} {setup max hold min} {
-      set paths [find_timing_paths -path_delay $delay -through $pins]
-      set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+      set paths [find_timing_paths -path_delay $delay -through $pins -sort_by_slack]
+      set slack none
+      if {[llength $paths]} {
+        set slack [get_property [lindex $paths 0] slack]
+        set name "$check $way a tile"
+        if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+          dict set found $name $slack
+        }
+        set slack [format %.1f $slack]
+      }
       append line ", $check $way $slack ps"
     }
   }
   puts $line
+}
+
+# Compare each figure with the layout's
+set failures {}
+dict for {name value} $expected {
+  if {![dict exists $found $name]} {
+    puts "FAIL  $name: $value ps from the layout's flat timing, none from the views"
+    lappend failures $name
+    continue
+  }
+  set difference [expr {[dict get $found $name] - $value}]
+  set line [format "%s %s %s %.3f ps from the views, %.1f ps from the layout's flat timing, difference %+.3f ps, bound %.1f ps" \
+    $mode $corner $name [dict get $found $name] $value $difference $bound]
+  if {abs($difference) > $bound} {
+    puts "FAIL  $line"
+    lappend failures "$name ($line)"
+  } else {
+    puts "PASS  $line"
+  }
+}
+if {[dict size $expected] < 6 || [llength $failures]} {
+  puts "ERROR: flat views check failed: [dict size $expected] figures in $reference; [join $failures {; }]"
+  exit 1
 }
 puts "flat views check: 0 failed"
