@@ -62,11 +62,9 @@ $(TILE_VIEWS)/cgra_row%:
 	@echo "handoff: make tile-views has no rule for $@ yet, so the tile view cannot be handed off"; exit 1
 
 # Tile abstract, open to both placed orientations and held to the tile's final DEF and GDS and to the top's placement
-# The abstract writer gives no SYMMETRY, which leaves a reader free to place the tile in N only,
-# so the hand-off copy allows mirroring about both axes: MY in the west column and MX in the east.
 $(HANDOFF)/lef/cgra_row.lef: $(TILE_LEF) $(ROW)/final.def $(ROW)/final.gds $(TOP)/final.def scripts/check_abstract.py
 	@mkdir -p $(@D) $(HANDOFF_CHECKS)
-	@awk '/^ *SYMMETRY / {next} {print} /^ *SIZE / && !done {print "  SYMMETRY X Y ;"; done = 1}' $< > $@.new
+	@cp $< $@.new
 	@ABSTRACT_LEF=$@.new ABSTRACT_DEF=$(ROW)/final.def ABSTRACT_GDS=$(ROW)/final.gds ABSTRACT_TOP_DEF=$(TOP)/final.def \
 	  ABSTRACT_COPIES=$(HANDOFF_COPIES) timeout 600 klayout -zz -r scripts/check_abstract.py > $(HANDOFF_CHECKS)/abstract.log 2>&1 \
 	  || { cat $(HANDOFF_CHECKS)/abstract.log; rm -f $@.new; echo "handoff: $< fails the abstract check"; exit 1; }

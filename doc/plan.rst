@@ -792,7 +792,12 @@ Every tile input goes straight to a register and every tile output leaves
 from one. One set of budgets serves all eight tiles. The budgets count from
 the mean clock arrival at the registers, as the top's do, and give the spine
 its share of the period by port group. The tile keeps the rest, less the
-30 ps uncertainty.
+30 ps uncertainty. The top's flow holds the spine to these shares at the
+tile pins while it repairs, since the tile's views alone would let the
+spine take more. ``make handoff-budgets`` writes the top's port budgets and
+these tile budgets as one set, build/handoff/budgets/budgets.csv, from
+constraints/budgets.tcl and the SDCs of both levels, and its tile rows are
+the set that all eight copies meet.
 
 .. list-table::
    :header-rows: 1
@@ -896,7 +901,9 @@ edge also faces west and ``link_in`` comes to the north. Under MX a pin on
 the tile's track grid lands half an M4 pitch off the top's grid, so the
 east column is offset by 0.216 um, which is 4.5 M4 pitches and exactly 8
 fin pitches of 27 nm. An offset of 0.024 um would also fix the tracks but
-would take the tiles' fins off the die's fin grid.
+would take the tiles' fins off the die's fin grid. The tile's abstract
+carries ``SYMMETRY X Y``, so that both placements are legal to a reader of
+the LEF.
 
 The spine's units follow the data flow. The sequencer and the DFE ports sit
 at the south end beside their pins, and the AXI-Lite slave and the bridge at

@@ -85,6 +85,18 @@ puts [format "tile views: mean insertion %.1f ps over %d registers" $insertion $
 # Write the abstract, every used layer blocked over the tile
 write_abstract_lef -bloat_occupied_layers $views/cgra_row.lef
 
+# Allow both mirrors, since the top places the tile MY in the west column and MX in the east
+# The abstract writer gives no SYMMETRY, which leaves a reader free to place the tile in N only.
+set source [open $views/cgra_row.lef]
+set abstract [read $source]
+close $source
+if {![regsub -line {^(\s*SIZE .*;)$} $abstract "\\1\n  SYMMETRY X Y ;" abstract]} {
+  error "tile views: the abstract has no SIZE line to put SYMMETRY behind"
+}
+set target [open $views/cgra_row.lef w]
+puts -nonewline $target $abstract
+close $target
+
 # Write the timing view
 write_timing_model -library_name cgra_row_${corner} $views/cgra_row_${corner}.lib
 puts "tile views: wrote $views/cgra_row.lef and cgra_row_${corner}.lib"
