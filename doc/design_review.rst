@@ -150,3 +150,70 @@ the floorplan and timing runs by their make targets.
        die's 27 nm fin grid.
      - Offset of 0.216 um (8 fin pitches, 4.5 M4 pitches).
      - Floorplan check, fin grid and tracks
+
+Findings on the first full pass
+-------------------------------
+
+The first full pass left the tile signed off and the top with gate-level
+simulation and one tile budget open. Its reports, pictures and records were
+then read for faults of the same kind, and each finding below was mended at
+its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - test or run
+   * - F-1
+     - high
+     - The tile's assertions fired before the tile reset acted, from a
+       two-state random or all-ones start, so the top's gate-level runs
+       failed on them alone (top-signoff-2, 0 of 24).
+     - ``reset_observer`` arms them once the reset has been low for four
+       edges, from declared start values that no drawn start overrides.
+     - Runs top-gatesim-3 and row-gatesim-3 (24 of 24 each), the
+       assertion arming check, run clean-1
+   * - F-2
+     - high
+     - The spine took 774.8 ps of the load bus's 732.4 ps share, since the
+       top flow timed the tile pins by the views alone (targets-1).
+     - The top's repairs hold every tile input to the spine's share by an
+       annotated setup check (flow/cgra_top/tile_budgets.tcl).
+     - Targets check, budgets/load 609.6 ps (clean-1)
+   * - F-3
+     - medium
+     - Global routing added 4,694 buffers against crosstalk on nets into
+       and over the tiles, which no limit asks for.
+     - The top's repair leaves that buffering off and keeps the 48 buffers
+       that slew and capacitance need.
+     - Run top-repair-1 (runs/top_repair.rst), sign-off electrical check
+       in clean-1
+   * - F-4
+     - medium
+     - The L1 output FIFO filled the channels of rows 0 and 1 and pushed the
+       permute units up to 118 um from their pins.
+     - Each permute unit is fenced beside its channel during global
+       placement. The L1 port, load fan-out and read-back tree stay with
+       the placer, for the reasons that the record gives.
+     - Runs top-regions-2 to top-regions-10 (runs/top_regions.rst)
+   * - F-5
+     - medium
+     - Ten mutants survived the bench, five in each level's draw.
+     - Sharper checks of saturation, the read-out shifter, the drop counter
+       and the status stage. The three left change no output.
+     - Runs row-mutants-3 and top-mutants-3 (runs/mutants.rst)
+   * - F-6
+     - low
+     - The plan still gave the spine 15,000 cells.
+     - Measured figures stand beside the estimate, with the reason.
+     - doc/plan.rst, Levels
+   * - F-7
+     - low
+     - The GDS stages rebuilt on file dates while every other stage rebuilt
+       on content.
+     - Both GDS stages have content stamps.
+     - ``make gds-top`` after a touched DEF rebuilds nothing
