@@ -188,8 +188,9 @@ its cause.
      - medium
      - Global routing added 4,694 buffers against crosstalk on nets into
        and over the tiles, which no limit asks for.
-     - The top's repair leaves that buffering off and keeps the 48 buffers
-       that slew and capacitance need.
+     - The top's repair leaves that buffering off and keeps the buffers
+       that slew and capacitance need, 48 in run top-repair-1 and 93 in
+       run clean-1.
      - Run top-repair-1 (runs/top_repair.rst), sign-off electrical check
        in clean-1
    * - F-4
