@@ -731,8 +731,9 @@ Resets
      - discarded, without a response
      - ``reset_axi``, "AXI reset around the handshake of a core-register
        write" (a master that drops its request at the reset and one that
-       sees the reset two edges late, SEQ_REPEAT old after every write
-       taken too late for the bridge, and no response after the release)
+       sees the reset two edges late. A write not taken leaves SEQ_REPEAT
+       old, some writes taken in the edges before the reset acts leave it
+       old too, and no response comes after the release.)
    * - core reset during L1 traffic
      - Beats that the port has taken but not carried out when the reset
        acts are discarded, read-back answers not yet taken at ``l1_out``
