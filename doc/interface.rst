@@ -374,8 +374,8 @@ This section gives the outcome wherever two requests can meet on one address
 or resource, or says that their order is free. The test column names the
 bench run (``+test=NAME`` in the run list, designs/cgra_top.json) and the
 check inside it, by the progress line that the run prints or, for a script
-from tests/cases, by its comment line. A row marked "no test yet" is part of
-the specification, but no run checks it so far.
+from tests/cases, by its comment line. Every outcome has a test but one
+that the specification leaves undefined, which the tile's assertions reject.
 
 The AXI4-Lite port and the L1 port reach disjoint addresses. AXI4-Lite
 reaches the registers of the table above, the pattern tables included, and
