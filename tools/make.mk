@@ -73,3 +73,9 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools: synthesis, layout, simulation and equivalence tools found"
+
+# Play every bench run of a design in the four-state simulator: 1 folder, 2 description, 3 more sources
+define bench_runs
+	@echo "bench: $(2) in the four-state simulator"
+	@SECONDS=0; tools/bench_sim.sh $(2) $(1) $(3); status=$$?; echo "bench: took $${SECONDS} s"; exit $$status
+endef
