@@ -215,6 +215,12 @@ $(ROW_SCAN)/scan.pass: $(ROW_SCAN_SOURCES) $(ROW)/reports/3_2_stitch.chains.rpt
 	$(call scan_shift,$(ROW_SCAN),cgra_row_scan_tb,$(ROW_SCAN_SOURCES),$(ROW)/reports/3_2_stitch.chains.rpt)
 	@touch $@
 
+# Bench runs of the top RTL from an unknown start, in four states
+# Sign-off plays the same runs in two states from random starts.
+.PHONY: bench
+bench:
+	$(call bench_runs,build/bench,designs/cgra_top.json,sim/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),sim/$(macro).sv))
+
 FORCE:
 
 # Tile views from the final database

@@ -2,7 +2,7 @@
 
 CI_SIGNOFF := build/signoff
 CI_LOG := build/ci
-CI_STEPS := design-files row-function top-function assertion-arming top-mutants row-mutants row-coverage top-coverage \
+CI_STEPS := design-files row-function top-function assertion-arming bench top-mutants row-mutants row-coverage top-coverage \
   row-place row-floorplan row-early row-equiv top-synth tile-views top-early
 
 # Thread counts of the steps
@@ -78,6 +78,10 @@ ci-row-function: private CI_COMMAND = signoff run signoff/cgra_row.toml -j $(CI_
 ci-top-function: ci-row-function
 ci-top-function: private CI_COMMAND = signoff run signoff/cgra_top.toml -j $(CI_TOP_FUNCTION_THREADS) \
   --only lock,design,bench --out $(CI_SIGNOFF)/cgra_top.function
+
+# Bench runs in four states, one thread, behind the arming check
+ci-bench: ci-assertion-arming
+ci-bench: private CI_COMMAND = $(CI_FLOW) bench
 
 # Arming of the tile's assertions, on the two threads that the top's function checks free
 ci-assertion-arming: ci-top-function

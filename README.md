@@ -61,7 +61,8 @@ Known weaknesses, found by probes or by reasoning:
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks on both levels
 beside the tile's flow through global placement with its stage checks, the
-equivalence proof of that netlist, the assertion arming check, the early
+equivalence proof of that netlist, the assertion arming check, the bench
+runs in the four-state simulator, the early
 sign-off run of both levels and the floorplan check. Each step logs to
 `build/ci/NAME.log`, and a clean checkout takes about 13 minutes on 15
 cores.
@@ -74,6 +75,7 @@ cores.
 | `make check-targets` | the targets that the sign-off command does not measure |
 | `make handoff` | the hand-off views with their checks (doc/integration.rst) |
 | `make signoff` | both levels to GDS, the sign-off command on each and the project's own checks |
+| `make bench` | every bench run of the top RTL in the four-state simulator, from an unknown start |
 | `make images` | the layout pictures in doc/images |
 
 You need the sign-off command `signoff` on the path, the ASAP7 platform of
