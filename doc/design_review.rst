@@ -176,23 +176,23 @@ its cause.
      - ``reset_observer`` arms them once the reset has been low for four
        edges, from declared start values that no drawn start overrides.
      - Runs top-gatesim-3 and row-gatesim-3 (24 of 24 each), the
-       assertion arming check, run clean-1
+       assertion arming check, run clean-2
    * - F-2
      - high
      - The spine took 774.8 ps of the load bus's 732.4 ps share, since the
        top flow timed the tile pins by the views alone (targets-1).
      - The top's repairs hold every tile input to the spine's share by an
        annotated setup check (flow/cgra_top/tile_budgets.tcl).
-     - Targets check, budgets/load 609.6 ps (clean-1)
+     - Targets check, budgets/load 609.6 ps (clean-2)
    * - F-3
      - medium
      - Global routing added 4,694 buffers against crosstalk on nets into
        and over the tiles, which no limit asks for.
      - The top's repair leaves that buffering off and keeps the buffers
        that slew and capacitance need, 48 in run top-repair-1 and 93 in
-       run clean-1.
+       run clean-2.
      - Run top-repair-1 (runs/top_repair.rst), sign-off electrical check
-       in clean-1
+       in clean-2
    * - F-4
      - medium
      - The L1 output FIFO filled the channels of rows 0 and 1 and pushed the

@@ -8,8 +8,8 @@ columns beside the spine and its own M8 and M9 power mesh. The ports and
 registers are in doc/interface.rst, the behaviour in doc/plan.rst and the
 exact place of every DFE and L1 pin in doc/pin_order.rst.
 
-Each figure on this page names the run that made it. Run clean-1 is the
-whole build and sign-off (``make signoff``) of commit 50950aa from a clean
+Each figure on this page names the run that made it. Run clean-2 is the
+whole build and sign-off (``make signoff``) of commit 308bffd from a clean
 checkout. The other runs are listed in runs/index.rst. The SRAM macros have
 typical-only views, and the top's own figures read the tiles through their
 abstract and timing views, so a figure that rests on either is an estimate.
@@ -30,21 +30,21 @@ lies on the north or south edge, about as wide a stretch as the spine.
      - run
    * - die of ``cgra_top``
      - 255.042 x 367.470 um (93,720 um2)
-     - clean-1, final DEF
+     - clean-2, final DEF
    * - core of ``cgra_top``
      - 250.722 x 363.150 um, 2.16 um inside the die on every side
-     - clean-1, final DEF
+     - clean-2, final DEF
    * - tile ``cgra_row``
      - 112.32 x 86.4 um
-     - clean-1, tile abstract
+     - clean-2, tile abstract
    * - spine between the columns
      - 26.082 um wide, from x = 114.480 to 140.562 um
-     - clean-1, final DEF
+     - clean-2, final DEF
    * - tile pitch in each column
      - 90.72 um, which leaves channels of 4.32 um
-     - clean-1, final DEF
+     - clean-2, final DEF
 
-.. list-table:: Tile copies inside ``cgra_top`` (clean-1, final DEF)
+.. list-table:: Tile copies inside ``cgra_top`` (clean-2, final DEF)
    :header-rows: 1
 
    * - rows
@@ -85,7 +85,7 @@ Every signal pin lies on the north or south edge, between x = 113.676 and
 141.456 um, as a shape on M5 (0.024 x 0.084 um) or M7 (0.032 x 0.069 um)
 that touches the edge. The east and west edges carry no pins.
 
-.. list-table:: Signal pins by edge (clean-1, final DEF)
+.. list-table:: Signal pins by edge (clean-2, final DEF)
    :header-rows: 1
 
    * - edge
@@ -169,7 +169,7 @@ Routing layers
 The block uses every metal layer over its whole area, so you cannot route
 over it. Reach it only at its edge pins and through the bumps on M9.
 
-.. list-table:: Layer use, with the signal wire of the top and of one tile (run clean-1, sign-off)
+.. list-table:: Layer use, with the signal wire of the top and of one tile (run clean-2, sign-off)
    :header-rows: 1
 
    * - layer
@@ -200,7 +200,7 @@ over it. Reach it only at its edge pins and through the bumps on M9.
      - 0
 
 The top's signal wires stay between x = 107.6 and 145.9 um, over the spine
-and the tiles' inner edges (clean-1, final DEF). The gaps between the M8
+and the tiles' inner edges (clean-2, final DEF). The gaps between the M8
 and M9 straps are not reserved for your wires, and nothing in them has been
 checked.
 
@@ -213,7 +213,7 @@ x = 7.16 + 8 k um (31 straps) and ``VSS`` at x = 3.16 + 8 k um
 (32 straps). The M8 straps have the same width and pitch across the die,
 ``VDD`` at y = 7.16 + 8 k um and ``VSS`` at y = 3.16 + 8 k um. Below the
 mesh, M7 straps join the tiles' M6 straps, and M5 straps feed the spine's
-rows (clean-1, final DEF).
+rows (clean-2, final DEF).
 
 Power enters through bumps on M9. Sign-off assumed 216 bumps of 16 um on a
 20 um checkerboard, 12 columns by 18 rows centred on the die, so that each
@@ -223,7 +223,7 @@ there. Each pad covers two M9 straps of its rail, and the analysis feeds it
 at four points on each, 4 um apart. flow/cgra_top/grid.tcl derives these
 864 feed points for each rail from the mesh and writes them to
 flow/cgra_top/power_sources.toml, which the top's IR analysis reads as its
-ideal supplies (run clean-1 wrote the same file). Your bumps must sit on
+ideal supplies (run clean-2 wrote the same file). Your bumps must sit on
 these centres, with the same rails, for the drops below to hold. Each pad
 still covers both of its straps if its centre moves no more than 0.8 um
 east or 1.5 um west. In MX the rails of the map swap, and the south-west
@@ -233,7 +233,7 @@ The 3% static drop allowed on each rail is shared as 2.2% at the top and
 0.8% inside the tile, because the tile's grid hangs off the top's and the
 two drops add. The IR analysis takes a supply of 0.7 V.
 
-.. list-table:: Static IR drop (run clean-1)
+.. list-table:: Static IR drop (run clean-2)
    :header-rows: 1
 
    * - level
@@ -259,7 +259,7 @@ two drops add. The IR analysis takes a supply of 0.7 V.
      - at most 1.01%
      - the sum of the worst points of the two levels, an estimate
 
-.. list-table:: Power on the sustained workload at TT (run clean-1)
+.. list-table:: Power on the sustained workload at TT (run clean-2)
    :header-rows: 1
 
    * - level
@@ -290,7 +290,7 @@ own insertion, so that the registers on both sides of every tile port see
 nearly the same edge. The ``axi_aclk`` tree is delayed at its root to match
 ``clk`` at the bridge.
 
-.. list-table:: Clock insertion from the port to the registers, midway between early and late (run clean-1)
+.. list-table:: Clock insertion from the port to the registers, midway between early and late (run clean-2)
    :header-rows: 1
 
    * - registers
@@ -342,9 +342,9 @@ together, and the uncertainty is all that covers their skew and jitter.
 Keep the skew between the two ports within 8 ps, jitter included.
 
 Every path between the domains starts and ends in the bridge, and the
-layout of clean-1 has more room on them than the constraints grant:
+layout of clean-2 has more room on them than the constraints grant:
 
-.. list-table:: Paths between the clocks (run clean-1, flat timing)
+.. list-table:: Paths between the clocks (run clean-2, flat timing)
    :header-rows: 1
 
    * - paths
@@ -404,7 +404,7 @@ pin and every output comes from a register. Drivers are taken as
 Timing at sign-off
 ------------------
 
-.. list-table:: Worst slack (run clean-1)
+.. list-table:: Worst slack (run clean-2)
    :header-rows: 1
 
    * - check
@@ -491,7 +491,7 @@ the scan outputs 2.5 ns.
 The block has 45 chains, and no chain mixes the two clocks. Chain 4r + c is
 chain c of row tile r, passed straight from the top's ports to the tile.
 
-.. list-table:: Scan chains (run clean-1, stitching reports of both levels)
+.. list-table:: Scan chains (run clean-2, stitching reports of both levels)
    :header-rows: 1
 
    * - chains
@@ -523,7 +523,7 @@ chain c of row tile r, passed straight from the top's ports to the tile.
 A full load therefore takes 845 shift cycles. The scan flops have an
 inverting output, so a chain can invert the pattern, and ``make scan-top``
 shifts a pattern through all 45 chains of the final netlists and checks
-each chain's polarity. All 45 chains passed in run clean-1.
+each chain's polarity. All 45 chains passed in run clean-2.
 
 Sign-off times two modes, ``func`` and ``shift``. A capture cycle, with
 ``scan_en`` at 0 and ``test_mode`` at 1, has no mode of its own.
@@ -652,7 +652,7 @@ Open items
 
 signoff/pending holds no open item. The last two, the spine's share of the
 tile's load-bus budget and the top's gate-level runs, were closed by runs
-top-repair-1 and top-gatesim-3. Run clean-1 gave
+top-repair-1 and top-gatesim-3. Run clean-2 gave
 SIGNOFF PASS at both levels, and every check of ``make signoff`` that the
 sign-off command does not run passed with it: the scan shift of both
 levels, the reset check, flat timing, the floorplan check and the targets
@@ -690,4 +690,4 @@ These gaps concern the integration itself:
   the top, 12,334 in the tile) were not judged.
   The kit has no LVS deck, so LVS traced the metal and vias to the cells'
   pins without extracting devices, with the SRAMs as black boxes in the
-  tile and the tiles as black boxes at the top (run clean-1).
+  tile and the tiles as black boxes at the top (run clean-2).

@@ -26,7 +26,8 @@ of that step when the step's beat reaches it. The array never stalls.
      - 7 lane-permute units, context sequencer, DFE stream ports, L1 port with
        load fan-out and read-back tree, AXI4-Lite slave, registers and bridge,
        reset synchronizers
-     - 15,000 of its own; measured 23,277 synthesized and 34,692 placed
+     - 15,000 of its own; measured 23,277 synthesized and 31,934 placed
+       (run clean-2)
      - 8 ``cgra_row``
    * - ``cgra_row``
      - 2 processing elements, switchbox, 2 sample banks with address

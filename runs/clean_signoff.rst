@@ -89,3 +89,41 @@ tile with its own signed-off power.
 The bench of this run holds the tests that answer the mutant survivors
 (runs/mutants.rst). The three mutants of the top that it does not catch
 change no output in any cycle, as that record shows.
+
+Run clean-2
+-----------
+
+Commit 308bffd, the release's design commit, with the bench that has a test
+for every outcome of requests that meet (doc/interface.rst). The clone stood
+beside the project, so the lock check ran and passed. ``make signoff`` took
+2,244 s and ``make handoff`` 62 s after it::
+
+  build          passed     142 s
+  cgra_row       passed     632 s
+  cgra_top       passed    1370 s
+  scan-row       passed       3 s
+  scan-top       passed       8 s
+  reset-check    passed       0 s
+  flat-timing    passed      29 s
+  floorplan      passed       4 s
+  targets        passed      56 s
+  cgra_row: SIGNOFF PASS cgra_row: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  cgra_top: SIGNOFF PASS cgra_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both final DEFs are byte for byte those of clean-1, and every figure of both
+sign-off reports equals clean-1's but the bench's cycle counts and
+simulation time, which the new checks changed (longest run 31,480 cycles
+against 22,916). The table above holds for clean-2. The figures recorded in
+runs/signoff.csv did not move.
+
+The hand-off views of this run passed their checks:
+
+* the tile abstract against the tile's final DEF and GDS and the top's
+  placement, 4 copies MY and 4 MX, 0 failed
+* the tile's Liberty against the tile's own timing, largest arc difference
+  0.730 ps at SS, 0.682 ps at TT and 0.563 ps at FF, bound 2 ps
+* the assembled GDS against the tile's GDS, eight exact copies, 0 failed
+* the flat netlist links, and flat timing rerun from the hand-off files
+  alone gives func SS setup WNS 24.730 ps against flat-top's 24.7 ps and
+  hold WNS 28.417 ps against 28.4 ps, bound 0.1 ps
+* 19 views listed in build/handoff/MANIFEST with commit 308bffd

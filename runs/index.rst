@@ -259,3 +259,13 @@ means the stage does not give the figure.
      - 0
      - 5996.5 (spine cells)
      - clean_signoff.rst
+   * - clean-2
+     - 308bffd
+     - ``make signoff`` and ``make handoff`` from a clean checkout, the release run: both levels SIGNOFF PASS, every project check and every hand-off check passed, 2,244 s
+     - +40.2 (top), +32.7 (tile)
+     - 0
+     - +8.4 (top), +9.9 (tile)
+     - 0
+     - 0
+     - 5996.5 (spine cells)
+     - clean_signoff.rst

@@ -13,16 +13,19 @@ multiply-accumulates per cycle, or 32 in 8-bit mode.
 
 ## Status
 
-The design is signed off. `make signoff` from a clean checkout of commit
-50950aa (run clean-1, runs/clean_signoff.rst) gave SIGNOFF PASS at
-`cgra_row` and at `cgra_top`, and every check of the project's own passed:
-scan shift through all 45 chains, the four-state reset check, flat timing at
-SS and FF in both modes, the tile's floorplan check and the targets check.
-[signoff/pending](signoff/pending) is empty.
+The design is signed off, and this is release 1.0 (tag `v1.0`). `make
+signoff` from a clean checkout of the design commit 308bffd (run clean-2,
+runs/clean_signoff.rst) gave SIGNOFF PASS at `cgra_row` and at `cgra_top`,
+and every check of the project's own passed: scan shift through all 45
+chains, the four-state reset check, flat timing at SS and FF in both modes,
+the tile's floorplan check and the targets check. `make handoff` after it
+built every hand-off view and passed each view's check against its layout.
+[signoff/pending](signoff/pending) is empty. The commits after 308bffd
+change documents, CI and the four-state bench recipe only.
 
 ## Targets
 
-Figures from run clean-1. Figures on paths through the SRAMs rest on their
+Figures from run clean-2. Figures on paths through the SRAMs rest on their
 typical-only views, and the top's figures read the tiles through their
 abstract and timing views, so they are estimates, as are power and drop.
 
