@@ -127,3 +127,13 @@ The hand-off views of this run passed their checks:
   alone gives func SS setup WNS 24.730 ps against flat-top's 24.7 ps and
   hold WNS 28.417 ps against 28.4 ps, bound 0.1 ps
 * 19 views listed in build/handoff/MANIFEST with commit 308bffd
+
+Further DRC draws
+-----------------
+
+The sign-off command's DRC runs the deck on a draw of windows, 193 of the
+top's 962 and 36 of the tile's 108. Two more draws of each final layout of
+clean-2 were run with ``signoff run ... --only drc --seed N`` (runs
+top-drc-seed2, top-drc-seed3, row-drc-seed2 and row-drc-seed3), and all four
+passed with no marker beyond the rules that stock blocks break too. Three
+draws of a fifth of the windows each do not cover the whole die.

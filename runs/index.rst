@@ -269,3 +269,43 @@ means the stage does not give the figure.
      - 0
      - 5996.5 (spine cells)
      - clean_signoff.rst
+   * - top-drc-seed2
+     - 308bffd
+     - DRC of ``cgra_top``'s clean-2 layout on another draw of 193 of 962 windows, passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - clean_signoff.rst
+   * - top-drc-seed3
+     - 308bffd
+     - DRC of ``cgra_top``'s clean-2 layout on another draw of 193 of 962 windows, passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - clean_signoff.rst
+   * - row-drc-seed2
+     - 308bffd
+     - DRC of ``cgra_row``'s clean-2 layout on another draw of 36 of 108 windows, passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - clean_signoff.rst
+   * - row-drc-seed3
+     - 308bffd
+     - DRC of ``cgra_row``'s clean-2 layout on another draw of 36 of 108 windows, passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - clean_signoff.rst

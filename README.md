@@ -55,8 +55,10 @@ Known weaknesses, found by probes or by reasoning:
 - Three of the top's mutants survive (runs/mutants.rst). A per-cycle trace
   of every output shows that none of them changes an output, but the
   sign-off command could not prove it.
-- The sign-off command's DRC ran on 193 of the top's 962 windows, and ASAP7
-  has no LVS deck, so LVS traced metal and vias to the cells' pins only.
+- The sign-off command's DRC runs on a draw of windows. Three draws of 193
+  of the top's 962 windows and of 36 of the tile's 108 passed, which still
+  leaves part of each die unchecked. ASAP7 has no LVS deck, so LVS traced
+  metal and vias to the cells' pins only.
 - The `axi_aclk` scan chain has 241 flops, all that domain holds.
 
 ## Using the repository
