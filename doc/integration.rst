@@ -685,9 +685,11 @@ These gaps concern the integration itself:
 - Capture cycles are not timed in a mode of their own.
 - Every figure that rests on the SRAMs' typical-only views or on the tiles'
   abstract and timing views is an estimate, and so are power and drop.
-- The top's DRC ran on 193 of the die's 962 windows and the tile's on 36 of
-  108, and markers in the rules that stock blocks also break (148,522 at
-  the top, 12,334 in the tile) were not judged.
+- The top's DRC ran on draws of 193 of the die's 962 windows and the
+  tile's on draws of 36 of 108, three draws of each (runs clean-2,
+  top-drc-seed2, top-drc-seed3, row-drc-seed2 and row-drc-seed3), so part
+  of each die is unchecked. Markers in the rules that stock blocks also
+  break (148,522 at the top, 12,334 in the tile in clean-2) were not judged.
   The kit has no LVS deck, so LVS traced the metal and vias to the cells'
   pins without extracting devices, with the SRAMs as black boxes in the
   tile and the tiles as black boxes at the top (run clean-2).
