@@ -221,6 +221,17 @@ $(ROW_SCAN)/scan.pass: $(ROW_SCAN_SOURCES) $(ROW)/reports/3_2_stitch.chains.rpt
 bench:
 	$(call bench_runs,build/bench,designs/cgra_top.json,sim/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),sim/$(macro).sv))
 
+# Bench case scripts from the reference model, written into the build
+# The committed copies in tests/cases are held to these by the top's sign-off.
+CASES := build/cases
+.PHONY: cases
+cases: $(CASES)/cases.stamp
+$(CASES)/cases.stamp: $(wildcard model/*.py)
+	@mkdir -p $(CASES)
+	@python3 model/gen_cases.py --out $(CASES) > $(CASES)/cases.log 2>&1 || { tail -5 $(CASES)/cases.log; exit 1; }
+	@echo "cases: $$(ls $(CASES)/*.hex | wc -l) scripts in $(CASES)"
+	@touch $@
+
 FORCE:
 
 # Tile views from the final database
@@ -235,3 +246,4 @@ include flow/images.mk
 # Continuous integration
 include ci.mk
 include handoff.mk
+include checks.mk

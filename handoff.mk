@@ -65,23 +65,39 @@ $(TILE_VIEWS)/cgra_row%:
 $(HANDOFF)/lef/cgra_row.lef: $(TILE_LEF) $(ROW)/final.def $(ROW)/final.gds $(TOP)/final.def scripts/check_abstract.py
 	@mkdir -p $(@D) $(HANDOFF_CHECKS)
 	@cp $< $@.new
-	@ABSTRACT_LEF=$@.new ABSTRACT_DEF=$(ROW)/final.def ABSTRACT_GDS=$(ROW)/final.gds ABSTRACT_TOP_DEF=$(TOP)/final.def \
-	  ABSTRACT_COPIES=$(HANDOFF_COPIES) timeout 600 klayout -zz -r scripts/check_abstract.py > $(HANDOFF_CHECKS)/abstract.log 2>&1 \
-	  || { cat $(HANDOFF_CHECKS)/abstract.log; rm -f $@.new; echo "handoff: $< fails the abstract check"; exit 1; }
-	@grep "^abstract check" $(HANDOFF_CHECKS)/abstract.log
+	$(call abstract_check,$@.new,$(HANDOFF_CHECKS)/abstract.log) || { rm -f $@.new; echo "handoff: $< fails the abstract check"; exit 1; }
 	@mv $@.new $@
 	@echo "handoff: $@"
+
+# Check an abstract: 1 LEF, 2 log
+define abstract_check
+	@mkdir -p $(dir $(2))
+	@ABSTRACT_LEF=$(1) ABSTRACT_DEF=$(ROW)/final.def ABSTRACT_GDS=$(ROW)/final.gds ABSTRACT_TOP_DEF=$(TOP)/final.def \
+	  ABSTRACT_COPIES=$(HANDOFF_COPIES) timeout 600 klayout -zz -r scripts/check_abstract.py > $(2) 2>&1 \
+	  || { cat $(2); echo "abstract check: FAIL, $(1) does not match the tile's layout"; exit 1; }
+	@grep "^abstract check" $(2)
+endef
 
 # Port slacks of the tile's layout and of its view at one corner, one session each
 HANDOFF_ARCS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach source,layout view,$(HANDOFF_CHECKS)/arcs/$(source)_$(corner).arcs))
 .SECONDARY: $(HANDOFF_ARCS)
 $(HANDOFF_CHECKS)/arcs/layout_%.arcs: $(ROW)/final.def $(ROW)/final.spef $(ROW)/final.v scripts/tile_arcs.tcl $(TILE_VIEW_SDC) $(SDC_HELPERS)
-	$(call layout_stage,ARCS_CORNER=$* ARCS_SOURCE=layout ARCS_OUT=$@ LIB_FILES="$(HANDOFF_LIBS_$*)" \
-	  ARCS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" ARCS_DEF=$(ROW)/final.def ARCS_SPEF=$(ROW)/final.spef \
-	  ARCS_NETLIST=$(ROW)/final.v ARCS_SDC="$(TILE_VIEW_SDC)",scripts/tile_arcs.tcl,$(HANDOFF_CHECKS)/arcs/logs/layout_$*.log)
+	$(call layout_arcs,$*,$@)
 $(HANDOFF_CHECKS)/arcs/view_%.arcs: $(TILE_VIEWS)/cgra_row_%.lib $(ROW)/final.v scripts/tile_arcs.tcl $(TILE_VIEW_SDC) $(SDC_HELPERS)
-	$(call layout_stage,ARCS_CORNER=$* ARCS_SOURCE=view ARCS_OUT=$@ LIB_FILES="$(HANDOFF_LIBS_$*)" \
-	  ARCS_VIEW_LIB=$< ARCS_NETLIST=$(ROW)/final.v ARCS_SDC="$(TILE_VIEW_SDC)",scripts/tile_arcs.tcl,$(HANDOFF_CHECKS)/arcs/logs/view_$*.log)
+	$(call view_arcs,$*,$<,$@)
+
+# Port slacks of the layout at one corner: 1 corner, 2 output
+define layout_arcs
+	$(call layout_stage,ARCS_CORNER=$(1) ARCS_SOURCE=layout ARCS_OUT=$(2) LIB_FILES="$(HANDOFF_LIBS_$(1))" \
+	  ARCS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" ARCS_DEF=$(ROW)/final.def ARCS_SPEF=$(ROW)/final.spef \
+	  ARCS_NETLIST=$(ROW)/final.v ARCS_SDC="$(TILE_VIEW_SDC)",scripts/tile_arcs.tcl,$(dir $(2))logs/layout_$(1).log)
+endef
+
+# Port slacks of a view at one corner: 1 corner, 2 Liberty, 3 output
+define view_arcs
+	$(call layout_stage,ARCS_CORNER=$(1) ARCS_SOURCE=view ARCS_OUT=$(3) LIB_FILES="$(HANDOFF_LIBS_$(1))" \
+	  ARCS_VIEW_LIB=$(2) ARCS_NETLIST=$(ROW)/final.v ARCS_SDC="$(TILE_VIEW_SDC)",scripts/tile_arcs.tcl,$(dir $(3))logs/view_$(1).log)
+endef
 
 # Tile timing views, one Liberty file a corner, each held to the layout's own arcs at that corner
 $(HANDOFF)/lib/cgra_row_%.lib: $(TILE_VIEWS)/cgra_row_%.lib $(HANDOFF_CHECKS)/arcs/view_%.arcs $(HANDOFF_CHECKS)/arcs/layout_%.arcs scripts/check_tile_arcs.py
@@ -98,12 +114,18 @@ $(HANDOFF)/gds/cgra_row.gds: $(ROW)/final.gds $(HANDOFF)/lef/cgra_row.lef
 # Assembled GDS, held to eight exact copies of the tile's own layout, each placed as the top's DEF gives
 $(HANDOFF)/gds/cgra_top.gds: $(TOP)/final.gds $(ROW)/final.gds $(TOP)/final.def scripts/check_assembly.py
 	@mkdir -p $(@D)
-	@ASSEMBLY_TOP_GDS=$< ASSEMBLY_TILE_GDS=$(ROW)/final.gds ASSEMBLY_TOP_DEF=$(TOP)/final.def ASSEMBLY_COPIES=$(HANDOFF_COPIES) \
-	  timeout 600 klayout -zz -r scripts/check_assembly.py \
-	  > $(HANDOFF)/assembly.log 2>&1 || { cat $(HANDOFF)/assembly.log; echo "handoff: $< fails the assembly check"; exit 1; }
-	@grep "^assembly check" $(HANDOFF)/assembly.log
+	$(call assembly_check,$<,$(HANDOFF)/assembly.log) || { echo "handoff: $< fails the assembly check"; exit 1; }
 	@cp $< $@
 	@echo "handoff: $@"
+
+# Check an assembled GDS: 1 GDS, 2 log
+define assembly_check
+	@mkdir -p $(dir $(2))
+	@ASSEMBLY_TOP_GDS=$(1) ASSEMBLY_TILE_GDS=$(ROW)/final.gds ASSEMBLY_TOP_DEF=$(TOP)/final.def ASSEMBLY_COPIES=$(HANDOFF_COPIES) \
+	  timeout 600 klayout -zz -r scripts/check_assembly.py > $(2) 2>&1 \
+	  || { cat $(2); echo "assembly check: FAIL, $(1) is not the top with eight copies of the tile"; exit 1; }
+	@grep "^assembly check" $(2)
+endef
 
 # Flat netlist: the tile's module once, then the top that instantiates it, linked against the cells alone
 $(HANDOFF)/netlist/cgra_top_flat.v: $(TOP)/final.v $(ROW)/final.v scripts/check_netlist.tcl
@@ -112,10 +134,15 @@ $(HANDOFF)/netlist/cgra_top_flat.v: $(TOP)/final.v $(ROW)/final.v scripts/check_
 	@! grep -q '^module cgra_row ' $(TOP)/final.v || { echo "handoff: $(TOP)/final.v defines cgra_row itself"; exit 1; }
 	@grep -q '^ *cgra_row ' $(TOP)/final.v || { echo "handoff: $(TOP)/final.v has no cgra_row instance"; exit 1; }
 	@{ cat $(ROW)/final.v; echo; cat $(TOP)/final.v; } > $@
-	$(call layout_stage,NETLIST_FILE=$@ NETLIST_TOP=cgra_top NETLIST_TILE=cgra_row NETLIST_COPIES=$(HANDOFF_COPIES) \
-	  LIB_FILES="$(HANDOFF_LIBS_SS)",scripts/check_netlist.tcl,$(HANDOFF_CHECKS)/logs/netlist.log)
-	@grep -E "^(PASS|FAIL)" $(HANDOFF_CHECKS)/logs/netlist.log
+	$(call netlist_check,$@,$(HANDOFF_CHECKS)/logs/netlist.log)
 	@echo "handoff: $@, modules $$(grep '^module' $@ | awk '{printf "%s ", $$2}')"
+
+# Link a flat netlist: 1 netlist, 2 log
+define netlist_check
+	$(call layout_stage,NETLIST_FILE=$(1) NETLIST_TOP=cgra_top NETLIST_TILE=cgra_row NETLIST_COPIES=$(HANDOFF_COPIES) \
+	  LIB_FILES="$(HANDOFF_LIBS_SS)",scripts/check_netlist.tcl,$(2))
+	@grep -E "^(PASS|FAIL)" $(2)
+endef
 
 # Parasitics of both levels as the final stage of each flow extracted them, with the instance path of each
 $(HANDOFF)/spef/cgra_row.spef: $(ROW)/final.spef
@@ -136,11 +163,16 @@ $(HANDOFF)/sdc/%: %
 # Rerun the flat timing of func at SS from the hand-off files alone, and hold its WNS to that of make flat-top
 $(HANDOFF_FLAT_CHECK): $(HANDOFF)/netlist/cgra_top_flat.v $(HANDOFF)/spef/cgra_top.spef $(HANDOFF)/spef/cgra_row.spef \
   $(HANDOFF)/spef/instances.txt $(addprefix $(HANDOFF)/sdc/,$(HANDOFF_SDC)) $(TOP_FLAT)/func_SS.summary.rpt scripts/check_flat_views.tcl
-	$(call layout_stage,FLAT_VIEWS=$(HANDOFF) FLAT_MODE=func FLAT_CORNER=SS FLAT_COPIES=$(HANDOFF_COPIES) \
-	  FLAT_REFERENCE=$(TOP_FLAT)/func_SS.summary.rpt LIB_FILES="$(SLOW_STD_LIBS) $(MACRO_LIBS)",\
-	  scripts/check_flat_views.tcl,$(HANDOFF_CHECKS)/logs/flat_func_SS.log)
-	@grep -E "^(PASS|FAIL|flat views check)" $(HANDOFF_CHECKS)/logs/flat_func_SS.log
+	$(call flat_views_check,$(HANDOFF),$(HANDOFF_CHECKS)/logs/flat_func_SS.log)
 	@touch $@
+
+# Time func at SS from a hand-off folder: 1 folder, 2 log
+define flat_views_check
+	$(call layout_stage,FLAT_VIEWS=$(1) FLAT_MODE=func FLAT_CORNER=SS FLAT_COPIES=$(HANDOFF_COPIES) \
+	  FLAT_REFERENCE=$(TOP_FLAT)/func_SS.summary.rpt LIB_FILES="$(SLOW_STD_LIBS) $(MACRO_LIBS)",\
+	  scripts/check_flat_views.tcl,$(2))
+	@grep -E "^(PASS|FAIL|flat views check)" $(2)
+endef
 
 # Port budgets of both levels, one set for all eight copies of the tile
 $(HANDOFF)/budgets/budgets.csv: scripts/tile_budgets.tcl constraints/budgets.tcl $(foreach item,$(HANDOFF_BUDGET_SDC),$(lastword $(subst =, ,$(item))))
@@ -148,14 +180,16 @@ $(HANDOFF)/budgets/budgets.csv: scripts/tile_budgets.tcl constraints/budgets.tcl
 	@tclsh scripts/tile_budgets.tcl constraints/budgets.tcl $(HANDOFF_BUDGET_SDC) > $@
 	@echo "handoff: $@"
 
-# Pin order and port table for the DFE and L1 fabric owners, generated into the documents from the top's final DEF
+# Pin order and port table for the DFE and L1 fabric owners, generated from the top's final DEF
+# The hand-off holds them only while they equal the committed documents, and make pin-order renews those.
+$(HANDOFF)/pin_order.rst $(HANDOFF)/pin_order.csv &: $(TOP)/final.def scripts/pin_order.py $(HANDOFF)/budgets/budgets.csv
+	@mkdir -p $(HANDOFF)
+	@python3 scripts/pin_order.py --def $< --out $(HANDOFF)/pin_order.rst --csv $(HANDOFF)/pin_order.csv --budgets $(HANDOFF)/budgets/budgets.csv --csv-name $(PIN_ORDER_CSV)
+	@for file in $(PIN_ORDER) $(PIN_ORDER_CSV); do cmp -s $$file $(HANDOFF)/$$(basename $$file) \
+	  || { rm -f $(HANDOFF)/pin_order.rst $(HANDOFF)/pin_order.csv; \
+	    echo "handoff: $$file differs from the pins of $<, run make pin-order and commit it with the layout that moved them"; exit 1; }; done
 $(PIN_ORDER) $(PIN_ORDER_CSV) &: $(TOP)/final.def scripts/pin_order.py $(HANDOFF)/budgets/budgets.csv
-	@python3 scripts/pin_order.py --def $< --out $(PIN_ORDER) --csv $(PIN_ORDER_CSV) --budgets $(HANDOFF)/budgets/budgets.csv
-	@git diff --quiet -- $(PIN_ORDER) $(PIN_ORDER_CSV) 2>/dev/null || echo "handoff: $(PIN_ORDER) or $(PIN_ORDER_CSV) changed, commit them with the layout that moved the pins"
-$(HANDOFF)/pin_order.rst: $(PIN_ORDER)
-	$(handoff_copy)
-$(HANDOFF)/pin_order.csv: $(PIN_ORDER_CSV)
-	$(handoff_copy)
+	@python3 scripts/pin_order.py --def $< --out $(PIN_ORDER) --csv $(PIN_ORDER_CSV) --budgets $(HANDOFF)/budgets/budgets.csv --csv-name $(PIN_ORDER_CSV)
 
 # List every view with its checksum and the commit it was built from, once every check has passed
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_FLAT_CHECK)
@@ -163,31 +197,21 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_FLAT_CHECK)
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)); } > $@
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), listed in $@"
 
-# Targets that the sign-off command does not measure, on both final layouts
-TARGETS_ROW_DEF ?= $(ROW)/final.def
-TARGETS_TOP_DEF ?= $(TOP)/final.def
-TARGETS_TOP_SPEF ?= $(TOP)/final.spef
-TARGETS_LOG ?= $(HANDOFF)/targets.log
-.PHONY: check-targets
-check-targets: $(TARGETS_ROW_DEF) $(TARGETS_TOP_DEF) $(TARGETS_TOP_SPEF) $(TILE_LEF) $(TILE_LIB) $(ROW)/2_1_floorplan.odb scripts/check_targets.tcl
-	@mkdir -p $(dir $(TARGETS_LOG))
-	@TARGETS_ROW_DEF=$(TARGETS_ROW_DEF) TARGETS_TOP_DEF=$(TARGETS_TOP_DEF) TARGETS_TOP_SPEF=$(TARGETS_TOP_SPEF) \
-	  TARGETS_TILE_LEF=$(TILE_LEF) TARGETS_TILE_LIB=$(TILE_LIB) TARGETS_SLOW_LIBS="$(STD_LIBS)" \
-	  TARGETS_ROW_FLOORPLAN_LOG=$(ROW)/logs/2_1_floorplan.log TARGETS_ROW_SETTINGS=$(ROW_SETTINGS) TARGETS_TOP_SDC=$(TOP_SDC) \
-	  timeout 1800 openroad -threads 1 -no_splash -exit scripts/check_targets.tcl 2>&1 | tee $(TARGETS_LOG) \
-	  | grep -E "^(PASS|FAIL|note|targets check)"
-
-# Full sign-off: every level to GDS, the sign-off command on each level in turn, then the project's own checks
+# Full sign-off: every level to GDS with its hand-off views, the sign-off command on each level in turn,
+# then the project's own checks
 # It fails unless every step passes, and a sign-off run passes only with SIGNOFF PASS, since OPEN is not signed off.
 # make -n returns at once, because the recipe calls make and would otherwise run for real.
-# Each whole run renews its figures in runs/signoff.csv, which the record check holds later runs to,
-# so commit that file with the run's record.
+# A whole run renews its figures in runs/signoff.csv, which the record check holds later runs to,
+# so commit that file with the run's record. RELEASE=1 runs each level with the release bars instead
+# and records nothing, so that every figure is held to the committed runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_COMMAND ?= signoff
-SIGNOFF_FLAGS ?= --record
-RESET_CHECK ?= tests/reset_check/run.sh
+RELEASE ?=
+SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 SIGNOFF_LOG := $(HANDOFF)/signoff
-SIGNOFF_BUILD := gds-row tile-views gds-top
+SIGNOFF_BUILD := gds-row tile-views gds-top flat-top pictures cases
+SIGNOFF_LEVELS := cgra_row cgra_top
+SIGNOFF_CHECKS := scan-row scan-top reset arming flat floorplan targets
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
@@ -198,6 +222,7 @@ signoff:
 	  echo "$$whole" | cut -c1-160; exit 1; fi
 	@if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then echo "signoff: dry run, nothing started"; exit 0; fi; \
 	failed=""; summary=""; SECONDS=0; \
+	echo "signoff: commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), flags $(SIGNOFF_FLAGS)"; \
 	step() { \
 	  name=$$1; shift; start=$$SECONDS; echo "signoff: $$name"; \
 	  if "$$@" > $(SIGNOFF_LOG)/$$name.log 2>&1; then verdict=passed; else verdict=failed; failed="$$failed $$name"; fi; \
@@ -210,27 +235,19 @@ signoff:
 	  "$$@"; status=$$?; \
 	  [ $$status -eq 0 ] && tail -n 3 $(SIGNOFF_LOG)/$$name.log | grep -q "^SIGNOFF PASS"; \
 	}; \
-	flat() { \
-	  $(MAKE) --no-print-directory flat-top || return 1; \
-	  ! grep -h "WNS" $(TOP)/flat/*.summary.rpt | grep -q "WNS -"; \
-	}; \
-	if step build $(MAKE) --no-print-directory $(SIGNOFF_BUILD); then \
-	  step cgra_row judge $(SIGNOFF_COMMAND) run signoff/cgra_row.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	  step cgra_top judge $(SIGNOFF_COMMAND) run signoff/cgra_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	  step scan-row $(MAKE) --no-print-directory scan-row; \
-	  step scan-top $(MAKE) --no-print-directory scan-top; \
-	  step reset-check env RESET_CHECK_OUT=$(SIGNOFF_LOG)/reset_check $(RESET_CHECK); \
-	  step flat-timing flat; \
-	  step floorplan openroad -python -no_splash -exit scripts/check_floorplan.py \
-	    --def $(ROW)/final.def --netlist $(ROW_SYNTH_NETLIST); \
-	  step targets $(MAKE) --no-print-directory check-targets TARGETS_LOG=$(SIGNOFF_LOG)/targets_detail.log; \
+	if step build $(MAKE) --no-print-directory $(SIGNOFF_BUILD) && step handoff $(MAKE) --no-print-directory handoff; then \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    step $$level judge $(SIGNOFF_COMMAND) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  done; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    step $$check $(MAKE) --no-print-directory check-$$check; \
+	  done; \
 	fi; \
-	steps="build cgra_row cgra_top scan-row scan-top reset-check flat-timing floorplan targets"; \
-	for name in $$steps; do [ -f $(SIGNOFF_LOG)/$$name.log ] \
+	for name in build handoff $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS); do [ -f $(SIGNOFF_LOG)/$$name.log ] \
 	  || { failed="$$failed $$name"; summary="$$summary$$(printf '%-14s %-7s' $$name not-run)\n"; }; done; \
-	for name in cgra_row cgra_top; do \
+	for name in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(grep -h "^SIGNOFF " $(SIGNOFF_LOG)/$$name.log 2>/dev/null | tail -1); \
 	  [ -n "$$verdict" ] && summary="$$summary$$name: $$verdict\n"; done; \
-	printf "signoff summary, %d s\n$$summary" $$SECONDS | tee $(SIGNOFF_LOG)/summary.txt; \
+	printf "signoff summary, %d s, flags $(SIGNOFF_FLAGS)\n$$summary" $$SECONDS | tee $(SIGNOFF_LOG)/summary.txt; \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]

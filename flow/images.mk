@@ -3,14 +3,21 @@
 PICTURES := build/pictures
 LAYOUT_IMAGE := $(FLOW_COMMON)/layout_image.py
 IMAGE_CELL_LEFS := $(SC_LEF) $(ADDITIONAL_LEFS)
-ROW_IMAGE := doc/images/cgra_row.png
-ASSEMBLY_IMAGE := doc/images/cgra_top_assembly.png
-TOP_IMAGE := doc/images/cgra_top_place.png
-.PHONY: images image-row image-assembly image-top
-images: image-row image-assembly image-top
+ROW_IMAGE := $(PICTURES)/cgra_row.png
+ASSEMBLY_IMAGE := $(PICTURES)/cgra_top_assembly.png
+TOP_IMAGE := $(PICTURES)/cgra_top_place.png
+DOC_IMAGES := doc/images
+.PHONY: pictures images image-row image-assembly image-top
+pictures: image-row image-assembly image-top
 image-row: $(ROW_IMAGE)
 image-assembly: $(ASSEMBLY_IMAGE)
 image-top: $(TOP_IMAGE)
+
+# Draw the pictures in the build and copy those that changed into the documents
+images: pictures
+	@for file in $(ROW_IMAGE) $(ASSEMBLY_IMAGE) $(TOP_IMAGE); do \
+	  cmp -s $$file $(DOC_IMAGES)/$$(basename $$file) || { cp $$file $(DOC_IMAGES)/; echo "images: $(DOC_IMAGES)/$$(basename $$file) changed"; }; \
+	done
 
 # Draw a picture with KLayout, named by its kind, from the files in the environment given
 # KLayout runs with a hidden window, because its batch mode has no fonts for the legend.

@@ -104,6 +104,7 @@ def main():
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
     parser.add_argument("--budgets", help="port budget table, to write the CSV")
     parser.add_argument("--csv", help="CSV file to write, with every port's clock and budget")
+    parser.add_argument("--csv-name", help="name of the CSV file in the page, where it is written elsewhere")
     parser.add_argument("--generator", default="scripts/pin_order.py", help="name of this script in the page")
     parser.add_argument("--target", default="make pin-order", help="command that renews the page")
     args = parser.parse_args()
@@ -142,7 +143,7 @@ def main():
         lines[-1:-1] = [
             "",
             "The same ports, each with its clock and its budget outside the die, are",
-            f"listed in {args.csv}, which is generated with this page.",
+            f"listed in {args.csv_name or args.csv}, which is generated with this page.",
         ]
     missing = []
     records = []
