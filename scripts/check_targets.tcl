@@ -31,6 +31,9 @@ set tile_top_layer 6
 set top_signal_layer 7
 set power_layers {M8 M9}
 
+# Outlines frozen with the RTL, width and height of each die
+set outlines {cgra_row {112.32 86.4} cgra_top {255.042 367.470}}
+
 # Starting utilization within the floorplan check's tolerance
 set utilization_tolerance 1.5
 
@@ -77,6 +80,17 @@ proc counted_cell {master} {
     return 0
   }
   return [expr {![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}]
+}
+
+# Hold a die to its frozen width and height, to the nanometre
+proc outline {name block size} {
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {double([$die dx]) / $dbu}]
+  set height [expr {double([$die dy]) / $dbu}]
+  lassign $size frozen_width frozen_height
+  verdict outline/$name [expr {abs($width - $frozen_width) < 0.0005 && abs($height - $frozen_height) < 0.0005}] \
+    [format "die %.3f x %.3f um, frozen %.3f x %.3f um" $width $height $frozen_width $frozen_height]
 }
 
 # Count the cells of a block by threshold flavour
@@ -202,7 +216,7 @@ proc port_register_pins {patterns clock_pins} {
 proc check {} {
   global tech_lef cell_lefs macro_lefs slow_libs row_def row_settings row_floorplan_log tile_lef tile_lib
   global top_def top_spef top_sdc start_utilization utilization_tolerance channel_limit slvt_limit
-  global port_clock_limit tile_top_layer top_signal_layer power_layers tile_master interfaces
+  global port_clock_limit tile_top_layer top_signal_layer power_layers tile_master interfaces outlines
 
   # Refuse missing inputs
   foreach path [concat [list $tech_lef $row_def $row_settings $row_floorplan_log $tile_lef $tile_lib $top_def $top_spef $top_sdc] \
@@ -224,6 +238,7 @@ proc check {} {
   set row_block [[$row_db getChip] getBlock]
   set row_dbu [$row_block getDbUnitsPerMicron]
   puts "targets check: tile read, [llength [$row_block getInsts]] instances"
+  outline cgra_row $row_block [dict get $outlines cgra_row]
 
   # Check the tile's starting utilization and report its final one
   set source [open $row_settings]
@@ -300,6 +315,7 @@ proc check {} {
   }
   read_def $top_def
   set block [ord::get_db_block]
+  outline cgra_top $block [dict get $outlines cgra_top]
   set dbu [$block getDbUnitsPerMicron]
   puts "targets check: top read, [llength [$block getInsts]] instances"
 
