@@ -13,6 +13,9 @@ module reset_check_tb;
 
   localparam int RUN_CYCLES = 400;
 
+  // Cycles that a handshake may take before the check gives up on it
+  localparam int WAIT_LIMIT = 64;
+
   logic        clk;
   logic        axi_aclk;
   logic        rst_n;
@@ -197,18 +200,30 @@ module reset_check_tb;
 
   // Read one register and wait for the answer
   task automatic axi_read(input logic [11:0] addr);
+    int waited;
     @(posedge axi_aclk);
     #(PERIOD_NS * 0.2);
     axil_araddr = addr;
     axil_arvalid = 1'b1;
-    do @(posedge axi_aclk); while (axil_arready !== 1'b1);
+    waited = 0;
+    do begin @(posedge axi_aclk); waited++; end while (axil_arready !== 1'b1 && waited < WAIT_LIMIT);
+    if (axil_arready !== 1'b1) begin
+      fail($sformatf("no arready for the read of %03h within %0d cycles", addr, WAIT_LIMIT));
+      return;
+    end
     #(PERIOD_NS * 0.2);
     axil_arvalid = 1'b0;
-    do @(posedge axi_aclk); while (axil_rvalid !== 1'b1);
+    waited = 0;
+    do begin @(posedge axi_aclk); waited++; end while (axil_rvalid !== 1'b1 && waited < WAIT_LIMIT);
+    if (axil_rvalid !== 1'b1) begin
+      fail($sformatf("no rvalid for the read of %03h within %0d cycles", addr, WAIT_LIMIT));
+      return;
+    end
     $display("reset check: read of %03h answered %b with %08h", addr, axil_rresp, axil_rdata);
   endtask
 
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] value);
+    int waited;
     @(posedge axi_aclk);
     #(PERIOD_NS * 0.2);
     axil_awaddr = addr;
@@ -216,21 +231,38 @@ module reset_check_tb;
     axil_wstrb = 4'hF;
     axil_awvalid = 1'b1;
     axil_wvalid = 1'b1;
-    do @(posedge axi_aclk); while (axil_awready !== 1'b1 || axil_wready !== 1'b1);
+    waited = 0;
+    do begin @(posedge axi_aclk); waited++; end while ((axil_awready !== 1'b1 || axil_wready !== 1'b1) && waited < WAIT_LIMIT);
+    if (axil_awready !== 1'b1 || axil_wready !== 1'b1) begin
+      fail($sformatf("no awready and wready for the write of %03h within %0d cycles", addr, WAIT_LIMIT));
+      return;
+    end
     #(PERIOD_NS * 0.2);
     axil_awvalid = 1'b0;
     axil_wvalid = 1'b0;
-    do @(posedge axi_aclk); while (axil_bvalid !== 1'b1);
+    waited = 0;
+    do begin @(posedge axi_aclk); waited++; end while (axil_bvalid !== 1'b1 && waited < WAIT_LIMIT);
+    if (axil_bvalid !== 1'b1) begin
+      fail($sformatf("no bvalid for the write of %03h within %0d cycles", addr, WAIT_LIMIT));
+      return;
+    end
     $display("reset check: write of %03h answered %b", addr, axil_bresp);
   endtask
 
   // Send one L1 beat
   task automatic l1_send(input logic [63:0] beat);
+    int waited;
     @(posedge clk);
     #(PERIOD_NS * 0.2);
     l1_in_data = beat;
     l1_in_valid = 1'b1;
-    do @(posedge clk); while (l1_in_ready !== 1'b1);
+    waited = 0;
+    do begin @(posedge clk); waited++; end while (l1_in_ready !== 1'b1 && waited < WAIT_LIMIT);
+    if (l1_in_ready !== 1'b1) begin
+      fail($sformatf("no l1_in_ready within %0d cycles", WAIT_LIMIT));
+      l1_in_valid = 1'b0;
+      return;
+    end
     #(PERIOD_NS * 0.2);
     l1_in_valid = 1'b0;
     l1_in_data = 'x;

@@ -38,7 +38,7 @@ for file in sim/fakeram_256x64.sv sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_R.s
   echo "$file" >> "$out/top.f"
 done
 SECONDS=0
-tools/four_state_sim.sh "$out/top.f" reset_check_tb "$out/top.log"
+timeout 900 tools/four_state_sim.sh "$out/top.f" reset_check_tb "$out/top.log"
 judge top "$out/top.log" $?
 echo "reset check: top took $SECONDS s"
 
@@ -54,7 +54,7 @@ else
   printf '%s\n' "$out/cells.v" sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.sv sim/fakeram7_128x64.sv \
     "$netlist" tests/reset_check/tile_reset_check_tb.sv > "$out/tile.f"
   SECONDS=0
-  tools/four_state_sim.sh "$out/tile.f" tile_reset_check_tb "$out/tile.log"
+  timeout 900 tools/four_state_sim.sh "$out/tile.f" tile_reset_check_tb "$out/tile.log"
   judge tile "$out/tile.log" $?
   echo "reset check: tile took $SECONDS s"
 fi
