@@ -56,3 +56,67 @@ reason = "the chains are stitched by location after global placement, so only th
 scheme = "static"
 from = ["scan_en"]
 reason = "the tester holds scan_en for a whole load or capture, and each mode fixes it by case analysis"
+
+# Committed picture, drawn again from the final layout
+[[rebuilt]]
+committed = "doc/images/cgra_row.png"
+built = "build/pictures/cgra_row.png"
+
+# Planted faults, one for each of the project's own checks of the tile
+# Each damages a copy of a built file or patches a source, and the check that
+# make signoff runs on that file must fail with the message given.
+[[fault]]
+name = "floorplan_pin_off_track"
+build = "python3 tests/faults/damage.py move-pin build/cgra_row/final.def 'link_in_ctx_addr[0]' 0 10"
+command = "make --no-print-directory check-floorplan"
+says = "FAIL  tracks/west_column"
+needs = ["build/cgra_row/final.def", "build/cgra_row/synth/netlist.v"]
+
+[[fault]]
+name = "scan_row_cut_chain"
+build = "python3 tests/faults/damage.py cut-scan build/cgra_row/final.v"
+command = "make --no-print-directory check-scan-row"
+says = "passed, 1 failed"
+needs = ["build/cgra_row/final.v"]
+
+[[fault]]
+name = "targets_slvt_share"
+build = "python3 tests/faults/damage.py reflavour build/cgra_row/final.def R SL"
+command = "make --no-print-directory check-targets"
+says = "FAIL  slvt/cgra_row"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
+name = "targets_utilization"
+patch = "tests/faults/utilization_setting.patch"
+command = "make --no-print-directory check-targets"
+says = "FAIL  utilization/start"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
+name = "targets_layers"
+build = "python3 tests/faults/damage.py relayer build/cgra_row/final.def M6 M7"
+command = "make --no-print-directory check-targets"
+says = "FAIL  layers/cgra_row"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/damage.py move-lef-pin build/cgra_row/views/cgra_row.lef 'link_in_ctx_addr[0]' 0.144"
+command = "make --no-print-directory check-abstract"
+says = "abstract check: FAIL"
+needs = ["build/cgra_row/final.def", "build/cgra_row/final.gds", "build/cgra_top/final.def"]
+
+[[fault]]
+name = "arcs_fast_view_slow"
+build = "python3 tests/faults/damage.py slow-view build/cgra_row/views/cgra_row_SS.lib build/cgra_row/views/cgra_row_FF.lib"
+command = "make --no-print-directory check-arcs"
+says = "tile arcs check: FAIL at FF"
+needs = ["build/cgra_row/final.def", "build/cgra_row/final.spef", "build/cgra_row/final.v"]
+release = true
+
+[[fault]]
+name = "arming_after_one_edge"
+patch = "tests/faults/arming_early.patch"
+command = "make --no-print-directory check-arming"
+says = "assertion arming: failed:"

@@ -115,3 +115,110 @@ reason = "every register is a 32-bit word, so address bits [1:0] are ignored"
 # timing view carries none and the top's drop must see every tile's current
 [power]
 macro_mw.cgra_row = 24.8
+
+# Committed files that the build writes again: pin order, bump feed points, bench cases and pictures
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "build/handoff/pin_order.rst"
+
+[[rebuilt]]
+committed = "doc/pin_order.csv"
+built = "build/handoff/pin_order.csv"
+
+[[rebuilt]]
+committed = "flow/cgra_top/power_sources.toml"
+built = "build/cgra_top/power_sources.toml"
+
+[[rebuilt]]
+committed = "tests/cases/*.hex"
+built = "build/cases/*.hex"
+
+[[rebuilt]]
+committed = "doc/images/cgra_top_assembly.png"
+built = "build/pictures/cgra_top_assembly.png"
+
+[[rebuilt]]
+committed = "doc/images/cgra_top_place.png"
+built = "build/pictures/cgra_top_place.png"
+
+# Planted faults, one for each of the project's own checks of the top and the hand-off
+# Each damages a copy of a built file or patches a source, and the check that
+# make signoff or make handoff runs on that file must fail with the message given.
+[[fault]]
+name = "scan_top_cut_chain"
+build = "python3 tests/faults/damage.py cut-scan build/cgra_top/final.v"
+command = "make --no-print-directory check-scan-top"
+says = "passed, 1 failed"
+needs = ["build/cgra_row/final.v", "build/cgra_top/final.v"]
+
+[[fault]]
+name = "reset_state_unreset"
+patch = "tests/faults/reset_unreset_state.patch"
+command = "make --no-print-directory check-reset"
+says = "reset check: top FAILED"
+needs = ["build/cgra_row/synth/netlist.v"]
+
+[[fault]]
+name = "flat_period_cut"
+patch = "tests/faults/flat_period.patch"
+command = "make --no-print-directory check-flat"
+says = "flat timing: FAIL"
+needs = ["build/cgra_row/final.v", "build/cgra_row/final.spef", "build/cgra_top/final.v", "build/cgra_top/final.spef"]
+release = true
+
+[[fault]]
+name = "targets_channel_width"
+build = "python3 tests/faults/damage.py move-component build/cgra_top/final.def 'g_row\\[1\\].u_row' 0 6000"
+command = "make --no-print-directory check-targets"
+says = "FAIL  channels/width"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
+name = "targets_port_register_skew"
+build = "python3 tests/faults/damage.py scale-spef build/cgra_top/final.spef 100 --net clknet_leaf_129_clk"
+command = "make --no-print-directory check-targets"
+says = "FAIL  clocks/DFE"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
+name = "targets_tile_budget"
+build = "python3 tests/faults/damage.py scale-spef build/cgra_top/final.spef 50 --net net3164"
+command = "make --no-print-directory check-targets"
+says = "FAIL  budgets/load"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
+name = "targets_outline"
+build = "python3 tests/faults/damage.py resize-die build/cgra_top/final.def 54 0"
+command = "make --no-print-directory check-targets"
+says = "FAIL  outline/cgra_top"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
+name = "assembly_tile_moved"
+build = "python3 tests/faults/damage.py move-gds-instance build/cgra_top/final.gds cgra_row 1.0"
+command = "make --no-print-directory check-assembly"
+says = "assembly check: FAIL"
+needs = ["build/cgra_top/final.gds", "build/cgra_row/final.gds", "build/cgra_top/final.def"]
+
+[[fault]]
+name = "netlist_tile_dropped"
+build = "python3 tests/faults/damage.py drop-instance build/handoff/netlist/cgra_top_flat.v cgra_row"
+command = "make --no-print-directory check-netlist"
+says = "netlist check failed: tile_copies"
+needs = ["build/handoff/netlist/cgra_top_flat.v"]
+
+[[fault]]
+name = "flat_views_spef_off"
+build = "python3 tests/faults/damage.py scale-spef build/handoff/spef/cgra_row.spef 2"
+command = "make --no-print-directory check-flat-views"
+says = "ERROR: flat views check failed"
+needs = ["build/handoff/netlist/cgra_top_flat.v", "build/handoff/spef/cgra_row.spef", "build/handoff/spef/cgra_top.spef"]
+release = true
+
+[[fault]]
+name = "pin_order_swapped"
+build = "python3 tests/faults/damage.py swap-pins build/cgra_top/final.def 'dfe_in_tdata[0]' 'dfe_in_tdata[1]'"
+command = "make --no-print-directory check-pin-order"
+says = "pin order check: FAIL"
+needs = ["build/cgra_top/final.def"]
