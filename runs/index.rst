@@ -1,6 +1,27 @@
 Runs
 ====
 
+Releases
+--------
+
+Each release names the commit that it is, the design commit whose RTL,
+constraints and flow its figures come from, and its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - design commit
+     - sign-off run
+   * - 1.0
+     - 81cb71e
+     - 308bffd
+     - clean-2 (clean_signoff.rst)
+
+Runs table
+----------
+
 Each row is one run of a make target on the commit named. Slack is setup at
 SS with 5% OCV and 30 ps uncertainty unless the column says otherwise, hold
 at FF. Placement figures use estimated parasitics and ideal clocks. A dash
@@ -309,3 +330,13 @@ means the stage does not give the figure.
      - 0
      - -
      - clean_signoff.rst
+   * - faults-1
+     - a75c32d
+     - every planted fault of both levels on the clean-2 layout, with the release-only ones included (``--only faults``): tile 8 of 8 caught, top 11 of 11 once the netlist fault's message was corrected; the reset check hung on its fault until its handshakes were bounded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tests/faults/README.rst

@@ -13,15 +13,22 @@ multiply-accumulates per cycle, or 32 in 8-bit mode.
 
 ## Status
 
-The design is signed off, and this is release 1.0 (tag `v1.0`). `make
-signoff` from a clean checkout of the design commit 308bffd (run clean-2,
-runs/clean_signoff.rst) gave SIGNOFF PASS at `cgra_row` and at `cgra_top`,
-and every check of the project's own passed: scan shift through all 45
-chains, the four-state reset check, flat timing at SS and FF in both modes,
-the tile's floorplan check and the targets check. `make handoff` after it
-built every hand-off view and passed each view's check against its layout.
-[signoff/pending](signoff/pending) is empty. The commits after 308bffd
-change documents, CI and the four-state bench recipe only.
+The design is signed off. Each release below names the commit that it is,
+the design commit whose RTL, constraints and flow its figures come from, and
+the sign-off run that made them (runs/index.rst). The commit alone is the
+release's handle, since a clone may not carry the tags.
+
+| release | commit | design commit | sign-off run |
+|---|---|---|---|
+| 1.0 | 81cb71e | 308bffd | clean-2, `make signoff` with `--record` |
+
+For release 1.0, `make signoff` from a clean checkout of 308bffd (run
+clean-2, runs/clean_signoff.rst) gave SIGNOFF PASS at `cgra_row` and at
+`cgra_top`, and every check of the project's own passed: scan shift
+through all 45 chains, the four-state reset check, flat timing at SS and FF
+in both modes, the tile's floorplan check and the targets check. `make
+handoff` after it built every hand-off view and passed each view's check
+against its layout. [signoff/pending](signoff/pending) is empty.
 
 ## Targets
 
@@ -55,10 +62,14 @@ Known weaknesses, found by probes or by reasoning:
 - Three of the top's mutants survive (runs/mutants.rst). A per-cycle trace
   of every output shows that none of them changes an output, but the
   sign-off command could not prove it.
-- The sign-off command's DRC runs on a draw of windows. Three draws of 193
-  of the top's 962 windows and of 36 of the tile's 108 passed, which still
-  leaves part of each die unchecked. ASAP7 has no LVS deck, so LVS traced
-  metal and vias to the cells' pins only.
+- The sign-off command's DRC runs on a draw of windows of 10 um. It ran on
+  three draws, 193 of the top's 962 windows and 36 of the tile's 108, and
+  all passed, so part of each die has had no DRC run.
+- ASAP7 has no LVS deck. The sign-off command's LVS holds each cell's
+  layout to the library's, traces the GDS's metal and vias to every pin,
+  supplies included, for opens, shorts and port labels, and sees that each
+  n-well reaches a tap. It extracts no devices, so no transistor of the GDS
+  is compared with a netlist.
 - The `axi_aclk` scan chain has 241 flops, all that domain holds.
 
 ## Using the repository
@@ -76,12 +87,22 @@ cores.
 |---|---|
 | `make final-row`, `make gds-top` | each level to its final database and GDS |
 | `make flat-top` | flat timing across both levels with extracted parasitics |
-| `make scan-row`, `make scan-top` | scan shift through every chain of the final netlists |
-| `make check-targets` | the targets that the sign-off command does not measure |
 | `make handoff` | the hand-off views with their checks (doc/integration.rst) |
-| `make signoff` | both levels to GDS, the sign-off command on each and the project's own checks |
+| `make signoff` | both levels to GDS with their hand-off views, the sign-off command on each with `--record`, and the project's own checks |
+| `make signoff RELEASE=1` | the same with the release bars (`--release`), which records nothing and holds every figure to runs/signoff.csv |
+| `make own-checks`, `make handoff-checks` | the project's own checks, or the hand-off checks, on what the flow has built, one `make check-NAME` each |
 | `make bench` | every bench run of the top RTL in the four-state simulator, from an unknown start |
-| `make images` | the layout pictures in doc/images |
+| `make pictures`, `make images` | the layout pictures in build/pictures, and copies of those that changed in doc/images |
+| `make cases`, `make pin-order` | the bench cases from the reference model in build/cases, and the pin order pages in doc/ |
+
+The own checks are `check-floorplan`, `check-scan-row`, `check-scan-top`,
+`check-reset`, `check-arming`, `check-flat` and `check-targets`, and the
+hand-off checks are `check-abstract`, `check-arcs`, `check-assembly`,
+`check-netlist`, `check-flat-views` and `check-pin-order`. Each rebuilds
+nothing, so run it after the flow. Each is seen to fail on a planted fault
+in every whole sign-off run (tests/faults/README.rst), and the committed
+pictures, pin order pages, bump feed points and bench cases are held to
+the ones that the build writes again.
 
 You need the sign-off command `signoff` on the path, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout and Verilator.
