@@ -1,0 +1,54 @@
+# Functional ECO 1 on the routed top
+
+ECO := build/cgra_top_eco1
+ECO_RTL_DIR ?= $(ECO)/src/rtl
+ECO_RTL = $(ECO_RTL_DIR)/cgra_pkg.sv $(filter-out $(ECO_RTL_DIR)/cgra_pkg.sv,$(sort $(wildcard $(ECO_RTL_DIR)/*.sv)))
+ECO_FLOW := flow/cgra_top_eco1
+
+# Released files, stamped by content and never named as prerequisites, so that make leaves the release alone
+ECO_RELEASE_DB := $(TOP)/6_final.odb
+ECO_RELEASE_SPEF := $(TOP)/final.spef
+ECO_RELEASE_NETLIST := $(TOP)/synth/netlist.v
+ECO_TILE_GDS := $(ROW)/final.gds
+ECO_TILE_FILES := $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/cgra_row_FF.lib
+
+# Run the stages on the top's own thread count
+$(ECO)/%: private PNR_THREADS := $(TOP_THREADS)
+$(ECO)/%: private SYNTH_THREADS := $(TOP_THREADS)
+
+.PHONY: eco-top1 eco-synth-top1
+eco-top1: eco-synth-top1
+eco-synth-top1: $(ECO)/synth/netlist.v
+
+# Synthesize the patched RTL as the top is synthesized, the tile a black box timed by its slow view
+$(ECO)/1_synth.stamp: FORCE eco-source
+	$(call stamp,$(ECO_RTL) $(TOP_SDC) $(SDC_HELPERS) tools/synth.tcl $(SLOW_STD_LIBS) $(TILE_LIB),$(SYNTH_VERSION) $(SYNTH_DONT_USE))
+$(ECO)/synth/netlist.v: private MACRO_LIBS := $(TILE_LIB)
+$(ECO)/synth/netlist.v: $(ECO)/1_synth.stamp
+	$(call synthesize,cgra_top,$(ECO)/synth,$(ECO_RTL),$(TOP_SDC))
+	@grep -m1 "cells$$" $(ECO)/synth/cells.rpt
+
+# Layout stages on the top's environment, with the ECO's own folders, netlist and flow SDC
+# The flow SDC is made here, not taken from the release folder, so that the release stays as it is.
+ECO_FLOW_SDC := $(ECO)/flow_func.sdc
+ECO_ENV := $(TOP_ROUTE_ENV) RESULTS_DIR=$(ECO) REPORTS_DIR=$(ECO)/reports NETLIST=$(ECO)/synth/netlist.v \
+  SDC_FILE="$(ECO_FLOW_SDC)" ECO_RELEASE_DB=$(ECO_RELEASE_DB) ECO_RELEASE_SPEF=$(ECO_RELEASE_SPEF) \
+  ECO_RELEASE_NETLIST=$(ECO_RELEASE_NETLIST)
+ECO_FILES := $(filter-out $(TOP_FLOW_SDC),$(TOP_ROUTE_FILES)) $(ECO_FLOW_SDC)
+
+$(ECO_FLOW_SDC): $(TOP_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+	@! cmp -s $< $@ || { echo "$@: $< has no case analysis on scan_en to free"; rm -f $@; exit 1; }
+
+.PHONY: eco-patch-top1
+eco-top1: eco-patch-top1
+eco-patch-top1: $(ECO)/1_patch.odb
+
+# Copy the changed cones into the released layout and sweep the gates left dead
+$(ECO)/1_patch.stamp: FORCE $(ECO)/synth/netlist.v $(ECO_FLOW_SDC)
+	$(call stamp,$(ECO)/synth/netlist.v $(ECO_RELEASE_DB) $(ECO_RELEASE_SPEF) $(ECO_RELEASE_NETLIST) \
+	  $(ECO_FLOW)/patch.tcl $(ECO_FLOW)/cones.tcl $(ECO_FILES),$(PNR_VERSION))
+$(ECO)/1_patch.odb: $(ECO)/1_patch.stamp
+	$(call layout_stage,$(ECO_ENV),$(ECO_FLOW)/patch.tcl,$(ECO)/logs/1_patch.log)
+	@grep "^patch:" $(ECO)/logs/1_patch.log | grep -v "^patch: added\|^patch: removed"
