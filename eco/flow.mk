@@ -1,8 +1,7 @@
 # Functional ECO 1 on the routed top
 
+# The patched RTL, ECO_RTL, comes from eco-source in the sources' include.
 ECO := build/cgra_top_eco1
-ECO_RTL_DIR ?= $(ECO)/src/rtl
-ECO_RTL = $(ECO_RTL_DIR)/cgra_pkg.sv $(filter-out $(ECO_RTL_DIR)/cgra_pkg.sv,$(sort $(wildcard $(ECO_RTL_DIR)/*.sv)))
 ECO_FLOW := flow/cgra_top_eco1
 
 # Released files, stamped by content and never named as prerequisites, so that make leaves the release alone
@@ -52,3 +51,25 @@ $(ECO)/1_patch.stamp: FORCE $(ECO)/synth/netlist.v $(ECO_FLOW_SDC)
 $(ECO)/1_patch.odb: $(ECO)/1_patch.stamp
 	$(call layout_stage,$(ECO_ENV),$(ECO_FLOW)/patch.tcl,$(ECO)/logs/1_patch.log)
 	@grep "^patch:" $(ECO)/logs/1_patch.log | grep -v "^patch: added\|^patch: removed"
+
+.PHONY: eco-place-top1
+eco-top1: eco-place-top1
+eco-place-top1: $(ECO)/2_place.odb
+
+# Place the new cells beside their pins and legalize them alone
+$(ECO)/2_place.stamp: FORCE $(ECO)/1_patch.odb
+	$(call stamp,$(ECO)/1_patch.odb $(ECO_FLOW)/place.tcl $(ECO_FLOW)/changes.tcl $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+$(ECO)/2_place.odb: $(ECO)/2_place.stamp
+	$(call layout_stage,$(ECO_ENV),$(ECO_FLOW)/place.tcl,$(ECO)/logs/2_place.log)
+	@grep "^place:" $(ECO)/logs/2_place.log
+
+.PHONY: eco-repair-top1
+eco-top1: eco-repair-top1
+eco-repair-top1: $(ECO)/3_repair.odb
+
+# Repair what the patch needs at both corners, with the top's hold budgets at the tile pins
+$(ECO)/3_repair.stamp: FORCE $(ECO)/2_place.odb $(ECO_FLOW_SDC)
+	$(call stamp,$(ECO)/2_place.odb $(ECO_FLOW)/repair.tcl $(ECO_FLOW)/changes.tcl $(ECO_FILES),$(PNR_VERSION))
+$(ECO)/3_repair.odb: $(ECO)/3_repair.stamp
+	$(call layout_stage,$(ECO_ENV),$(ECO_FLOW)/repair.tcl,$(ECO)/logs/3_repair.log)
+	@grep "^repair:" $(ECO)/logs/3_repair.log

@@ -71,7 +71,9 @@ dict for {key entry} $new_ends {
   set old_endpoint [endpoint_net old $key]
   set same [same_function $new_endpoint $old_endpoint]
   if {$same == -1} {
+    set ::bdd_limit 400000
     set same [same_function $new_endpoint $old_endpoint 1]
+    set ::bdd_limit 50000
   }
   if {$same != 1} {
     lappend changed $key
@@ -208,6 +210,8 @@ foreach cell [dict keys $masters] {
 }
 
 # Copy the changed cones and move each endpoint onto its new net
+# Every net that gains or loses a pin is recorded, since its wires must go.
+set changed_nets {}
 set added {}
 set net_count 0
 set tie_count 0
@@ -221,8 +225,10 @@ foreach key $changed {
   }
   $iterm disconnect
   $iterm connect $net
+  dict set changed_nets [$net getName] 1
   if {$old ne "NULL"} {
     lappend swept [$old getName]
+    dict set changed_nets [$old getName] 1
   }
 }
 
@@ -273,6 +279,11 @@ while {[llength $swept] > 0} {
         lappend inputs [[$iterm getNet] getName]
       }
     }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set changed_nets [[$iterm getNet] getName] 1
+      }
+    }
     lappend removed "[$inst getName] $cell"
     odb::dbInst_destroy $inst
     lappend swept {*}$inputs
@@ -304,6 +315,10 @@ foreach entry $removed {
 }
 close $out
 puts "patch: [llength $changed] endpoints changed, [llength $added] cells added, [llength $removed] removed"
+
+set out [open $::env(REPORTS_DIR)/1_patch.nets w]
+puts $out [join [dict keys $changed_nets] \n]
+close $out
 
 global_connect
 write_db $::env(RESULTS_DIR)/1_patch.odb
