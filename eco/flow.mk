@@ -73,3 +73,47 @@ $(ECO)/3_repair.stamp: FORCE $(ECO)/2_place.odb $(ECO_FLOW_SDC)
 $(ECO)/3_repair.odb: $(ECO)/3_repair.stamp
 	$(call layout_stage,$(ECO_ENV),$(ECO_FLOW)/repair.tcl,$(ECO)/logs/3_repair.log)
 	@grep "^repair:" $(ECO)/logs/3_repair.log
+
+.PHONY: eco-route-top1
+eco-top1: eco-route-top1
+eco-route-top1: $(ECO)/4_route.odb
+
+# Route the nets whose pins changed or moved, globally and then in detail
+$(ECO)/4_route.stamp: FORCE $(ECO)/3_repair.odb $(ECO_FLOW_SDC)
+	$(call stamp,$(ECO)/3_repair.odb $(ECO_FLOW)/route.tcl $(ECO_FLOW)/changes.tcl $(ECO_FILES),$(PNR_VERSION))
+$(ECO)/4_route.odb: $(ECO)/4_route.stamp
+	$(call layout_stage,$(ECO_ENV),$(ECO_FLOW)/route.tcl,$(ECO)/logs/4_route.log)
+	@grep "^route:" $(ECO)/logs/4_route.log
+
+.PHONY: eco-final-top1
+eco-top1: eco-final-top1
+eco-final-top1: $(ECO)/final.gds
+
+# Fill the rows again
+$(ECO)/5_fill.stamp: FORCE $(ECO)/4_route.odb
+	$(call stamp,$(ECO)/4_route.odb $(ECO_FLOW)/fill.tcl $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+$(ECO)/5_fill.odb: $(ECO)/5_fill.stamp
+	$(call layout_stage,$(ECO_ENV),$(ECO_FLOW)/fill.tcl,$(ECO)/logs/5_fill.log)
+
+# Final database, DEF, netlist, parasitics and the figures of the change
+$(ECO)/6_final.stamp: FORCE $(ECO)/5_fill.odb $(ECO_FLOW_SDC)
+	$(call stamp,$(ECO)/5_fill.odb $(ECO_FLOW)/final.tcl $(ECO_FLOW)/changes.tcl $(ECO_FILES),$(PNR_VERSION))
+$(ECO)/6_final.odb: $(ECO)/6_final.stamp
+	$(call layout_stage,$(ECO_ENV),$(ECO_FLOW)/final.tcl,$(ECO)/logs/6_final.log)
+	@cat $(ECO)/reports/6_final.summary.rpt
+$(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/6_final.odb
+	@test -f $@
+
+# GDS merged as the top's, with release 1.0's tile GDS, and the figures with each stage's last run time
+$(ECO)/gds.stamp: FORCE $(ECO)/final.def
+	$(call stamp,$(ECO)/final.def $(FLOW_COMMON)/gds_merge.py $(TOP_GDS_FILES) $(TILE_LEF),$(GDS_VERSION))
+$(ECO)/final.gds: $(ECO)/gds.stamp
+	@echo "gds merge: cgra_top, ECO 1"
+	@GDS_DEF=$(ECO)/final.def GDS_OUT=$@ GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(abspath $(TILE_LEF))" \
+	  GDS_CELLS="$(filter %.gds,$(TOP_GDS_FILES))" GDS_BLACK_BOXES="$(MACROS)" \
+	  klayout -zz -r $(FLOW_COMMON)/gds_merge.py > $(ECO)/logs/gds.log 2>&1 || { tail -5 $(ECO)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO)/logs/gds.log
+	@{ cat $(ECO)/reports/6_final.figures.rpt; \
+	  awk '{stage = ($$1 == "synthesis:") ? "synthesis" : $$2; time[stage] = $$(NF - 1)} END {for (stage in time) print "run time of", stage, time[stage], "s"}' \
+	    $(ECO)/times.log | sort; } > $(ECO)/figures.rpt
+	@cat $(ECO)/figures.rpt
