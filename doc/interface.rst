@@ -363,9 +363,69 @@ are in the core domain.
      - pattern bits [39:32] in [7:0]
 
 Reserved bits read 0 and ignore writes. Core-domain registers reset to 0.
-A write to a read-only register is answered OKAY and changes nothing, except
-that writes to 0x100 to 0x12C while the sequencer is busy or a start is
-pending are answered SLVERR. Address bits [1:0] are ignored.
+Address bits [1:0] are ignored. The read-only registers are ``ID``,
+``RESET_STATUS``, ``SEQ_STATUS`` and ``BANK_OWNER``. ``DFE_DROP_COUNT`` is not
+among them, because a write clears it.
+
+Every word of the 4 KB window that the table does not list holds no
+register. These words are 0x010 to 0x0FC, 0x11C, 0x134 to 0x3FC and 0x5C0 to
+0xFFC, which lies above the last pattern entry (0x5BC, unit 6, entry 7).
+
+Error responses
+~~~~~~~~~~~~~~~
+
+An access that is refused is answered SLVERR, a refused read returns data 0,
+and a refused access changes no register. Release 1.1 refuses writes to the
+read-only registers, which release 1.0 answered OKAY. Every other answer is
+the same in both releases. The test column names the bench of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - access
+     - release 1.0
+     - release 1.1
+     - test
+   * - read or write of a word that holds no register
+     - SLVERR
+     - SLVERR
+     - ``address_errors``, "first and last word of every hole" (both ends of
+       each hole, read and written, also with address bits [1:0] set, and
+       six random words of each) and "one word in four across the window"
+   * - write to ``ID`` or ``RESET_STATUS``
+     - OKAY, no change
+     - SLVERR
+     - ``address_errors``, "writes to read-only registers" (all ones and all
+       zeros, each read back unchanged)
+   * - write to ``SEQ_STATUS`` or ``BANK_OWNER``
+     - OKAY, no change, and SLVERR while BUSY or START_PENDING
+     - SLVERR
+     - ``address_errors``, the same check
+   * - write with ``axil_wstrb`` other than 4'hF
+     - SLVERR
+     - SLVERR
+     - ``registers``, "write strobes"
+   * - write to 0x100 to 0x12C or to a pattern table while BUSY or
+       START_PENDING
+     - SLVERR
+     - SLVERR
+     - ``registers``, "writes while busy"
+   * - core-domain access while the core is in reset
+     - SLVERR
+     - SLVERR
+     - ``reset_core``, "core reset mid-cycle with traffic running"
+
+When more than one of these cases applies to an access, the answer is
+SLVERR whichever applies, and nothing changes. The slave judges an access in
+this order: the write strobes, a write to a read-only register, a word that
+holds no register, a core-domain access while the core is in reset, and last
+the refusal of writes while BUSY or START_PENDING, which the core makes. The
+first four are answered at once by the slave, within a few AXI cycles, and
+pass nothing to the core. A write to ``SEQ_STATUS`` while the sequencer is
+busy or the core is in reset is therefore refused by the slave and never
+reaches the core, and only the time of its answer shows which check refused
+it.
 
 Requests that meet
 ------------------
@@ -376,6 +436,8 @@ bench run (``+test=NAME`` in the run list, designs/cgra_top.json) and the
 check inside it, by the progress line that the run prints or, for a script
 from tests/cases, by its comment line. Every outcome has a test but one
 that the specification leaves undefined, which the tile's assertions reject.
+The outcomes of release 1.1 are tested by ``address_errors``, which runs
+alone and inside the ``registers`` run of designs/cgra_top_eco1.json.
 
 The AXI4-Lite port and the L1 port reach disjoint addresses. AXI4-Lite
 reaches the registers of the table above, the pattern tables included, and
@@ -430,6 +492,22 @@ AXI4-Lite accesses
      - ``backpressure``, "drop count cleared while a program waits for
        input", and ``registers``, script step "a program that waits for its
        input beat keeps the sequencer busy" (``IRQ_ENABLE``)
+   * - access to a word that holds no register, or write to a read-only
+       register, presented together with a legal access or right before or
+       after one
+     - Each is answered on its own, the read first, the refused access with
+       SLVERR (read data 0) and the legal one as if alone.
+     - ``address_errors``, "errors back to back with legal accesses" (120
+       accesses in random order, a quarter of them a read and a write
+       presented in one cycle)
+   * - write to a word that holds no register or to a read-only register
+       while BUSY or START_PENDING (release 1.1)
+     - SLVERR at once from the slave, no change. Writes that the core
+       refuses while busy, next to it, keep their SLVERR.
+     - ``address_errors``, "writes refused while busy beside unmapped ones"
+       (sequencer and pattern writes refused while busy, between writes to
+       0x11C, 0x134, 0x5C0, ``SEQ_STATUS`` and ``BANK_OWNER`` and in pairs
+       with hole reads, then every register read back)
    * - read of a sequencer register or pattern entry while BUSY
      - OKAY, with the value that the program runs with
      - ``registers``, "writes while busy" (the reads after the refused
@@ -717,9 +795,19 @@ Resets
      - ``reset_axi``, "AXI reset against waiting core-register writes"
        (SEQ_REPEAT holds each value written 0 to 5 cycles before the reset)
    * - AXI-domain register access during a core reset
-     - answered normally
+     - answered normally, so a write to ``ID`` or ``RESET_STATUS`` is
+       answered SLVERR in release 1.1, as at any time
      - ``reset_core``, "core reset mid-cycle with traffic running" (ID,
-       ``RESET_STATUS`` 1, ``IRQ_ENABLE`` written and read)
+       ``RESET_STATUS`` 1, ``IRQ_ENABLE`` written and read), and
+       ``address_errors``, "errors during a core reset"
+   * - access to a word that holds no register, or write to a read-only
+       register, during a core reset or in the first cycles after it
+     - SLVERR, read data 0, no change, whether the core is still seen in
+       reset or not. ``IRQ_ENABLE`` beside it is written normally.
+     - ``address_errors``, "errors during a core reset" (every kind in an
+       800-cycle reset) and "errors across a short core reset and the first
+       cycles after it" (each kind at 16 offsets from the fall of a
+       four-cycle reset, with ``RESET_STATUS`` showing both states)
    * - core-domain access in the first cycles after a core reset ends
      - SLVERR without effect while ``RESET_STATUS`` still reads 1, and
        carried out normally after. Which of the two an access meets is
