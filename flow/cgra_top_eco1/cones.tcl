@@ -1,13 +1,6 @@
 # Register cones of two synthesized netlists
 
-# Each net of either netlist gets a node number. A register output, a tile
-# output, a port or a constant is a leaf, named alike in both netlists. A gate's
-# node is its output function over the nodes of its inputs, and a buffer takes
-# the node of its input, so equal numbers mean equal logic whatever the gate
-# names. Synthesis restructures logic far from an RTL change, so a new net whose
-# structure is unknown is also proved equal to an old net of the same random
-# signature, by exhaustive simulation over the nearest nodes that both share.
-
+# Limits of the proofs
 set ::node_count 0
 set ::proof_inputs 16
 set ::proof_gates 400
@@ -176,6 +169,12 @@ proc leaf_key {prefix net} {
 }
 
 # Give the node of a net, numbering its cone first
+# A register output, a tile output, a port or a constant is a leaf, named alike
+# in both netlists. A gate's node is its output function over the nodes of its
+# inputs, and a buffer takes the node of its input, so equal numbers mean equal
+# logic whatever the gate names. Synthesis restructures logic far from an RTL
+# change, so a new net of unknown structure is also proved equal to an old net of
+# the same random signature, by exhaustive simulation over nodes both share.
 proc node {prefix net} {
   upvar #0 ${prefix}_node nodes
   if {[info exists nodes($net)]} {
@@ -670,4 +669,54 @@ proc same_function {new_net old_net {ordered 0}} {
     return -1
   }
   return $same
+}
+
+# Give the random signature of a layout net, over the same leaf values
+# The released layout's repairs may have rebuilt logic behind a gate that kept
+# its synthesized name, so a gate is reused only where its net still computes
+# the old netlist's function on these values.
+proc layout_signature {net} {
+  if {[info exists ::layout_signature($net)]} {
+    return $::layout_signature($net)
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set key ""
+  if {$driver eq ""} {
+    set bterm [lindex [$net getBTerms] 0]
+    if {$bterm ne ""} {
+      set key "P:[$bterm getName]"
+    }
+  } else {
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    set pin [[$driver getMTerm] getName]
+    set name [string map {\\ ""} [$inst getName]]
+    switch $::master_kind($cell) {
+      register {
+        set key "Q:[register_base $name]/$pin"
+      }
+      tile {
+        set key "T:$name/$pin"
+      }
+      default {
+        set values {}
+        foreach input [lsort $::master_inputs($cell)] {
+          lappend values [layout_signature [[$inst findITerm $input] getNet]]
+        }
+        set ::layout_signature($net) [expr {[$::master_evaluator($cell,$pin) {*}$values] & $::signature_mask}]
+        return $::layout_signature($net)
+      }
+    }
+  }
+  if {$key eq "" || ![info exists ::leaf_signature($key)]} {
+    set ::layout_signature($net) -1
+  } else {
+    set ::layout_signature($net) $::leaf_signature($key)
+  }
+  return $::layout_signature($net)
 }

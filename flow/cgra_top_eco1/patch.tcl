@@ -109,6 +109,10 @@ proc layout_net {id} {
     if {$inst ne "NULL" && [info exists ::master_function([[$inst getMaster] getName],$pin)] &&
         $::master_function([[$inst getMaster] getName],$pin) eq $::master_function($::old_cell($name),$pin)} {
       set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && [layout_signature $net] != [signature old $::old_net($id)]} {
+        incr ::rebuilt
+        set net NULL
+      }
     }
   }
   if {$net eq "NULL"} {
@@ -213,6 +217,7 @@ foreach cell [dict keys $masters] {
 # Every net that gains or loses a pin is recorded, since its wires must go.
 set changed_nets {}
 set added {}
+set rebuilt 0
 set net_count 0
 set tie_count 0
 set swept {}
@@ -314,7 +319,7 @@ foreach entry $removed {
   puts $out "removed $entry"
 }
 close $out
-puts "patch: [llength $changed] endpoints changed, [llength $added] cells added, [llength $removed] removed"
+puts "patch: [llength $changed] endpoints changed, [llength $added] cells added, [llength $removed] removed, $rebuilt released gates not reused since their logic was rebuilt"
 
 set out [open $::env(REPORTS_DIR)/1_patch.nets w]
 puts $out [join [dict keys $changed_nets] \n]

@@ -46,6 +46,32 @@ for {set attempt 1} {1} {incr attempt} {
   set rerouted [dict merge $rerouted $blocked]
 }
 
+# Repair slew and capacitance on the routed wires, where the estimates fell short, and route again
+# Long new wires onto released nets, and new nets of high fanout, came out over
+# the slew limit only once routed.
+proc routed_limits {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/4_route.spef
+  read_spef $::env(RESULTS_DIR)/4_route.spef
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set_propagated_clock [all_clocks]
+set limits [routed_limits]
+for {set round 1} {$limits > 0 && $round <= 2} {incr round} {
+  puts "route: $limits slew and capacitance violations on the routed wires, repaired"
+  global_route -start_incremental
+  repair_design
+  legalize_changes
+  global_connect
+  set again [touched_nets [compare_cells]]
+  destroy_wires $again
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $ROUTE_BOTTOM_LAYER -top_routing_layer $ROUTE_TOP_LAYER \
+    -output_drc $::env(REPORTS_DIR)/4_route.drc.rpt -verbose 1
+  set rerouted [dict merge $rerouted $again]
+  set limits [routed_limits]
+}
+
 # Count the violations left
 proc route_violations {} {
   if {![file exists $::env(REPORTS_DIR)/4_route.drc.rpt]} {
@@ -72,6 +98,7 @@ set out [open $::env(REPORTS_DIR)/4_route.rpt w]
 puts $out "nets rerouted [dict size $rerouted]"
 puts $out "router violations [route_violations]"
 puts $out "antenna violations $antennas"
+puts $out "slew and capacitance violations $limits"
 close $out
 puts "route: [dict size $rerouted] nets rerouted, [route_violations] router violations, $antennas antenna violations"
 write_db $::env(RESULTS_DIR)/4_route.odb
