@@ -18,6 +18,10 @@ constraints and flow its figures come from, and its sign-off run.
      - 81cb71e
      - 308bffd
      - clean-2 (clean_signoff.rst)
+   * - 1.0.1
+     - a62319d
+     - 308bffd
+     - rel-1.0.1 (release_1_0_1.rst)
 
 Runs table
 ----------
@@ -340,3 +344,13 @@ means the stage does not give the figure.
      - -
      - -
      - tests/faults/README.rst
+   * - rel-1.0.1
+     - a62319d
+     - ``make signoff RELEASE=1`` and ``make handoff`` on a clean clone: SIGNOFF PASS at both levels with faults 8 of 8 and 11 of 11 and record passing, every own check passed
+     - +32.7 tile, +40.2 top
+     - 0
+     - +9.9 tile, +8.4 top
+     - 0
+     - 0
+     - -
+     - release_1_0_1.rst

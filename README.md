@@ -21,6 +21,13 @@ release's handle, since a clone may not carry the tags.
 | release | commit | design commit | sign-off run |
 |---|---|---|---|
 | 1.0 | 81cb71e | 308bffd | clean-2, `make signoff` with `--record` |
+| 1.0.1 | a62319d | 308bffd | rel-1.0.1, `make signoff RELEASE=1` (runs/release_1_0_1.rst) |
+
+Release 1.0.1 is release 1.0's design with a planted fault for every check
+of the project's own and the release form of `make signoff`. That form,
+run from a clean checkout of a62319d, gave SIGNOFF PASS at both levels with
+every fault caught and every figure within 2% of runs/signoff.csv, and
+reproduced release 1.0's layouts byte for byte.
 
 For release 1.0, `make signoff` from a clean checkout of 308bffd (run
 clean-2, runs/clean_signoff.rst) gave SIGNOFF PASS at `cgra_row` and at
