@@ -240,6 +240,10 @@ TILE_SOURCE_DB := $(ROW)/6_final.odb
 # Top level, kept in its own include
 -include flow/cgra_top/top.mk
 
+# Release 1.1, a functional ECO on the routed top, with its patched sources
+include eco/source.mk
+include eco/flow.mk
+
 # Pictures for the documents
 include flow/images.mk
 

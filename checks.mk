@@ -3,7 +3,12 @@
 # Each check-NAME target reads what the flow has built and rebuilds nothing, so
 # that make signoff, make handoff and the sign-off's planted faults run the same
 # check on the same files. A missing input fails the check.
-CHECKS := build/checks
+CHECKS ?= build/checks
+
+# Layout and RTL that the own checks read, release 1.0's unless a caller names the ECO's
+CHECK_TOP ?= $(TOP)
+CHECK_CHAINS ?= $(CHECK_TOP)/reports/3_2_stitch.chains.rpt
+CHECK_RTL ?= rtl
 
 # Fail at once when an input file is missing or empty
 define require
@@ -39,18 +44,18 @@ check-scan-row: $(CHECKS)/cells.v
 
 # The tile chains pass straight from the top's ports, so chain 4r+k is tile r's chain k.
 check-scan-top: $(CHECKS)/cells.v
-	$(call require,$(ROW)/final.v $(TOP)/final.v $(ROW)/reports/3_2_stitch.chains.rpt $(TOP)/reports/3_2_stitch.chains.rpt,scan shift)
+	$(call require,$(ROW)/final.v $(CHECK_TOP)/final.v $(ROW)/reports/3_2_stitch.chains.rpt $(CHECK_CHAINS),scan shift)
 	@mkdir -p $(CHECKS)/scan_top
 	@for row in 0 1 2 3 4 5 6 7; do \
 	  awk -v row=$$row '/^chain/ {print "chain", 4 * row + $$2, "length", $$4, "inverting", $$6}' $(ROW)/reports/3_2_stitch.chains.rpt; \
 	done > $(CHECKS)/scan_top/chains.rpt
-	@grep "^chain" $(TOP)/reports/3_2_stitch.chains.rpt >> $(CHECKS)/scan_top/chains.rpt
-	$(call scan_shift,$(CHECKS)/scan_top,cgra_top_scan_tb,$(SCAN_MODELS) tb/scan/cgra_top_scan_tb.sv $(ROW)/final.v $(TOP)/final.v,\
+	@grep "^chain" $(CHECK_CHAINS) >> $(CHECKS)/scan_top/chains.rpt
+	$(call scan_shift,$(CHECKS)/scan_top,cgra_top_scan_tb,$(SCAN_MODELS) tb/scan/cgra_top_scan_tb.sv $(ROW)/final.v $(CHECK_TOP)/final.v,\
 	  $(CHECKS)/scan_top/chains.rpt)
 
 # Four-state reset check of the top RTL and the tile netlist
 check-reset:
-	@RESET_CHECK_OUT=$(CHECKS)/reset tests/reset_check/run.sh
+	@RESET_CHECK_OUT=$(CHECKS)/reset RESET_CHECK_RTL=$(CHECK_RTL) tests/reset_check/run.sh
 
 # Arming of the tile's assertions after an observed reset
 check-arming:
@@ -63,13 +68,13 @@ check-flat: $(CHECK_FLAT_RUNS)
 	@if grep -h "WNS" $^ | grep -q "WNS -"; then echo "flat timing: FAIL, negative slack in $(CHECKS)/flat"; exit 1; fi
 	@echo "flat timing: passed, no negative slack in $(words $^) runs"
 $(CHECKS)/flat/%.summary.rpt: FORCE
-	$(call require,$(TOP_FLAT_INPUTS),flat timing)
-	$(call flat_timing,$*,$(CHECKS)/flat)
+	$(call require,$(call flat_inputs,$(CHECK_TOP)),flat timing)
+	$(call flat_timing,$*,$(CHECKS)/flat,$(CHECK_TOP))
 
 # Targets that the sign-off command does not measure, on both final layouts
 TARGETS_ROW_DEF ?= $(ROW)/final.def
-TARGETS_TOP_DEF ?= $(TOP)/final.def
-TARGETS_TOP_SPEF ?= $(TOP)/final.spef
+TARGETS_TOP_DEF ?= $(CHECK_TOP)/final.def
+TARGETS_TOP_SPEF ?= $(CHECK_TOP)/final.spef
 TARGETS_LOG ?= $(CHECKS)/targets.log
 check-targets:
 	$(call require,$(TARGETS_ROW_DEF) $(TARGETS_TOP_DEF) $(TARGETS_TOP_SPEF) $(TILE_LEF) $(TILE_LIB) $(ROW)/logs/2_1_floorplan.log,targets check)
@@ -80,9 +85,11 @@ check-targets:
 	  timeout 1800 openroad -threads 1 -no_splash -exit scripts/check_targets.tcl 2>&1 | tee $(TARGETS_LOG) \
 	  | grep -E "^(PASS|FAIL|note|targets check)"
 
+# Hand-off checks, on the views of HANDOFF_TOP
+
 # Tile abstract against the tile's final DEF and GDS and the top's placement
 check-abstract:
-	$(call require,$(TILE_LEF) $(ROW)/final.def $(ROW)/final.gds $(TOP)/final.def,abstract check)
+	$(call require,$(TILE_LEF) $(ROW)/final.def $(ROW)/final.gds $(HANDOFF_TOP)/final.def,abstract check)
 	$(call abstract_check,$(TILE_LEF),$(CHECKS)/abstract.log)
 
 # Tile timing views against the layout's own arcs, one session a source and corner
@@ -104,8 +111,8 @@ $(CHECKS)/arcs/%: private PNR_THREADS := 1
 
 # Assembled GDS against eight exact copies of the tile's layout
 check-assembly:
-	$(call require,$(TOP)/final.gds $(ROW)/final.gds $(TOP)/final.def,assembly check)
-	$(call assembly_check,$(TOP)/final.gds,$(CHECKS)/assembly.log)
+	$(call require,$(HANDOFF_TOP)/final.gds $(ROW)/final.gds $(HANDOFF_TOP)/final.def,assembly check)
+	$(call assembly_check,$(HANDOFF_TOP)/final.gds,$(CHECKS)/assembly.log)
 
 # Flat netlist of the hand-off, linked against the cells alone
 check-netlist:
@@ -115,18 +122,27 @@ check-netlist:
 # Flat timing rerun from the hand-off files alone, held to that of the layout
 check-flat-views:
 	$(call require,$(HANDOFF)/netlist/cgra_top_flat.v $(HANDOFF)/spef/cgra_top.spef $(HANDOFF)/spef/cgra_row.spef \
-	  $(HANDOFF)/spef/instances.txt $(TOP_FLAT)/func_SS.summary.rpt,flat views check)
+	  $(HANDOFF)/spef/instances.txt $(HANDOFF_TOP)/flat/func_SS.summary.rpt,flat views check)
 	$(call flat_views_check,$(HANDOFF),$(CHECKS)/flat_views.log)
 
 # Pin order and port table generated again from the final DEF, against the committed documents
 check-pin-order:
-	$(call require,$(TOP)/final.def $(HANDOFF)/budgets/budgets.csv,pin order check)
+	$(call require,$(HANDOFF_TOP)/final.def $(HANDOFF)/budgets/budgets.csv,pin order check)
 	@mkdir -p $(CHECKS)/pin_order
-	@python3 scripts/pin_order.py --def $(TOP)/final.def --out $(CHECKS)/pin_order/pin_order.rst \
+	@python3 scripts/pin_order.py --def $(HANDOFF_TOP)/final.def --out $(CHECKS)/pin_order/pin_order.rst \
 	  --csv $(CHECKS)/pin_order/pin_order.csv --budgets $(HANDOFF)/budgets/budgets.csv --csv-name $(PIN_ORDER_CSV) > $(CHECKS)/pin_order/pin_order.log 2>&1 \
 	  || { cat $(CHECKS)/pin_order/pin_order.log; echo "pin order check: FAIL, the generator stopped"; exit 1; }
 	@for file in $(PIN_ORDER) $(PIN_ORDER_CSV); do \
 	  cmp -s $$file $(CHECKS)/pin_order/$$(basename $$file) || { diff $$file $(CHECKS)/pin_order/$$(basename $$file) | head -10; \
-	    echo "pin order check: FAIL, $$file differs from the order in $(TOP)/final.def"; exit 1; }; \
+	    echo "pin order check: FAIL, $$file differs from the order in $(HANDOFF_TOP)/final.def"; exit 1; }; \
 	done
-	@echo "pin order check: $(PIN_ORDER) and $(PIN_ORDER_CSV) match $(TOP)/final.def"
+	@echo "pin order check: $(PIN_ORDER) and $(PIN_ORDER_CSV) match $(HANDOFF_TOP)/final.def"
+
+# Own checks of release 1.1, on the ECO's layout and its patched RTL, each in a folder of its own
+# The ECO stitches no flop, so its chains are release 1.0's, which the shift through its netlist confirms.
+ECO_CHECKS := build/checks_eco1
+ECO_CHECK_TARGETS := check-eco1-scan-top check-eco1-reset check-eco1-flat check-eco1-targets
+.PHONY: $(ECO_CHECK_TARGETS)
+$(ECO_CHECK_TARGETS): check-eco1-%:
+	@$(MAKE) --no-print-directory check-$* CHECKS=$(ECO_CHECKS) CHECK_TOP=$(ECO) \
+	  CHECK_CHAINS=$(TOP)/reports/3_2_stitch.chains.rpt CHECK_RTL=$(ECO_SRC)/rtl

@@ -1,6 +1,9 @@
 # Hand-off views, each checked against the layout it came from, targets check and full sign-off
 
-HANDOFF := build/handoff
+# The top's views come from release 1.1, the ECO on the routed top, and
+# HANDOFF_TOP=build/cgra_top with another HANDOFF folder gives release 1.0's.
+HANDOFF ?= build/handoff
+HANDOFF_TOP ?= $(ECO)
 HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_COPIES := 8
@@ -58,11 +61,13 @@ $(ROW)/final.%:
 	@echo "handoff: the tile flow has no rule for $@ yet, so its view cannot be handed off"; exit 1
 $(TOP)/final.%:
 	@echo "handoff: the top flow has no rule for $@ yet, so its view cannot be handed off"; exit 1
+$(ECO)/final.%:
+	@echo "handoff: the ECO flow has no rule for $@ yet, so its view cannot be handed off"; exit 1
 $(TILE_VIEWS)/cgra_row%:
 	@echo "handoff: make tile-views has no rule for $@ yet, so the tile view cannot be handed off"; exit 1
 
 # Tile abstract, open to both placed orientations and held to the tile's final DEF and GDS and to the top's placement
-$(HANDOFF)/lef/cgra_row.lef: $(TILE_LEF) $(ROW)/final.def $(ROW)/final.gds $(TOP)/final.def scripts/check_abstract.py
+$(HANDOFF)/lef/cgra_row.lef: $(TILE_LEF) $(ROW)/final.def $(ROW)/final.gds $(HANDOFF_TOP)/final.def scripts/check_abstract.py
 	@mkdir -p $(@D) $(HANDOFF_CHECKS)
 	@cp $< $@.new
 	$(call abstract_check,$@.new,$(HANDOFF_CHECKS)/abstract.log) || { rm -f $@.new; echo "handoff: $< fails the abstract check"; exit 1; }
@@ -72,7 +77,7 @@ $(HANDOFF)/lef/cgra_row.lef: $(TILE_LEF) $(ROW)/final.def $(ROW)/final.gds $(TOP
 # Check an abstract: 1 LEF, 2 log
 define abstract_check
 	@mkdir -p $(dir $(2))
-	@ABSTRACT_LEF=$(1) ABSTRACT_DEF=$(ROW)/final.def ABSTRACT_GDS=$(ROW)/final.gds ABSTRACT_TOP_DEF=$(TOP)/final.def \
+	@ABSTRACT_LEF=$(1) ABSTRACT_DEF=$(ROW)/final.def ABSTRACT_GDS=$(ROW)/final.gds ABSTRACT_TOP_DEF=$(HANDOFF_TOP)/final.def \
 	  ABSTRACT_COPIES=$(HANDOFF_COPIES) timeout 600 klayout -zz -r scripts/check_abstract.py > $(2) 2>&1 \
 	  || { cat $(2); echo "abstract check: FAIL, $(1) does not match the tile's layout"; exit 1; }
 	@grep "^abstract check" $(2)
@@ -112,7 +117,7 @@ $(HANDOFF)/gds/cgra_row.gds: $(ROW)/final.gds $(HANDOFF)/lef/cgra_row.lef
 	$(handoff_copy)
 
 # Assembled GDS, held to eight exact copies of the tile's own layout, each placed as the top's DEF gives
-$(HANDOFF)/gds/cgra_top.gds: $(TOP)/final.gds $(ROW)/final.gds $(TOP)/final.def scripts/check_assembly.py
+$(HANDOFF)/gds/cgra_top.gds: $(HANDOFF_TOP)/final.gds $(ROW)/final.gds $(HANDOFF_TOP)/final.def scripts/check_assembly.py
 	@mkdir -p $(@D)
 	$(call assembly_check,$<,$(HANDOFF)/assembly.log) || { echo "handoff: $< fails the assembly check"; exit 1; }
 	@cp $< $@
@@ -121,19 +126,19 @@ $(HANDOFF)/gds/cgra_top.gds: $(TOP)/final.gds $(ROW)/final.gds $(TOP)/final.def 
 # Check an assembled GDS: 1 GDS, 2 log
 define assembly_check
 	@mkdir -p $(dir $(2))
-	@ASSEMBLY_TOP_GDS=$(1) ASSEMBLY_TILE_GDS=$(ROW)/final.gds ASSEMBLY_TOP_DEF=$(TOP)/final.def ASSEMBLY_COPIES=$(HANDOFF_COPIES) \
+	@ASSEMBLY_TOP_GDS=$(1) ASSEMBLY_TILE_GDS=$(ROW)/final.gds ASSEMBLY_TOP_DEF=$(HANDOFF_TOP)/final.def ASSEMBLY_COPIES=$(HANDOFF_COPIES) \
 	  timeout 600 klayout -zz -r scripts/check_assembly.py > $(2) 2>&1 \
 	  || { cat $(2); echo "assembly check: FAIL, $(1) is not the top with eight copies of the tile"; exit 1; }
 	@grep "^assembly check" $(2)
 endef
 
 # Flat netlist: the tile's module once, then the top that instantiates it, linked against the cells alone
-$(HANDOFF)/netlist/cgra_top_flat.v: $(TOP)/final.v $(ROW)/final.v scripts/check_netlist.tcl
+$(HANDOFF)/netlist/cgra_top_flat.v: $(HANDOFF_TOP)/final.v $(ROW)/final.v scripts/check_netlist.tcl
 	@mkdir -p $(@D)
 	@test "$$(grep -c '^module cgra_row ' $(ROW)/final.v)" = 1 || { echo "handoff: $(ROW)/final.v must define cgra_row once"; exit 1; }
-	@! grep -q '^module cgra_row ' $(TOP)/final.v || { echo "handoff: $(TOP)/final.v defines cgra_row itself"; exit 1; }
-	@grep -q '^ *cgra_row ' $(TOP)/final.v || { echo "handoff: $(TOP)/final.v has no cgra_row instance"; exit 1; }
-	@{ cat $(ROW)/final.v; echo; cat $(TOP)/final.v; } > $@
+	@! grep -q '^module cgra_row ' $(HANDOFF_TOP)/final.v || { echo "handoff: $(HANDOFF_TOP)/final.v defines cgra_row itself"; exit 1; }
+	@grep -q '^ *cgra_row ' $(HANDOFF_TOP)/final.v || { echo "handoff: $(HANDOFF_TOP)/final.v has no cgra_row instance"; exit 1; }
+	@{ cat $(ROW)/final.v; echo; cat $(HANDOFF_TOP)/final.v; } > $@
 	$(call netlist_check,$@,$(HANDOFF_CHECKS)/logs/netlist.log)
 	@echo "handoff: $@, modules $$(grep '^module' $@ | awk '{printf "%s ", $$2}')"
 
@@ -147,9 +152,9 @@ endef
 # Parasitics of both levels as the final stage of each flow extracted them, with the instance path of each
 $(HANDOFF)/spef/cgra_row.spef: $(ROW)/final.spef
 	$(handoff_copy)
-$(HANDOFF)/spef/cgra_top.spef: $(TOP)/final.spef
+$(HANDOFF)/spef/cgra_top.spef: $(HANDOFF_TOP)/final.spef
 	$(handoff_copy)
-$(HANDOFF)/spef/instances.txt: $(TOP)/final.v
+$(HANDOFF)/spef/instances.txt: $(HANDOFF_TOP)/final.v
 	@mkdir -p $(@D)
 	@{ echo "# SPEF and the instance path that it annotates, - for the top"; echo "cgra_top.spef -"; \
 	  awk '$$1 == "cgra_row" {name = $$2; gsub(/\\/, "", name); print "cgra_row.spef", name}' $<; } > $@
@@ -162,14 +167,14 @@ $(HANDOFF)/sdc/%: %
 
 # Rerun the flat timing of func at SS from the hand-off files alone, and hold its WNS to that of make flat-top
 $(HANDOFF_FLAT_CHECK): $(HANDOFF)/netlist/cgra_top_flat.v $(HANDOFF)/spef/cgra_top.spef $(HANDOFF)/spef/cgra_row.spef \
-  $(HANDOFF)/spef/instances.txt $(addprefix $(HANDOFF)/sdc/,$(HANDOFF_SDC)) $(TOP_FLAT)/func_SS.summary.rpt scripts/check_flat_views.tcl
+  $(HANDOFF)/spef/instances.txt $(addprefix $(HANDOFF)/sdc/,$(HANDOFF_SDC)) $(HANDOFF_TOP)/flat/func_SS.summary.rpt scripts/check_flat_views.tcl
 	$(call flat_views_check,$(HANDOFF),$(HANDOFF_CHECKS)/logs/flat_func_SS.log)
 	@touch $@
 
 # Time func at SS from a hand-off folder: 1 folder, 2 log
 define flat_views_check
 	$(call layout_stage,FLAT_VIEWS=$(1) FLAT_MODE=func FLAT_CORNER=SS FLAT_COPIES=$(HANDOFF_COPIES) \
-	  FLAT_REFERENCE=$(TOP_FLAT)/func_SS.summary.rpt LIB_FILES="$(SLOW_STD_LIBS) $(MACRO_LIBS)",\
+	  FLAT_REFERENCE=$(HANDOFF_TOP)/flat/func_SS.summary.rpt LIB_FILES="$(SLOW_STD_LIBS) $(MACRO_LIBS)",\
 	  scripts/check_flat_views.tcl,$(2))
 	@grep -E "^(PASS|FAIL|flat views check)" $(2)
 endef
@@ -182,23 +187,23 @@ $(HANDOFF)/budgets/budgets.csv: scripts/tile_budgets.tcl constraints/budgets.tcl
 
 # Pin order and port table for the DFE and L1 fabric owners, generated from the top's final DEF
 # The hand-off holds them only while they equal the committed documents, and make pin-order renews those.
-$(HANDOFF)/pin_order.rst $(HANDOFF)/pin_order.csv &: $(TOP)/final.def scripts/pin_order.py $(HANDOFF)/budgets/budgets.csv
+$(HANDOFF)/pin_order.rst $(HANDOFF)/pin_order.csv &: $(HANDOFF_TOP)/final.def scripts/pin_order.py $(HANDOFF)/budgets/budgets.csv
 	@mkdir -p $(HANDOFF)
 	@python3 scripts/pin_order.py --def $< --out $(HANDOFF)/pin_order.rst --csv $(HANDOFF)/pin_order.csv --budgets $(HANDOFF)/budgets/budgets.csv --csv-name $(PIN_ORDER_CSV)
 	@for file in $(PIN_ORDER) $(PIN_ORDER_CSV); do cmp -s $$file $(HANDOFF)/$$(basename $$file) \
 	  || { rm -f $(HANDOFF)/pin_order.rst $(HANDOFF)/pin_order.csv; \
 	    echo "handoff: $$file differs from the pins of $<, run make pin-order and commit it with the layout that moved them"; exit 1; }; done
-$(PIN_ORDER) $(PIN_ORDER_CSV) &: $(TOP)/final.def scripts/pin_order.py $(HANDOFF)/budgets/budgets.csv
+$(PIN_ORDER) $(PIN_ORDER_CSV) &: $(HANDOFF_TOP)/final.def scripts/pin_order.py $(HANDOFF)/budgets/budgets.csv
 	@python3 scripts/pin_order.py --def $< --out $(PIN_ORDER) --csv $(PIN_ORDER_CSV) --budgets $(HANDOFF)/budgets/budgets.csv --csv-name $(PIN_ORDER_CSV)
 
 # List every view with its checksum and the commit it was built from, once every check has passed
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_FLAT_CHECK)
-	@{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ', with local changes')"; \
+	@{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ', with local changes'), top layout $(HANDOFF_TOP)"; \
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)); } > $@
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), listed in $@"
 
-# Full sign-off: every level to GDS with its hand-off views, the sign-off command on each level in turn,
-# then the project's own checks
+# Full sign-off: both levels of release 1.0 and the ECO of release 1.1 to GDS with the hand-off views,
+# the sign-off command on each level in turn, then the project's own checks on both releases
 # It fails unless every step passes, and a sign-off run passes only with SIGNOFF PASS, since OPEN is not signed off.
 # make -n returns at once, because the recipe calls make and would otherwise run for real.
 # A whole run renews its figures in runs/signoff.csv, which the record check holds later runs to,
@@ -209,9 +214,9 @@ SIGNOFF_COMMAND ?= signoff
 RELEASE ?=
 SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 SIGNOFF_LOG := $(HANDOFF)/signoff
-SIGNOFF_BUILD := gds-row tile-views gds-top flat-top pictures cases
-SIGNOFF_LEVELS := cgra_row cgra_top
-SIGNOFF_CHECKS := scan-row scan-top reset arming flat floorplan targets
+SIGNOFF_BUILD := gds-row tile-views gds-top flat-top eco-top1 flat-eco1 pictures cases
+SIGNOFF_LEVELS := cgra_row cgra_top cgra_top_eco1
+SIGNOFF_CHECKS := scan-row scan-top reset arming flat floorplan targets eco1-scan-top eco1-reset eco1-flat eco1-targets
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)

@@ -4,7 +4,9 @@
 ECO := build/cgra_top_eco1
 ECO_FLOW := flow/cgra_top_eco1
 
-# Released files, stamped by content and never named as prerequisites, so that make leaves the release alone
+# Released files, stamped by content
+# Their own stages are content-stamped too, so naming them as prerequisites
+# builds the release in a clean checkout and leaves a built one as it is.
 ECO_RELEASE_DB := $(TOP)/6_final.odb
 ECO_RELEASE_SPEF := $(TOP)/final.spef
 ECO_RELEASE_NETLIST := $(TOP)/synth/netlist.v
@@ -20,7 +22,7 @@ eco-top1: eco-synth-top1
 eco-synth-top1: $(ECO)/synth/netlist.v
 
 # Synthesize the patched RTL as the top is synthesized, the tile a black box timed by its slow view
-$(ECO)/1_synth.stamp: FORCE eco-source
+$(ECO)/1_synth.stamp: FORCE eco-source $(TILE_LIB)
 	$(call stamp,$(ECO_RTL) $(TOP_SDC) $(SDC_HELPERS) tools/synth.tcl $(SLOW_STD_LIBS) $(TILE_LIB),$(SYNTH_VERSION) $(SYNTH_DONT_USE))
 $(ECO)/synth/netlist.v: private MACRO_LIBS := $(TILE_LIB)
 $(ECO)/synth/netlist.v: $(ECO)/1_synth.stamp
@@ -45,7 +47,7 @@ eco-top1: eco-patch-top1
 eco-patch-top1: $(ECO)/1_patch.odb
 
 # Copy the changed cones into the released layout and sweep the gates left dead
-$(ECO)/1_patch.stamp: FORCE $(ECO)/synth/netlist.v $(ECO_FLOW_SDC)
+$(ECO)/1_patch.stamp: FORCE $(ECO)/synth/netlist.v $(ECO_FLOW_SDC) $(ECO_RELEASE_DB) $(ECO_RELEASE_SPEF) $(ECO_RELEASE_NETLIST)
 	$(call stamp,$(ECO)/synth/netlist.v $(ECO_RELEASE_DB) $(ECO_RELEASE_SPEF) $(ECO_RELEASE_NETLIST) \
 	  $(ECO_FLOW)/patch.tcl $(ECO_FLOW)/cones.tcl $(ECO_FILES),$(PNR_VERSION))
 $(ECO)/1_patch.odb: $(ECO)/1_patch.stamp
@@ -105,7 +107,7 @@ $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/6_final.odb
 	@test -f $@
 
 # GDS merged as the top's, with release 1.0's tile GDS, and the figures with each stage's last run time
-$(ECO)/gds.stamp: FORCE $(ECO)/final.def
+$(ECO)/gds.stamp: FORCE $(ECO)/final.def $(ECO_TILE_GDS) $(TILE_LEF)
 	$(call stamp,$(ECO)/final.def $(FLOW_COMMON)/gds_merge.py $(TOP_GDS_FILES) $(TILE_LEF),$(GDS_VERSION))
 $(ECO)/final.gds: $(ECO)/gds.stamp
 	@echo "gds merge: cgra_top, ECO 1"
@@ -117,3 +119,13 @@ $(ECO)/final.gds: $(ECO)/gds.stamp
 	  awk '{stage = ($$1 == "synthesis:") ? "synthesis" : $$2; time[stage] = $$(NF - 1)} END {for (stage in time) print "run time of", stage, time[stage], "s"}' \
 	    $(ECO)/times.log | sort; } > $(ECO)/figures.rpt
 	@cat $(ECO)/figures.rpt
+
+# Flat timing of the ECO's top with release 1.0's tile, each mode at SS and FF
+ECO_FLAT := $(ECO)/flat
+ECO_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_FLAT)/$(mode)_$(corner).summary.rpt))
+.PHONY: flat-eco1
+flat-eco1: $(ECO_FLAT_RUNS)
+	@cat $^
+$(ECO_FLAT)/%.summary.rpt: flow/cgra_top/flat_timing.tcl $(call flat_inputs,$(ECO)) constraints/cgra_top/func.sdc \
+  constraints/cgra_top/shift.sdc $(SDC_HELPERS)
+	$(call flat_timing,$*,$(ECO_FLAT),$(ECO))
