@@ -1,4 +1,4 @@
-Release 1.1 bench: the address error run, and the released ID write check moved to SLVERR
+Release 1.1 bench: the address error run, with the answer time of every refusal, and the released ID write check moved to SLVERR
 
 diff -ruN a/tb/cgra_tb.sv b/tb/cgra_tb.sv
 --- a/tb/cgra_tb.sv
@@ -37,7 +37,7 @@ diff -ruN a/tb/cgra_tb.sv b/tb/cgra_tb.sv
 diff -ruN a/tb/cgra_tb_address_errors.svh b/tb/cgra_tb_address_errors.svh
 --- /dev/null
 +++ b/tb/cgra_tb_address_errors.svh
-@@ -0,0 +1,438 @@
+@@ -0,0 +1,582 @@
 +// Address error checks
 +
 +  // Expected contents of the registers that the checks read back
@@ -52,6 +52,39 @@ diff -ruN a/tb/cgra_tb_address_errors.svh b/tb/cgra_tb_address_errors.svh
 +  int          met_released;
 +  int          met_in_reset;
 +
++  // The slave raises its own refusal's response valid one edge after the handshake
++  localparam int SLAVE_ANSWER_EDGES = 1;
++
++  longint      write_handshake_edge;
++  longint      read_handshake_edge;
++  int          write_answer_edges;
++  int          read_answer_edges;
++  bit          write_answered = 1'b1;
++  bit          read_answered = 1'b1;
++  int          slave_answers;
++  int          core_answers;
++  int          core_edges_least;
++  int          core_edges_most;
++
++  // Time each answer from the edge at which its address handshake completes
++  // Values are sampled before the edge, so a valid first seen at edge k rose at edge k - 1.
++  always @(posedge axi_aclk) begin
++    if ((axil_awvalid === 1'b1 && axil_awready === 1'b1) || (axil_wvalid === 1'b1 && axil_wready === 1'b1)) begin
++      write_handshake_edge = acycle;
++      write_answered = 1'b0;
++    end else if (axil_bvalid === 1'b1 && !write_answered) begin
++      write_answer_edges = int'(acycle - 1 - write_handshake_edge);
++      write_answered = 1'b1;
++    end
++    if (axil_arvalid === 1'b1 && axil_arready === 1'b1) begin
++      read_handshake_edge = acycle;
++      read_answered = 1'b0;
++    end else if (axil_rvalid === 1'b1 && !read_answered) begin
++      read_answer_edges = int'(acycle - 1 - read_handshake_edge);
++      read_answered = 1'b1;
++    end
++  end
++
 +  // Tell a word that holds no register from one that holds one
 +  function automatic bit is_hole(input logic [11:0] addr);
 +    logic [9:0] word;
@@ -65,6 +98,13 @@ diff -ruN a/tb/cgra_tb_address_errors.svh b/tb/cgra_tb_address_errors.svh
 +    if (word >= 10'h100 && word <= 10'h16F)
 +      return 1'b0;
 +    return 1'b1;
++  endfunction
++
++  function automatic bit is_read_only(input logic [11:0] addr);
++    foreach (read_only_addrs[i])
++      if (addr[11:2] == read_only_addrs[i][11:2])
++        return 1'b1;
++    return 1'b0;
 +  endfunction
 +
 +  // Give the answer that a write must get, with the sequencer's registers refused while busy
@@ -137,13 +177,52 @@ diff -ruN a/tb/cgra_tb_address_errors.svh b/tb/cgra_tb_address_errors.svh
 +    legal_accesses++;
 +  endtask
 +
++  // Check that the slave gave an answer itself, at its own time
++  task automatic check_slave_time(input bit write, input logic [11:0] addr, input string what);
++    int edges;
++    @(negedge clk);
++    edges = write ? write_answer_edges : read_answer_edges;
++    check(edges == SLAVE_ANSWER_EDGES,
++          $sformatf("%s %03h answered %0d edges after its handshake, expected %0d",
++                    what, addr, edges, SLAVE_ANSWER_EDGES));
++    slave_answers++;
++  endtask
++
++  // Check that the core gave the answer, later than the slave's own
++  task automatic check_core_time(input logic [11:0] addr, input string what);
++    @(negedge clk);
++    check(write_answer_edges > SLAVE_ANSWER_EDGES,
++          $sformatf("%s %03h answered %0d edges after its handshake, at the slave's own time, not the core's",
++                    what, addr, write_answer_edges));
++    core_edges_least = (core_answers == 0 || write_answer_edges < core_edges_least) ? write_answer_edges : core_edges_least;
++    core_edges_most = (core_answers == 0 || write_answer_edges > core_edges_most) ? write_answer_edges : core_edges_most;
++    core_answers++;
++  endtask
++
 +  task automatic error_read(input logic [11:0] addr);
 +    axi_read(addr, 0, SLVERR);
++    check_slave_time(1'b0, addr, "refused read of");
 +    error_accesses++;
 +  endtask
 +
 +  task automatic error_write(input logic [11:0] addr, input logic [31:0] value);
 +    axi_write(addr, value, SLVERR);
++    check_slave_time(1'b1, addr, "refused write of");
++    error_accesses++;
++  endtask
++
++  task automatic strobe_write(input logic [11:0] addr, input logic [31:0] value, input logic [3:0] strobes);
++    logic [1:0] resp;
++    axi_write_resp(addr, value, strobes, resp);
++    check(resp === SLVERR, $sformatf("write of %03h with wstrb %h answered %0d, expected SLVERR", addr, strobes, resp));
++    check_slave_time(1'b1, addr, $sformatf("write with wstrb %h of", strobes));
++    error_accesses++;
++  endtask
++
++  // Write a register that the core refuses while busy
++  task automatic busy_write(input logic [11:0] addr, input logic [31:0] value);
++    axi_write(addr, value, SLVERR);
++    check_core_time(addr, "write while busy of");
 +    error_accesses++;
 +  endtask
 +
@@ -197,6 +276,10 @@ diff -ruN a/tb/cgra_tb_address_errors.svh b/tb/cgra_tb_address_errors.svh
 +      check(read_done && read_resp === SLVERR && read_value === 0,
 +            $sformatf("read %03h beside a write of %03h gave %08h resp %0d, expected 0 resp 2",
 +                      read_addr, write_addr, read_value, read_resp));
++    if (is_hole(write_addr) || is_read_only(write_addr))
++      check_slave_time(1'b1, write_addr, "refused write beside a read, of");
++    if (!read_legal)
++      check_slave_time(1'b0, read_addr, "refused read beside a write, of");
 +    if (write_legal)
 +      register_expected[write_addr] = write_value & register_fields[write_addr];
 +    error_accesses += !read_legal + !write_legal;
@@ -260,6 +343,7 @@ diff -ruN a/tb/cgra_tb_address_errors.svh b/tb/cgra_tb_address_errors.svh
 +                $sformatf("read of unmapped word %03h around a core reset gave %08h resp %0d", addr, value, read_resp));
 +          check(write_done && write_resp === OKAY,
 +                $sformatf("IRQ_ENABLE write around a core reset answered %0d", write_resp));
++          check_slave_time(1'b0, addr, "read around a core reset of");
 +          register_expected[REG_IRQ_ENABLE] = enable_value;
 +        end else begin
 +          addr = (kind == 1) ? random_hole() : read_only_addrs[kind - 2];
@@ -271,6 +355,7 @@ diff -ruN a/tb/cgra_tb_address_errors.svh b/tb/cgra_tb_address_errors.svh
 +                $sformatf("write of %03h around a core reset answered %0d", addr, write_resp));
 +          check(read_done && read_resp === OKAY && (value === 0 || value === 1),
 +                $sformatf("RESET_STATUS read around a core reset gave %08h resp %0d", value, read_resp));
++          check_slave_time(1'b1, addr, "write around a core reset of");
 +          if (value === 1)
 +            met_in_reset++;
 +          else
@@ -299,6 +384,8 @@ diff -ruN a/tb/cgra_tb_address_errors.svh b/tb/cgra_tb_address_errors.svh
 +    program_busy = 1'b0;
 +    met_released = 0;
 +    met_in_reset = 0;
++    slave_answers = 0;
++    core_answers = 0;
 +    address_map_setup();
 +    traffic_random();
 +
@@ -335,6 +422,20 @@ diff -ruN a/tb/cgra_tb_address_errors.svh b/tb/cgra_tb_address_errors.svh
 +      legal_read(read_only_addrs[i]);
 +    end
 +    check_unchanged("writes to read-only registers");
++
++    // Check partial strobes on every kind of word, each answered by the slave at once
++    $display("address_errors: partial strobes answered by the slave, cycle %0d", cycle);
++    for (int s = 0; s < 15; s++) begin
++      strobe_write(REG_IRQ_ENABLE, 32'h7, s[3:0]);
++      strobe_write(REG_SEQ_LENGTH, 32'h11, s[3:0]);
++    end
++    foreach (read_only_addrs[i])
++      strobe_write(read_only_addrs[i], 32'hFFFF_FFFF, 4'($urandom_range(14)));
++    foreach (writable_addrs[i])
++      strobe_write(writable_addrs[i], $urandom, 4'($urandom_range(14)));
++    for (int h = 0; h < hole_ends.size() / 2; h++)
++      strobe_write(hole_word(h), $urandom, 4'($urandom_range(14)));
++    check_unchanged("the partial strobes");
 +
 +    // Read one word in four across the window
 +    $display("address_errors: one word in four across the window, cycle %0d", cycle);
@@ -396,16 +497,26 @@ diff -ruN a/tb/cgra_tb_address_errors.svh b/tb/cgra_tb_address_errors.svh
 +    program_busy = 1'b1;
 +    register_expected[REG_SEQ_STATUS] = 32'h1;
 +    register_expected[REG_BANK_OWNER] = 32'h3;
-+    axi_write(REG_SEQ_START, 32'h11, SLVERR);
++    busy_write(REG_SEQ_START, 32'h11);
 +    error_write(12'h11C, 32'h11);
-+    error_write(REG_SEQ_LENGTH, 32'h22);
++    busy_write(REG_SEQ_LENGTH, 32'h22);
 +    error_write(12'h134, 32'h22);
 +    error_write(REG_SEQ_STATUS, 32'h1);
-+    error_write(REG_PERM_PAT + 12'h1B8, 32'h33);
++    busy_write(REG_PERM_PAT + 12'h1B8, 32'h33);
 +    error_write(12'h5C0, 32'h33);
 +    error_write(REG_BANK_OWNER, 32'h0);
-+    error_write(REG_SEQ_CTRL, 32'h1);
++    busy_write(REG_SEQ_CTRL, 32'h1);
 +    error_read(12'h0FC);
++
++    // Check that the slave refuses the read-only registers while busy, before the core could
++    $display("address_errors: read-only registers written while busy, cycle %0d", cycle);
++    foreach (read_only_addrs[i]) begin
++      error_write(read_only_addrs[i], 32'hFFFF_FFFF);
++      busy_write(REG_SEQ_REPEAT, 32'h77);
++      error_write(read_only_addrs[i], 32'h0);
++    end
++    strobe_write(REG_SEQ_STATUS, 32'h0, 4'h1);
++    strobe_write(REG_BANK_OWNER, 32'h0, 4'h3);
 +    legal_write(REG_IRQ_ENABLE, 32'h0);
 +    access_pair(12'h11C, REG_SEQ_BANKS, 32'h44);
 +    access_pair(12'h3FC, REG_SEQ_IN_MASK0, 32'h55);
@@ -448,6 +559,8 @@ diff -ruN a/tb/cgra_tb_address_errors.svh b/tb/cgra_tb_address_errors.svh
 +          else
 +            error_read(read_only_addrs[i]);
 +        end
++        strobe_write(REG_SEQ_STATUS, 32'h0, 4'h7);
++        error_write(REG_SEQ_REPEAT, 32'h9);
 +        legal_write(REG_IRQ_ENABLE, 32'h5);
 +        error_write(REG_ID, 32'h0);
 +        legal_read(REG_IRQ_ENABLE);
@@ -473,6 +586,37 @@ diff -ruN a/tb/cgra_tb_address_errors.svh b/tb/cgra_tb_address_errors.svh
 +    check(met_released > 0 && met_in_reset > 0, "the sweep did not span the end of the core reset");
 +    poll_read(REG_RESET_STATUS, 0);
 +    check_unchanged("the short core resets");
++
++    // Check that DFE_DROP_COUNT takes a write through the core, which clears it
++    $display("address_errors: DFE_DROP_COUNT written after 24 drops, cycle %0d", cycle);
++    begin
++      logic [63:0] held [$];
++      dfe_sink.set_mode(READY_LOW, 0, 1);
++      setup_program(6, 40, 16'h0);
++      for (int i = 0; i < 40; i++) begin
++        held.push_back(random_beat());
++        dfe_source.push(held[i]);
++      end
++      start_program();
++      wait_idle();
++      wait_cycles(20);
++      axi_read(REG_DROP_COUNT, 24);
++      error_write(REG_DROP_COUNT + 12'h004, 32'h0);
++      axi_read(REG_DROP_COUNT, 24);
++      axi_write(REG_DROP_COUNT, 32'h0);
++      check_core_time(REG_DROP_COUNT, "DFE_DROP_COUNT write");
++      legal_accesses++;
++      axi_read(REG_DROP_COUNT, 0);
++      for (int i = 0; i < 16; i++)
++        dfe_sink.expect_beat(held[i]);
++      dfe_sink.set_mode(READY_HIGH, 0, 1);
++      wait_drain();
++      axi_read(REG_IRQ_STATUS, 32'h3);
++      axi_write(REG_IRQ_STATUS, 32'h3);
++    end
++
++    $display("address_errors: %0d refusals of the slave answered %0d edge after their handshake, %0d core answers %0d to %0d edges after it",
++             slave_answers, SLAVE_ANSWER_EDGES, core_answers, core_edges_least, core_edges_most);
 +    $display("address_errors: %0d accesses answered SLVERR as unmapped, read-only or refused, %0d legal ones OKAY",
 +             error_accesses, legal_accesses);
 +  endtask
