@@ -729,6 +729,10 @@ Latencies and depths
    * - last L1 request leaving the L1 port to the first step of a pending
        start, through the launch and issue registers
      - 12 cycles
+   * - access that the slave answers itself, from the ``axi_aclk`` edge at
+       which the address handshake completes to the edge at which
+       ``axil_rvalid`` or ``axil_bvalid`` rises
+     - 1 ``axi_aclk`` cycle
    * - core-domain register access over the bridge, seen at the AXI ports
      - about 28 ``clk`` cycles
    * - DFE input FIFO
@@ -752,9 +756,21 @@ presented together return the value from before the write. A write is
 accepted only with ``axil_awvalid`` and ``axil_wvalid`` both high, and takes
 the whole word: a write with ``axil_wstrb`` other than 4'hF is answered with
 SLVERR and changes nothing. An unmapped address gives SLVERR, with read data
-0. Core-domain registers pass through the bridge. Writes to the sequencer
-registers (0x100 to 0x12C) or to the pattern tables while the sequencer is
-busy or a start is pending are answered with SLVERR and change nothing.
+0. A write to a read-only register (``ID``, ``RESET_STATUS``, ``SEQ_STATUS``
+or ``BANK_OWNER``) is answered with SLVERR and changes nothing. Release 1.0
+answered such a write OKAY and changed nothing, except for a write to
+``SEQ_STATUS`` or ``BANK_OWNER`` while the sequencer was busy, a start was
+pending or the core was in reset, which it refused as it refused every other
+core-domain write at those times.
+
+The slave answers these refusals itself, as it answers the AXI-domain
+registers and every core-domain access while the core is in reset, and
+passes nothing to the core. Other core-domain accesses pass through the
+bridge and are answered later. Writes to the writable sequencer registers
+(0x100 to 0x12C) or to the pattern tables while the sequencer is busy or a
+start is pending are refused by the core, with SLVERR, and change nothing.
+The interface specification, section "Error responses", gives the order in
+which the refusals apply.
 
 ``irq`` is 1 while any flag of ``IRQ_STATUS`` is set with its enable.
 
@@ -938,3 +954,13 @@ Changes since the freeze:
   before. The top's 24 gate-level runs pass with the change (run
   top-gatesim-3). Synthesis removes the observer, since only assertions read
   it, and the tile netlist is unchanged.
+
+* Release 1.1 answers SLVERR to a write to ``ID``, ``RESET_STATUS``,
+  ``SEQ_STATUS`` or ``BANK_OWNER``, where release 1.0 answered OKAY, so that
+  software sees such a write refused as the chip's other AXI4-Lite slaves
+  show it. The change is one address compare in the decode of
+  ``axil_slave`` and adds no flop. It is carried as eco/rtl.patch on the
+  frozen RTL, which stays as it is, so that make still rebuilds release
+  1.0's database. ``make eco-source`` applies it, with eco/tb.patch for the
+  bench, to a copy in build/cgra_top_eco1/src, and the layout is changed by
+  an ECO on the released database. Its run record is runs/eco1.rst.
