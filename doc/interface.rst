@@ -351,7 +351,7 @@ are in the core domain.
      - bit i of mask j: address 32j+i consumes a DFE input beat
    * - 0x130
      - ``DFE_DROP_COUNT``
-     - RO, write clears
+     - R, write clears
      - [31:0] dropped output beats, saturating
    * - 0x400 + 0x40u + 8e
      - ``PERM_PAT_LO``
@@ -363,9 +363,10 @@ are in the core domain.
      - pattern bits [39:32] in [7:0]
 
 Reserved bits read 0 and ignore writes. Core-domain registers reset to 0.
-Address bits [1:0] are ignored. The read-only registers are ``ID``,
-``RESET_STATUS``, ``SEQ_STATUS`` and ``BANK_OWNER``. ``DFE_DROP_COUNT`` is not
-among them, because a write clears it.
+Address bits [1:0] are ignored. RO marks exactly the four read-only
+registers, ``ID``, ``RESET_STATUS``, ``SEQ_STATUS`` and ``BANK_OWNER``.
+Release 1.0 gave ``DFE_DROP_COUNT`` the access "RO, write clears" for the
+same behaviour.
 
 Every word of the 4 KB window that the table does not list holds no
 register. These words are 0x010 to 0x0FC, 0x11C, 0x134 to 0x3FC and 0x5C0 to
@@ -376,8 +377,11 @@ Error responses
 
 An access that is refused is answered SLVERR, a refused read returns data 0,
 and a refused access changes no register. Release 1.1 refuses writes to the
-read-only registers, which release 1.0 answered OKAY. Every other answer is
-the same in both releases. The test column names the bench of release 1.1.
+read-only registers, which release 1.0 answered OKAY unless it refused them
+as core-domain writes, as the table gives. Every other answer is the same in
+both releases. The last row gives ``DFE_DROP_COUNT``, which takes a write
+although it is not RW, and which neither release refuses. The test column
+names the bench of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -399,33 +403,55 @@ the same in both releases. The test column names the bench of release 1.1.
      - ``address_errors``, "writes to read-only registers" (all ones and all
        zeros, each read back unchanged)
    * - write to ``SEQ_STATUS`` or ``BANK_OWNER``
-     - OKAY, no change, and SLVERR while BUSY or START_PENDING
+     - OKAY, no change, and SLVERR while BUSY or START_PENDING or during a
+       core reset
      - SLVERR
-     - ``address_errors``, the same check
+     - ``address_errors``, the same check, and "read-only registers written
+       while busy"
    * - write with ``axil_wstrb`` other than 4'hF
      - SLVERR
      - SLVERR
-     - ``registers``, "write strobes"
-   * - write to 0x100 to 0x12C or to a pattern table while BUSY or
-       START_PENDING
+     - ``registers``, "write strobes", and ``address_errors``, "partial
+       strobes answered by the slave" (every strobe below 4'hF, on AXI-domain,
+       core-domain and read-only registers and on each hole)
+   * - write to a writable sequencer register (0x100 to 0x12C) or to a
+       pattern table while BUSY or START_PENDING
      - SLVERR
      - SLVERR
-     - ``registers``, "writes while busy"
+     - ``registers``, "writes while busy", and ``address_errors``, "writes
+       refused while busy beside unmapped ones"
    * - core-domain access while the core is in reset
      - SLVERR
      - SLVERR
-     - ``reset_core``, "core reset mid-cycle with traffic running"
+     - ``reset_core``, "core reset mid-cycle with traffic running", and
+       ``address_errors``, "errors during a core reset"
+   * - write to ``DFE_DROP_COUNT``
+     - OKAY, the count clears
+     - OKAY, the count clears
+     - ``backpressure``, "output FIFO overflow" (a count of 24 cleared), and
+       ``address_errors``, "DFE_DROP_COUNT written after 24 drops" (answered
+       through the core, later than the slave's own answers, and read back 0)
 
 When more than one of these cases applies to an access, the answer is
 SLVERR whichever applies, and nothing changes. The slave judges an access in
 this order: the write strobes, a write to a read-only register, a word that
 holds no register, a core-domain access while the core is in reset, and last
-the refusal of writes while BUSY or START_PENDING, which the core makes. The
-first four are answered at once by the slave, within a few AXI cycles, and
-pass nothing to the core. A write to ``SEQ_STATUS`` while the sequencer is
-busy or the core is in reset is therefore refused by the slave and never
-reaches the core, and only the time of its answer shows which check refused
-it.
+the refusal of writes while BUSY or START_PENDING, which the core makes.
+
+The first four are answered by the slave itself and pass nothing to the
+core. The slave raises ``axil_rvalid`` or ``axil_bvalid`` at the first
+``axi_aclk`` edge after the edge at which the address handshake completes
+(for a write, the edge at which the slave takes the address and the data
+together), so you can take the response at the second edge at the earliest.
+It answers the AXI-domain registers at the same time. An access that passes
+to the core is answered later, after the bridge's round trip (the plan,
+section "Latencies and depths"). A write to ``SEQ_STATUS`` or ``BANK_OWNER``
+is therefore always answered at the slave's time and never reaches the core,
+whether the sequencer is busy, the core is in reset or neither. The time of
+an answer shows whether the slave or the core refused an access, but not
+which of the slave's four checks did. Every SLVERR that the slave gives in
+``address_errors`` is held to this time, and every refusal that the core
+makes there to a later one.
 
 Requests that meet
 ------------------
@@ -459,9 +485,9 @@ AXI4-Lite accesses
      - the read is served first
      - ``registers``, "read and write in one cycle" (IRQ_ENABLE and
        SEQ_START, the read returns the value from before the write)
-   * - write to a sequencer register or pattern table while BUSY or
-       START_PENDING
-     - SLVERR, no change
+   * - write to a writable sequencer register or pattern table while BUSY
+       or START_PENDING
+     - SLVERR from the core, no change
      - ``registers``, "writes while busy", and script step "a program that
        waits for its input beat keeps the sequencer busy"
    * - START while BUSY or START_PENDING
@@ -487,8 +513,11 @@ AXI4-Lite accesses
        reserved bits read 0"
    * - write to ``DFE_DROP_COUNT``, ``IRQ_STATUS`` or ``IRQ_ENABLE`` while
        BUSY
-     - carried out and answered OKAY. Only writes to 0x100 to 0x12C and to
-       the pattern tables are refused while BUSY.
+     - carried out and answered OKAY. BUSY adds refusals only for writes
+       to the writable sequencer registers and the pattern tables. The
+       refusals in "Error responses" apply at any time. Release 1.0 said
+       that only writes to 0x100 to 0x12C and to the pattern tables are
+       refused while BUSY.
      - ``backpressure``, "drop count cleared while a program waits for
        input", and ``registers``, script step "a program that waits for its
        input beat keeps the sequencer busy" (``IRQ_ENABLE``)
@@ -502,12 +531,17 @@ AXI4-Lite accesses
        presented in one cycle)
    * - write to a word that holds no register or to a read-only register
        while BUSY or START_PENDING (release 1.1)
-     - SLVERR at once from the slave, no change. Writes that the core
-       refuses while busy, next to it, keep their SLVERR.
+     - SLVERR from the slave at its own time, no change. Writes that the
+       core refuses while busy, next to it, keep their SLVERR and the
+       core's later answer.
      - ``address_errors``, "writes refused while busy beside unmapped ones"
        (sequencer and pattern writes refused while busy, between writes to
        0x11C, 0x134, 0x5C0, ``SEQ_STATUS`` and ``BANK_OWNER`` and in pairs
-       with hole reads, then every register read back)
+       with hole reads, then every register read back) and "read-only
+       registers written while busy" (``ID``, ``RESET_STATUS``,
+       ``SEQ_STATUS`` and ``BANK_OWNER`` each written with ones and zeros
+       around a ``SEQ_REPEAT`` write that the core refuses, each answer
+       timed)
    * - read of a sequencer register or pattern entry while BUSY
      - OKAY, with the value that the program runs with
      - ``registers``, "writes while busy" (the reads after the refused
@@ -771,11 +805,14 @@ Resets
      - outcome
      - test
    * - core-domain access while the core is in reset
-     - SLVERR at once, read data 0, nothing passed on
+     - SLVERR from the slave at its own time, read data 0, nothing passed
+       on
      - ``reset_core``, "core reset mid-cycle with traffic running" and
        "core reset 100 ps before an edge with traffic running" (SEQ_STATUS
        and PERM_PAT reads and a SEQ_START write during the reset answer
-       SLVERR)
+       SLVERR), and ``address_errors``, "errors during a core reset" (a
+       ``SEQ_REPEAT`` write and ``SEQ_STATUS`` and ``BANK_OWNER`` reads,
+       each answer timed)
    * - core reset while a bridge access is in flight
      - SLVERR with read data 0. The core never carries the access out after
        the reset, and whatever it did of the access before the reset acted
@@ -802,8 +839,9 @@ Resets
        ``address_errors``, "errors during a core reset"
    * - access to a word that holds no register, or write to a read-only
        register, during a core reset or in the first cycles after it
-     - SLVERR, read data 0, no change, whether the core is still seen in
-       reset or not. ``IRQ_ENABLE`` beside it is written normally.
+     - SLVERR from the slave at its own time, read data 0, no change,
+       whether the core is still seen in reset or not. ``IRQ_ENABLE``
+       beside it is written normally.
      - ``address_errors``, "errors during a core reset" (every kind in an
        800-cycle reset) and "errors across a short core reset and the first
        cycles after it" (each kind at 16 offsets from the fall of a
