@@ -218,3 +218,93 @@ its cause.
        on content.
      - Both GDS stages have content stamps.
      - ``make gds-top`` after a touched DEF rebuilds nothing
+
+Review of release 1.1
+---------------------
+
+Release 1.1 answers SLVERR to a write to a read-only register, carried as
+eco/rtl.patch on the frozen RTL. The change was reviewed as the plan was,
+from the requirements, the plan, the interface specification and the patch
+only. The review found no fault in the patched slave. The four findings
+below are faults of the documents, and each fix has a check in the release
+1.1 bench (designs/cgra_top_eco1.json), in ``test=address_errors``, which
+also runs inside ``test=registers``. Each check named below failed on a
+scratch copy of the patched RTL with a planted fault, with the lines given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - finding and failing case
+     - fix
+     - test or run
+   * - E-1
+     - medium
+     - The plan still listed release 1.0's refusals and had no entry for the
+       change since the freeze. A write of ones to ``ID``, or of 0 to
+       ``SEQ_STATUS``, while the sequencer is idle read as OKAY in the plan
+       and as SLVERR in the interface specification and the patch.
+     - The plan's AXI4-Lite slave section lists writes to the four
+       read-only registers among the refusals, beside release 1.0's
+       answer, and limits the busy refusal to the writable sequencer
+       registers. Its RTL freeze section records release 1.1 as
+       eco/rtl.patch, with its reason and its run record, runs/eco1.rst.
+     - ``test=address_errors``, "writes to read-only registers" (each
+       answered SLVERR and read back unchanged), and ``test=registers``
+       (the ``ID`` write answered SLVERR). A fault that lets a
+       ``BANK_OWNER`` write through to the core, as release 1.0 did, gave
+       "AXI write 118 <= ffffffff answered 0, expected 2".
+   * - E-2
+     - medium
+     - The slave's answer was given as "within a few AXI cycles", so the
+       order of the checks could not be verified, and the text said that the
+       time shows which check refused a write to ``SEQ_STATUS``. During an
+       800-cycle core reset that write is answered one edge after its
+       handshake by the read-only and the core-reset check alike. While a
+       program waits for input it is answered at that time, and the writes
+       that the core refuses 6 to 9 edges after their handshake.
+     - The interface specification, "Error responses", and the plan,
+       "Latencies and depths": the slave raises ``axil_rvalid`` or
+       ``axil_bvalid`` at the first ``axi_aclk`` edge after the edge at
+       which the address handshake completes. The time tells the slave's
+       refusals from the core's, but not one of the slave's checks from
+       another.
+     - ``test=address_errors``, every SLVERR of the slave timed, in "partial
+       strobes answered by the slave", "read-only registers written while
+       busy", "errors during a core reset" and the other steps, and every
+       refusal of the core later. A fault that answers a read-only write one
+       edge late gave "refused write of 000 answered 2 edges after its
+       handshake, expected 1".
+   * - E-3
+     - low
+     - The access column gave ``DFE_DROP_COUNT`` "RO, write clears", which
+       the new rule makes a refusal. After 24 drops a write of 0 to 0x130
+       reads as SLVERR with the count kept, where the design answers OKAY
+       and clears it.
+     - The access is "R, write clears", so that RO marks exactly the four
+       read-only registers. Release 1.0's entry is named beside it.
+     - ``test=address_errors``, "DFE_DROP_COUNT written after 24 drops"
+       (OKAY through the core, later than the slave's answers, then 0), and
+       ``test=backpressure``, "output FIFO overflow". A fault that makes the
+       count read-only gave "AXI write 130 <= 00000000 answered 2, expected
+       0" and "AXI read 130 gave 00000018".
+   * - E-4
+     - low
+     - Two release 1.0 sentences read against release 1.1. "Only writes to
+       0x100 to 0x12C and to the pattern tables are refused while BUSY"
+       makes a write to ``ID`` while busy OKAY and a write to
+       ``BANK_OWNER`` the core's busy refusal, and the design answers both
+       with the slave's SLVERR. The introduction of "Error responses" said
+       that release 1.0 answered every such write OKAY.
+     - BUSY adds refusals only for the writable sequencer registers and the
+       pattern tables, and the refusals of "Error responses" apply at any
+       time. Release 1.0's sentence is kept, marked as release 1.0's. The
+       introduction names release 1.0's busy and core-reset refusals.
+     - ``test=address_errors``, "read-only registers written while busy"
+       (each of the four written with ones and zeros, answered one edge
+       after its handshake, around a ``SEQ_REPEAT`` write that the core
+       refuses later). Faults that move the refusal of ``ID`` or of
+       ``BANK_OWNER`` into the core gave "refused write of 000 answered 6
+       edges after its handshake, expected 1" and the same for 118 there.
