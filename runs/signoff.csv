@@ -30,3 +30,20 @@ cgra_top,setup_slack_ns,0.040171
 cgra_top,synth_cells,23277
 cgra_top,timed_endpoints,44812
 cgra_top,wire_length_um,322279
+cgra_top_eco1,bench_cmac16_per_cycle,16
+cgra_top_eco1,bench_cmac8_per_cycle,32
+cgra_top_eco1,bench_cycles,1678
+cgra_top_eco1,cell_area_um2,5998.43
+cgra_top_eco1,core_area_um2,16531.3
+cgra_top_eco1,die_area_um2,93720.3
+cgra_top_eco1,eco_cells_changed,163
+cgra_top_eco1,excepted_endpoints,16
+cgra_top_eco1,exceptions,10
+cgra_top_eco1,hold_slack_ns,0.008409
+cgra_top_eco1,max_delays_ns,3.05175
+cgra_top_eco1,period_ns,1.01725
+cgra_top_eco1,power_mw,208.648
+cgra_top_eco1,setup_slack_ns,0.043037
+cgra_top_eco1,synth_cells,23322
+cgra_top_eco1,timed_endpoints,44812
+cgra_top_eco1,wire_length_um,324230
