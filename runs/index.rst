@@ -354,3 +354,13 @@ means the stage does not give the figure.
      - 0
      - -
      - release_1_0_1.rst
+   * - eco1-1
+     - 84350c6
+     - whole sign-off of the ECO with ``--record``: every check passed but levels, which found no whole tile run in that build; 90 cells added, 70 removed, 3 resized, none moved, 375 nets rerouted
+     - +43.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - -
+     - eco1.rst
