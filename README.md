@@ -23,6 +23,16 @@ release's handle, since a clone may not carry the tags.
 | 1.0 | 81cb71e | 308bffd | clean-2, `make signoff` with `--record` |
 | 1.0.1 | a62319d | 308bffd | rel-1.0.1, `make signoff RELEASE=1` (runs/release_1_0_1.rst) |
 
+Release 1.1 answers a write to a read-only register with SLVERR, as the
+chip's other AXI4-Lite slaves do. It is made as an ECO on release 1.0's
+routed top (runs/eco1.rst): the released RTL, constraints and flow stay as
+they are, `eco/` holds the RTL and bench patches that make applies to
+copies, and a scripted stage takes the change into release 1.0's final
+database with 163 cells added, removed or resized and none of the others
+moved. It has its own sign-off configuration, signoff/cgra_top_eco1.toml,
+with a frozen table against release 1.0's layout, and `make handoff` now
+builds the top's views from it. The tile is release 1.0's.
+
 Release 1.0.1 is release 1.0's design with a planted fault for every check
 of the project's own and the release form of `make signoff`. That form,
 run from a clean checkout of a62319d, gave SIGNOFF PASS at both levels with
@@ -65,7 +75,17 @@ Known weaknesses, found by probes or by reasoning:
 
 - The four-state reset check takes the else branch of an RTL `if` on an
   unknown value, so a missing reset behind such a branch is not caught in
-  the RTL run (the netlist run catches it).
+  the RTL run (the netlist run catches it). It also sees only what a
+  control output shows: a register left unknown that no output reflects
+  is caught only through what it stops, such as an AXI answer
+  (runs/release_1_0_1.rst).
+- Release 1.0's `registers` run writes `ID` and expects OKAY, which release
+  1.1 forbids, so the released bench fails on release 1.1's RTL at that one
+  write. The patched bench expects SLVERR there and runs the released
+  checks otherwise unchanged (runs/eco1.rst).
+- The ECO's patch step cannot take a change that adds or removes a
+  register, and it reuses a released gate on a random-pattern test, which
+  the sign-off command's equivalence check then confirms.
 - Three of the top's mutants survive (runs/mutants.rst). A per-cycle trace
   of every output shows that none of them changes an output, but the
   sign-off command could not prove it.
@@ -85,19 +105,22 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks on both levels
 beside the tile's flow through global placement with its stage checks, the
 equivalence proof of that netlist, the assertion arming check, the bench
-runs in the four-state simulator, the early
+runs in the four-state simulator, release 1.1's design and bench checks on
+its patched copies, the early
 sign-off run of both levels and the floorplan check. Each step logs to
-`build/ci/NAME.log`, and a clean checkout takes about 13 minutes on 15
+`build/ci/NAME.log`, and a clean checkout takes about 9 minutes on 15
 cores.
 
 | target | result |
 |---|---|
 | `make final-row`, `make gds-top` | each level to its final database and GDS |
 | `make flat-top` | flat timing across both levels with extracted parasitics |
-| `make handoff` | the hand-off views with their checks (doc/integration.rst) |
-| `make signoff` | both levels to GDS with their hand-off views, the sign-off command on each with `--record`, and the project's own checks |
+| `make handoff` | the hand-off views of release 1.1 with their checks (doc/integration.rst); `HANDOFF_TOP=build/cgra_top HANDOFF=build/handoff_1.0` gives release 1.0's |
+| `make signoff` | both levels of release 1.0 and the ECO of release 1.1 to GDS with the hand-off views, the sign-off command on each with `--record`, and the project's own checks on both releases |
 | `make signoff RELEASE=1` | the same with the release bars (`--release`), which records nothing and holds every figure to runs/signoff.csv |
 | `make own-checks`, `make handoff-checks` | the project's own checks, or the hand-off checks, on what the flow has built, one `make check-NAME` each |
+| `make eco-source`, `make eco-top1`, `make flat-eco1` | release 1.1's patched sources, its ECO on release 1.0's routed top to GDS, and its flat timing |
+| `make check-eco1-NAME` | scan shift, the reset check, flat timing or the targets check on release 1.1 (`scan-top`, `reset`, `flat`, `targets`) |
 | `make bench` | every bench run of the top RTL in the four-state simulator, from an unknown start |
 | `make pictures`, `make images` | the layout pictures in build/pictures, and copies of those that changed in doc/images |
 | `make cases`, `make pin-order` | the bench cases from the reference model in build/cases, and the pin order pages in doc/ |
@@ -125,9 +148,10 @@ Make `build/` a link to a folder with room for about 6 GB, which a full `make si
 | rtl/ | SystemVerilog, one module per file |
 | sim/ | behavioural models of the two SRAM macros and the clock-gate cell |
 | model/ | reference model, program checker and case generator |
-| tb/, tests/ | top-level testbench, scan benches, generated cases, four-state reset check, assertion arming check |
+| tb/, tests/ | top-level testbench, scan benches, generated cases, four-state reset check, assertion arming check, planted faults |
 | constraints/ | SDC by level and mode, with one budgets file |
-| flow/ | floorplan, scan, power grid, placement, clock tree, routing, ECO, GDS and picture stages |
+| flow/ | floorplan, scan, power grid, placement, clock tree, routing, timing ECO, GDS and picture stages, and release 1.1's ECO stages (flow/cgra_top_eco1) |
+| eco/ | release 1.1's RTL and bench patches, the make includes that apply them and build the ECO, and the list of cells that the ECO changed |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | runs table and run records |
 | tools/ | tool recipes, synthesis script and layout hooks |
