@@ -8,9 +8,21 @@ columns beside the spine and its own M8 and M9 power mesh. The ports and
 registers are in doc/interface.rst, the behaviour in doc/plan.rst and the
 exact place of every DFE and L1 pin in doc/pin_order.rst.
 
+The block that you take is release 1.1. It differs from release 1.0 only
+in the spine's AXI4-Lite slave, which answers a write to a read-only
+register with SLVERR (doc/interface.rst, Error responses), and it was made
+as an ECO on release 1.0's routed top (runs/eco1.rst). Its outline, ports,
+pin shapes, pin order and clock tree are release 1.0's, and every released
+cell stands where it stood, which the sign-off command's frozen check holds
+to release 1.0's final DEF. 90 cells were added, 70 removed and 3 resized,
+all in the spine. The tile is release 1.0's. The top's setup slack at SS
+moved from +40.2 to +43.0 ps and its placed cells from 31,934 to 31,954
+(runs eco1-1 and rel-1.1). No other figure on this page moved, so the
+figures below that name release 1.0's runs hold for release 1.1 too.
+
 Each figure on this page names the run that made it. Run clean-2 is the
 whole build and sign-off (``make signoff``) of commit 308bffd from a clean
-checkout. The other runs are listed in runs/index.rst. The SRAM macros have
+checkout, and run rel-1.1 is the release form of it for release 1.1. The other runs are listed in runs/index.rst. The SRAM macros have
 typical-only views, and the top's own figures read the tiles through their
 abstract and timing views, so a figure that rests on either is an estimate.
 The table that gives such a figure says so beside it.
@@ -404,7 +416,7 @@ pin and every output comes from a register. Drivers are taken as
 Timing at sign-off
 ------------------
 
-.. list-table:: Worst slack (run clean-2)
+.. list-table:: Worst slack (run clean-2, and release 1.1's row)
    :header-rows: 1
 
    * - check
@@ -419,6 +431,10 @@ Timing at sign-off
      - +40.2 ps
      - +8.4 ps
      - the tiles' abstract and timing views, an estimate
+   * - ``cgra_top`` of release 1.1, sign-off (runs eco1-1 and rel-1.1)
+     - +43.0 ps
+     - +8.4 ps
+     - as above
    * - both levels flat, ``func``
      - +24.7 ps
      - +8.5 ps
@@ -576,7 +592,9 @@ Hand-off views
 --------------
 
 Run ``make handoff`` to build every view into build/handoff/ from the final
-results of both flows. Any flow stage that is out of date is rebuilt first.
+results of the tile's flow and of release 1.1's ECO. Release 1.0's views
+come from ``make handoff HANDOFF_TOP=build/cgra_top
+HANDOFF=build/handoff_1.0``. Any flow stage that is out of date is rebuilt first.
 The target fails, and names the file, when a view cannot be made yet or
 fails the check that holds it to the layout it came from.
 build/handoff/MANIFEST lists each view with its checksum and the commit it

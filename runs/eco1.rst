@@ -27,6 +27,22 @@ and its other eleven runs are the released ones, unchanged. The sign-off
 command allows twelve bench runs, so the address error checks run at the
 end of the ``registers`` run and alone as ``+test=address_errors``.
 
+The address error checks were run on release 1.0's RTL too, which answers
+OKAY to the read-only writes, and they failed there as they should::
+
+  address_errors: first and last word of every hole, cycle 1092
+  address_errors: 22 registers read back unchanged after writes to unmapped words
+  address_errors: writes to read-only registers, cycle 2894
+  ERROR at cycle 2908: AXI write 000 <= ffffffff answered 0, expected 2
+  ERROR at cycle 2966: AXI write 004 <= ffffffff answered 0, expected 2
+  ERROR at cycle 3036: AXI write 104 <= ffffffff answered 0, expected 2
+  ERROR at cycle 3150: AXI write 118 <= ffffffff answered 0, expected 2
+
+The holes passed there, since release 1.0 already refused them. The review
+of the change (doc/design_review.rst, Review of release 1.1) added checks of
+the slave's answer time, and each new check failed on a scratch copy of the
+patched RTL with a planted fault, as that section gives.
+
 How the ECO is built
 --------------------
 
@@ -64,7 +80,9 @@ Results
 
 Figures from the ECO's sign-off run eco1-1 (``signoff run
 signoff/cgra_top_eco1.toml -j 8 --record`` on 84350c6) and, for the flow's
-own view, from build/cgra_top_eco1/figures.rpt.
+own view, from build/cgra_top_eco1/figures.rpt. Release 1.1's run rel-1.1
+rebuilt the ECO byte for byte from a clean checkout and gave the same
+figures (runs/release_1_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +132,7 @@ The sign-off run passed every check but ``levels``: frozen (ports, pins,
 pin order, outline, clock tree and placement against release 1.0's final
 DEF, with the 70 removed cells excepted), equiv and rtl against the patched
 RTL's synthesis, slack, electrical, routing, DRC, LVS, IR, gatesim, bench,
-coverage (lines 100%, branches 99.6%), mutants (30 of 30 and 17 of 20), the
+coverage (lines 100%, branches 99.6%), mutants (29 of 30 and 17 of 20, as at release 1.0's top), the
 goals and the four hand-off faults it ran. ``levels`` failed only because
 that build held no whole run of ``cgra_row`` on the tile's GDS, which
 ``make signoff`` runs first. Scan shift through all 45 chains, the

@@ -22,6 +22,10 @@ constraints and flow its figures come from, and its sign-off run.
      - a62319d
      - 308bffd
      - rel-1.0.1 (release_1_0_1.rst)
+   * - 1.1
+     - 67bc1ec
+     - 67bc1ec, ECO on 308bffd
+     - rel-1.1 (release_1_1.rst)
 
 Runs table
 ----------
@@ -364,3 +368,13 @@ means the stage does not give the figure.
      - 0
      - -
      - eco1.rst
+   * - rel-1.1
+     - 67bc1ec
+     - ``make signoff RELEASE=1`` and ``make handoff`` on a clean clone: SIGNOFF PASS at ``cgra_row``, ``cgra_top`` and ``cgra_top_eco1``, every own check passed on both releases, hand-off from the ECO
+     - +32.7 tile, +40.2 top, +43.0 ECO
+     - 0
+     - +9.9 tile, +8.4 top and ECO
+     - 0
+     - 0
+     - -
+     - release_1_1.rst

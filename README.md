@@ -22,6 +22,7 @@ release's handle, since a clone may not carry the tags.
 |---|---|---|---|
 | 1.0 | 81cb71e | 308bffd | clean-2, `make signoff` with `--record` |
 | 1.0.1 | a62319d | 308bffd | rel-1.0.1, `make signoff RELEASE=1` (runs/release_1_0_1.rst) |
+| 1.1 | 67bc1ec | 67bc1ec, an ECO on 308bffd | rel-1.1, `make signoff RELEASE=1` (runs/release_1_1.rst) |
 
 Release 1.1 answers a write to a read-only register with SLVERR, as the
 chip's other AXI4-Lite slaves do. It is made as an ECO on release 1.0's
@@ -31,7 +32,11 @@ copies, and a scripted stage takes the change into release 1.0's final
 database with 163 cells added, removed or resized and none of the others
 moved. It has its own sign-off configuration, signoff/cgra_top_eco1.toml,
 with a frozen table against release 1.0's layout, and `make handoff` now
-builds the top's views from it. The tile is release 1.0's.
+builds the top's views from it. The tile is release 1.0's. The release form
+of `make signoff`, run from a clean checkout of 67bc1ec, rebuilt release
+1.0's levels byte for byte and gave SIGNOFF PASS at `cgra_row`, `cgra_top`
+and `cgra_top_eco1`, and every check of the project's own passed on both
+releases (runs/release_1_1.rst).
 
 Release 1.0.1 is release 1.0's design with a planted fault for every check
 of the project's own and the release form of `make signoff`. That form,
@@ -49,9 +54,12 @@ against its layout. [signoff/pending](signoff/pending) is empty.
 
 ## Targets
 
-Figures from run clean-2. Figures on paths through the SRAMs rest on their
-typical-only views, and the top's figures read the tiles through their
-abstract and timing views, so they are estimates, as are power and drop.
+Figures from run clean-2 (release 1.0, and 1.0.1, which reproduced it).
+Release 1.1 moved only the top's setup slack at SS, to +43.0 ps, and the
+spine's placed cells, to 31,954 (runs eco1-1 and rel-1.1). Figures on paths
+through the SRAMs rest on their typical-only views, and the top's figures
+read the tiles through their abstract and timing views, so they are
+estimates, as are power and drop.
 
 | target | limit | measured |
 |---|---|---|
