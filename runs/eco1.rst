@@ -147,5 +147,13 @@ Open and unchecked
 * One endpoint, ``u_sequencer.consume``, is copied only because its
   equality proof ran out of size. The equivalence check passes, so it
   costs only a few cells.
+* Four mutants of the ECO's draw survive, none in the logic that release
+  1.1 changes. Mutant 26 (the DFE input FIFO's count on a pop when empty)
+  is release 1.0's mutant 26, which runs/mutants.rst argues equivalent.
+  In the control draw, 91 (a tile's ``read_done`` reset), 100 (the
+  bridge's ``start && idle`` load enable) and 109 (a permute unit's
+  ``link_valid`` reset, which the tile's longer reset masks) survive, and
+  no input was found that shows them. Only the first two have counterparts
+  among release 1.0's survivors, and none has a trace argument of its own.
 * The reuse guard of step 2 is a random-pattern test, not a proof. The
   sign-off command's equivalence check is what confirms the copied cones.
