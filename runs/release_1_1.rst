@@ -80,5 +80,8 @@ Not checked
 
 Release 1.0's ``registers`` run, unchanged, fails on release 1.1's RTL at
 its write to ``ID`` by design (runs/eco1.rst). DRC ran on one draw of
-windows of the ECO's layout, 193 of 962, and the LVS limits of release 1.0
-stand (README).
+windows of the ECO's layout, 193 of 962. Read from the window files of that
+run, every one of the 90 added cells lies inside a drawn window, as do
+22,229 of the spine's 23,233 cells, so the changed logic was checked but
+part of the tiles' area was not. The LVS limits of release 1.0 stand
+(README).
