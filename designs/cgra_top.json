@@ -64,7 +64,9 @@
     "files": [
       "tb/*.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
