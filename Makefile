@@ -116,8 +116,9 @@ ROW_ROUTE_FILES := $(ROW_LAYOUT_FILES) $(FLOW_COMMON)/corners.tcl $(FLOW_COMMON)
   $(FLOW_COMMON)/report.tcl $(ROW_ROUTE_SDC) $(SDC_HELPERS) $(ROW_FAST_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules $(PNR_HOOKS)
 ROW_GDS_FILES := $(PLATFORM_DIR)/KLayout/asap7.lyt $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds))
 
-.PHONY: stitch-row cts-row grt-row route-row eco-row final-row gds-row row-final-def
+.PHONY: stitch-row spares-row cts-row grt-row route-row eco-row final-row gds-row row-final-def
 stitch-row: $(ROW)/3_2_stitch.odb
+spares-row: $(ROW)/3_3_spares.odb
 cts-row: $(ROW)/4_cts.odb
 grt-row: $(ROW)/5_1_grt.odb
 route-row: $(ROW)/5_2_route.odb
@@ -141,16 +142,24 @@ $(ROW)/3_2_stitch.odb: $(ROW)/3_2_stitch.stamp
 $(ROW)/reports/3_2_stitch.chains.rpt: $(ROW)/3_2_stitch.odb
 	@test -f $@
 
+# Spare cell groups, off the chains and ahead of the clock tree
+$(ROW)/3_3_spares.stamp: FORCE $(ROW)/3_2_stitch.odb
+	$(call stamp,$(ROW)/3_2_stitch.odb $(FLOW_COMMON)/spares.tcl $(ROW_LAYOUT_FILES),$(PNR_VERSION))
+$(ROW)/3_3_spares.odb: $(ROW)/3_3_spares.stamp
+	@mkdir -p $(ROW)/reports
+	$(call layout_stage,$(ROW_ENV),$(FLOW_COMMON)/spares.tcl,$(ROW)/logs/3_3_spares.log)
+	@grep "^spares:" $(ROW)/logs/3_3_spares.log | tail -1
+
 # Port buffers, electrical repair and legal placement
-$(ROW)/3_3_detail.stamp: FORCE $(ROW)/3_2_stitch.odb $(ROW_FLOW_SDC)
-	$(call stamp,$(ROW)/3_2_stitch.odb $(FLOW_COMMON)/detail_place.tcl $(ROW_ROUTE_FILES),$(PNR_VERSION))
-$(ROW)/3_3_detail.odb: $(ROW)/3_3_detail.stamp
-	$(call layout_stage,$(ROW_ROUTE_ENV),$(FLOW_COMMON)/detail_place.tcl,$(ROW)/logs/3_3_detail.log)
-	@cat $(ROW)/reports/3_3_detail.summary.rpt
+$(ROW)/3_4_detail.stamp: FORCE $(ROW)/3_3_spares.odb $(ROW_FLOW_SDC)
+	$(call stamp,$(ROW)/3_3_spares.odb $(FLOW_COMMON)/detail_place.tcl $(ROW_ROUTE_FILES),$(PNR_VERSION))
+$(ROW)/3_4_detail.odb: $(ROW)/3_4_detail.stamp
+	$(call layout_stage,$(ROW_ROUTE_ENV),$(FLOW_COMMON)/detail_place.tcl,$(ROW)/logs/3_4_detail.log)
+	@cat $(ROW)/reports/3_4_detail.summary.rpt
 
 # Clock tree and repair behind it
-$(ROW)/4_cts.stamp: FORCE $(ROW)/3_3_detail.odb $(ROW_FLOW_SDC)
-	$(call stamp,$(ROW)/3_3_detail.odb $(FLOW_COMMON)/cts.tcl $(ROW_ROUTE_FILES),$(PNR_VERSION))
+$(ROW)/4_cts.stamp: FORCE $(ROW)/3_4_detail.odb $(ROW_FLOW_SDC)
+	$(call stamp,$(ROW)/3_4_detail.odb $(FLOW_COMMON)/cts.tcl $(ROW_ROUTE_FILES),$(PNR_VERSION))
 $(ROW)/4_cts.odb: $(ROW)/4_cts.stamp
 	$(call layout_stage,$(ROW_ROUTE_ENV),$(FLOW_COMMON)/cts.tcl,$(ROW)/logs/4_cts.log)
 	@cat $(ROW)/reports/4_cts.summary.rpt
@@ -240,8 +249,7 @@ TILE_SOURCE_DB := $(ROW)/6_final.odb
 # Top level, kept in its own include
 -include flow/cgra_top/top.mk
 
-# Release 1.1, a functional ECO on the routed top, with its patched sources
-include eco/source.mk
+# Functional ECO stages for a change after release, on whichever routed top they are given
 include eco/flow.mk
 
 # Pictures for the documents

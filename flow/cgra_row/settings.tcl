@@ -41,6 +41,41 @@ set SCAN_OUT_PORT scan_out
 set SCAN_STRIP_HEIGHT 2.7
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 
+# Spare cells, in groups spread by weighted clustering of the placed logic
+# Logic and flops are SLVT, since the tile's worst setup paths are mostly SLVT and LVT cells
+# and a fix on them must not be slower than the gates it bypasses. Each flop has an AND2 for
+# its synchronous reset, the way the tile's registers take theirs.
+set SPARE_PREFIX spare_g
+set SPARE_GROUPS 13
+set SPARE_CONTROL_GROUPS 4
+set SPARE_KINDS {
+  nand2 NAND2x1_ASAP7_75t_SL 1
+  nor2 NOR2x1_ASAP7_75t_SL 1
+  aoi21 AOI21x1_ASAP7_75t_SL 1
+  oai21 OAI21x1_ASAP7_75t_SL 1
+  ao21 AO21x1_ASAP7_75t_SL 1
+  ao32 AO32x1_ASAP7_75t_SL 1
+  oa22 OA22x2_ASAP7_75t_SL 1
+  xor2 XOR2x1_ASAP7_75t_SL 1
+  xnor2 XNOR2x1_ASAP7_75t_SL 1
+  mux2 AO22x1_ASAP7_75t_SL 1
+  inv INVx4_ASAP7_75t_SL 1
+  buf BUFx4f_ASAP7_75t_SL 1
+  and2 AND2x2_ASAP7_75t_SL 2
+  flop SDFHx1_ASAP7_75t_SL 2
+}
+set SPARE_TIE_CELL TIELOx1_ASAP7_75t_SL
+set SPARE_CONTROL_UNITS {u_context.* u_load.* g_bank*}
+set SPARE_CONTROL_WEIGHT 4.0
+set SPARE_RADIUS 20.0
+set SPARE_PLACE_RADIUS 17.0
+set SPARE_HALO $MACRO_HALO
+set SPARE_KEEP_OUT_MARGIN 3.0
+set SPARE_ROUNDS 40
+set SPARE_PULLS 800
+set SPARE_SAMPLE_BIN 1.0
+set SPARE_ROWS 4
+
 # Power grid
 set SUPPLY_PIN_LAYER M6
 set RAIL_WIDTH 0.018

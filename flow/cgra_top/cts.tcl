@@ -1,7 +1,7 @@
 # Top clock trees and repair behind them
 source $::env(SETTINGS)
 source $::env(FLOW_COMMON)/corners.tcl
-read_db $::env(RESULTS_DIR)/3_3_detail.odb
+read_db $::env(RESULTS_DIR)/3_4_detail.odb
 source $::env(FLOW_COMMON)/timing.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source [file dirname [info script]]/clock_report.tcl

@@ -114,3 +114,39 @@ set CLOCK_PORT_GROUPS {dfe {dfe_in_* dfe_out_*} l1 {l1_in_* l1_out_*} axil {axil
 set ROUTE_BOTTOM_LAYER M2
 set ROUTE_TOP_LAYER M7
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Spare cells, in groups spread by weighted clustering of the placed spine logic
+# Logic and flops are LVT: the spine's worst setup paths are RVT port paths with about 36 ps
+# in hand, so a fix there needs a faster gate than the ones it bypasses, and LVT gives that
+# for less leakage than SLVT. Each flop has an AND2 for its synchronous reset, the way the
+# spine's registers take theirs.
+set SPARE_PREFIX spare_g
+set SPARE_GROUPS 10
+set SPARE_CONTROL_GROUPS 10
+set SPARE_KINDS {
+  nand2 NAND2x1_ASAP7_75t_L 1
+  nor2 NOR2x1_ASAP7_75t_L 1
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  ao32 AO32x1_ASAP7_75t_L 1
+  oa22 OA22x2_ASAP7_75t_L 1
+  and3 AND3x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  mux2 AO22x1_ASAP7_75t_L 1
+  inv INVx4_ASAP7_75t_L 1
+  buf BUFx4f_ASAP7_75t_L 1
+  and2 AND2x2_ASAP7_75t_L 2
+  flop SDFHx1_ASAP7_75t_L 2
+}
+set SPARE_TIE_CELL TIELOx1_ASAP7_75t_L
+set SPARE_CONTROL_UNITS {u_axil_slave.* u_bridge.* u_csr.* u_sequencer.* u_dfe_in.* u_dfe_out.* u_l1_port.*}
+set SPARE_CONTROL_WEIGHT 4.0
+set SPARE_RADIUS 30.0
+set SPARE_PLACE_RADIUS 24.0
+set SPARE_HALO $TILE_HALO_X
+set SPARE_KEEP_OUT_MARGIN 3.0
+set SPARE_ROUNDS 40
+set SPARE_PULLS 400
+set SPARE_SAMPLE_BIN 1.0
+set SPARE_ROWS 4

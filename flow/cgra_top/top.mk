@@ -113,9 +113,10 @@ TOP_ROUTE_ENV := $(TOP_ENV) SDC_FILE="$(TOP_FLOW_SDC)" FAST_LIB_FILES="$(TOP_FAS
 TOP_ROUTE_FILES := $(TOP_LAYOUT_FILES) flow/cgra_top/tile_budgets.tcl $(FLOW_COMMON)/corners.tcl $(FLOW_COMMON)/timing.tcl $(FLOW_COMMON)/report.tcl \
   $(TOP_FLOW_SDC) $(SDC_HELPERS) $(TOP_FAST_LIBS) $(TILE_VIEWS)/cgra_row_FF.lib $(PLATFORM_DIR)/rcx_patterns.rules $(PNR_HOOKS)
 
-.PHONY: stitch-top detail-top cts-top grt-top route-top eco-top final-top gds-top
+.PHONY: stitch-top spares-top detail-top cts-top grt-top route-top eco-top final-top gds-top
 stitch-top: $(TOP)/3_2_stitch.odb
-detail-top: $(TOP)/3_3_detail.odb
+spares-top: $(TOP)/3_3_spares.odb
+detail-top: $(TOP)/3_4_detail.odb
 cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
@@ -135,16 +136,24 @@ $(TOP)/3_2_stitch.odb: $(TOP)/3_2_stitch.stamp
 	$(call layout_stage,$(TOP_ENV),flow/cgra_top/scan_stitch.tcl,$(TOP)/logs/3_2_stitch.log)
 	@grep "^scan stitch" $(TOP)/logs/3_2_stitch.log
 
+# Spare cell groups along the spine, off the chains and ahead of the clock trees
+$(TOP)/3_3_spares.stamp: FORCE $(TOP)/3_2_stitch.odb
+	$(call stamp,$(TOP)/3_2_stitch.odb $(FLOW_COMMON)/spares.tcl $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+$(TOP)/3_3_spares.odb: $(TOP)/3_3_spares.stamp
+	@mkdir -p $(TOP)/reports
+	$(call layout_stage,$(TOP_ENV),$(FLOW_COMMON)/spares.tcl,$(TOP)/logs/3_3_spares.log)
+	@grep "^spares:" $(TOP)/logs/3_3_spares.log | tail -1
+
 # Port buffers, electrical repair and legal placement
-$(TOP)/3_3_detail.stamp: FORCE $(TOP)/3_2_stitch.odb $(TOP_FLOW_SDC)
-	$(call stamp,$(TOP)/3_2_stitch.odb $(FLOW_COMMON)/detail_place.tcl $(TOP_ROUTE_FILES),$(PNR_VERSION))
-$(TOP)/3_3_detail.odb: $(TOP)/3_3_detail.stamp
-	$(call layout_stage,$(TOP_ROUTE_ENV),$(FLOW_COMMON)/detail_place.tcl,$(TOP)/logs/3_3_detail.log)
-	@cat $(TOP)/reports/3_3_detail.summary.rpt
+$(TOP)/3_4_detail.stamp: FORCE $(TOP)/3_3_spares.odb $(TOP_FLOW_SDC)
+	$(call stamp,$(TOP)/3_3_spares.odb $(FLOW_COMMON)/detail_place.tcl $(TOP_ROUTE_FILES),$(PNR_VERSION))
+$(TOP)/3_4_detail.odb: $(TOP)/3_4_detail.stamp
+	$(call layout_stage,$(TOP_ROUTE_ENV),$(FLOW_COMMON)/detail_place.tcl,$(TOP)/logs/3_4_detail.log)
+	@cat $(TOP)/reports/3_4_detail.summary.rpt
 
 # Clock trees, the AXI tree matched at the bridge, and repair behind them
-$(TOP)/4_cts.stamp: FORCE $(TOP)/3_3_detail.odb $(TOP_FLOW_SDC)
-	$(call stamp,$(TOP)/3_3_detail.odb flow/cgra_top/cts.tcl flow/cgra_top/clock_report.tcl $(TOP_ROUTE_FILES) $(TILE_INSERTION),$(PNR_VERSION))
+$(TOP)/4_cts.stamp: FORCE $(TOP)/3_4_detail.odb $(TOP_FLOW_SDC)
+	$(call stamp,$(TOP)/3_4_detail.odb flow/cgra_top/cts.tcl flow/cgra_top/clock_report.tcl $(TOP_ROUTE_FILES) $(TILE_INSERTION),$(PNR_VERSION))
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	$(call layout_stage,$(TOP_ROUTE_ENV) TILE_INSERTION=$(TILE_INSERTION),flow/cgra_top/cts.tcl,$(TOP)/logs/4_cts.log)
 	@grep "^cts:" $(TOP)/logs/4_cts.log

@@ -1,7 +1,7 @@
 # Clock tree and repair behind it
 source $::env(SETTINGS)
 source $::env(FLOW_COMMON)/corners.tcl
-read_db $::env(RESULTS_DIR)/3_3_detail.odb
+read_db $::env(RESULTS_DIR)/3_4_detail.odb
 source $::env(FLOW_COMMON)/timing.tcl
 source $::env(FLOW_COMMON)/report.tcl
 set block [ord::get_db_block]

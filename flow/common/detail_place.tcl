@@ -1,7 +1,7 @@
 # Electrical repair and legal placement
 source $::env(SETTINGS)
 source $::env(FLOW_COMMON)/corners.tcl
-read_db $::env(RESULTS_DIR)/3_2_stitch.odb
+read_db $::env(RESULTS_DIR)/3_3_spares.odb
 source $::env(FLOW_COMMON)/timing.tcl
 source $::env(FLOW_COMMON)/report.tcl
 
@@ -33,5 +33,5 @@ for {set i 0} {$i < [llength $enable_nets]} {incr i} {
 puts "detail place: $SCAN_ENABLE_PORT drives a tree of $enable_buffers buffers"
 
 estimate_parasitics -placement
-report_stage 3_3_detail
-write_db $::env(RESULTS_DIR)/3_3_detail.odb
+report_stage 3_4_detail
+write_db $::env(RESULTS_DIR)/3_4_detail.odb
