@@ -5,7 +5,7 @@
 # check on the same files. A missing input fails the check.
 CHECKS ?= build/checks
 
-# Layout and RTL that the own checks read, release 1.0's unless a caller names the ECO's
+# Layout and RTL that the own checks read, the routed top's unless a caller names another
 CHECK_TOP ?= $(TOP)
 CHECK_CHAINS ?= $(CHECK_TOP)/reports/3_2_stitch.chains.rpt
 CHECK_RTL ?= rtl
@@ -137,12 +137,3 @@ check-pin-order:
 	    echo "pin order check: FAIL, $$file differs from the order in $(HANDOFF_TOP)/final.def"; exit 1; }; \
 	done
 	@echo "pin order check: $(PIN_ORDER) and $(PIN_ORDER_CSV) match $(HANDOFF_TOP)/final.def"
-
-# Own checks of release 1.1, on the ECO's layout and its patched RTL, each in a folder of its own
-# The ECO stitches no flop, so its chains are release 1.0's, which the shift through its netlist confirms.
-ECO_CHECKS := build/checks_eco1
-ECO_CHECK_TARGETS := check-eco1-scan-top check-eco1-reset check-eco1-flat check-eco1-targets
-.PHONY: $(ECO_CHECK_TARGETS)
-$(ECO_CHECK_TARGETS): check-eco1-%:
-	@$(MAKE) --no-print-directory check-$* CHECKS=$(ECO_CHECKS) CHECK_TOP=$(ECO) \
-	  CHECK_CHAINS=$(TOP)/reports/3_2_stitch.chains.rpt CHECK_RTL=$(ECO_SRC)/rtl

@@ -1,9 +1,8 @@
 # Hand-off views, each checked against the layout it came from, targets check and full sign-off
 
-# The top's views come from release 1.1, the ECO on the routed top, and
-# HANDOFF_TOP=build/cgra_top with another HANDOFF folder gives release 1.0's.
+# The top's views come from the routed top, or from HANDOFF_TOP with another HANDOFF folder.
 HANDOFF ?= build/handoff
-HANDOFF_TOP ?= $(ECO)
+HANDOFF_TOP ?= $(TOP)
 HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_COPIES := 8
@@ -61,8 +60,6 @@ $(ROW)/final.%:
 	@echo "handoff: the tile flow has no rule for $@ yet, so its view cannot be handed off"; exit 1
 $(TOP)/final.%:
 	@echo "handoff: the top flow has no rule for $@ yet, so its view cannot be handed off"; exit 1
-$(ECO)/final.%:
-	@echo "handoff: the ECO flow has no rule for $@ yet, so its view cannot be handed off"; exit 1
 $(TILE_VIEWS)/cgra_row%:
 	@echo "handoff: make tile-views has no rule for $@ yet, so the tile view cannot be handed off"; exit 1
 
@@ -202,8 +199,8 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_FLAT_CHECK)
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)); } > $@
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), listed in $@"
 
-# Full sign-off: both levels of release 1.0 and the ECO of release 1.1 to GDS with the hand-off views,
-# the sign-off command on each level in turn, then the project's own checks on both releases
+# Full sign-off: both levels to GDS with the hand-off views, the sign-off command on each level
+# in turn, then the project's own checks
 # It fails unless every step passes, and a sign-off run passes only with SIGNOFF PASS, since OPEN is not signed off.
 # make -n returns at once, because the recipe calls make and would otherwise run for real.
 # A whole run renews its figures in runs/signoff.csv, which the record check holds later runs to,
@@ -214,9 +211,9 @@ SIGNOFF_COMMAND ?= signoff
 RELEASE ?=
 SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 SIGNOFF_LOG := $(HANDOFF)/signoff
-SIGNOFF_BUILD := gds-row tile-views gds-top flat-top eco-top1 flat-eco1 pictures cases
-SIGNOFF_LEVELS := cgra_row cgra_top cgra_top_eco1
-SIGNOFF_CHECKS := scan-row scan-top reset arming flat floorplan targets eco1-scan-top eco1-reset eco1-flat eco1-targets
+SIGNOFF_BUILD := gds-row tile-views gds-top flat-top pictures cases
+SIGNOFF_LEVELS := cgra_row cgra_top
+SIGNOFF_CHECKS := scan-row scan-top reset arming flat floorplan targets
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)

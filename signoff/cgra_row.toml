@@ -105,7 +105,7 @@ name = "abstract_pin_moved"
 build = "python3 tests/faults/damage.py move-lef-pin build/cgra_row/views/cgra_row.lef 'link_in_ctx_addr[0]' 0.144"
 command = "make --no-print-directory check-abstract"
 says = "abstract check: FAIL"
-needs = ["build/cgra_row/final.def", "build/cgra_row/final.gds", "build/cgra_top_eco1/final.def"]
+needs = ["build/cgra_row/final.def", "build/cgra_row/final.gds", "build/cgra_top/final.def"]
 
 [[fault]]
 name = "arcs_fast_view_slow"

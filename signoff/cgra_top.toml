@@ -1,6 +1,114 @@
 # Top-level sign-off
-include = ["signoff/cgra_top.limits.toml", "flow/cgra_top/power_sources.toml", "signoff/cgra_top_common.toml"]
+include = ["signoff/cgra_top.limits.toml", "flow/cgra_top/power_sources.toml"]
 design = "designs/cgra_top.json"
+
+# Folder of the tile's abstract and timing views
+[vars]
+tile_views = "build/cgra_row/views"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cgra_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cgra_top/shift.sdc"]
+
+# Functional ports in shift mode, at their functional budgets
+[[timing.port]]
+name = ["dfe_in_*", "dfe_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.661]
+output_ns = [0.0, 0.661]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["l1_in_*", "l1_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.460]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["axil_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 1.017]
+output_ns = [0.0, 1.017]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan chains, a quarter of the period each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2543]
+output_ns = [0.0, 0.2543]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks, resets and test controls
+[[timing.port]]
+name = ["clk", "axi_aclk", "rst_n", "axi_aresetn", "scan_en", "test_mode"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Row tile, hardened and placed eight times
+[[macro]]
+name = "cgra_row"
+lef = "$tile_views/cgra_row.lef"
+gds = "build/cgra_row/final.gds"
+lib = { slow = "$tile_views/cgra_row_SS.lib", typical = "$tile_views/cgra_row_TT.lib", fast = "$tile_views/cgra_row_FF.lib" }
+
+# Sample banks inside the tiles
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Context memories inside the tiles
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# Scan chains, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, so only the layout has them"
+
+# Reset synchronizers in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "each raw reset clears only the two synchronizer flops of its own domain"
+
+# Test controls
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "the tester holds scan_en for a whole load or capture and test_mode for a whole test, and each mode fixes both by case analysis"
+
+# Byte address bits of the AXI4-Lite slave, which the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "every register is a 32-bit word, so address bits [1:0] are ignored"
+
+# Each tile's own sign-off power on the workload, SRAMs included, since its
+# timing view carries none and the top's drop must see every tile's current
+[power]
+macro_mw.cgra_row = 24.8
 
 # Netlist and layout of the top flow
 [files]
@@ -8,7 +116,7 @@ synth = "build/cgra_top/synth/netlist.v"
 def = "build/cgra_top/final.def"
 gds = "build/cgra_top/final.gds"
 
-# Committed files that the build writes again: bump feed points, bench cases and pictures
+# Committed files that the build writes again: bump feed points, bench cases, pictures and pin orders
 [[rebuilt]]
 committed = "flow/cgra_top/power_sources.toml"
 built = "build/cgra_top/power_sources.toml"
@@ -25,10 +133,17 @@ built = "build/pictures/cgra_top_assembly.png"
 committed = "doc/images/cgra_top_place.png"
 built = "build/pictures/cgra_top_place.png"
 
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "build/handoff/pin_order.rst"
+
+[[rebuilt]]
+committed = "doc/pin_order.csv"
+built = "build/handoff/pin_order.csv"
+
 # Planted faults, one for each of the project's own checks of the top
 # Each damages a copy of a built file or patches a source, and the check that
-# make signoff runs on that file must fail with the message given. The hand-off
-# checks have theirs in the configuration of release 1.1, whose layout they read.
+# make signoff or make handoff runs on that file must fail with the message given.
 [[fault]]
 name = "scan_top_cut_chain"
 build = "python3 tests/faults/damage.py cut-scan build/cgra_top/final.v"
@@ -78,3 +193,32 @@ build = "python3 tests/faults/damage.py resize-die build/cgra_top/final.def 54 0
 command = "make --no-print-directory check-targets"
 says = "FAIL  outline/cgra_top"
 needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
+name = "assembly_tile_moved"
+build = "python3 tests/faults/damage.py move-gds-instance build/cgra_top/final.gds cgra_row 1.0"
+command = "make --no-print-directory check-assembly"
+says = "assembly check: FAIL"
+needs = ["build/cgra_top/final.gds", "build/cgra_row/final.gds", "build/cgra_top/final.def"]
+
+[[fault]]
+name = "netlist_tile_dropped"
+build = "python3 tests/faults/damage.py drop-instance build/handoff/netlist/cgra_top_flat.v cgra_row"
+command = "make --no-print-directory check-netlist"
+says = "netlist check failed: tile_copies"
+needs = ["build/handoff/netlist/cgra_top_flat.v"]
+
+[[fault]]
+name = "flat_views_spef_off"
+build = "python3 tests/faults/damage.py scale-spef build/handoff/spef/cgra_row.spef 2"
+command = "make --no-print-directory check-flat-views"
+says = "ERROR: flat views check failed"
+needs = ["build/handoff/netlist/cgra_top_flat.v", "build/handoff/spef/cgra_row.spef", "build/handoff/spef/cgra_top.spef"]
+release = true
+
+[[fault]]
+name = "pin_order_swapped"
+build = "python3 tests/faults/damage.py swap-pins build/cgra_top/final.def 'dfe_in_tdata[0]' 'dfe_in_tdata[1]'"
+command = "make --no-print-directory check-pin-order"
+says = "pin order check: FAIL"
+needs = ["build/cgra_top/final.def"]

@@ -1,7 +1,7 @@
 # Functional patch of the released top
 source $::env(SETTINGS)
 source $::env(FLOW_COMMON)/corners.tcl
-read_db $::env(ECO_RELEASE_DB)
+read_db $::env(ECO_BASE_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/timing.tcl
 set_propagated_clock [all_clocks]
@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 file mkdir $::env(REPORTS_DIR)
 
 # Time the release on its own parasitics
-read_spef $::env(ECO_RELEASE_SPEF)
+read_spef $::env(ECO_BASE_SPEF)
 hold_budgets
 set out [open $::env(REPORTS_DIR)/release.slack.rpt w]
 puts $out [format "setup WNS slow %.1f ps\nhold WNS fast %.1f ps" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
@@ -29,7 +29,7 @@ close $out
 # Number both netlists' cones
 interp recursionlimit {} 20000
 source [file dirname [info script]]/cones.tcl
-read_netlist $::env(ECO_RELEASE_NETLIST) old
+read_netlist $::env(ECO_BASE_NETLIST) old
 read_netlist $::env(NETLIST) new
 set old_ends [endpoints old]
 foreach net [array names old_node] {
@@ -151,7 +151,7 @@ proc copy_gate {id} {
   lassign $::new_driver($::new_net($id)) name pin
   set cell $::new_cell($name)
   if {![info exists ::copied($name)]} {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "eco1_[string trim $name _]"]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "$::env(ECO_NAME)_[string trim $name _]"]
     set ::copied($name) $inst
     lappend ::added $inst
     foreach input $::master_inputs($cell) {
@@ -162,7 +162,7 @@ proc copy_gate {id} {
   set inst $::copied($name)
   set iterm [$inst findITerm $pin]
   if {[$iterm getNet] eq "NULL"} {
-    $iterm connect [odb::dbNet_create $block "eco1_net_[incr ::net_count]"]
+    $iterm connect [odb::dbNet_create $block "$::env(ECO_NAME)_net_[incr ::net_count]"]
   }
   return [$iterm getNet]
 }
@@ -172,9 +172,9 @@ proc source_net {id} {
   global block
   if {$::key_of($id) in {C0 C1}} {
     lassign [expr {$::key_of($id) eq "C0" ? {TIELOx1_ASAP7_75t_R L} : {TIEHIx1_ASAP7_75t_R H}}] master pin
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco1_tie_[incr ::tie_count]"]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "$::env(ECO_NAME)_tie_[incr ::tie_count]"]
     lappend ::added $tie
-    set net [odb::dbNet_create $block "eco1_net_[incr ::net_count]"]
+    set net [odb::dbNet_create $block "$::env(ECO_NAME)_net_[incr ::net_count]"]
     [$tie findITerm $pin] connect $net
     return $net
   }
