@@ -7,17 +7,21 @@ ROW_IMAGE := $(PICTURES)/cgra_row.png
 ASSEMBLY_IMAGE := $(PICTURES)/cgra_top_assembly.png
 TOP_IMAGE := $(PICTURES)/cgra_top_place.png
 DOC_IMAGES := doc/images
-.PHONY: pictures images image-row image-assembly image-top
+SPARE_TABLE := $(PICTURES)/spares.rst
+DOC_SPARES := doc/spares.rst
+.PHONY: pictures images image-row image-assembly image-top spare-table
 pictures: image-row image-assembly image-top
 image-row: $(ROW_IMAGE)
 image-assembly: $(ASSEMBLY_IMAGE)
 image-top: $(TOP_IMAGE)
+spare-table: $(SPARE_TABLE)
 
-# Draw the pictures in the build and copy those that changed into the documents
-images: pictures
+# Draw the pictures and the spare table in the build and copy those that changed into the documents
+images: pictures spare-table
 	@for file in $(ROW_IMAGE) $(ASSEMBLY_IMAGE) $(TOP_IMAGE); do \
 	  cmp -s $$file $(DOC_IMAGES)/$$(basename $$file) || { cp $$file $(DOC_IMAGES)/; echo "images: $(DOC_IMAGES)/$$(basename $$file) changed"; }; \
 	done
+	@cmp -s $(SPARE_TABLE) $(DOC_SPARES) || { cp $(SPARE_TABLE) $(DOC_SPARES); echo "images: $(DOC_SPARES) changed"; }
 
 # Draw a picture with KLayout, named by its kind, from the files in the environment given
 # KLayout runs with a hidden window, because its batch mode has no fonts for the legend.
@@ -41,3 +45,10 @@ $(ASSEMBLY_IMAGE): $(TOP)/final.def $(TOP)/final.gds $(ROW)/final.def $(TILE_LEF
 # Placed top with the spine's units coloured and the tiles as abstracts
 $(TOP_IMAGE): $(TOP)/3_place.def $(TILE_LEF) $(LAYOUT_IMAGE) flow/images.mk
 	$(call layout_image,placement,IMAGE_DEF=$(TOP)/3_place.def IMAGE_LEFS="$(IMAGE_CELL_LEFS) $(TILE_LEF)",top,$(TOP)/3_place.def)
+
+# Spare groups of both levels, from their final layouts and settings
+$(SPARE_TABLE): $(ROW)/final.def $(TOP)/final.def $(ROW_SETTINGS) $(TOP_SETTINGS) scripts/spare_table.py flow/images.mk
+	@mkdir -p $(@D)
+	@python3 scripts/spare_table.py --level $(ROW)/final.def $(ROW_SETTINGS) --level $(TOP)/final.def $(TOP_SETTINGS) \
+	  --lef $(SC_LEF) --out $@ > $(PICTURES)/spares.log 2>&1 || { cat $(PICTURES)/spares.log; rm -f $@; exit 1; }
+	@grep -e "groups," -e "warning" -e "wrote" $(PICTURES)/spares.log
