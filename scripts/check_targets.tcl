@@ -21,6 +21,9 @@ set tile_lib [input TARGETS_TILE_LIB build/cgra_row/views/cgra_row_SS.lib]
 set top_def [input TARGETS_TOP_DEF build/cgra_top/final.def]
 set top_spef [input TARGETS_TOP_SPEF build/cgra_top/final.spef]
 set top_sdc [input TARGETS_TOP_SDC constraints/cgra_top/func.sdc]
+set top_settings [input TARGETS_TOP_SETTINGS flow/cgra_top/settings.tcl]
+set row_chains [input TARGETS_ROW_CHAINS build/cgra_row/reports/3_2_stitch.chains.rpt]
+set top_chains [input TARGETS_TOP_CHAINS build/cgra_top/reports/3_2_stitch.chains.rpt]
 
 # Limits of the specification, lengths in um and times in ps
 set start_utilization 53.0
@@ -30,6 +33,9 @@ set port_clock_limit 30.0
 set tile_top_layer 6
 set top_signal_layer 7
 set power_layers {M8 M9}
+set spare_radius_limits {cgra_row 20.0 cgra_top 30.0}
+set spare_share_limits {0.8 1.5}
+set spare_group_limits {10 20}
 
 # Outlines frozen with the RTL, width and height of each die
 set outlines {cgra_row {112.32 86.4} cgra_top {255.042 367.470}}
@@ -213,9 +219,448 @@ proc port_register_pins {patterns clock_pins} {
   return [dict values $pins]
 }
 
+# Read a level's spare settings in an interpreter of its own, so that nothing leaks into this one
+proc spare_settings {path} {
+  if {![file isfile $path] || [file size $path] == 0} {
+    return -code error "$path is missing or empty"
+  }
+  set child [interp create]
+  set failed [catch {$child eval [list source $path]} message]
+  set settings [dict create CTS_BUFFERS {} CTS_ROOT_BUFFER {}]
+  foreach name {SPARE_PREFIX SPARE_KINDS SPARE_TIE_CELL SPARE_RADIUS SPARE_HALO CTS_BUFFERS CTS_ROOT_BUFFER} {
+    if {$failed} {
+      break
+    }
+    if {[$child eval [list info exists $name]]} {
+      dict set settings $name [$child eval [list set $name]]
+    } elseif {[string match SPARE_* $name]} {
+      set failed 1
+      set message "$path sets no $name"
+    }
+  }
+  interp delete $child
+  if {$failed} {
+    return -code error $message
+  }
+  if {[llength [dict get $settings SPARE_KINDS]] == 0 || [llength [dict get $settings SPARE_KINDS]] % 3} {
+    return -code error "SPARE_KINDS of $path is not a list of kind, master and count"
+  }
+  return $settings
+}
+
+# Name the function of a spare master that the kit's names tell
+proc spare_function {master} {
+  if {[regexp {^(INV|BUF)x(\d+)} $master -> base drive]} {
+    return [expr {$drive >= 4 ? "${base}x4+" : ""}]
+  }
+  foreach {function pattern} {NAND2 {^NAND2x} NOR2 {^NOR2x} AOI {^AOI\d} OAI {^OAI\d} AO22 {^AO22x} XOR2 {^XOR2x} SDFH {^SDFHx} AND2 {^AND2x}} {
+    if {[regexp $pattern $master]} {
+      return $function
+    }
+  }
+  return ""
+}
+
+# Give the centre of an instance in um
+proc centre {inst dbu} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Signal pins of an instance, supply pins aside
+proc signal_iterms {inst} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# Shorten a list of faults for one line
+proc faults_text {faults} {
+  if {[llength $faults] <= 3} {
+    return [join $faults {; }]
+  }
+  return "[join [lrange $faults 0 2] {; }]; and [expr {[llength $faults] - 3}] more"
+}
+
+# Check the spare groups of one level
+proc spares {level block settings_path chains_path} {
+  global spare_radius_limits spare_share_limits spare_group_limits
+  set items {kinds count ties chain clock reach keep_out}
+  if {[catch {spare_settings $settings_path} settings]} {
+    foreach item $items {
+      verdict spares/$item/$level 0 "no spare settings: $settings"
+    }
+    return
+  }
+  set prefix [dict get $settings SPARE_PREFIX]
+  set kinds [dict get $settings SPARE_KINDS]
+  set tie_master [dict get $settings SPARE_TIE_CELL]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Sort the level's cells into spares, ties and logic
+  set members [dict create]
+  set spares {}
+  set ties [dict create]
+  set strays {}
+  set logic {}
+  set scan_flops 0
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[string first $prefix $name] == 0} {
+      set rest [string range $name [string length $prefix] end]
+      if {[regexp {^(\d+)_tie$} $rest -> group]} {
+        dict set ties [scan $group %d] $inst
+        dict set members $name [scan $group %d]
+      } elseif {[regexp {^(\d+)_(.+)_\d+$} $rest -> group kind]} {
+        lappend spares [list $inst [scan $group %d] $kind]
+        dict set members $name [scan $group %d]
+        incr spare_flops [regexp {^SDF} [$master getName]]
+      } else {
+        lappend strays $name
+      }
+      continue
+    }
+    if {[counted_cell $master]} {
+      lappend logic $inst
+      incr scan_flops [regexp {^SDF} [$master getName]]
+    }
+  }
+  set groups [lsort -integer -unique [concat [dict keys $ties] [lmap spare $spares {lindex $spare 1}]]]
+  puts "targets check: $level has [llength $spares] spares and [dict size $ties] tie cells in [llength $groups] groups, [llength $logic] logic cells"
+  if {[llength $groups] == 0} {
+    foreach item $items {
+      verdict spares/$item/$level 0 "no cell named $prefix* in the layout"
+    }
+    return
+  }
+
+  # Check every group against the settings' kinds, masters and counts
+  set found [dict create]
+  foreach spare $spares {
+    lassign $spare inst group kind
+    dict lappend found $group,$kind $inst
+  }
+  set faults [lmap name $strays {string cat "$name is no spare or tie name"}]
+  set names {}
+  foreach {kind master count} $kinds {
+    lappend names "$kind $master x$count"
+    foreach group $groups {
+      set cells [expr {[dict exists $found $group,$kind] ? [dict get $found $group,$kind] : {}}]
+      if {[llength $cells] < $count} {
+        lappend faults [format "group %02d has %d %s of %d" $group [llength $cells] $kind $count]
+      }
+      foreach inst $cells {
+        if {[[$inst getMaster] getName] ne $master} {
+          lappend faults "[$inst getName] is [[$inst getMaster] getName], not $master"
+        }
+      }
+    }
+  }
+  set known [lmap {kind master count} $kinds {set kind}]
+  foreach key [dict keys $found] {
+    if {[lindex [split $key ,] 1] ni $known} {
+      lappend faults "[[lindex [dict get $found $key] 0] getName] is of no kind in the settings"
+    }
+  }
+  set functions [dict create]
+  foreach {kind master count} $kinds {
+    dict incr functions [spare_function $master] $count
+  }
+  foreach function {NAND2 NOR2 AOI OAI INVx4+ BUFx4+ AO22 XOR2} {
+    if {![dict exists $functions $function]} {
+      lappend faults "the settings give no $function"
+    }
+  }
+  set flops [expr {[dict exists $functions SDFH] ? [dict get $functions SDFH] : 0}]
+  set gates [expr {[dict exists $functions AND2] ? [dict get $functions AND2] : 0}]
+  if {$flops < 2 || $gates < $flops} {
+    lappend faults "the settings give $flops SDFH flops and $gates AND2 gates a group, at least 2 and one each"
+  }
+  verdict spares/kinds/$level [expr {[llength $faults] == 0}] \
+    "[expr {[llength $faults] ? "[faults_text $faults]; " : ""}][llength $groups] groups, each to hold [join $names {, }]"
+
+  # Check the share of spares in the placed cells and the size of every group
+  lassign $spare_share_limits share_low share_high
+  lassign $spare_group_limits size_low size_high
+  set sizes [dict create]
+  foreach group $groups {
+    dict set sizes $group 0
+  }
+  foreach spare $spares {
+    dict incr sizes [lindex $spare 1]
+  }
+  set faults {}
+  dict for {group size} $sizes {
+    if {$size < $size_low || $size > $size_high} {
+      lappend faults [format "group %02d holds %d" $group $size]
+    }
+  }
+  set share [expr {100.0 * [llength $spares] / max(1, [llength $logic])}]
+  verdict spares/count/$level [expr {[llength $logic] > 0 && $share >= $share_low && $share <= $share_high && [llength $faults] == 0}] \
+    [format "%d spares, %.2f%% of %d placed cells, %d to %d a group, limits %.1f%% to %.1f%% and %d to %d%s" \
+      [llength $spares] $share [llength $logic] [tcl::mathfunc::min {*}[dict values $sizes]] [tcl::mathfunc::max {*}[dict values $sizes]] \
+      $share_low $share_high $size_low $size_high [expr {[llength $faults] ? "; [faults_text $faults]" : ""}]]
+
+  # Check that each group's tie cell drives its own spares' inputs and nothing else
+  set faults {}
+  set tie_nets [dict create]
+  foreach group $groups {
+    set label [format "%s%02d" $prefix $group]
+    if {![dict exists $ties $group]} {
+      lappend faults "$label has no tie cell"
+      continue
+    }
+    set tie [dict get $ties $group]
+    if {[[$tie getMaster] getName] ne $tie_master || ![regexp {^TIE(LO|HI)} [[$tie getMaster] getName]]} {
+      lappend faults "[$tie getName] is [[$tie getMaster] getName], not $tie_master"
+    }
+    set net NULL
+    foreach iterm [signal_iterms $tie] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      lappend faults "[$tie getName] drives no net"
+      continue
+    }
+    dict set tie_nets $group [$net getName]
+    if {[llength [$net getBTerms]] > 0} {
+      lappend faults "[$net getName] reaches a port"
+    }
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      set io [[$iterm getMTerm] getIoType]
+      if {$name ne [$tie getName] && (![dict exists $members $name] || [dict get $members $name] != $group || $io ne "INPUT")} {
+        lappend faults "[$net getName] reaches $name [[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set inputs 0
+  set outputs 0
+  foreach spare $spares {
+    lassign $spare inst group
+    foreach iterm [signal_iterms $inst] {
+      set net [$iterm getNet]
+      set pin "[$inst getName] [[$iterm getMTerm] getName]"
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        incr outputs
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend faults "$pin drives [$net getName]"
+        }
+      } else {
+        incr inputs
+        if {$net eq "NULL"} {
+          lappend faults "$pin is open"
+        } elseif {![dict exists $tie_nets $group] || [$net getName] ne [dict get $tie_nets $group]} {
+          lappend faults "$pin is on [$net getName]"
+        }
+      }
+    }
+  }
+  verdict spares/ties/$level [expr {[llength $faults] == 0 && $inputs > 0}] [expr {[llength $faults] ?
+    "[faults_text $faults]; $inputs inputs and $outputs outputs checked" :
+    "$inputs inputs on their group's tie net, [dict size $tie_nets] tie nets, $outputs outputs open"}]
+
+  # Check that no spare net reaches another cell, and that the chains hold only the level's own scan flops
+  set faults {}
+  set nets [dict create]
+  foreach inst [concat [lmap spare $spares {lindex $spare 0}] [dict values $ties]] {
+    foreach iterm [signal_iterms $inst] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+        continue
+      }
+      dict set nets [$net getName] 1
+      if {[llength [$net getBTerms]] > 0} {
+        lappend faults "[$net getName] reaches a port"
+      }
+      set others [lmap other [$net getITerms] {
+        expr {[dict exists $members [[$other getInst] getName]] ? [continue] : "[[$other getInst] getName] [[$other getMTerm] getName]"}
+      }]
+      if {[llength $others] > 0} {
+        lappend faults "[$inst getName] [[$iterm getMTerm] getName] is on [$net getName], which reaches [llength $others] other pins ([join $others {, }])"
+      }
+    }
+  }
+  set chained 0
+  set chains 0
+  if {[file isfile $chains_path]} {
+    set source [open $chains_path]
+    foreach line [split [read $source] \n] {
+      if {[regexp {^chain\s+\d+\s+length\s+(\d+)} $line -> length]} {
+        incr chained $length
+        incr chains
+      }
+    }
+    close $source
+  }
+  if {$chains == 0} {
+    lappend faults "no chains in $chains_path"
+  } elseif {$chained != $scan_flops} {
+    lappend faults "the chains hold $chained flops, the level has $scan_flops scan flops outside the spares"
+  }
+  verdict spares/chain/$level [expr {[llength $faults] == 0}] [expr {[llength $faults] ?
+    "[faults_text $faults]; [dict size $nets] spare nets, $chains chains of $chained flops, $scan_flops scan flops outside the spares" :
+    "[dict size $nets] spare nets reach no other cell, $chains chains hold $chained flops, $scan_flops scan flops outside the spares and $spare_flops spare flops"}]
+
+  # Check that no spare pin is on a clock net or behind a clock buffer or clock gate
+  set clock_buffers [concat [dict get $settings CTS_BUFFERS] [dict get $settings CTS_ROOT_BUFFER]]
+  set tree [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || ([regexp {^clk(buf|load)} [$inst getName]] && $master in $clock_buffers)} {
+      dict set tree [$inst getName] 1
+    }
+  }
+  set clock_nets 0
+  foreach net [$block getNets] {
+    incr clock_nets [expr {[$net getSigType] eq "CLOCK"}]
+  }
+  set faults {}
+  set pins 0
+  foreach inst [concat [lmap spare $spares {lindex $spare 0}] [dict values $ties]] {
+    foreach iterm [signal_iterms $inst] {
+      incr pins
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend faults "[$inst getName] [[$iterm getMTerm] getName] is on clock net [$net getName]"
+      }
+      foreach other [$net getITerms] {
+        if {[[$other getMTerm] getIoType] eq "OUTPUT" && [dict exists $tree [[$other getInst] getName]]} {
+          lappend faults "[$inst getName] [[$iterm getMTerm] getName] is driven by [[$other getInst] getName]"
+        }
+      }
+    }
+  }
+  verdict spares/clock/$level [expr {[llength $faults] == 0 && $pins > 0 && [dict size $tree] > 0}] [expr {[llength $faults] ?
+    "[faults_text $faults]; $pins spare pins, $clock_nets clock nets, [dict size $tree] clock buffers and gates" :
+    "$pins spare pins, none on the $clock_nets clock nets or behind the [dict size $tree] clock buffers and gates"}]
+
+  # Check the distance from every logic cell to the nearest spare of each kind
+  set radius [expr {min([dict get $settings SPARE_RADIUS], [dict get $spare_radius_limits $level])}]
+  set points [dict create]
+  foreach spare $spares {
+    lassign $spare inst group kind
+    dict lappend points $kind {*}[centre $inst $dbu]
+  }
+  set cells {}
+  foreach inst $logic {
+    lappend cells {*}[centre $inst $dbu]
+  }
+  set faults {}
+  set overall 0.0
+  foreach {kind master count} $kinds {
+    if {![dict exists $points $kind]} {
+      lappend faults [list Inf "no $kind spare"]
+      continue
+    }
+    set kind_points [dict get $points $kind]
+    set worst -1.0
+    set worst_index 0
+    set index 0
+    foreach {x y} $cells {
+      set best 1e30
+      foreach {px py} $kind_points {
+        set distance [expr {($x - $px) * ($x - $px) + ($y - $py) * ($y - $py)}]
+        if {$distance < $best} {
+          set best $distance
+        }
+      }
+      if {$best > $worst} {
+        set worst $best
+        set worst_index $index
+      }
+      incr index
+    }
+    set worst [expr {sqrt($worst)}]
+    set overall [expr {max($overall, $worst)}]
+    set cell [string map {\\ ""} [[lindex $logic $worst_index] getName]]
+    note spares/reach/$level [format "%s worst %.1f um, at %s" $kind $worst $cell]
+    if {$worst > $radius} {
+      lappend faults [list $worst [format "%s %.1f um from %s" $kind $worst $cell]]
+    }
+  }
+  set faults [lmap fault [lsort -real -decreasing -index 0 $faults] {lindex $fault 1}]
+  verdict spares/reach/$level [expr {[llength $faults] == 0 && [llength $logic] > 0}] \
+    [format "worst %.1f um over %d kinds and %d cells, radius %.1f um (setting %.1f, specification %.1f)%s" \
+      $overall [expr {[llength $kinds] / 3}] [llength $logic] $radius [dict get $settings SPARE_RADIUS] \
+      [dict get $spare_radius_limits $level] [expr {[llength $faults] ? "; [faults_text $faults]" : ""}]]
+
+  # Check that every spare and tie cell stands on a row, inside the core, clear of macro halos and blockages
+  # The core is taken as the rows and the macros that cut them, as for the utilization.
+  set halo [expr {round([dict get $settings SPARE_HALO] * $dbu)}]
+  set keep_outs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keep_outs [list "halo of [string map {\\ ""} [$inst getName]]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set macros [llength $keep_outs]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_outs [list "blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rows [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set core [$block getCoreArea]
+  lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_lx core_ly core_ux core_uy
+  foreach keep_out [lrange $keep_outs 0 $macros-1] {
+    lassign $keep_out what kx0 ky0 kx1 ky1
+    set core_lx [expr {min($core_lx, $kx0 + $halo)}]
+    set core_ly [expr {min($core_ly, $ky0 + $halo)}]
+    set core_ux [expr {max($core_ux, $kx1 - $halo)}]
+    set core_uy [expr {max($core_uy, $ky1 - $halo)}]
+  }
+  set faults {}
+  set placed 0
+  foreach inst [concat [lmap spare $spares {lindex $spare 0}] [dict values $ties]] {
+    incr placed
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {$x0 < $core_lx || $y0 < $core_ly || $x1 > $core_ux || $y1 > $core_uy} {
+      lappend faults "[$inst getName] is outside the core"
+    }
+    set on_row 0
+    foreach row $rows {
+      lassign $row rx0 ry0 rx1 ry1
+      if {$x0 >= $rx0 && $y0 >= $ry0 && $x1 <= $rx1 && $y1 <= $ry1} {
+        set on_row 1
+        break
+      }
+    }
+    if {!$on_row} {
+      lappend faults "[$inst getName] is off the rows"
+    }
+    foreach keep_out $keep_outs {
+      lassign $keep_out what kx0 ky0 kx1 ky1
+      if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} {
+        lappend faults "[$inst getName] is in the $what"
+      }
+    }
+  }
+  set summary [format "%d spare and tie cells, %d macros grown by %.2f um, %d blockages" \
+    $placed $macros [expr {double($halo) / $dbu}] [expr {[llength $keep_outs] - $macros}]]
+  verdict spares/keep_out/$level [expr {[llength $faults] == 0 && $placed > 0}] [expr {[llength $faults] ?
+    "[faults_text $faults]; $summary" : "$summary, every cell on a row inside the core and clear of them"}]
+}
+
 proc check {} {
   global tech_lef cell_lefs macro_lefs slow_libs row_def row_settings row_floorplan_log tile_lef tile_lib
-  global top_def top_spef top_sdc start_utilization utilization_tolerance channel_limit slvt_limit
+  global top_def top_spef top_sdc top_settings row_chains top_chains start_utilization utilization_tolerance channel_limit slvt_limit
   global port_clock_limit tile_top_layer top_signal_layer power_layers tile_master interfaces outlines
 
   # Refuse missing inputs
@@ -304,6 +749,9 @@ proc check {} {
   set abstract_layers [lsort -unique -dictionary [regexp -all -inline {M\d+} [join [regexp -all -inline -line {^\s*LAYER\s+M\d+} $abstract]]]]
   verdict layers/cgra_row_abstract [expr {[llength $abstract_layers] > 0 && [highest $abstract_layers] <= $tile_top_layer}] \
     "the tile abstract has pins and blockages on [join $abstract_layers {, }]"
+
+  # Check the tile's spare groups
+  spares cgra_row $row_block $row_settings $row_chains
 
   # Read the top's final layout for the timer, with the tile's slow view
   read_lef $tech_lef
@@ -397,6 +845,9 @@ proc check {} {
   }
   verdict layers/cgra_top_power [expr {[llength $mesh_faults] == 0}] \
     "[join $mesh {; }][expr {[llength $mesh_faults] ? "; [join $mesh_faults {; }]" : ""}]"
+
+  # Check the spine's spare groups
+  spares cgra_top $block $top_settings $top_chains
 
   # Time the top at SS with its functional constraints and extracted parasitics
   set ::clock_tree_built 1

@@ -216,6 +216,44 @@ def move_gds_instance(args):
     stop(f"{args.cell} is not placed in {args.file}")
 
 
+# Delete every cell of one kind in one spare group from a DEF, with its net connections
+def drop_spares(args):
+    text = read(args.file)
+    low, high = def_section(text, "COMPONENTS")
+    section = text[low:high]
+    pattern = re.compile(rf"^\s*- ({re.escape(args.group)}_{re.escape(args.kind)}_\d+) \S+ [^;]*;\n", re.M)
+    names = pattern.findall(section)
+    if not names:
+        stop(f"no {args.kind} cell of {args.group} in {args.file}")
+    section = pattern.sub("", section)
+    count = int(re.match(r"COMPONENTS (\d+) ;", section).group(1))
+    section = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count - len(names)} ;", section, count=1)
+    text = text[:low] + section + text[high:]
+    pins = 0
+    for name in ("SPECIALNETS", "NETS"):
+        low, high = def_section(text, name)
+        section, found = re.subn(rf" ?\( (?:{'|'.join(re.escape(cell) for cell in names)}) \S+ \)", "", text[low:high])
+        text = text[:low] + section + text[high:]
+        pins += found
+    write(args.file, text)
+    print(f"damage: {len(names)} cells ({', '.join(names)}) and {pins} of their pins removed from {args.file}", flush=True)
+
+
+# Connect one pin of a spare cell to the net of the first scan input outside the spares
+def join_scan(args):
+    text = read(args.file)
+    low, high = def_section(text, "NETS")
+    prefix = re.match(r"\D+", args.cell).group(0)
+    for match in re.compile(r"\( (\S+) SI \)").finditer(text, low, high):
+        if not match.group(1).startswith(prefix):
+            break
+    else:
+        stop(f"no scan input outside the spares in {args.file}")
+    text = text[:match.end()] + f" ( {args.cell} {args.pin} )" + text[match.end():]
+    write(args.file, text)
+    print(f"damage: {args.cell} {args.pin} of {args.file} joined to the net of {match.group(1)} SI", flush=True)
+
+
 parser = argparse.ArgumentParser(description="Damages one built file for a planted fault.")
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("move-pin")
@@ -276,5 +314,15 @@ command.add_argument("file")
 command.add_argument("cell")
 command.add_argument("dx", type=float)
 command.set_defaults(run=move_gds_instance)
+command = commands.add_parser("drop-spares")
+command.add_argument("file")
+command.add_argument("group")
+command.add_argument("kind")
+command.set_defaults(run=drop_spares)
+command = commands.add_parser("join-scan")
+command.add_argument("file")
+command.add_argument("cell")
+command.add_argument("pin")
+command.set_defaults(run=join_scan)
 arguments = parser.parse_args()
 arguments.run(arguments)
