@@ -46,6 +46,8 @@ PIN_GROUPS = [
 ]
 
 TILE_CELLS = 0x33415A
+SPARE = 0xFFFFFF
+SPARE_NAME = re.compile(r"(spare_g\d+)_")
 MESH = 0x7A6A3E
 MACRO_COLOURS = {"fakeram_256x64": 0xFFB000, "fakeram7_128x64": 0xD66BFF}
 PHYSICAL_MASTERS = ("FILLER", "TAPCELL", "DECAP")
@@ -168,6 +170,27 @@ def assign_units(components, nets, units, blocks):
     return cells, unit_of
 
 
+# Take the spare groups out of the logic, group by group
+def spare_groups(cells):
+    logic = []
+    groups = defaultdict(list)
+    for component in cells:
+        found = SPARE_NAME.match(component[0])
+        if found:
+            groups[found.group(1)].append(component)
+        else:
+            logic.append(component)
+    ties = sum(1 for members in groups.values() for c in members if c[0].endswith("_tie"))
+    log(f"{len(groups)} spare groups of {sum(len(m) for m in groups.values()) - ties} cells and {ties} ties")
+    return logic, dict(sorted(groups.items()))
+
+
+def spare_entry(groups):
+    ties = sum(1 for members in groups.values() for c in members if c[0].endswith("_tie"))
+    spares = sum(len(members) for members in groups.values()) - ties
+    return ("spare cells", SPARE, f"{plural(len(groups), 'group')}, {spares:,} cells and {ties} ties", False)
+
+
 # Show chosen layers only, each with its own colour and pattern
 def add_layer(view, source, name, fill, frame=None, pattern=0, width=1):
     node = pya.LayerPropertiesNode()
@@ -261,6 +284,31 @@ class Picture:
             y += 16
         return y + 8
 
+    # Draw the spare cells over everything, with a ring round each group
+    # A ring keeps a group visible at the top's scale, where one spare is a pixel or two wide.
+    def spares(self, groups, sizes, numbered):
+        brush = pya.QBrush(qcolour(SPARE))
+        for group, members in groups.items():
+            boxes = [footprint(component, sizes) for component in members]
+            for box in boxes:
+                x0, y0 = self.point(box.left, box.top)
+                x1, y1 = self.point(box.right, box.bottom)
+                self.painter.fillRect(pya.QRectF(x0, y0, max(x1 - x0, 1.5), max(y1 - y0, 1.5)), brush)
+            bound = pya.DBox()
+            for box in boxes:
+                bound += box
+            x0, y0 = self.point(bound.left, bound.top)
+            x1, y1 = self.point(bound.right, bound.bottom)
+            self.painter.setPen(pen(SPARE, 1.5))
+            self.painter.setBrush(pya.QBrush(qcolour(SPARE), pya.Qt.NoBrush))
+            self.painter.drawRoundedRect(pya.QRectF(x0 - 6, y0 - 6, x1 - x0 + 12, y1 - y0 + 12), 5, 5)
+            if numbered:
+                shade = qcolour(BACKGROUND)
+                shade.setAlpha(200)
+                middle = (x0 + x1) / 2
+                self.painter.fillRect(pya.QRectF(middle - 11, y0 - 22, 22, 14), pya.QBrush(shade))
+                self.text(middle, y0 - 15, group[len("spare_g"):], colour=SPARE, size=11, bold=True, align="center")
+
     def save(self):
         self.painter.end()
         self.canvas.setText("Comment", comment)
@@ -326,6 +374,7 @@ def row_picture():
     sizes, blocks = read_sizes(os.environ["IMAGE_LEFS"].split())
     die, components, pins, nets, _ = read_def(os.environ["IMAGE_DEF"], True)
     cells, unit_of = assign_units(components, nets, TILE_UNITS, blocks)
+    cells, spares = spare_groups(cells)
 
     view, layout = open_view(os.environ["IMAGE_GDS"])
     tile = layout.top_cell()
@@ -345,6 +394,7 @@ def row_picture():
     area = outline.enlarged(1.0, 1.0)
     picture = Picture(view, area, scale, (150, 50, 30, 20), 330)
     picture.render()
+    picture.spares(spares, sizes, True)
 
     # Name the macros on their boxes
     for macro in macros:
@@ -380,10 +430,12 @@ def row_picture():
 
     # Explain the colours
     picture.text(picture.left, 24, f"cgra_row, routed, {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um", size=18, bold=True)
-    y = picture.legend("Cells by unit", unit_entries(cells, unit_of, TILE_UNITS, TILE_REST), picture.top + 10)
+    y = picture.legend("Cells by unit", unit_entries(cells, unit_of, TILE_UNITS, TILE_REST) + [spare_entry(spares)],
+                       picture.top + 10)
     y = picture.legend("Macros", [(m, MACRO_COLOURS[m], None, True) for m in MACRO_COLOURS], y)
     y = picture.legend("Pins", [(label, colour, plural(len(groups[label]), "pin"), False) for label, _, colour in PIN_GROUPS], y)
-    picture.notes(y, ["Cells that synthesis left unnamed take", "the unit that most of their nets reach.", "M6 is drawn faintly."])
+    picture.notes(y, ["Cells that synthesis left unnamed take", "the unit that most of their nets reach.",
+                      "Rings mark the spare groups by number.", "M6 is drawn faintly."])
     picture.save()
 
 
@@ -442,6 +494,7 @@ def assembly_picture():
     sizes, blocks = read_sizes(os.environ["IMAGE_LEFS"].split())
     die, components, pins, nets, stripes = read_def(os.environ["IMAGE_DEF"], True)
     cells, unit_of = assign_units(components, nets, SPINE_UNITS, blocks)
+    cells, spares = spare_groups(cells)
     tile_die, tile_components, _, _, _ = read_def(os.environ["IMAGE_TILE_DEF"], False)
     tile_cells = [c for c in tile_components if c[1] not in blocks and not c[1].startswith(PHYSICAL_MASTERS)]
     tiles = top_tiles(components, blocks)
@@ -474,16 +527,19 @@ def assembly_picture():
     picture = Picture(view, area, scale, (30, 100, 30, 60), 330)
     picture.render()
     label_top(picture, tiles, pins, die, sizes)
+    picture.spares(spares, sizes, False)
 
     # Explain the colours
     picture.text(picture.left, 24, f"cgra_top, routed and assembled, {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um", size=18, bold=True)
-    y = picture.legend("Spine cells by unit", unit_entries(cells, unit_of, SPINE_UNITS, SPINE_REST), picture.top + 10)
+    y = picture.legend("Spine cells by unit", unit_entries(cells, unit_of, SPINE_UNITS, SPINE_REST) + [spare_entry(spares)],
+                       picture.top + 10)
     y = picture.legend("Tiles", [("tile outline", 0xFFFFFF, f"{len(tiles)} copies of {tile.name}", True),
                                  ("tile cells", TILE_CELLS, f"{len(tile_cells):,} cells a tile", False)]
                        + [(m, MACRO_COLOURS[m], None, True) for m in MACRO_COLOURS], y)
     y = picture.legend("Power", [("power mesh", MESH, f"stripes on {', '.join(l for l in mesh_layers if stripes[l])}", False)], y)
     picture.notes(y, ["Cells that synthesis left unnamed take",
-                      "the unit that most of their nets reach.", "White ticks mark the top's pins."])
+                      "the unit that most of their nets reach.", "Rings mark the spine's spare groups.",
+                      "White ticks mark the top's pins."])
     picture.save()
 
 
