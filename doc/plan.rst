@@ -934,6 +934,55 @@ to the placer. The north end cannot hold the whole L1 port beside the
 permute unit there, and the load fan-out and the read-back tree serve all
 eight tiles. runs/top_regions.rst gives the runs that showed this.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a fault found after
+tape-out can be fixed by a change to the metal layers alone. A group holds
+16 spares and a tie cell (TIELOx1). The spares are one each of NAND2, NOR2,
+AOI21, OAI21, AO32, OA22, XOR2, AO22, INVx4 and BUFx4f, two AND2 and two
+scan flops (SDFHx1). The tile adds AO21 and XNOR2, and the spine OAI22 and
+AND3. With the group's inverter on its select the AO22 makes a multiplexer,
+and each flop has an AND2 for a synchronous reset, the way the registers of
+both levels take theirs.
+
+The tile's spares are SLVT, because its worst setup paths run mostly through
+SLVT and LVT cells and a fix must not be slower than the gates it bypasses.
+The spine's spares are LVT. Its worst setup paths are RVT port paths, so a
+fix there needs a gate faster than the ones it bypasses, and LVT gives that
+for less leakage than SLVT.
+
+The places come from each level's own global placement, by clustering its
+placed logic cells. Covering groups come first, and their centres are moved
+until every logic cell lies within 20 um of one in the tile and within
+30 um at the spine. The flow aims at 17 and 24 um, which leaves room for
+legalization. Further groups then go among the dense control logic, at the
+middles of the cells whose nets reach it. In the tile these are the context
+decode, the load unit and the bank address generators, and at the spine the
+AXI4-Lite slave with its registers and bridge, the sequencer and the stream
+ports. The settings ask for 13 covering and 4 control groups in the tile
+and for 10 of each at the spine. Every centre is kept clear of the macro
+halos, the tile halos at the spine and the placement blockages, and each
+group is built as a stack of four rows about its centre.
+
+In the flow build of commit 31cd729 the tile has 17 groups with 272 spares,
+1.00% of its 27,307 placed standard cells, and the spine 20 groups with 320
+spares, 1.03% of its 31,203. The integration notes, section Spare cells,
+list every group with its place.
+
+The spares are inserted after global placement and scan stitching and
+before the clock tree, so detailed placement legalizes them with the logic.
+Every input of a group, the flops' clock, data, scan input and scan enable
+included, is tied low through the group's own tie cell, and every output is
+left open. The spares are on no scan chain and never on the clock tree. The
+gates and the ties are dont_touch, which keeps repair off them. The flops
+are left free, because a held flop stops the tree builder.
+
+The tile's starting utilization stays 53% of the synthesized netlist, which
+holds no spares. In the flow build of commit 31cd729 the spares and their
+ties take 40.65 um2, 0.4% of the tile's 9,704 um2 core, out of the room that
+placement leaves.
+
 RTL freeze
 ----------
 
