@@ -665,6 +665,52 @@ The pin order is also committed as doc/pin_order.rst and doc/pin_order.csv.
 Run ``make pin-order`` after the top's pins move, and commit the new files
 with the layout that moved them.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fault found after
+tape-out can be fixed in the metal layers alone. Group NN of a level is
+made of the spares ``spare_gNN_<kind>_<k>`` and the tie cell
+``spare_gNN_tie``, which drives the net ``spare_gNN_tie_lo``. Every input of
+the group's spares is on that net, the flops' ``CLK``, ``D``, ``SI`` and
+``SE`` included, and every output is open. The spares are on no scan chain
+and not on the clock tree. doc/plan.rst, section Spare cells, gives the
+reasons for their kinds and places. The tables below give the groups of the
+flow build of commit 31cd729.
+
+.. include:: spares.rst
+
+Using the spares in a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix leaves every cell where it stands and changes only wires
+and vias. For each gate that the fix needs, pick the nearest group that
+still holds a spare of that kind, from the table of its level. Cut the
+spare's inputs from the group's tie net, and wire its inputs and its output
+to the logic in the metal layers only. The inputs that the fix does not use
+stay on the tie net.
+
+A 2:1 multiplexer is the group's ``mux2`` (AO22) with the group's ``inv`` on
+the select. The select drives ``A1``, its inverse drives ``B1``, and the two
+data inputs go to ``A2`` and ``B2``, so the output follows ``A2`` while the
+select is 1 and ``B2`` while it is 0.
+
+A register with a synchronous reset is a ``flop`` (SDFH) with an ``and2`` on
+its ``D``, which takes the data and the active-low reset. In reset the
+register clears to 0 at the next clock edge, and ``QN`` reads 1. ``SE`` and
+``SI`` stay on the tie net. The flop then always takes its data input and
+stays off every scan chain. Its only output is ``QN``, and the gate that
+reads it must take the inversion into account. Its ``CLK`` is cut from the
+tie net and joined to a net of the tree's leaves in the register's clock
+domain, near the group. That is a metal-only change to the tree's load.
+Check the skew and the slew of that leaf again. The new register is not
+scanned, and the scan test does not cover its faults.
+
+A fix inside the tile changes the hardened tile, and so all eight copies of
+it in the top. Its abstract, timing views and GDS are built and handed off
+again, and the top is assembled and timed flat with them. A fix at the spine
+changes only the layout of ``cgra_top``.
+
 Open items
 ----------
 
