@@ -291,9 +291,14 @@ def main():
 
     # Check the scan flops
     flops = [inst for inst in cells if re.match(r"(S?DF|ASYNC_DFF)", inst.getMaster().getName())]
+    # Spare flops stay off the chains by design, and the targets check holds them there
+    spare_prefix = settings.get("SPARE_PREFIX", "")
+    spares = [inst for inst in flops if spare_prefix and inst.getName().startswith(spare_prefix)]
+    flops = [inst for inst in flops if inst not in spares]
     scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
-    report("scan/flops", bool(scan) and not plain, f"{len(scan)} scan flops, {len(plain)} flops without scan" + (f" ({', '.join(plain[:3])})" if plain else ""))
+    report("scan/flops", bool(scan) and not plain, f"{len(scan)} scan flops, {len(plain)} flops without scan" + (f" ({', '.join(plain[:3])})" if plain else "")
+           + f", {len(spares)} spare flops left out")
 
     # Trace stitched chains through buffers and inverters
     def hop(net):

@@ -46,7 +46,7 @@ set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 # and a fix on them must not be slower than the gates it bypasses. Each flop has an AND2 for
 # its synchronous reset, the way the tile's registers take theirs.
 set SPARE_PREFIX spare_g
-set SPARE_GROUPS 13
+set SPARE_GROUPS 14
 set SPARE_CONTROL_GROUPS 4
 set SPARE_KINDS {
   nand2 NAND2x1_ASAP7_75t_SL 1

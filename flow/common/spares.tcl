@@ -67,6 +67,34 @@ foreach inst [$block getInsts] {
 set cell_count [llength $points]
 puts "spares: $cell_count logic cells, [dict size $near_control] of them beside control units"
 
+# Add the die's pins and the macros' pins, where repair will put port and hold buffers
+set pin_points {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    lappend pin_points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] 1.0]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend pin_points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] 1.0]
+    }
+  }
+}
+puts "spares: [llength $pin_points] die and macro pins where buffers will stand"
+set points [concat $points $pin_points]
+
 # Settle the centres on one cell of each small bin, which keeps the edges of the logic exactly
 set sample {}
 set bins {}
@@ -257,7 +285,7 @@ proc clear_of {x y keep_outs core_box margin} {
   return [list $x $y]
 }
 
-# Order the groups south to north, then west to east, for stable names
+# Order the groups west to east, then south to north, for stable names
 set placed {}
 foreach centre $centres {
   lassign $centre x y
