@@ -101,6 +101,27 @@ says = "FAIL  layers/cgra_row"
 needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
 
 [[fault]]
+name = "targets_spare_kind_dropped"
+build = "python3 tests/faults/damage.py drop-spares build/cgra_row/final.def spare_g00 xor2"
+command = "make --no-print-directory check-targets"
+says = "FAIL  spares/kinds/cgra_row"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
+name = "targets_spare_reach"
+build = "python3 tests/faults/damage.py drop-spares build/cgra_row/final.def spare_g00 xor2"
+command = "make --no-print-directory check-targets"
+says = "FAIL  spares/reach/cgra_row"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
+name = "targets_spare_on_chain"
+build = "python3 tests/faults/damage.py join-scan build/cgra_row/final.def spare_g00_flop_0 QN"
+command = "make --no-print-directory check-targets"
+says = "FAIL  spares/chain/cgra_row"
+needs = ["build/cgra_row/final.def", "build/cgra_row/reports/3_2_stitch.chains.rpt", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
 name = "abstract_pin_moved"
 build = "python3 tests/faults/damage.py move-lef-pin build/cgra_row/views/cgra_row.lef 'link_in_ctx_addr[0]' 0.144"
 command = "make --no-print-directory check-abstract"

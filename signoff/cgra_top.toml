@@ -195,6 +195,13 @@ says = "FAIL  outline/cgra_top"
 needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
 
 [[fault]]
+name = "targets_spare_kind_dropped_top"
+build = "python3 tests/faults/damage.py drop-spares build/cgra_top/final.def spare_g10 xor2"
+command = "make --no-print-directory check-targets"
+says = "FAIL  spares/reach/cgra_top"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
 name = "assembly_tile_moved"
 build = "python3 tests/faults/damage.py move-gds-instance build/cgra_top/final.gds cgra_row 1.0"
 command = "make --no-print-directory check-assembly"
