@@ -211,7 +211,7 @@ SIGNOFF_COMMAND ?= signoff
 RELEASE ?=
 SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 SIGNOFF_LOG := $(HANDOFF)/signoff
-SIGNOFF_BUILD := gds-row tile-views gds-top flat-top pictures cases
+SIGNOFF_BUILD := gds-row tile-views gds-top pin-places flat-top pictures cases
 SIGNOFF_LEVELS := cgra_row cgra_top
 SIGNOFF_CHECKS := scan-row scan-top reset arming flat floorplan targets
 .PHONY: signoff

@@ -116,7 +116,7 @@ synth = "build/cgra_top/synth/netlist.v"
 def = "build/cgra_top/final.def"
 gds = "build/cgra_top/final.gds"
 
-# Committed files that the build writes again: bump feed points, bench cases, pictures and pin orders
+# Committed files that the build writes again: bump feed points, bench cases, pictures, pin places and pin orders
 [[rebuilt]]
 committed = "flow/cgra_top/power_sources.toml"
 built = "build/cgra_top/power_sources.toml"
@@ -132,6 +132,10 @@ built = "build/pictures/cgra_top_assembly.png"
 [[rebuilt]]
 committed = "doc/images/cgra_top_place.png"
 built = "build/pictures/cgra_top_place.png"
+
+[[rebuilt]]
+committed = "flow/cgra_top/pin_places.tcl"
+built = "build/cgra_top/pin_places.tcl"
 
 [[rebuilt]]
 committed = "doc/pin_order.rst"

@@ -13,37 +13,23 @@ set spine_lx [expr {[[[dict get $tiles [lindex $WEST_ROWS 0]] getBBox] xMax] / d
 set spine_ux [expr {[[[dict get $tiles [lindex $EAST_ROWS 0]] getBBox] xMin] / double($dbu)}]
 puts [format "pins: spine from x=%.3f to %.3f um" $spine_lx $spine_ux]
 
-# Expand bus slices such as scan_in[7:0] into ports
-proc ports_of {patterns} {
-  set ports {}
-  foreach pattern $patterns {
-    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> base high low]} {
-      for {set bit $low} {$bit <= $high} {incr bit} {
-        lappend ports [get_ports "$base\[$bit\]"]
-      }
-    } else {
-      lappend ports [get_ports $pattern]
-    }
+# Put every pin where release 1.1 placed it, box for box
+# The pins were placed once by the pin placer within the spine's span, and that placer
+# follows the netlist, so a new synthesis would move them. The hand-off froze them.
+proc frozen_pin {name layer x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: no port $name for its frozen place"
   }
-  return [concat {*}$ports]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus PLACED
 }
-
-# Put the streams, clocks and resets on the spine, south and north
-set spine_span [format "%.3f-%.3f" $spine_lx $spine_ux]
-set_io_pin_constraint -pin_names [ports_of $SOUTH_PINS] -region bottom:$spine_span
-set_io_pin_constraint -pin_names [ports_of $NORTH_PINS] -region top:$spine_span
-
-# Put each tile pair's scan ports beside the spine, over the tiles that they serve
-set west_reach [format "%.3f-%.3f" [expr {$spine_lx - $SCAN_PIN_REACH}] $spine_lx]
-set east_reach [format "%.3f-%.3f" $spine_ux [expr {$spine_ux + $SCAN_PIN_REACH}]]
-set_io_pin_constraint -pin_names [ports_of $SOUTH_WEST_PINS] -region bottom:$west_reach
-set_io_pin_constraint -pin_names [ports_of $SOUTH_EAST_PINS] -region bottom:$east_reach
-set_io_pin_constraint -pin_names [ports_of $NORTH_WEST_PINS] -region top:$west_reach
-set_io_pin_constraint -pin_names [ports_of $NORTH_EAST_PINS] -region top:$east_reach
-
-# Place the pins and check that none is left out
-place_pins -hor_layers $PIN_LAYERS_HORIZONTAL -ver_layers $PIN_LAYERS_VERTICAL \
-  -corner_avoidance $PIN_CORNER_AVOIDANCE -write_pin_placement $::env(REPORTS_DIR)/2_3_pins.tcl
+source $PIN_PLACES
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -43,17 +43,10 @@ set SCAN_OUT_PORT scan_out
 set SCAN_STRIP_HEIGHT 2.7
 set SCAN_OUT_BUFFER BUFx4_ASAP7_75t_R
 
-# Pins
-set PIN_LAYERS_HORIZONTAL {M4 M6}
-set PIN_LAYERS_VERTICAL {M5 M7}
-set PIN_CORNER_AVOIDANCE 2.16
-set SCAN_PIN_REACH 4.0
-set SOUTH_PINS {dfe_in_* dfe_out_* clk rst_n scan_en test_mode scan_in[37:32] scan_out[37:32]}
-set NORTH_PINS {l1_in_* l1_out_* axil_* irq axi_aclk axi_aresetn scan_in[44:38] scan_out[44:38]}
-set SOUTH_WEST_PINS {scan_in[7:0] scan_out[7:0]}
-set SOUTH_EAST_PINS {scan_in[31:24] scan_out[31:24]}
-set NORTH_WEST_PINS {scan_in[15:8] scan_out[15:8]}
-set NORTH_EAST_PINS {scan_in[23:16] scan_out[23:16]}
+# Pins, at release 1.1's places
+# Streams, clocks, resets and the spine's scan ports lie on the spine's span at the south
+# and north edges, and each tile pair's scan ports beside the spine over its tiles.
+set PIN_PLACES flow/cgra_top/pin_places.tcl
 
 # Power grid
 set RAIL_WIDTH 0.018
@@ -103,7 +96,9 @@ set CTS_BUFFERS {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set CTS_MAX_SKEW 30.0
 set AXI_CLOCK_PORT axi_aclk
 set AXI_DELAY_BUFFER BUFx4_ASAP7_75t_R
-set AXI_DELAY_STEP 20.0
+# One delay buffer at the AXI root moves the bridge by about 32.7 ps at SS, so the balance
+# stops within half of that and fails only beyond one whole step.
+set AXI_DELAY_STEP 32.0
 set AXI_DELAY_LIMIT 40
 set BRIDGE_REGISTERS u_bridge.*
 set TILE_DELAY_BUFFER BUFx2_ASAP7_75t_R

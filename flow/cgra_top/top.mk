@@ -79,9 +79,9 @@ $(TOP)/2_2_scan.stamp: FORCE $(TOP)/2_1_floorplan.odb
 $(TOP)/2_2_scan.odb: $(TOP)/2_2_scan.stamp
 	$(call layout_stage,$(TOP_ENV),$(FLOW_COMMON)/scan_swap.tcl,$(TOP)/logs/2_2_scan.log)
 
-# Pins
+# Pins, at their frozen places
 $(TOP)/2_3_pins.stamp: FORCE $(TOP)/2_2_scan.odb
-	$(call stamp,$(TOP)/2_2_scan.odb flow/cgra_top/pins.tcl $(TOP_TIMING_FILES) $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+	$(call stamp,$(TOP)/2_2_scan.odb flow/cgra_top/pins.tcl flow/cgra_top/pin_places.tcl $(TOP_TIMING_FILES) $(TOP_LAYOUT_FILES),$(PNR_VERSION))
 $(TOP)/2_3_pins.odb: $(TOP)/2_3_pins.stamp
 	@mkdir -p $(TOP)/reports
 	$(call layout_stage,$(TOP_ENV),flow/cgra_top/pins.tcl,$(TOP)/logs/2_3_pins.log)
@@ -247,3 +247,9 @@ $(TOP_SCAN)/chains.rpt: $(ROW)/reports/3_2_stitch.chains.rpt $(TOP)/reports/3_2_
 $(TOP_SCAN)/scan.pass: $(TOP_SCAN_SOURCES) $(TOP_SCAN)/chains.rpt
 	$(call scan_shift,$(TOP_SCAN),cgra_top_scan_tb,$(TOP_SCAN_SOURCES),$(TOP_SCAN)/chains.rpt)
 	@touch $@
+
+# Pin places of the final top, which the top's sign-off holds to the frozen ones that the pin stage reads
+.PHONY: pin-places
+pin-places: $(TOP)/pin_places.tcl
+$(TOP)/pin_places.tcl: $(TOP)/final.def scripts/pin_places.py
+	@python3 scripts/pin_places.py --def $< --out $@ --source "the top's final DEF, whose pins release 1.1 placed"
