@@ -157,3 +157,19 @@ Open and unchecked
   among release 1.0's survivors, and none has a trace argument of its own.
 * The reuse guard of step 2 is a random-pattern test, not a proof. The
   sign-off command's equivalence check is what confirms the copied cones.
+
+The change in the RTL (release 2.0)
+-----------------------------------
+
+Release 2.0 lays both levels out again from RTL, so the change that this
+ECO patched in is now part of the sources. ``rtl/axil_slave.sv`` carries
+the one compare of eco/rtl.patch, and ``tb/cgra_tb.sv`` with
+``tb/cgra_tb_address_errors.svh`` is the patched bench, which the lock now
+holds. This is the one change to the RTL since its freeze. It is made
+because the chip's other AXI4-Lite slaves answer such a write with SLVERR
+(doc/interface.rst, Error responses), a software driver written for them
+expects that answer here too, and an ECO on every later layout would carry
+the same patch again. The patches, the patched copies and the ECO level
+with its sign-off configuration are no longer in the tree at release 2.0.
+Commit 67bc1ec holds them as they were signed off, and the ECO's stages
+stay, under flow/eco, for a later change.
