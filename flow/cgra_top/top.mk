@@ -145,14 +145,14 @@ $(TOP)/3_3_spares.odb: $(TOP)/3_3_spares.stamp
 	@grep "^spares:" $(TOP)/logs/3_3_spares.log | tail -1
 
 # Port buffers, electrical repair and legal placement
-$(TOP)/3_4_detail.stamp: FORCE $(TOP)/3_3_spares.odb $(TOP_FLOW_SDC)
+$(TOP)/3_4_detail.stamp: FORCE $(TOP)/3_3_spares.odb $(TOP_FLOW_SDC) $(TILE_VIEWS)/cgra_row_FF.lib
 	$(call stamp,$(TOP)/3_3_spares.odb $(FLOW_COMMON)/detail_place.tcl $(TOP_ROUTE_FILES),$(PNR_VERSION))
 $(TOP)/3_4_detail.odb: $(TOP)/3_4_detail.stamp
 	$(call layout_stage,$(TOP_ROUTE_ENV),$(FLOW_COMMON)/detail_place.tcl,$(TOP)/logs/3_4_detail.log)
 	@cat $(TOP)/reports/3_4_detail.summary.rpt
 
 # Clock trees, the AXI tree matched at the bridge, and repair behind them
-$(TOP)/4_cts.stamp: FORCE $(TOP)/3_4_detail.odb $(TOP_FLOW_SDC)
+$(TOP)/4_cts.stamp: FORCE $(TOP)/3_4_detail.odb $(TOP_FLOW_SDC) $(TILE_VIEWS)/cgra_row_FF.lib
 	$(call stamp,$(TOP)/3_4_detail.odb flow/cgra_top/cts.tcl flow/cgra_top/clock_report.tcl $(TOP_ROUTE_FILES) $(TILE_INSERTION),$(PNR_VERSION))
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	$(call layout_stage,$(TOP_ROUTE_ENV) TILE_INSERTION=$(TILE_INSERTION),flow/cgra_top/cts.tcl,$(TOP)/logs/4_cts.log)
@@ -160,7 +160,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	@cat $(TOP)/reports/4_cts.summary.rpt $(TOP)/reports/4_cts.clocks.rpt
 
 # Global route, judged before detailed routing
-$(TOP)/5_1_grt.stamp: FORCE $(TOP)/4_cts.odb $(TOP_FLOW_SDC)
+$(TOP)/5_1_grt.stamp: FORCE $(TOP)/4_cts.odb $(TOP_FLOW_SDC) $(TILE_VIEWS)/cgra_row_FF.lib
 	$(call stamp,$(TOP)/4_cts.odb $(FLOW_COMMON)/global_route.tcl $(TOP_ROUTE_FILES),$(PNR_VERSION))
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	$(call layout_stage,$(TOP_ROUTE_ENV),$(FLOW_COMMON)/global_route.tcl,$(TOP)/logs/5_1_grt.log)
@@ -180,14 +180,14 @@ $(TOP)/5_3_fill.odb: $(TOP)/5_3_fill.stamp
 	$(call layout_stage,$(TOP_ENV),$(FLOW_COMMON)/fill.tcl,$(TOP)/logs/5_3_fill.log)
 
 # Timing ECO on the routed layout, which copies it through when nothing fails
-$(TOP)/6_1_eco.stamp: FORCE $(TOP)/5_3_fill.odb $(TOP_FLOW_SDC)
+$(TOP)/6_1_eco.stamp: FORCE $(TOP)/5_3_fill.odb $(TOP_FLOW_SDC) $(TILE_VIEWS)/cgra_row_FF.lib
 	$(call stamp,$(TOP)/5_3_fill.odb $(FLOW_COMMON)/eco.tcl $(TOP_ROUTE_FILES),$(PNR_VERSION))
 $(TOP)/6_1_eco.odb: $(TOP)/6_1_eco.stamp
 	$(call layout_stage,$(TOP_ROUTE_ENV),$(FLOW_COMMON)/eco.tcl,$(TOP)/logs/6_1_eco.log)
 	@grep "^eco:" $(TOP)/logs/6_1_eco.log
 
 # Final database, DEF, netlist and parasitics
-$(TOP)/6_final.stamp: FORCE $(TOP)/6_1_eco.odb $(TOP_FLOW_SDC)
+$(TOP)/6_final.stamp: FORCE $(TOP)/6_1_eco.odb $(TOP_FLOW_SDC) $(TILE_VIEWS)/cgra_row_FF.lib
 	$(call stamp,$(TOP)/6_1_eco.odb $(FLOW_COMMON)/final.tcl $(TOP_ROUTE_FILES),$(PNR_VERSION))
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
 	$(call layout_stage,$(TOP_ROUTE_ENV),$(FLOW_COMMON)/final.tcl,$(TOP)/logs/6_final.log)
