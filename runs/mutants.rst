@@ -207,3 +207,209 @@ traces of mutant 8 in ``test=backpressure`` and of mutant 98 in
 Coverage did not drop: ``--only coverage`` gives 100% of lines and branches
 at the tile (build/mut/row_cov), and 100% of lines and 99.57% of branches
 at the top (build/mut/top_cov), against 99.56% before.
+
+Release 2.0
+-----------
+
+Release 2.0 is the RTL at the head of main, commit 8dcb2c9, which carries
+release 1.1's change to the AXI4-Lite slave. The tile's RTL is the same as
+in release 1.0.
+
+.. list-table:: Draws of release 2.0
+   :header-rows: 1
+
+   * - level
+     - draw
+     - caught
+     - replaced
+     - survivors
+     - folder
+   * - ``cgra_row``
+     - all
+     - 30 of 30
+     - none
+     - none
+     - build/mut20/row
+   * - ``cgra_row``
+     - control
+     - 20 of 20
+     - 94 proved equivalent
+     - none
+     - build/mut20/row
+   * - ``cgra_top``
+     - all
+     - 30 of 30
+     - 27 proved equivalent, 6, 26 and 29 set aside
+     - none
+     - build/mut20/top
+   * - ``cgra_top``
+     - control
+     - 17 of 20
+     - none
+     - 91, 100, 109
+     - build/mut20/top
+
+The runs were ``signoff run signoff/cgra_top.toml --only mutants -j 4 --out
+build/mut20/top``, which took 726 s, and the same with signoff/cgra_row.toml
+into build/mut20/row, which took 163 s. Both pass their bars, the top with
+100% and 85% and the tile with 100% in both draws.
+
+The sign-off command set mutants 6, 26 and 29 of the top's draw aside by its
+rule for memories, clock gates and scan, without a proof, and drew others in
+their place. Mutant 26 is release 1.0's mutant 26, the input FIFO count with
+an empty pop. Its argument above still holds, since dfe_stream_in.sv,
+sync_fifo.sv and context_sequencer.sv have not changed.
+
+The three survivors of the control draw are those of release 1.1's draw,
+under the same numbers. No input was found that shows any of them, and each
+rests on the argument below, which is evidence from the RTL and from port
+traces, not a proof. Mutant 100 needs only the clock relation of the
+specification. Mutant 91 holds only for programs that keep schedule rule 3,
+and mutant 109 only for resets that are held for their minimum time. For
+inputs that break those rules the two arguments are incomplete, and for
+mutant 109 a port trace shows the difference.
+
+In the arguments, a core reset has ``core_rst_n`` low before the ``clk``
+edges R1 to Rk (cgra_top.sv line 85). Then ``row_rst_n`` is low before R2 to
+Rk+1 (line 86) and each tile's ``tile_rst_n`` before R3 to Rk+2 (cgra_row.sv
+line 41). If ``rst_n`` is low at n rising edges, k is n + 2, because the
+synchronizer releases two edges after ``rst_n`` rises (reset_sync.sv lines 13
+to 21). A reset held for the specification's four cycles gives k of at least
+6 (Crosstrees-CGRA specification, Clocks and resets).
+
+Mutant 91, reset value of a bank's read flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In row 0's bank 0, ``read_done`` resets to 1 instead of 0 (cgra_row.sv line
+271). Its only reader is the clock gate ``u_word_gate`` (lines 277 to 282),
+so the mutant's one effect is that ``bank_word[0]`` also loads the macro's
+``read_data`` at R4 to Rk+3 (lines 284 to 286).
+
+The bank's ``memory_enable`` is cleared at R3 (line 217), so the macro can
+read at R3 but not at R4 to Rk+3, and a write or an idle edge leaves its
+read data as it was (sim/fakeram_256x64.sv lines 35 to 43). The extra loads
+therefore all take the word that the macro holds after R3. Without the
+mutant, ``bank_word[0]`` keeps its value from after R3, which is the same
+word unless the macro read at R3 itself, because a read at an edge E before
+R3 is loaded at E+1 in both designs. So the designs differ only after a core
+reset that catches a bank 0 read at R3, and only in ``bank_word[0]``, until
+the next read at an edge with ``tile_rst_n`` high. Both then load the same
+word, and all other state is equal in every cycle.
+
+Two things read ``bank_word[0]``. The read-back loads it into ``rb_data`` at
+an edge X at which ``read_valid[3]`` is 1 and the target is bank 0 (row_load.sv
+lines 115 to 121 and 162 to 169). Then ``request_valid`` rose after X-4, the
+macro read at X-2 with ``read_valid[2]`` and so ``tile_rst_n`` high, and
+``bank_word[0]`` loaded that word at X-1 in both designs. The L1 port refuses
+a read-back of a bank that a program owns (l1_port.sv lines 138 and 139), so
+no array write takes the read's place.
+
+The elements load an operand only at an edge at which the row's
+``link_valid`` is 1 (pe.sv lines 89 to 128), and an operand from bank 0
+only when the step's source field selects it (row_switchbox.sv lines 30 to
+46). Schedule rule 3 lets a step take a bank source only from a bank that
+the same step reads (Crosstrees-CGRA specification, Schedule rules). Such a
+step with context at edge c reads at c+6, loads ``bank_word[0]`` at c+7 and
+its operand at c+8. ``link_valid`` after c+7 is the sequencer's ``row_valid``
+after c+6, which is 0 after R1 to Rk+7, since ``lead_valid`` is cleared with
+it and needs seven edges after an issue (context_sequencer.sv lines 240 to
+253). So c+6 is never a reset edge of the tile, and both designs load the
+word of the step's own read.
+
+A program that breaks rule 3, and whose first step after such a reset takes
+bank 0 of row 0 without reading it, would get the older word in one design
+and the newer one in the other. The argument is incomplete for such
+programs, which the reference model rejects, and no run tried one. Release
+1.0's mutant 92 rests on the same rule.
+
+Mutant 100, bridge request load enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge's ``request_write``, ``request_addr`` and ``request_wdata`` load
+at every ``axi_aclk`` edge instead of only at a start (axi_core_bridge.sv
+line 86). This is release 1.0's mutant 101 under a new number, and its
+argument still holds with release 1.1's slave. Cycle by cycle it runs as
+follows.
+
+The only reader of the three registers is the core side's copy into
+``access_write``, ``access_addr`` and ``access_wdata`` at a ``clk`` edge t
+before which ``request_seen`` and ``request_was_low`` are 1 and
+``in_access`` and ``acknowledge`` are 0 (lines 144 to 150). The core
+registers read those copies only in the cycle after ``access_valid`` rises
+(csr.sv lines 63, 71, 75 to 81, 102, 142 and 143), and ``access_valid``
+rises only at such an edge (axi_core_bridge.sv lines 132 to 136).
+
+At such an edge t, ``request`` was 1 after the last ``axi_aclk`` edge A
+before t-1 (line 111). ``request`` and ``waiting`` rise together at a start
+and fall together at done or an AXI reset (lines 67 to 83), so a start at
+an edge S no later than A set ``waiting``, and it stayed 1 through A. The
+slave enters ``WAIT_CORE`` at S and leaves it only at the edge after done
+(axil_slave.sv lines 179 to 190), so it is in ``EXECUTE`` before S and in
+``WAIT_CORE`` before every later ``axi_aclk`` edge up to the one after A.
+The slave loads its access registers only at an edge before which it is in
+``WAIT_REQUEST`` (lines 200 to 212), so ``bridge_write``, ``bridge_addr``
+and ``bridge_wdata`` (lines 150 to 152) keep their values from S up to the
+edge after A. Every second ``clk`` edge is an ``axi_aclk`` edge
+(Crosstrees-CGRA specification, Clocks and resets), so the last ``axi_aclk``
+edge before t is A or the one after it. The mutant's registers therefore
+hold at t the values that the unmutated ones loaded at S, and the core
+copies the same request.
+
+A start also needs a core-domain address that the slave does not refuse
+itself, so release 1.1's refusals of writes to the read-only registers,
+which finish in ``EXECUTE`` (axil_slave.sv lines 123 to 125), raise no
+request.
+
+Mutant 109, link valid reset of permute unit 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset no longer clears ``link_valid`` in permute unit 0
+(lane_permute.sv line 53), so at R1 to Rk it loads ``in_valid``, which is
+row 0's ``result_valid`` (row_context.sv line 254). The argument is the same
+for ``link_ctx_valid`` beside it, which takes row 0's
+``link_out_ctx_valid`` (lines 214 to 220). The unit reads the two flops only
+into ``out_valid`` and ``out_ctx_valid`` (lane_permute.sv lines 170 to 178),
+which are cleared at R1 to Rk, so only the value loaded at Rk is ever read.
+
+At Rk the mutant loads row 0's values from after Rk-1. Row 0's tile reset
+clears ``data_stage_valid`` (row_context.sv lines 228 to 234) and
+``link_out_ctx_valid`` at R3 and at each later edge up to Rk+2. For k of 4
+or more both are therefore 0 after Rk-1, which is the value that the reset
+gives. Before R1 and from Rk on, both designs hold the same state.
+
+For k of 2 or 3 the mutant passes row 0's last results to row 1 after the
+reset, and a port trace shows it. That needs ``rst_n`` low at no rising edge
+or at one, which the specification does not allow, so the argument is
+incomplete for such resets. Every core reset of the bench holds ``rst_n``
+low for at least four cycles.
+
+Port traces of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To back the three arguments, the top's bench was built once more in
+build/mut20/trace with a trace that writes every output port of
+``cgra_top`` at every falling ``clk`` edge. The trace is not part of the
+bench. All 12 runs were played with no mutant and with each of mutants 91,
+100 and 109. Every trace of a mutant is equal to the one without, valid or
+not, at every falling edge (1,678 to 44,420 edges a run, 136,002 in all).
+As a check of the method, the trace of mutant 8 in ``test=backpressure``
+differs from the unmutated one at falling edge 4,304, and that of mutant
+97, the status pipeline kept through a core reset, in ``test=reset_core`` at
+8,772.
+
+To look for an input that shows a survivor, the five runs ``reset_core``,
+``reset_axi``, ``program_races``, ``backpressure`` and ``registers`` were
+also played with seeds 2, 3 and 4, each with and without ``+gaps``. Each of
+these 30 runs passes, differs from its seed 1 trace, and gives equal traces
+with and without each of the three mutants. No seed or plusarg of the 12
+runs can shorten a core reset or break a schedule rule, since the cases are
+fixed, so no run change is proposed.
+
+A copy of the bench in build/mut20/trace/short pulls ``rst_n`` low in the
+middle of ``test=cmac16`` across 0, 1, 2 or 4 rising edges. Mutant 109's
+trace differs from the unmutated one at falling edges 861 and 862 for 0 and
+1 edges, and is equal for 2 and 4 edges, as its argument predicts. Mutant
+91's trace is equal in all four. The unmutated design fails these runs too,
+since the reset abandons the program, and only the comparison counts. You
+can repeat any of the runs with build/mut20/trace/play.sh and the mutant's
+number.
