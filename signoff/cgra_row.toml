@@ -109,7 +109,7 @@ needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top
 
 [[fault]]
 name = "targets_spare_reach"
-build = "python3 tests/faults/damage.py drop-spares build/cgra_row/final.def spare_g00 xor2"
+build = "python3 tests/faults/damage.py drop-spares build/cgra_row/final.def 'spare_g0[0-9]' xor2"
 command = "make --no-print-directory check-targets"
 says = "FAIL  spares/reach/cgra_row"
 needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]

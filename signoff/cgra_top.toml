@@ -199,8 +199,8 @@ says = "FAIL  outline/cgra_top"
 needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
 
 [[fault]]
-name = "targets_spare_kind_dropped_top"
-build = "python3 tests/faults/damage.py drop-spares build/cgra_top/final.def spare_g10 xor2"
+name = "targets_spare_reach_top"
+build = "python3 tests/faults/damage.py drop-spares build/cgra_top/final.def 'spare_g1[0-4]' xor2"
 command = "make --no-print-directory check-targets"
 says = "FAIL  spares/reach/cgra_top"
 needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]

@@ -221,7 +221,7 @@ def drop_spares(args):
     text = read(args.file)
     low, high = def_section(text, "COMPONENTS")
     section = text[low:high]
-    pattern = re.compile(rf"^\s*- ({re.escape(args.group)}_{re.escape(args.kind)}_\d+) \S+ [^;]*;\n", re.M)
+    pattern = re.compile(rf"^\s*- ((?:{args.group})_{re.escape(args.kind)}_\d+) \S+ [^;]*;\n", re.M)
     names = pattern.findall(section)
     if not names:
         stop(f"no {args.kind} cell of {args.group} in {args.file}")
@@ -316,7 +316,7 @@ command.add_argument("dx", type=float)
 command.set_defaults(run=move_gds_instance)
 command = commands.add_parser("drop-spares")
 command.add_argument("file")
-command.add_argument("group")
+command.add_argument("group", help="a group name, or a pattern that matches several")
 command.add_argument("kind")
 command.set_defaults(run=drop_spares)
 command = commands.add_parser("join-scan")
