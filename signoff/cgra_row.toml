@@ -122,6 +122,20 @@ says = "FAIL  spares/chain/cgra_row"
 needs = ["build/cgra_row/final.def", "build/cgra_row/reports/3_2_stitch.chains.rpt", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
 
 [[fault]]
+name = "targets_spare_count"
+build = "python3 tests/faults/damage.py drop-spares build/cgra_row/final.def 'spare_g..' 'nand2|nor2|aoi21|oai21|ao21'"
+command = "make --no-print-directory check-targets"
+says = "FAIL  spares/count/cgra_row"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
+name = "targets_spare_in_halo"
+build = "python3 tests/faults/damage.py move-component build/cgra_row/final.def spare_g17_nand2_0 10000 0"
+command = "make --no-print-directory check-targets"
+says = "FAIL  spares/keep_out/cgra_row"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
 name = "abstract_pin_moved"
 build = "python3 tests/faults/damage.py move-lef-pin build/cgra_row/views/cgra_row.lef 'link_in_ctx_addr[0]' 0.144"
 command = "make --no-print-directory check-abstract"

@@ -206,6 +206,13 @@ says = "FAIL  spares/reach/cgra_top"
 needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
 
 [[fault]]
+name = "targets_spare_on_clock"
+build = "python3 tests/faults/damage.py join-scan build/cgra_top/final.def spare_g05_flop_1 CLK --onto CLK"
+command = "make --no-print-directory check-targets"
+says = "FAIL  spares/clock/cgra_top"
+needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
+
+[[fault]]
 name = "assembly_tile_moved"
 build = "python3 tests/faults/damage.py move-gds-instance build/cgra_top/final.gds cgra_row 1.0"
 command = "make --no-print-directory check-assembly"

@@ -221,7 +221,7 @@ def drop_spares(args):
     text = read(args.file)
     low, high = def_section(text, "COMPONENTS")
     section = text[low:high]
-    pattern = re.compile(rf"^\s*- ((?:{args.group})_{re.escape(args.kind)}_\d+) \S+ [^;]*;\n", re.M)
+    pattern = re.compile(rf"^\s*- ((?:{args.group})_(?:{args.kind})_\d+) \S+ [^;]*;\n", re.M)
     names = pattern.findall(section)
     if not names:
         stop(f"no {args.kind} cell of {args.group} in {args.file}")
@@ -239,19 +239,22 @@ def drop_spares(args):
     print(f"damage: {len(names)} cells ({', '.join(names)}) and {pins} of their pins removed from {args.file}", flush=True)
 
 
-# Connect one pin of a spare cell to the net of the first scan input outside the spares
+# Move one pin of a spare cell onto the net of the first scan input, or other pin, outside the spares
 def join_scan(args):
     text = read(args.file)
     low, high = def_section(text, "NETS")
+    section, moved = re.subn(rf" ?\( {re.escape(args.cell)} {re.escape(args.pin)} \)", "", text[low:high])
+    text = text[:low] + section + text[high:]
+    low, high = def_section(text, "NETS")
     prefix = re.match(r"\D+", args.cell).group(0)
-    for match in re.compile(r"\( (\S+) SI \)").finditer(text, low, high):
+    for match in re.compile(rf"\( (\S+) {re.escape(args.onto)} \)").finditer(text, low, high):
         if not match.group(1).startswith(prefix):
             break
     else:
-        stop(f"no scan input outside the spares in {args.file}")
+        stop(f"no {args.onto} pin outside the spares in {args.file}")
     text = text[:match.end()] + f" ( {args.cell} {args.pin} )" + text[match.end():]
     write(args.file, text)
-    print(f"damage: {args.cell} {args.pin} of {args.file} joined to the net of {match.group(1)} SI", flush=True)
+    print(f"damage: {args.cell} {args.pin} of {args.file} taken off {moved} net and joined to the net of {match.group(1)} {args.onto}", flush=True)
 
 
 parser = argparse.ArgumentParser(description="Damages one built file for a planted fault.")
@@ -317,12 +320,13 @@ command.set_defaults(run=move_gds_instance)
 command = commands.add_parser("drop-spares")
 command.add_argument("file")
 command.add_argument("group", help="a group name, or a pattern that matches several")
-command.add_argument("kind")
+command.add_argument("kind", help="a kind, or a pattern that matches several")
 command.set_defaults(run=drop_spares)
 command = commands.add_parser("join-scan")
 command.add_argument("file")
 command.add_argument("cell")
 command.add_argument("pin")
+command.add_argument("--onto", default="SI", help="the pin whose net the spare's pin joins, SI unless given")
 command.set_defaults(run=join_scan)
 arguments = parser.parse_args()
 arguments.run(arguments)
