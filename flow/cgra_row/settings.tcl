@@ -109,6 +109,10 @@ set SETUP_MARGIN 10.0
 set HOLD_MARGIN 10.0
 set ECO_HOLD_MARGIN 5.0
 
+# Routed repair, which checks slew and capacitance against their limits
+set REPAIR_CONSTANT_PORTS {}
+set REPAIR_SLEW_MARGIN 0
+
 # Routing and fill
 set ROUTE_BOTTOM_LAYER M2
 set ROUTE_TOP_LAYER M6

@@ -105,6 +105,11 @@ set TILE_DELAY_BUFFER BUFx2_ASAP7_75t_R
 set TILE_DELAY_LIMIT 4
 set CLOCK_PORT_GROUPS {dfe {dfe_in_* dfe_out_*} l1 {l1_in_* l1_out_*} axil {axil_* irq}}
 
+# Routed repair, with test_mode free for the slew and capacitance checks and 10% kept in hand,
+# since sign-off read 8.5% more slew on its tree than the flow's extraction
+set REPAIR_CONSTANT_PORTS {test_mode 0}
+set REPAIR_SLEW_MARGIN 10
+
 # Routing, signals on M2 to M7 under the grid's M8 and M9
 set ROUTE_BOTTOM_LAYER M2
 set ROUTE_TOP_LAYER M7

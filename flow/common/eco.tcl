@@ -17,13 +17,32 @@ proc time_routes {} {
 time_routes
 hold_budgets
 
-# Find what is left to mend: setup, hold at either corner, slew and capacitance
+# Hold or free the ports that the flow keeps constant
+# Sign-off judges the slew and capacitance of every net, a constant one too, and reads
+# a little more slew than this extraction, so the limits are checked with those ports
+# free and a margin kept, and timing with the ports held.
+proc constant_ports {action} {
+  foreach {port value} $::REPAIR_CONSTANT_PORTS {
+    if {$action eq "free"} {
+      unset_case_analysis [get_ports $port]
+    } else {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+}
+
+# Find what is left to mend: setup, hold at either corner, slew and capacitance within the margin
 proc open_violations {} {
   set setup [worst_slack -max -corner slow]
   set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
-  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance violations" $setup $hold $limits]
-  return [expr {$setup < 0 || $hold < 0 || $limits > 0}]
+  constant_ports free
+  set margin [expr {$::REPAIR_SLEW_MARGIN / 100.0}]
+  set slew [sta::max_slew_check_slack_limit]
+  set capacitance [sta::max_capacitance_check_slack_limit]
+  constant_ports hold
+  puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, least slew and capacitance slack %.1f%% and %.1f%% of their limits" \
+    $setup $hold [expr {100.0 * $slew}] [expr {100.0 * $capacitance}]]
+  return [expr {$setup < 0 || $hold < 0 || $slew < $margin || $capacitance < $margin}]
 }
 
 # Copy the layout through when nothing fails
@@ -42,7 +61,9 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires with the fillers out of the way
 remove_fillers
 global_route -start_incremental
-repair_design
+constant_ports free
+repair_design -slew_margin $REPAIR_SLEW_MARGIN -cap_margin $REPAIR_SLEW_MARGIN
+constant_ports hold
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
 
