@@ -463,7 +463,7 @@ check inside it, by the progress line that the run prints or, for a script
 from tests/cases, by its comment line. Every outcome has a test but one
 that the specification leaves undefined, which the tile's assertions reject.
 The outcomes of release 1.1 are tested by ``address_errors``, which runs
-alone and inside the ``registers`` run of designs/cgra_top_eco1.json.
+alone as ``+test=address_errors`` and inside the ``registers`` run.
 
 The AXI4-Lite port and the L1 port reach disjoint addresses. AXI4-Lite
 reaches the registers of the table above, the pattern tables included, and
