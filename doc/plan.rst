@@ -955,20 +955,24 @@ for less leakage than SLVT.
 The places come from each level's own global placement, by clustering its
 placed logic cells. Covering groups come first, and their centres are moved
 until every logic cell lies within 20 um of one in the tile and within
-30 um at the spine. The flow aims at 17 and 24 um, which leaves room for
+30 um at the spine. The pins of the die and of the macros count among the
+places to cover, since repair puts port and hold buffers beside them after
+the spares are in. The flow aims at 17 and 24 um, which leaves room for
 legalization. Further groups then go among the dense control logic, at the
 middles of the cells whose nets reach it. In the tile these are the context
 decode, the load unit and the bank address generators, and at the spine the
 AXI4-Lite slave with its registers and bridge, the sequencer and the stream
-ports. The settings ask for 13 covering and 4 control groups in the tile
+ports. The settings ask for 14 covering and 4 control groups in the tile
 and for 10 of each at the spine. Every centre is kept clear of the macro
 halos, the tile halos at the spine and the placement blockages, and each
 group is built as a stack of four rows about its centre.
 
-In the flow build of commit 31cd729 the tile has 17 groups with 272 spares,
-1.00% of its 27,307 placed standard cells, and the spine 20 groups with 320
-spares, 1.03% of its 31,203. The integration notes, section Spare cells,
-list every group with its place.
+In run rec-2.0 (commit 0c16469) the tile has 18 groups of 16, which makes
+288 spares, 1.06% of the 27,222 other placed standard cells, and the spine
+has 20 groups of 16, 320 spares, 1.00% of its 31,900. Every logic cell lies
+within 17.5 um of a spare of each kind in the tile and within 27.1 um at
+the spine. The integration notes, section Spare cells, list every group
+with its place.
 
 The spares are inserted after global placement and scan stitching and
 before the clock tree, so detailed placement legalizes them with the logic.
@@ -979,9 +983,10 @@ gates and the ties are dont_touch, which keeps repair off them. The flops
 are left free, because a held flop stops the tree builder.
 
 The tile's starting utilization stays 53% of the synthesized netlist, which
-holds no spares. In the flow build of commit 31cd729 the spares and their
-ties take 40.65 um2, 0.4% of the tile's 9,704 um2 core, out of the room that
-placement leaves.
+holds no spares. In run rec-2.0 the spares and their ties take 43.04 um2,
+0.44% of the tile's 9,704 um2 core, out of the room that placement leaves.
+At the spine they take 47.24 um2, 0.54% of the 8,737 um2 that its rows
+cover.
 
 RTL freeze
 ----------
