@@ -223,13 +223,14 @@ Review of release 1.1
 ---------------------
 
 Release 1.1 answers SLVERR to a write to a read-only register, carried as
-eco/rtl.patch on the frozen RTL. The change was reviewed as the plan was,
-from the requirements, the plan, the interface specification and the patch
-only. The review found no fault in the patched slave. The four findings
-below are faults of the documents, and each fix has a check in the release
-1.1 bench (designs/cgra_top_eco1.json), in ``test=address_errors``, which
-also runs inside ``test=registers``. Each check named below failed on a
-scratch copy of the patched RTL with a planted fault, with the lines given.
+eco/rtl.patch on the frozen RTL (in commit 67bc1ec). The change was reviewed
+as the plan was, from the requirements, the plan, the interface
+specification and the patch only. The review found no fault in the patched
+slave. The four findings below are faults of the documents, and each fix has
+a check in the release 1.1 bench (designs/cgra_top_eco1.json, in commit
+67bc1ec), in ``test=address_errors``, which also runs inside
+``test=registers``. Each check named below failed on a scratch copy of the
+patched RTL with a planted fault, with the lines given.
 
 .. list-table::
    :header-rows: 1
