@@ -1013,8 +1013,9 @@ Changes since the freeze:
   ``SEQ_STATUS`` or ``BANK_OWNER``, where release 1.0 answered OKAY, so that
   software sees such a write refused as the chip's other AXI4-Lite slaves
   show it. The change is one address compare in the decode of
-  ``axil_slave`` and adds no flop. It is carried as eco/rtl.patch on the
-  frozen RTL, which stays as it is, so that make still rebuilds release
-  1.0's database. ``make eco-source`` applies it, with eco/tb.patch for the
-  bench, to a copy in build/cgra_top_eco1/src, and the layout is changed by
-  an ECO on the released database. Its run record is runs/eco1.rst.
+  ``axil_slave`` and adds no flop. Release 1.1 carried it as a patch on the
+  frozen RTL and took it into release 1.0's database by an ECO (run record
+  runs/eco1.rst). From release 2.0 it is in ``rtl/axil_slave.sv``, and the
+  bench that checks it is the locked bench, since both levels are laid out
+  again from the RTL. runs/eco1.rst, section The change in the RTL, gives
+  the reason.
