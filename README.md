@@ -113,9 +113,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks on both levels
 beside the tile's flow through global placement with its stage checks, the
 equivalence proof of that netlist, the assertion arming check, the bench
-runs in the four-state simulator, release 1.1's design and bench checks on
-its patched copies, the early
-sign-off run of both levels and the floorplan check. Each step logs to
+runs in the four-state simulator, the early sign-off run of both levels
+and the floorplan check. Each step logs to
 `build/ci/NAME.log`, and a clean checkout takes about 9 minutes on 15
 cores.
 
@@ -123,15 +122,16 @@ cores.
 |---|---|
 | `make final-row`, `make gds-top` | each level to its final database and GDS |
 | `make flat-top` | flat timing across both levels with extracted parasitics |
-| `make handoff` | the hand-off views of release 1.1 with their checks (doc/integration.rst); `HANDOFF_TOP=build/cgra_top HANDOFF=build/handoff_1.0` gives release 1.0's |
-| `make signoff` | both levels of release 1.0 and the ECO of release 1.1 to GDS with the hand-off views, the sign-off command on each with `--record`, and the project's own checks on both releases |
+| `make handoff` | the hand-off views with their checks (doc/integration.rst) |
+| `make signoff` | both levels to GDS with the hand-off views, the sign-off command on each with `--record`, and the project's own checks |
 | `make signoff RELEASE=1` | the same with the release bars (`--release`), which records nothing and holds every figure to runs/signoff.csv |
 | `make own-checks`, `make handoff-checks` | the project's own checks, or the hand-off checks, on what the flow has built, one `make check-NAME` each |
-| `make eco-source`, `make eco-top1`, `make flat-eco1` | release 1.1's patched sources, its ECO on release 1.0's routed top to GDS, and its flat timing |
-| `make check-eco1-NAME` | scan shift, the reset check, flat timing or the targets check on release 1.1 (`scan-top`, `reset`, `flat`, `targets`) |
+| `make eco-top ECO_NAME=NAME ECO_RTL_DIR=FOLDER`, `make flat-eco` | a functional ECO of the changed RTL in FOLDER on the routed top (or on the top in `ECO_BASE`) to GDS, and its flat timing |
+| `make spares-row`, `make spares-top` | each level through its spare cell stage |
 | `make bench` | every bench run of the top RTL in the four-state simulator, from an unknown start |
 | `make pictures`, `make images` | the layout pictures in build/pictures, and copies of those that changed in doc/images |
-| `make cases`, `make pin-order` | the bench cases from the reference model in build/cases, and the pin order pages in doc/ |
+| `make cases`, `make pin-order`, `make pin-places` | the bench cases from the reference model in build/cases, the pin order pages in doc/, and the top's pin places from its final DEF in build/cgra_top |
+| `make spare-table` | the spare group tables of both levels in build/pictures, which `make images` copies to doc/spares.rst |
 
 The own checks are `check-floorplan`, `check-scan-row`, `check-scan-top`,
 `check-reset`, `check-arming`, `check-flat` and `check-targets`, and the
@@ -139,8 +139,8 @@ hand-off checks are `check-abstract`, `check-arcs`, `check-assembly`,
 `check-netlist`, `check-flat-views` and `check-pin-order`. Each rebuilds
 nothing, so run it after the flow. Each is seen to fail on a planted fault
 in every whole sign-off run (tests/faults/README.rst), and the committed
-pictures, pin order pages, bump feed points and bench cases are held to
-the ones that the build writes again.
+pictures, pin order pages, the top's pin places, bump feed points and
+bench cases are held to the ones that the build writes again.
 
 You need the sign-off command `signoff` on the path, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout and Verilator.
@@ -152,14 +152,14 @@ Make `build/` a link to a folder with room for about 6 GB, which a full `make si
 
 | folder | contents |
 |---|---|
-| doc/ | specification (plan.rst), ports, registers and concurrent requests (interface.rst), design review, integration notes, pin orders, pictures |
+| doc/ | specification (plan.rst), ports, registers and concurrent requests (interface.rst), design review, integration notes, spare cell tables, pin orders, pictures |
 | rtl/ | SystemVerilog, one module per file |
 | sim/ | behavioural models of the two SRAM macros and the clock-gate cell |
 | model/ | reference model, program checker and case generator |
 | tb/, tests/ | top-level testbench, scan benches, generated cases, four-state reset check, assertion arming check, planted faults |
 | constraints/ | SDC by level and mode, with one budgets file |
-| flow/ | floorplan, scan, power grid, placement, clock tree, routing, timing ECO, GDS and picture stages, and release 1.1's ECO stages (flow/cgra_top_eco1) |
-| eco/ | release 1.1's RTL and bench patches, the make includes that apply them and build the ECO, and the list of cells that the ECO changed |
+| flow/ | floorplan, scan, power grid, placement, spare cells, clock tree, routing, timing ECO, GDS and picture stages, the top's frozen pin places, and the functional ECO stages (flow/eco) |
+| eco/ | the make include of the functional ECO stages |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | runs table and run records |
 | tools/ | tool recipes, synthesis script and layout hooks |
