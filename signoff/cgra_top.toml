@@ -179,14 +179,14 @@ needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top
 
 [[fault]]
 name = "targets_port_register_skew"
-build = "python3 tests/faults/damage.py scale-spef build/cgra_top/final.spef 100 --net clknet_leaf_129_clk"
+build = "python3 tests/faults/damage.py scale-spef build/cgra_top/final.spef 100 --pin 'u_dfe_in.port_data[0]$_DFF_P_/CLK'"
 command = "make --no-print-directory check-targets"
 says = "FAIL  clocks/DFE"
 needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
 
 [[fault]]
 name = "targets_tile_budget"
-build = "python3 tests/faults/damage.py scale-spef build/cgra_top/final.spef 50 --net net3164"
+build = "python3 tests/faults/damage.py scale-spef build/cgra_top/final.spef 50 --pin 'g_row[0].u_row/ld_addr[0]'"
 command = "make --no-print-directory check-targets"
 says = "FAIL  budgets/load"
 needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]

@@ -153,6 +153,19 @@ def drop_instance(args):
 # Scale the resistances of one net of a SPEF file, or every capacitance of it
 def scale_spef(args):
     text = read(args.file)
+    if args.pin:
+        # Find the net by a pin that it reaches, since net names change from layout to layout
+        names = dict(re.findall(r"^(\*\d+) (\S+)$", text[:text.find("*PORTS")], re.M))
+        index = {re.sub(r"\\(.)", r"\1", name): key for key, name in names.items()}
+        instance, _, pin = args.pin.rpartition("/")
+        if instance not in index:
+            stop(f"no instance {instance} in {args.file}")
+        connection = re.search(rf"^\*I {re.escape(index[instance])}:{re.escape(pin)} ", text, re.M)
+        if not connection:
+            stop(f"no net reaches pin {args.pin} in {args.file}")
+        start = text.rfind("\n*D_NET ", 0, connection.start()) + 1
+        args.net = text[start:].split()[1]
+        print(f"damage: pin {args.pin} is on net {names.get(args.net, args.net)}", flush=True)
     if args.net:
         names = dict(re.findall(r"^(\*\d+) (\S+)$", text[:text.find("*PORTS")], re.M))
         index = {name: key for key, name in names.items()}
@@ -307,6 +320,7 @@ command = commands.add_parser("scale-spef")
 command.add_argument("file")
 command.add_argument("factor", type=float)
 command.add_argument("--net")
+command.add_argument("--pin", help="INSTANCE/PIN: the net that reaches this pin")
 command.set_defaults(run=scale_spef)
 command = commands.add_parser("slow-view")
 command.add_argument("slow")
