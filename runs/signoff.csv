@@ -2,48 +2,31 @@ name,figure,value
 cgra_row,bench_cmac16_per_cycle,16
 cgra_row,bench_cmac8_per_cycle,32
 cgra_row,bench_cycles,1678
-cgra_row,cell_area_um2,3849.38
+cgra_row,cell_area_um2,3912.57
 cgra_row,core_area_um2,8164.8
 cgra_row,die_area_um2,9704.45
 cgra_row,excepted_endpoints,0
 cgra_row,exceptions,2
-cgra_row,hold_slack_ns,0.009878
+cgra_row,hold_slack_ns,0.010427
 cgra_row,period_ns,1.01725
-cgra_row,power_mw,24.7742
-cgra_row,setup_slack_ns,0.032739
+cgra_row,power_mw,24.8202
+cgra_row,setup_slack_ns,0.036897
 cgra_row,synth_cells,24280
 cgra_row,timed_endpoints,14328
-cgra_row,wire_length_um,156012
+cgra_row,wire_length_um,156336
 cgra_top,bench_cmac16_per_cycle,16
 cgra_top,bench_cmac8_per_cycle,32
 cgra_top,bench_cycles,1678
-cgra_top,cell_area_um2,5996.52
+cgra_top,cell_area_um2,6107.2
 cgra_top,core_area_um2,16531.3
 cgra_top,die_area_um2,93720.3
 cgra_top,excepted_endpoints,16
 cgra_top,exceptions,10
-cgra_top,hold_slack_ns,0.008409
+cgra_top,hold_slack_ns,0.010148
 cgra_top,max_delays_ns,3.05175
 cgra_top,period_ns,1.01725
-cgra_top,power_mw,208.645
-cgra_top,setup_slack_ns,0.040171
-cgra_top,synth_cells,23277
+cgra_top,power_mw,208.635
+cgra_top,setup_slack_ns,0.022739
+cgra_top,synth_cells,23288
 cgra_top,timed_endpoints,44812
-cgra_top,wire_length_um,322279
-cgra_top_eco1,bench_cmac16_per_cycle,16
-cgra_top_eco1,bench_cmac8_per_cycle,32
-cgra_top_eco1,bench_cycles,1678
-cgra_top_eco1,cell_area_um2,5998.43
-cgra_top_eco1,core_area_um2,16531.3
-cgra_top_eco1,die_area_um2,93720.3
-cgra_top_eco1,eco_cells_changed,163
-cgra_top_eco1,excepted_endpoints,16
-cgra_top_eco1,exceptions,10
-cgra_top_eco1,hold_slack_ns,0.008409
-cgra_top_eco1,max_delays_ns,3.05175
-cgra_top_eco1,period_ns,1.01725
-cgra_top_eco1,power_mw,208.648
-cgra_top_eco1,setup_slack_ns,0.043037
-cgra_top_eco1,synth_cells,23322
-cgra_top_eco1,timed_endpoints,44812
-cgra_top_eco1,wire_length_um,324230
+cgra_top,wire_length_um,321927
