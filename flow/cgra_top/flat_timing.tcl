@@ -66,3 +66,53 @@ foreach line $lines {
   puts $out $line
 }
 close $out
+
+# Report the clock arrival at the registers, midway between early and late, for the spine
+# and the tiles apart, and the worst slack of the paths between the two clocks, which the
+# integration notes give as the block's insertion delays and the room between its clocks.
+proc clock_arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
+    return ""
+  }
+  return [expr {($late + $early) / 2.0}]
+}
+set lines {}
+foreach clock {clk axi_aclk} {
+  set groups [dict create spine {} tiles {}]
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match "ICG*" [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
+      error "flat timing: no clock arrival at [get_full_name $pin]"
+    }
+    dict lappend groups [expr {[string first / [get_full_name $cell]] >= 0 ? "tiles" : "spine"}] $arrival
+  }
+  dict for {group values} $groups {
+    if {[llength $values] == 0} {
+      continue
+    }
+    lappend lines [format "%s %s registers: %d, arrival mean %.1f ps, from %.1f to %.1f ps" $group $clock \
+      [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+foreach {from to} {clk axi_aclk axi_aclk clk} {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -sort_by_slack]
+    if {[llength $paths] == 0} {
+      error "flat timing: no $check path from $from to $to"
+    }
+    lappend lines [format "%s to %s %s slack %.1f ps" $from $to $check [get_property [lindex $paths 0] slack]]
+  }
+}
+set out [open $report.clocks.rpt w]
+foreach line $lines {
+  puts "flat timing: $line"
+  puts $out $line
+}
+close $out
