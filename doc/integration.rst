@@ -8,24 +8,28 @@ columns beside the spine and its own M8 and M9 power mesh. The ports and
 registers are in doc/interface.rst, the behaviour in doc/plan.rst and the
 exact place of every DFE and L1 pin in doc/pin_order.rst.
 
-The block that you take is release 1.1. It differs from release 1.0 only
-in the spine's AXI4-Lite slave, which answers a write to a read-only
-register with SLVERR (doc/interface.rst, Error responses), and it was made
-as an ECO on release 1.0's routed top (runs/eco1.rst). Its outline, ports,
-pin shapes, pin order and clock tree are release 1.0's, and every released
-cell stands where it stood, which the sign-off command's frozen check holds
-to release 1.0's final DEF. 90 cells were added, 70 removed and 3 resized,
-all in the spine. The tile is release 1.0's. The top's setup slack at SS
-moved from +40.2 to +43.0 ps and its placed cells from 31,934 to 31,954
-(runs eco1-1 and rel-1.1). No other figure on this page moved, so the
-figures below that name release 1.0's runs hold for release 1.1 too.
+The block that you take is release 2.0. Both of its levels are laid out
+again from RTL that carries release 1.1's change, the AXI4-Lite slave's
+SLVERR on a write to a read-only register (doc/interface.rst, Error
+responses; runs/eco1.rst), and each level carries groups of spare cells for
+a metal-only fix (Spare cells, below). Its outline, ports, pin places, pin
+order and the tile abstract's pins are release 1.1's, which were release
+1.0's: the top's pin stage sets every port's box from
+flow/cgra_top/pin_places.tcl, and the sign-off command's rebuilt check
+holds that file, the pin order pages and doc/pin_order.csv to the final
+layout. The power grid, bump feed points, clocks, port budgets, resets and
+scan chains are those of release 1.1. The timing, power, drop, wire and
+clock insertion figures below are release 2.0's own; runs/release_2_0.rst
+sets them beside release 1.1's and gives the cause of each move.
 
-Each figure on this page names the run that made it. Run clean-2 is the
-whole build and sign-off (``make signoff``) of commit 308bffd from a clean
-checkout, and run rel-1.1 is the release form of it for release 1.1. The other runs are listed in runs/index.rst. The SRAM macros have
-typical-only views, and the top's own figures read the tiles through their
-abstract and timing views, so a figure that rests on either is an estimate.
-The table that gives such a figure says so beside it.
+Each figure on this page names the run that made it. Run rec-2.0 is the
+whole build and sign-off (``make signoff`` with ``--record``) of release
+2.0, and run rel-2.0 is its release form from a clean checkout
+(runs/release_2_0.rst); rel-2.0 rebuilt both levels byte for byte and gave
+the same figures. The other runs are listed in runs/index.rst. The SRAM
+macros have typical-only views, and the top's own figures read the tiles
+through their abstract and timing views, so a figure that rests on either is
+an estimate. The table that gives such a figure says so beside it.
 
 Outline and orientation
 -----------------------
@@ -42,21 +46,21 @@ lies on the north or south edge, about as wide a stretch as the spine.
      - run
    * - die of ``cgra_top``
      - 255.042 x 367.470 um (93,720 um2)
-     - clean-2, final DEF
+     - rec-2.0, final DEF
    * - core of ``cgra_top``
      - 250.722 x 363.150 um, 2.16 um inside the die on every side
-     - clean-2, final DEF
+     - rec-2.0, final DEF
    * - tile ``cgra_row``
      - 112.32 x 86.4 um
-     - clean-2, tile abstract
+     - rec-2.0, tile abstract
    * - spine between the columns
      - 26.082 um wide, from x = 114.480 to 140.562 um
-     - clean-2, final DEF
+     - rec-2.0, final DEF
    * - tile pitch in each column
      - 90.72 um, which leaves channels of 4.32 um
-     - clean-2, final DEF
+     - rec-2.0, final DEF
 
-.. list-table:: Tile copies inside ``cgra_top`` (clean-2, final DEF)
+.. list-table:: Tile copies inside ``cgra_top`` (rec-2.0, final DEF)
    :header-rows: 1
 
    * - rows
@@ -97,7 +101,7 @@ Every signal pin lies on the north or south edge, between x = 113.676 and
 141.456 um, as a shape on M5 (0.024 x 0.084 um) or M7 (0.032 x 0.069 um)
 that touches the edge. The east and west edges carry no pins.
 
-.. list-table:: Signal pins by edge (clean-2, final DEF)
+.. list-table:: Signal pins by edge (rec-2.0, final DEF)
    :header-rows: 1
 
    * - edge
@@ -181,7 +185,7 @@ Routing layers
 The block uses every metal layer over its whole area, so you cannot route
 over it. Reach it only at its edge pins and through the bumps on M9.
 
-.. list-table:: Layer use, with the signal wire of the top and of one tile (run clean-2, sign-off)
+.. list-table:: Layer use, with the signal wire of the top and of one tile (run rec-2.0, sign-off)
    :header-rows: 1
 
    * - layer
@@ -195,12 +199,12 @@ over it. Reach it only at its edge pins and through the bumps on M9.
    * - M2 to M6
      - the tiles' cells, wires and power straps, which cover each tile
        entirely, and the spine's wires, with power straps on M5
-     - 31.7, 81.4, 46.9, 83.3 and 16.8
-     - 27.5, 48.8, 43.3, 20.4 and 16.0
+     - 30.1, 82.5, 44.8, 81.9 and 16.3
+     - 27.7, 48.9, 43.3, 20.4 and 16.0
    * - M7
      - the spine's wires and the top pins, and power straps across every
        tile (0.544 um wide, 8.64 um apart for each rail)
-     - 62.2
+     - 66.3
      - 0
    * - M8
      - power mesh, horizontal straps
@@ -211,8 +215,8 @@ over it. Reach it only at its edge pins and through the bumps on M9.
      - 0
      - 0
 
-The top's signal wires stay between x = 107.6 and 145.9 um, over the spine
-and the tiles' inner edges (clean-2, final DEF). The gaps between the M8
+The top's signal wires stay between x = 105.7 and 149.0 um, over the spine
+and the tiles' inner edges (rec-2.0, final DEF). The gaps between the M8
 and M9 straps are not reserved for your wires, and nothing in them has been
 checked.
 
@@ -225,7 +229,7 @@ x = 7.16 + 8 k um (31 straps) and ``VSS`` at x = 3.16 + 8 k um
 (32 straps). The M8 straps have the same width and pitch across the die,
 ``VDD`` at y = 7.16 + 8 k um and ``VSS`` at y = 3.16 + 8 k um. Below the
 mesh, M7 straps join the tiles' M6 straps, and M5 straps feed the spine's
-rows (clean-2, final DEF).
+rows (rec-2.0, final DEF).
 
 Power enters through bumps on M9. Sign-off assumed 216 bumps of 16 um on a
 20 um checkerboard, 12 columns by 18 rows centred on the die, so that each
@@ -235,7 +239,7 @@ there. Each pad covers two M9 straps of its rail, and the analysis feeds it
 at four points on each, 4 um apart. flow/cgra_top/grid.tcl derives these
 864 feed points for each rail from the mesh and writes them to
 flow/cgra_top/power_sources.toml, which the top's IR analysis reads as its
-ideal supplies (run clean-2 wrote the same file). Your bumps must sit on
+ideal supplies (run rec-2.0 wrote the same file). Your bumps must sit on
 these centres, with the same rails, for the drops below to hold. Each pad
 still covers both of its straps if its centre moves no more than 0.8 um
 east or 1.5 um west. In MX the rails of the map swap, and the south-west
@@ -245,7 +249,7 @@ The 3% static drop allowed on each rail is shared as 2.2% at the top and
 0.8% inside the tile, because the tile's grid hangs off the top's and the
 two drops add. The IR analysis takes a supply of 0.7 V.
 
-.. list-table:: Static IR drop (run clean-2)
+.. list-table:: Static IR drop (run rec-2.0)
    :header-rows: 1
 
    * - level
@@ -256,34 +260,34 @@ two drops add. The IR analysis takes a supply of 0.7 V.
    * - ``cgra_row``
      - 0.8%
      - 0.397% (2.78 mV)
-     - 0.415% (2.90 mV)
+     - 0.414% (2.90 mV)
      - the tile's M6 pins as ideal supplies, SRAM power as stated, an
        estimate
    * - ``cgra_top``
      - 2.2%
-     - 0.79% (5.52 mV)
+     - 1.00% (7.01 mV), at the ``clk`` root buffer near the south edge
      - 0.594% (4.16 mV)
      - the feed points as ideal supplies and each tile as a 24.8 mW macro,
        an estimate
    * - both, added
      - 3%
-     - at most 1.19%
+     - at most 1.40%
      - at most 1.01%
      - the sum of the worst points of the two levels, an estimate
 
-.. list-table:: Power on the sustained workload at TT (run clean-2)
+.. list-table:: Power on the sustained workload at TT (run rec-2.0)
    :header-rows: 1
 
    * - level
      - power
      - rests on
    * - one tile
-     - 24.77 mW, 16.14 mW of it counted for the three SRAM macros
+     - 24.82 mW, 16.14 mW of it counted for the three SRAM macros
      - SRAM power only as their typical views and the stated 3.0 mW for each
        256x64 macro and 1.8 mW for each 128x64 macro give it, and activity
        from a run without cell delays, an estimate
    * - ``cgra_top``
-     - 208.65 mW, 198.4 mW of it in the eight tiles and 10.2 mW in the
+     - 208.63 mW, 198.4 mW of it in the eight tiles and 10.2 mW in the
        spine
      - each tile at 24.8 mW, an estimate
 
@@ -302,7 +306,7 @@ own insertion, so that the registers on both sides of every tile port see
 nearly the same edge. The ``axi_aclk`` tree is delayed at its root to match
 ``clk`` at the bridge.
 
-.. list-table:: Clock insertion from the port to the registers, midway between early and late (run clean-2)
+.. list-table:: Clock insertion from the port to the registers, midway between early and late (run rec-2.0)
    :header-rows: 1
 
    * - registers
@@ -311,34 +315,37 @@ nearly the same edge. The ``axi_aclk`` tree is delayed at its root to match
      - FF (ps)
      - rests on
    * - spine, ``clk``
-     - mean 412.5, 398.5 to 424.1
+     - mean 478.0, 466.9 to 489.1
      - not timed
-     - mean 249.8, 236.7 to 259.1
+     - mean 285.9, 275.6 to 293.1
      - flat timing with the extracted parasitics of both levels
+       (``make flat-top``, build/cgra_top/flat/func_*.clocks.rpt)
    * - tiles, ``clk``
-     - mean 426.1, 376.5 to 450.8
+     - mean 485.6, 410.0 to 514.0
      - not timed
-     - mean 253.1, 228.0 to 268.9
+     - mean 286.5, 245.5 to 308.3
      - flat timing as above, SRAM clock pins included
    * - spine, ``axi_aclk``
-     - mean 419.4, 417.8 to 421.2
+     - mean 495.2, 493.7 to 496.1
      - not timed
-     - mean 234.7, 230.9 to 237.0
+     - mean 260.1, 258.8 to 261.2
      - flat timing as above
    * - all, ``clk``, the reference of the port budgets
-     - mean 422.7
-     - mean 317.1
-     - mean 257.7
+     - mean 488.8
+     - mean 365.2
+     - mean 295.2
      - the top's sign-off, which reads the tiles through their timing
        views, an estimate
    * - all, ``axi_aclk``, the reference of the port budgets
-     - mean 424.6
-     - mean 306.9
-     - mean 239.7
+     - mean 493.5
+     - mean 344.7
+     - mean 259.5
      - the top's sign-off, as above
 
 The 5% early and late derates of timing move each figure down or up by
-about 5%.
+about 5%. Release 2.0's ``clk`` tree is about 65 ps deeper at SS than
+release 1.1's: its trunk came out with BUFx8 stages and its root buffer
+15 um from the pin (runs/release_2_0.rst, The top's clock tree).
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock port. Balance your clock tree so that the
@@ -354,9 +361,9 @@ together, and the uncertainty is all that covers their skew and jitter.
 Keep the skew between the two ports within 8 ps, jitter included.
 
 Every path between the domains starts and ends in the bridge, and the
-layout of clean-2 has more room on them than the constraints grant:
+layout of release 2.0 has more room on them than the constraints grant:
 
-.. list-table:: Paths between the clocks (run clean-2, flat timing)
+.. list-table:: Paths between the clocks (run rec-2.0, flat timing, slack)
    :header-rows: 1
 
    * - paths
@@ -364,18 +371,18 @@ layout of clean-2 has more room on them than the constraints grant:
      - hold at SS (ps)
      - hold at FF (ps)
    * - ``clk`` to ``axi_aclk``
-     - +673.3
-     - +31.7
-     - +32.1
+     - +485.1
+     - +46.8
+     - +45.4
    * - ``axi_aclk`` to ``clk``
-     - +481.9
-     - +179.7
-     - +50.2
+     - +258.7
+     - +240.3
+     - +61.6
 
 A late ``axi_aclk`` takes its skew from the hold of the first row and the
 setup of the second, and an early one from the setup of the first and the
-hold of the second. So ``axi_aclk`` could arrive up to 31.7 ps after ``clk``
-or 50.2 ps before it before a check failed. No check holds a later layout to
+hold of the second. So ``axi_aclk`` could arrive up to 45.4 ps after ``clk``
+or 61.6 ps before it before a check failed. No check holds a later layout to
 this room, so do not plan on it. These paths touch neither the SRAMs nor
 the tiles, so these figures are not estimates.
 
@@ -416,7 +423,7 @@ pin and every output comes from a register. Drivers are taken as
 Timing at sign-off
 ------------------
 
-.. list-table:: Worst slack (run clean-2, and release 1.1's row)
+.. list-table:: Worst slack (run rec-2.0)
    :header-rows: 1
 
    * - check
@@ -424,25 +431,21 @@ Timing at sign-off
      - hold at FF
      - rests on
    * - ``cgra_row``, sign-off
-     - +32.7 ps
-     - +9.9 ps
+     - +36.9 ps
+     - +10.4 ps
      - SRAM paths on typical-only views with a 10% derate, an estimate
    * - ``cgra_top``, sign-off
-     - +40.2 ps
-     - +8.4 ps
+     - +22.7 ps
+     - +10.1 ps
      - the tiles' abstract and timing views, an estimate
-   * - ``cgra_top`` of release 1.1, sign-off (runs eco1-1 and rel-1.1)
-     - +43.0 ps
-     - +8.4 ps
-     - as above
    * - both levels flat, ``func``
-     - +24.7 ps
-     - +8.5 ps
+     - +17.1 ps
+     - +10.2 ps
      - the extracted parasitics of both levels, SRAM paths on typical-only
        views, an estimate
    * - both levels flat, ``shift``
-     - +6,916.7 ps
-     - +8.5 ps
+     - +6,928.8 ps
+     - +10.2 ps
      - as above
 
 Resets
@@ -507,7 +510,7 @@ the scan outputs 2.5 ns.
 The block has 45 chains, and no chain mixes the two clocks. Chain 4r + c is
 chain c of row tile r, passed straight from the top's ports to the tile.
 
-.. list-table:: Scan chains (run clean-2, stitching reports of both levels)
+.. list-table:: Scan chains (run rec-2.0, stitching reports of both levels)
    :header-rows: 1
 
    * - chains
@@ -539,7 +542,8 @@ chain c of row tile r, passed straight from the top's ports to the tile.
 A full load therefore takes 845 shift cycles. The scan flops have an
 inverting output, so a chain can invert the pattern, and ``make scan-top``
 shifts a pattern through all 45 chains of the final netlists and checks
-each chain's polarity. All 45 chains passed in run clean-2.
+each chain's polarity. All 45 chains passed in run rec-2.0. The spare
+flops are on no chain.
 
 Sign-off times two modes, ``func`` and ``shift``. A capture cycle, with
 ``scan_en`` at 0 and ``test_mode`` at 1, has no mode of its own.
@@ -592,9 +596,10 @@ Hand-off views
 --------------
 
 Run ``make handoff`` to build every view into build/handoff/ from the final
-results of the tile's flow and of release 1.1's ECO. Release 1.0's views
-come from ``make handoff HANDOFF_TOP=build/cgra_top
-HANDOFF=build/handoff_1.0``. Any flow stage that is out of date is rebuilt first.
+results of both levels' flows. ``HANDOFF_TOP`` names another top layout,
+such as an ECO's (``make handoff HANDOFF_TOP=build/cgra_top_NAME
+HANDOFF=build/handoff_NAME``). Any flow stage that is out of date is rebuilt
+first.
 The target fails, and names the file, when a view cannot be made yet or
 fails the check that holds it to the layout it came from.
 build/handoff/MANIFEST lists each view with its checksum and the commit it
@@ -675,8 +680,8 @@ made of the spares ``spare_gNN_<kind>_<k>`` and the tie cell
 the group's spares is on that net, the flops' ``CLK``, ``D``, ``SI`` and
 ``SE`` included, and every output is open. The spares are on no scan chain
 and not on the clock tree. doc/plan.rst, section Spare cells, gives the
-reasons for their kinds and places. The tables below give the groups of the
-flow build of commit 31cd729.
+reasons for their kinds and places. The tables below give the groups of run
+rec-2.0, which rel-2.0 rebuilt unchanged.
 
 .. include:: spares.rst
 
