@@ -306,7 +306,7 @@ own insertion, so that the registers on both sides of every tile port see
 nearly the same edge. The ``axi_aclk`` tree is delayed at its root to match
 ``clk`` at the bridge.
 
-.. list-table:: Clock insertion from the port to the registers, midway between early and late (run rec-2.0)
+.. list-table:: Clock insertion from the port to the registers, midway between early and late (flat rows from run rel-2.0, sign-off rows from rec-2.0)
    :header-rows: 1
 
    * - registers
@@ -363,7 +363,7 @@ Keep the skew between the two ports within 8 ps, jitter included.
 Every path between the domains starts and ends in the bridge, and the
 layout of release 2.0 has more room on them than the constraints grant:
 
-.. list-table:: Paths between the clocks (run rec-2.0, flat timing, slack)
+.. list-table:: Paths between the clocks (run rel-2.0, flat timing, slack)
    :header-rows: 1
 
    * - paths
@@ -719,15 +719,13 @@ changes only the layout of ``cgra_top``.
 Open items
 ----------
 
-signoff/pending holds no open item. The last two, the spine's share of the
-tile's load-bus budget and the top's gate-level runs, were closed by runs
-top-repair-1 and top-gatesim-3. Run clean-2 gave
-SIGNOFF PASS at both levels, and every check of ``make signoff`` that the
+signoff/pending holds no open item. Run rel-2.0 gave SIGNOFF PASS at both
+levels with the release bars, and every check of ``make signoff`` that the
 sign-off command does not run passed with it: the scan shift of both
-levels, the reset check, flat timing, the floorplan check and the targets
-check. Its gate-level runs passed 24 of 24 at both levels, and its top had
-no buffers against crosstalk, which the top's repair has left out since run
-top-repair-1.
+levels, the reset check, the assertion arming check, flat timing, the
+floorplan check and the targets check, spares included. Its gate-level runs
+passed 24 of 24 at both levels, and its top has no buffers against
+crosstalk, which the top's repair has left out since run top-repair-1.
 
 These weaknesses of the design still stand:
 
@@ -737,6 +735,11 @@ These weaknesses of the design still stand:
 - The L1 port's output FIFO is placed in the middle of the spine rather
   than at the north end. Its port registers sit at their pins and timing
   closes.
+
+- Three of the top's control mutants survive (runs/mutants.rst, Release
+  2.0). Their per-cycle trace arguments are complete for one of them only.
+- No metal-only fix has yet been made on the spares, so the way that
+  Spare cells describes has not been run through the flow.
 
 These gaps concern the integration itself:
 
@@ -755,10 +758,11 @@ These gaps concern the integration itself:
 - Every figure that rests on the SRAMs' typical-only views or on the tiles'
   abstract and timing views is an estimate, and so are power and drop.
 - The top's DRC ran on draws of 193 of the die's 962 windows and the
-  tile's on draws of 36 of 108, three draws of each (runs clean-2,
-  top-drc-seed2, top-drc-seed3, row-drc-seed2 and row-drc-seed3), so part
-  of each die is unchecked. Markers in the rules that stock blocks also
-  break (148,522 at the top, 12,334 in the tile in clean-2) were not judged.
+  tile's on draws of 36 of 108, three draws of each (runs rec-2.0, rel-2.0,
+  row-drc-2.0-seed2, row-drc-2.0-seed3, top-drc-2.0-seed2 and
+  top-drc-2.0-seed3), so part of each die is
+  unchecked. Markers in the rules that stock blocks also break (148,118 at
+  the top, 12,464 in the tile in rec-2.0) were not judged.
   The kit has no LVS deck, so LVS traced the metal and vias to the cells'
   pins without extracting devices, with the SRAMs as black boxes in the
-  tile and the tiles as black boxes at the top (run clean-2).
+  tile and the tiles as black boxes at the top (run rel-2.0).

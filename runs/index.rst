@@ -26,6 +26,10 @@ constraints and flow its figures come from, and its sign-off run.
      - 67bc1ec
      - 67bc1ec, ECO on 308bffd
      - rel-1.1 (release_1_1.rst)
+   * - 2.0
+     - 9b2fa80
+     - 9b2fa80
+     - rel-2.0 (release_2_0.rst)
 
 Runs table
 ----------
@@ -378,3 +382,83 @@ means the stage does not give the figure.
      - 0
      - -
      - release_1_1.rst
+   * - rec-2.0
+     - f92fa08
+     - whole ``make signoff`` with ``--record`` of release 2.0: SIGNOFF PASS at both levels, faults 12 of 12 and 11 of 11, every own check passed; renewed runs/signoff.csv
+     - +36.9 tile, +22.7 top
+     - 0
+     - +10.4 tile, +10.1 top
+     - 0
+     - 0
+     - 3912.6 tile, 6107.2 spine
+     - release_2_0.rst
+   * - nospare-2.0
+     - f92fa08 with the spare stage passing its input through
+     - both levels to GDS without spares, sign-off's routing, slack, IR and power on each: the tile repeats release 1.1's figures to the last digit
+     - +32.7 tile, +40.2 top
+     - 0
+     - +9.9 tile, +9.1 top
+     - 0
+     - 0
+     - -
+     - release_2_0.rst
+   * - trunk-2.0
+     - f92fa08 with BUFx12f alone on the top's clock trunk
+     - the top to GDS, the flow's own figures: spine insertion 443.7 ps against 531.0 ps, 33,235 cells against 32,240; not taken
+     - +35.2 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0
+     - 6272.1 spine (flow)
+     - release_2_0.rst
+   * - rel-2.0
+     - 9b2fa80
+     - ``make signoff RELEASE=1`` and ``make handoff`` on a clean clone: SIGNOFF PASS at both levels with faults 13 of 13 each, record and rebuilt passing, both final DEFs equal to rec-2.0's, every own check and hand-off check passed
+     - +36.9 tile, +22.7 top
+     - 0
+     - +10.4 tile, +10.1 top
+     - 0
+     - 0
+     - 3912.6 tile, 6107.2 spine
+     - release_2_0.rst
+   * - row-drc-2.0-seed2
+     - f92fa08
+     - ``--only drc --seed 2`` on rec-2.0's layout of ``cgra_row``: 36 of 108 windows, passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - release_2_0.rst
+   * - row-drc-2.0-seed3
+     - f92fa08
+     - ``--only drc --seed 3`` on rec-2.0's layout of ``cgra_row``: 36 of 108 windows, passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - release_2_0.rst
+   * - top-drc-2.0-seed2
+     - f92fa08
+     - ``--only drc --seed 2`` on rec-2.0's layout of ``cgra_top``: 193 of 962 windows, passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - release_2_0.rst
+   * - top-drc-2.0-seed3
+     - f92fa08
+     - ``--only drc --seed 3`` on rec-2.0's layout of ``cgra_top``: 193 of 962 windows, passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - release_2_0.rst

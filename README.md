@@ -23,59 +23,61 @@ release's handle, since a clone may not carry the tags.
 | 1.0 | 81cb71e | 308bffd | clean-2, `make signoff` with `--record` |
 | 1.0.1 | a62319d | 308bffd | rel-1.0.1, `make signoff RELEASE=1` (runs/release_1_0_1.rst) |
 | 1.1 | 67bc1ec | 67bc1ec, an ECO on 308bffd | rel-1.1, `make signoff RELEASE=1` (runs/release_1_1.rst) |
+| 2.0 | 9b2fa80 | 9b2fa80 | rel-2.0, `make signoff RELEASE=1` (runs/release_2_0.rst) |
 
-Release 1.1 answers a write to a read-only register with SLVERR, as the
-chip's other AXI4-Lite slaves do. It is made as an ECO on release 1.0's
-routed top (runs/eco1.rst): the released RTL, constraints and flow stay as
-they are, `eco/` holds the RTL and bench patches that make applies to
-copies, and a scripted stage takes the change into release 1.0's final
-database with 163 cells added, removed or resized and none of the others
-moved. It has its own sign-off configuration, signoff/cgra_top_eco1.toml,
-with a frozen table against release 1.0's layout, and `make handoff` now
-builds the top's views from it. The tile is release 1.0's. The release form
-of `make signoff`, run from a clean checkout of 67bc1ec, rebuilt release
-1.0's levels byte for byte and gave SIGNOFF PASS at `cgra_row`, `cgra_top`
-and `cgra_top_eco1`, and every check of the project's own passed on both
-releases (runs/release_1_1.rst).
+Release 2.0 is the block's new base. Both levels are laid out again from
+RTL that carries release 1.1's change, the AXI4-Lite slave's SLVERR on a
+write to a read-only register (runs/eco1.rst), and each level carries
+spare cells for a metal-only fix: 18 groups of 16 in the tile and 20 at the
+spine, each group with every kind that a fix is likely to need, within
+17.5 um of every logic cell of the tile and 27.1 um at the spine
+(doc/plan.rst and doc/integration.rst, Spare cells; doc/spares.rst). The
+ports, pin places and pin orders, the outline and the tile abstract's pins
+are release 1.1's. The release form of `make signoff`, run from a clean
+checkout of 9b2fa80 (run rel-2.0, runs/release_2_0.rst), gave SIGNOFF
+PASS at `cgra_row` and `cgra_top` with every fault caught, every figure held
+to runs/signoff.csv and every rebuilt file equal to the committed one, and
+every check of the project's own passed. `make handoff` after it built the
+hand-off views from release 2.0's layouts and passed every view's check.
+runs/release_2_0.rst gives what the spares cost and sets every figure
+beside release 1.1's with the cause of each move. [signoff/pending](signoff/pending)
+is empty.
 
-Release 1.0.1 is release 1.0's design with a planted fault for every check
-of the project's own and the release form of `make signoff`. That form,
-run from a clean checkout of a62319d, gave SIGNOFF PASS at both levels with
-every fault caught and every figure within 2% of runs/signoff.csv, and
-reproduced release 1.0's layouts byte for byte.
-
-For release 1.0, `make signoff` from a clean checkout of 308bffd (run
-clean-2, runs/clean_signoff.rst) gave SIGNOFF PASS at `cgra_row` and at
-`cgra_top`, and every check of the project's own passed: scan shift
-through all 45 chains, the four-state reset check, flat timing at SS and FF
-in both modes, the tile's floorplan check and the targets check. `make
-handoff` after it built every hand-off view and passed each view's check
-against its layout. [signoff/pending](signoff/pending) is empty.
+Each earlier release builds from its own commit: clone the repository,
+check out the release's commit, make `build/` a link to an empty folder and
+run the `make signoff` form of its row (`make signoff RELEASE=1` for 1.0.1
+and 1.1, `make signoff` for 1.0), then `make handoff`. Release 1.1's
+commit builds release 1.0's levels and its ECO on them, and its
+`eco/` patches. The sign-off command's `lock` check now compares `tb/` with
+release 1.1's bench, which is release 2.0's, while those commits hold
+release 1.0's bench, so their runs fail `lock`, as the head of main did
+before the bench was folded in. No other check has been run on those
+commits with this version of the sign-off command.
 
 ## Targets
 
-Figures from run clean-2 (release 1.0, and 1.0.1, which reproduced it).
-Release 1.1 moved only the top's setup slack at SS, to +43.0 ps, and the
-spine's placed cells, to 31,954 (runs eco1-1 and rel-1.1). Figures on paths
-through the SRAMs rest on their typical-only views, and the top's figures
-read the tiles through their abstract and timing views, so they are
-estimates, as are power and drop.
+Figures from run rec-2.0, which the release run rel-2.0 repeated to the
+last digit (runs/release_2_0.rst). Figures on paths through the SRAMs rest
+on their typical-only views, and the top's figures read the tiles through
+their abstract and timing views, so they are estimates, as are power and
+drop.
 
 | target | limit | measured |
 |---|---|---|
-| core clock 983.04 MHz, setup at SS, tile and top | slack >= 0 | +32.7 ps and +40.2 ps |
-| flat timing over both levels, setup at SS | slack >= 0 | +24.7 ps |
-| hold at FF, tile, top and flat | slack >= 0 | +9.9, +8.4 and +8.5 ps |
-| scan shift at 100 MHz, flat, setup at SS | slack >= 0 | +6.92 ns |
+| core clock 983.04 MHz, setup at SS, tile and top | slack >= 0 | +36.9 ps and +22.7 ps |
+| flat timing over both levels, setup at SS | slack >= 0 | +17.1 ps |
+| hold at FF, tile, top and flat | slack >= 0 | +10.4, +10.1 and +10.2 ps |
+| scan shift at 100 MHz, flat, setup at SS | slack >= 0 | +6.93 ns |
 | complex 16-bit and 8-bit MACs per cycle | at least 16 and 32 | 16.0 and 32.0 |
-| SLVT share of cells | at most 28% | tile 11.0%, spine 1.4%, array 9.7% |
-| starting utilization of the tile | 53% | 52.8%, 58.2% after routing |
+| SLVT share of cells | at most 28% | tile 11.6%, spine 0.5%, array 10.2% |
+| starting utilization of the tile | 53% | 52.8%, 58.9% after routing |
 | channels between tiles | at most 10 um | 4.32 um |
 | routing layers | tile M1-M6, top M1-M7, M8-M9 power | as limited |
-| static IR drop per rail | 3% in all: 0.8% tile, 2.2% top | 0.41% tile, 0.79% top with 208.65 mW |
-| port registers against the spine's mean clock | within 30 ps | 4.5 ps worst |
-| tile port budgets, one set for all eight tiles | spine within its share | every group, load bus 609.6 ps of 732.4 ps |
-| cells as placed | about 223,000 | 247,758 (8 x 26,978 and 31,934) |
+| static IR drop per rail | 3% in all: 0.8% tile, 2.2% top | 0.41% tile, 1.00% top with 208.63 mW |
+| port registers against the spine's mean clock | within 30 ps | 4.4 ps worst |
+| tile port budgets, one set for all eight tiles | spine within its share | every group, load bus 597.3 ps of 732.4 ps |
+| cells as placed | about 223,000 | 252,464 (8 x 27,528 and 32,240), 2,788 of them spare and tie cells |
+| spare cells | about 1% of each level's cells, every kind within 20 um (tile) and 30 um (spine) | 1.06% and 1.00%, within 17.5 um and 27.1 um |
 | outline | die at most 93,721 um2, tile 9,705 um2 | 255.042 x 367.470 um, tile 112.32 x 86.4 um |
 | scan chains | every chain shifts | 45 chains, 241 to 845 flops |
 
@@ -87,19 +89,27 @@ Known weaknesses, found by probes or by reasoning:
   control output shows: a register left unknown that no output reflects
   is caught only through what it stops, such as an AXI answer
   (runs/release_1_0_1.rst).
-- Release 1.0's `registers` run writes `ID` and expects OKAY, which release
-  1.1 forbids, so the released bench fails on release 1.1's RTL at that one
-  write. The patched bench expects SLVERR there and runs the released
-  checks otherwise unchanged (runs/eco1.rst).
-- The ECO's patch step cannot take a change that adds or removes a
-  register, and it reuses a released gate on a random-pattern test, which
-  the sign-off command's equivalence check then confirms.
-- Three of the top's mutants survive (runs/mutants.rst). A per-cycle trace
-  of every output shows that none of them changes an output, but the
-  sign-off command could not prove it.
-- The sign-off command's DRC runs on a draw of windows of 10 um. It ran on
-  three draws, 193 of the top's 962 windows and 36 of the tile's 108, and
-  all passed, so part of each die has had no DRC run.
+- The functional ECO stages (flow/eco) cannot take a change that adds or
+  removes a register, and they reuse a released gate on a random-pattern
+  test, which the sign-off command's equivalence check then confirms. They
+  have not yet been run on release 2.0's layout, nor has a metal-only fix
+  on its spares.
+- Three of the top's control mutants survive (runs/mutants.rst, Release
+  2.0): 91, a tile's `read_done` reset; 100, the bridge's `start && idle`
+  load enable; and 109, a permute unit's `link_valid` reset. Each has a
+  per-cycle trace argument backed by equal port traces. The argument for
+  100 is complete; those for 91 and 109 rest on schedule rule 3 and on the
+  minimum reset length of four cycles, so they are not complete, and the
+  sign-off command could not prove any of the three.
+- The top's `clk` tree is about 65 ps deeper at SS than release 1.1's,
+  since the tree builder gave its trunk BUFx8 stages and placed its root
+  15 um from the pin; a trunk of BUFx12f alone gave it back but cost 995
+  cells (runs/release_2_0.rst). Which hold paths took the extra hold
+  buffers of release 2.0 was not traced.
+- The sign-off command's DRC runs on a draw of windows of 10 um. On
+  release 2.0 it ran three draws at each level, 193 of the top's 962 windows and 36 of
+  the tile's 108 each time (runs rec-2.0, rel-2.0 and two more seeds), and all passed, so part of each die has
+  had no DRC run.
 - ASAP7 has no LVS deck. The sign-off command's LVS holds each cell's
   layout to the library's, traces the GDS's metal and vias to every pin,
   supplies included, for opens, shorts and port labels, and sees that each
