@@ -169,34 +169,60 @@ def level_section(def_path, settings_path, cells):
         log(f"{design}: {group} at ({x:.2f}, {y:.2f}) um, {spares} spares, among {unit} ({votes[unit]} of {len(nearest)})")
 
     # Measure how far the logic lies from its nearest group
+    logic_centres = [(c, *centre(c, cells)) for c in logic]
     reach, farthest, farthest_group = -1.0, None, None
-    for component in logic:
-        cx, cy = centre(component, cells)
+    for component, cx, cy in logic_centres:
         distance, index = min((math.hypot(cx - x, cy - y), i) for i, (x, y) in enumerate(centres))
         if distance > reach:
             reach, farthest, farthest_group = distance, (component, cx, cy), rows[index][0]
+
+    # Measure how far the logic lies from the nearest spare of each kind, as the targets check does
+    kind_reach = []
+    for kind, master, count in kinds:
+        points = [centre(members[f"{group}_{kind}_{k}"], cells) for group, members in groups.items() for k in range(count)]
+        worst, worst_cell = -1.0, None
+        for component, cx, cy in logic_centres:
+            distance = min((cx - px) ** 2 + (cy - py) ** 2 for px, py in points)
+            if distance > worst:
+                worst, worst_cell = distance, component
+        kind_reach.append((kind, master, len(points), math.sqrt(worst), worst_cell))
+        log(f"{design}: {kind} worst {math.sqrt(worst):.1f} um, at {worst_cell[0]}")
+    kind_worst = max(kind_reach, key=lambda r: r[3])
     spare_count = sum(r[3] for r in rows)
-    log(f"{design}: {len(rows)} groups, {spare_count} spares, every logic cell within {reach:.1f} um of a group")
-    if reach > radius:
-        log(f"{design}: warning, the reach of {reach:.1f} um exceeds the limit of {radius:g} um")
+    log(f"{design}: {len(rows)} groups, {spare_count} spares, every logic cell within {kind_worst[3]:.1f} um of a spare "
+        f"of each kind and {reach:.1f} um of a group's centre")
+    if kind_worst[3] > radius:
+        log(f"{design}: warning, the reach of {kind_worst[3]:.1f} um to a spare of each kind exceeds the limit of {radius:g} um")
 
     # Name the kinds of one group
     numbers = {1: "", 2: "two ", 3: "three ", 4: "four "}
     kind_words = [f"``{kind}`` ({numbers.get(count, f'{count} ')}{master})" for kind, master, count in kinds]
     per_group = sum(count for _, _, count in kinds)
-    share = 100.0 * spare_count / len(placed)
+    share = 100.0 * spare_count / len(logic)
     heading = f"{HEADINGS.get(design, 'Level')} ``{design}``"
-    reach_words = "within" if reach <= radius else "beyond"
     (far_name, far_master, *_), far_x, far_y = farthest
+    kind_name, _, _, kind_distance, (kind_cell, kind_cell_master, *_) = kind_worst
+    reach_words = "within" if kind_distance <= radius else "beyond"
 
     lines = [heading, "~" * len(heading), ""]
     lines += wrap(f"Each group of ``{design}`` holds {per_group} spares and a tie cell ({tie_cell}). Its spares "
                   f"by kind are {', '.join(kind_words[:-1])} and {kind_words[-1]}. The level has {len(rows)} groups with "
-                  f"{spare_count} spares, {share:.2f}% of its {len(placed):,} placed standard cells (fill, tap "
-                  f"and decap cells not counted). Every other standard cell lies within {reach:.1f} um of a "
-                  f"group's centre. The farthest is ``{far_name}`` ({far_master}) at ({far_x:.2f}, "
-                  f"{far_y:.2f}) um, {reach:.1f} um from ``{farthest_group}`` and {reach_words} the "
-                  f"{radius:g} um limit.")
+                  f"{spare_count} spares, {share:.2f}% of the {len(logic):,} other placed standard cells (fill, "
+                  f"tap and decap cells not counted), as the targets check counts them.")
+    lines.append("")
+    lines += wrap(f"The reach to a spare of each kind is {kind_distance:.1f} um, {reach_words} the {radius:g} um "
+                  f"limit. This is the measure of the targets check: every other standard cell lies within "
+                  f"{kind_distance:.1f} um of the nearest spare of every kind, centre to centre. The worst "
+                  f"kind is ``{kind_name}``, at ``{kind_cell}`` ({kind_cell_master}). The reach to a group's "
+                  f"centre, which the check does not use, is {reach:.1f} um. The cell farthest from every "
+                  f"group's centre is ``{far_name}`` "
+                  f"({far_master}) at ({far_x:.2f}, {far_y:.2f}) um, {reach:.1f} um from "
+                  f"``{farthest_group}``.")
+    lines += ["", f".. list-table:: Reach to the nearest spare of each kind in ``{design}``", "   :header-rows: 1", "",
+              "   * - kind", "     - master", "     - spares", "     - reach (um)", "     - farthest cell"]
+    for kind, master, count, distance, (cell_name, *_) in kind_reach:
+        lines += [f"   * - ``{kind}``", f"     - {master}", f"     - {count}", f"     - {distance:.1f}",
+                  f"     - ``{cell_name}``"]
     lines += ["", f".. list-table:: Spare groups of ``{design}``", "   :header-rows: 1", "",
               "   * - group", "     - x (um)", "     - y (um)", "     - spares", "     - unit around it"]
     for group, x, y, spares, unit in rows:
@@ -224,8 +250,11 @@ def main():
 
     cells = read_cells(args.lef)
     lines = wrap("This page is generated by scripts/spare_table.py (``make spare-table``) from the final DEF "
-                 "and the settings of each level. The centre of a group is the mean of its cells' centres, tie "
-                 "cell included, "
+                 "and the settings of each level. A cell's place is the centre of its placed outline. The reach "
+                 "to a spare of each kind is the distance from each logic cell to the nearest spare of one kind, "
+                 "taken at its worst over the level's cells and kinds, as the targets check "
+                 "(scripts/check_targets.tcl) holds it to the limit. The centre of a group is the mean of its "
+                 "cells' centres, tie cell included, "
                  f"and the unit around it is the most common unit among the {NEIGHBOURS} nearest cells "
                  "that carry a unit's name.")
     lines.append("")
