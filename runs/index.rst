@@ -462,3 +462,13 @@ means the stage does not give the figure.
      - 0
      - -
      - release_2_0.rst
+   * - holds-2.0
+     - 9b2fa80's layouts, read by scripts/hold_buffers.py
+     - every hold buffer of both final layouts traced to its endpoints: top 4,957 (69% on scan hops across clock gates, 19% on input port registers), tile 1,167 (56% on the sample bank inputs); hold at FF of the 3,373 endpoints behind them re-timed at three stages
+     - -
+     - -
+     - +10.8 (top, final, re-timed)
+     - -
+     - -
+     - -
+     - hold_buffers_2_0.rst

@@ -104,8 +104,15 @@ Known weaknesses, found by probes or by reasoning:
 - The top's `clk` tree is about 65 ps deeper at SS than release 1.1's,
   since the tree builder gave its trunk BUFx8 stages and placed its root
   15 um from the pin; a trunk of BUFx12f alone gave it back but cost 995
-  cells (runs/release_2_0.rst). Which hold paths took the extra hold
-  buffers of release 2.0 was not traced.
+  cells (runs/release_2_0.rst).
+- The top's 4,957 hold buffers are 15% of the spine's cells. 69% of them
+  sit on scan shift paths, almost all on hops from one clock gate's
+  registers to another's, since the chains are stitched by place, and 19%
+  on the input port registers, whose minimum input delay is 0 ps. The endpoints behind
+  them end with a median hold slack of 26 ps at FF against the flow's
+  10 ps margin, and the L1 port and bridge paths with 60 and 97 ps
+  (runs/hold_buffers_2_0.rst). Stitching by clock gate, a hold budget at
+  the ports and a single hold repair are open for the next base.
 - The sign-off command's DRC runs on a draw of windows of 10 um. On
   release 2.0 it ran three draws at each level, 193 of the top's 962 windows and 36 of
   the tile's 108 each time (runs rec-2.0, rel-2.0 and two more seeds), and all passed, so part of each die has
