@@ -472,3 +472,13 @@ means the stage does not give the figure.
      - -
      - -
      - hold_buffers_2_0.rst
+   * - top-mutants-2.0-2
+     - 36af632, with the RTL and bench of 9b2fa80
+     - mutant check of ``cgra_top`` alone (``--only mutants``): 29 of 30 and 17 of 20 caught, survivors 26, 91, 100 and 109, each with a per-cycle argument and equal port traces in all 12 runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst

@@ -248,26 +248,56 @@ in release 1.0.
      - none
      - 91, 100, 109
      - build/mut20/top
+   * - ``cgra_top``, run rel-2.0
+     - all
+     - 29 of 30
+     - 6 and 29 set aside
+     - 26
+     - not kept
+   * - ``cgra_top``, run top-mutants-2.0-2
+     - all
+     - 29 of 30
+     - 27 proved equivalent, 6 and 29 set aside
+     - 26
+     - a build folder
+   * - ``cgra_top``, run top-mutants-2.0-2
+     - control
+     - 17 of 20
+     - none
+     - 91, 100, 109
+     - a build folder
 
 The runs were ``signoff run signoff/cgra_top.toml --only mutants -j 4 --out
 build/mut20/top``, which took 726 s, and the same with signoff/cgra_row.toml
 into build/mut20/row, which took 163 s. Both pass their bars, the top with
 100% and 85% and the tile with 100% in both draws.
 
-The sign-off command set mutants 6, 26 and 29 of the top's draw aside by its
-rule for memories, clock gates and scan, without a proof, and drew others in
-their place. Mutant 26 is release 1.0's mutant 26, the input FIFO count with
-an empty pop. Its argument above still holds, since dfe_stream_in.sv,
-sync_fifo.sv and context_sequencer.sv have not changed.
+In that run the sign-off command set mutants 6, 26 and 29 of the top's draw
+aside by its rule for memories, clock gates and scan, without a proof, and
+drew others in their place. The release run did not set 26 aside. Both
+rec-2.0 and rel-2.0 passed the mutant check at both levels, and the
+committed records keep only the check's line (runs/release_2_0_excerpt.txt
+gives rel-2.0's, 2 of 2 items in 637 s at the tile and 1,624 s at the top).
+Their reports, which held the draws, are no longer kept, so rec-2.0's draws
+are not recorded. In rel-2.0 the top's draw of all modules caught 29 of 30,
+with 6 and 29 set aside and 26 left as a survivor. Run top-mutants-2.0-2
+repeated the top's check alone (``--only mutants -j 4``, 848 s) on the same
+RTL and bench, which have not changed since 9b2fa80. Its draw of all
+modules gave the same, 29 of 30 with 26 surviving, and its control draw 17
+of 20 with 91, 100 and 109 surviving. Mutant 26 is thus set aside in some
+runs and survives in others, and it counts as a survivor of release 2.0.
+Both bars still pass, with 97% and 85%.
 
-The three survivors of the control draw are those of release 1.1's draw,
-under the same numbers. No input was found that shows any of them, and each
-rests on the argument below, which is evidence from the RTL and from port
-traces, not a proof. Mutant 100 needs only the clock relation of the
-specification. Mutant 91 holds only for programs that keep schedule rule 3,
-and mutant 109 only for resets that are held for their minimum time. For
-inputs that break those rules the two arguments are incomplete, and for
-mutant 109 a port trace shows the difference.
+The top therefore has four survivors. Mutant 26 is release 1.0's mutant 26,
+the input FIFO count with an empty pop, and the three of the control draw
+are those of release 1.1's draw, under the same numbers. No input was found
+that shows any of them, and each rests on the argument below, which is
+evidence from the RTL and from port traces, not a machine proof. The
+argument for 26 needs no rule and is complete. Mutant 100 needs only the
+clock relation of the specification. Mutant 91 holds only for programs that
+keep schedule rule 3, and mutant 109 only for resets that are held for their
+minimum time. For inputs that break those rules the two arguments are
+incomplete, and for mutant 109 a port trace shows the difference.
 
 In the arguments, a core reset has ``core_rst_n`` low before the ``clk``
 edges R1 to Rk (cgra_top.sv line 85). Then ``row_rst_n`` is low before R2 to
@@ -276,6 +306,47 @@ line 41). If ``rst_n`` is low at n rising edges, k is n + 2, because the
 synchronizer releases two edges after ``rst_n`` rises (reset_sync.sv lines 13
 to 21). A reset held for the specification's four cycles gives k of at least
 6 (Crosstrees-CGRA specification, Clocks and resets).
+
+Mutant 26, input FIFO count with an empty pop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant drops ``!empty`` from ``count_next`` (dfe_stream_in.sv line 65),
+so a pop counts even with the FIFO empty. The only reader of ``count_next``
+is the next ``dfe_in_tready`` (line 71), so the designs can part only at an
+edge before which ``pop`` is 1 and ``empty`` is 1. No reachable cycle has
+both, by the following induction over the edges from the first core reset.
+
+``pop`` is the sequencer's ``in_pop``, which is ``lead_consume[6]``
+(context_sequencer.sv line 260). At every edge ``lead_consume`` shifts in
+``issue && consume`` and drops ``lead_consume[6]`` (line 250), while
+``claimed`` gains 1 for ``issue && consume`` and loses 1 for ``in_pop``
+(line 236). The FIFO (``u_dfe_in.u_fifo``) and the sequencer both reset on
+``core_rst_n`` (cgra_top.sv lines 184 and 226), so at each reset edge
+``claimed``, ``lead_consume`` and the FIFO's ``count`` are all cleared.
+Hence ``claimed`` equals the number of ones in ``lead_consume`` after every
+edge.
+
+The FIFO's ``count`` (sync_fifo.sv lines 37 to 50) is at least ``claimed``
+after every edge. It holds after a reset edge, with both 0. At a later edge
+``claimed`` changes by c - p, where c is ``issue && consume`` and p is
+``pop``, and ``count`` by w - r, where w is ``write_ok`` and r is
+``read_ok``. When p is 1, ``lead_consume[6]`` is one of the ones, so
+``claimed`` and therefore ``count`` are at least 1, ``empty`` is 0 and r is
+1 (sync_fifo.sv lines 26 and 29). When c is 1, ``beat_free`` held ``count``
+unequal to ``claimed`` (context_sequencer.sv lines 147 and 148), so
+``count`` exceeded ``claimed``. The gap ``count - claimed`` thus changes by
+w - c and never falls below 0. Neither counter wraps, since ``claimed``
+stays at most ``count`` and ``count`` at most 16.
+
+So in every cycle with ``pop`` at 1, ``empty`` is 0, ``pop && !empty``
+equals ``pop``, and ``count_next``, ``dfe_in_tready`` and all other state are
+equal in both designs, whatever the inputs. Before the first core reset the
+registers are undefined in both, and the specification defines no output
+there. The argument rests on no rule of the specification and is
+complete. The sign-off command's proof
+of it was stopped undecided in both runs in which 26 survived: it needs the
+invariant over the seven stages of ``lead_consume`` and the 16 entries of
+the FIFO.
 
 Mutant 91, reset value of a bank's read flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,3 +484,16 @@ trace differs from the unmutated one at falling edges 861 and 862 for 0 and
 since the reset abandons the program, and only the comparison counts. You
 can repeat any of the runs with build/mut20/trace/play.sh and the mutant's
 number.
+
+For mutant 26, run top-mutants-2.0-2 built the bench once more with the
+same trace, in a build folder of its own, from the mutated RTL of that run,
+and played all 12 runs with no mutant and with mutant 26. Every trace of the
+mutant is equal to the one without, at every falling edge (1,679 to 44,421
+edges a run). The traces of mutants 91, 100 and 109 were equal again, and
+those of mutants 8 and 97 differ at falling edges 4,306 and 8,774 as
+before. The runs ``cmac16``, ``cmac8``, ``backpressure``, ``program_races``
+and ``reset_core``, which move the input FIFO most, were also played with
+seeds 2, 3 and 4, each with and without ``+gaps``. All 30 pass and give
+equal traces with and without mutant 26. Each differs from its seed 1 trace
+but the six of ``cmac16`` and ``cmac8`` without gaps, whose cases take no
+seed.

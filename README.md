@@ -94,13 +94,16 @@ Known weaknesses, found by probes or by reasoning:
   test, which the sign-off command's equivalence check then confirms. They
   have not yet been run on release 2.0's layout, nor has a metal-only fix
   on its spares.
-- Three of the top's control mutants survive (runs/mutants.rst, Release
-  2.0): 91, a tile's `read_done` reset; 100, the bridge's `start && idle`
-  load enable; and 109, a permute unit's `link_valid` reset. Each has a
-  per-cycle trace argument backed by equal port traces. The argument for
-  100 is complete; those for 91 and 109 rest on schedule rule 3 and on the
+- Four of the top's mutants survive (runs/mutants.rst, Release 2.0). In
+  the draw of all modules, 26, the DFE input FIFO's count with an empty
+  pop, survived in the release run rel-2.0 and in a later run of the check
+  alone, while an earlier run set it aside. In the control draw, 91 is a
+  tile's `read_done` reset, 100 the bridge's `start && idle` load enable
+  and 109 a permute unit's `link_valid` reset. Each has a per-cycle
+  argument backed by equal port traces. The arguments for 26 and 100 are
+  complete; those for 91 and 109 rest on schedule rule 3 and on the
   minimum reset length of four cycles, so they are not complete, and the
-  sign-off command could not prove any of the three.
+  sign-off command could not prove any of the four.
 - The top's `clk` tree is about 65 ps deeper at SS than release 1.1's,
   since the tree builder gave its trunk BUFx8 stages and placed its root
   15 um from the pin; a trunk of BUFx12f alone gave it back but cost 995
