@@ -293,19 +293,21 @@ the input FIFO count with an empty pop, and the three of the control draw
 are those of release 1.1's draw, under the same numbers. No input was found
 that shows any of them, and each rests on the argument below, which is
 evidence from the RTL and from port traces, not a machine proof. The
-argument for 26 needs no rule and is complete. Mutant 100 needs only the
-clock relation of the specification. Mutant 91 holds only for programs that
-keep schedule rule 3, and mutant 109 only for resets that are held for their
-minimum time. For inputs that break those rules the two arguments are
-incomplete, and for mutant 109 a port trace shows the difference.
+argument for 26 needs no rule. Mutant 100 needs the clock relation of the
+specification, mutant 91 schedule rule 3 and mutant 109 the minimum reset
+length. Each of those is a rule that the specification sets for every
+input, so each argument is complete for the inputs that the specification
+allows. Inputs that break the rules have no specified outcome, and for
+mutant 109 a port trace shows a difference with them.
 
 In the arguments, a core reset has ``core_rst_n`` low before the ``clk``
 edges R1 to Rk (cgra_top.sv line 85). Then ``row_rst_n`` is low before R2 to
 Rk+1 (line 86) and each tile's ``tile_rst_n`` before R3 to Rk+2 (cgra_row.sv
 line 41). If ``rst_n`` is low at n rising edges, k is n + 2, because the
 synchronizer releases two edges after ``rst_n`` rises (reset_sync.sv lines 13
-to 21). A reset held for the specification's four cycles gives k of at least
-6 (Crosstrees-CGRA specification, Clocks and resets).
+to 21). A reset must be held low for at least four cycles of its own clock
+(Crosstrees-CGRA specification, Clocks and resets), which puts ``rst_n`` low
+at three rising edges at least, so k is at least 5.
 
 Mutant 26, input FIFO count with an empty pop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,11 +389,14 @@ it and needs seven edges after an issue (context_sequencer.sv lines 240 to
 253). So c+6 is never a reset edge of the tile, and both designs load the
 word of the step's own read.
 
-A program that breaks rule 3, and whose first step after such a reset takes
-bank 0 of row 0 without reading it, would get the older word in one design
-and the newer one in the other. The argument is incomplete for such
-programs, which the reference model rejects, and no run tried one. Release
-1.0's mutant 92 rests on the same rule.
+A program whose first step after such a reset takes bank 0 of row 0
+without reading it would get the older word in one design and the newer one
+in the other. Such a program breaks schedule rule 3, which the
+specification sets for every program, and the reference model rejects it
+(Crosstrees-CGRA specification, Schedule rules), so its outcome is not
+specified. The argument is therefore complete for every program that the
+specification allows, and no test can show the mutant without breaking the
+rule. Release 1.0's mutant 92 rests on the same rule.
 
 Mutant 100, bridge request load enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,9 +455,11 @@ gives. Before R1 and from Rk on, both designs hold the same state.
 
 For k of 2 or 3 the mutant passes row 0's last results to row 1 after the
 reset, and a port trace shows it. That needs ``rst_n`` low at no rising edge
-or at one, which the specification does not allow, so the argument is
-incomplete for such resets. Every core reset of the bench holds ``rst_n``
-low for at least four cycles.
+or at one. The specification requires at least four cycles (Crosstrees-CGRA
+specification, Clocks and resets), which gives k of at least 5, so the
+argument is complete for every reset that the specification allows, and no
+test can show the mutant without breaking that rule. Every core reset of the
+bench holds ``rst_n`` low for at least four cycles.
 
 Port traces of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -100,10 +100,12 @@ Known weaknesses, found by probes or by reasoning:
   alone, while an earlier run set it aside. In the control draw, 91 is a
   tile's `read_done` reset, 100 the bridge's `start && idle` load enable
   and 109 a permute unit's `link_valid` reset. Each has a per-cycle
-  argument backed by equal port traces. The arguments for 26 and 100 are
-  complete; those for 91 and 109 rest on schedule rule 3 and on the
-  minimum reset length of four cycles, so they are not complete, and the
-  sign-off command could not prove any of the four.
+  argument backed by equal port traces. The argument for 26 needs no rule,
+  and those for 100, 91 and 109 rest on the clock relation, schedule rule
+  3 and the minimum reset length of four cycles, which the specification
+  sets for every input. All four are complete for the inputs that the
+  specification allows, but the sign-off command could not prove any of
+  them.
 - The top's `clk` tree is about 65 ps deeper at SS than release 1.1's,
   since the tree builder gave its trunk BUFx8 stages and placed its root
   15 um from the pin; a trunk of BUFx12f alone gave it back but cost 995
