@@ -79,3 +79,11 @@ define bench_runs
 	@echo "bench: $(2) in the four-state simulator"
 	@SECONDS=0; tools/bench_sim.sh $(2) $(1) $(3); status=$$?; echo "bench: took $${SECONDS} s"; exit $$status
 endef
+
+# Map a fix onto the spare kinds near its endpoints: 1 output folder, 2 fix module, 3 libraries, 4 places
+define synthesize_spares
+	@mkdir -p $(1)
+	@echo "spare synthesis: $(2)"
+	@SECONDS=0; SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(3)" python3 tools/spare_synth.py $(2) $(4) $(1) || exit 1; \
+	echo "spare synthesis: took $${SECONDS} s" | tee -a $(dir $(1))times.log
+endef

@@ -50,10 +50,16 @@ if {[llength $gates] > 0} {
 foreach sdc $::env(SYNTH_SDC) {
   read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
 }
-synthesize -stages $out/stages
+# Build the operators as a base run did, where a fix must stay close to it
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  synthesize -stages $out/stages -like $::env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out/stages
+}
 
 # Write netlist and reports
 write_netlist $out/netlist.v
+report_choices > $out/choices.txt
 report_cell_usage > $out/cells.rpt
 report_cell_usage -flat > $out/cells_flat.rpt
 report_design_area > $out/area.rpt
