@@ -1,0 +1,47 @@
+# Top-level sign-off of release 2.1, the metal-only fix on release 2.0's routed top with the fixed tile
+include = ["signoff/cgra_top.limits.toml", "flow/cgra_top/power_sources.toml", "signoff/cgra_top_common.toml"]
+design = "designs/cgra_top_eco2.json"
+
+# Folder of the fixed tile's abstract and timing views
+[vars]
+tile_views = "build/cgra_row_eco2/views"
+
+# Row tile of release 2.1, placed eight times
+[[macro]]
+name = "cgra_row"
+lef = "$tile_views/cgra_row.lef"
+gds = "build/cgra_row_eco2/final.gds"
+lib = { slow = "$tile_views/cgra_row_SS.lib", typical = "$tile_views/cgra_row_TT.lib", fast = "$tile_views/cgra_row_FF.lib" }
+
+# Netlist of the patched RTL and layout of the fix
+[files]
+synth = "build/cgra_top_eco2/synth/netlist.v"
+def = "build/cgra_top_eco2/final.def"
+gds = "build/cgra_top_eco2/final.gds"
+
+# Every cell of release 2.0 where it stands, and the supply layers untouched
+# The two spare flops that hold BUS_ERROR and its enable join a leaf of the axi_aclk
+# tree, which the clock tree item counts as new sinks.
+[frozen]
+start = "build/cgra_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["spare_g10_flop_0", "spare_g10_flop_1"]
+reason = "IRQ_STATUS and IRQ_ENABLE bit 3 are new registers on spare flops, each joined to the axi_aclk leaf nearest to it"
+
+# A metal-only change: no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
