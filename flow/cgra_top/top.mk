@@ -219,13 +219,15 @@ flat-top: $(TOP_FLAT_RUNS)
 $(TOP_FLAT)/%.summary.rpt: $(TOP_FLAT_FILES)
 	$(call flat_timing,$*,$(TOP_FLAT),$(TOP))
 
-# Time one mode at one corner: 1 MODE_CORNER, 2 report folder, 3 folder of the top's final layout
-flat_inputs = $(1)/final.v $(1)/final.spef $(ROW)/final.v $(ROW)/final.spef
+# Time one mode at one corner: 1 MODE_CORNER, 2 report folder, 3 folder of the top's final layout,
+# 4 folder of the tile's final layout, the routed tile's when left out
+# The SRAMs come from TILE_MEMORY_LIBS, since a level's folder may set MACRO_LIBS to its tile's view.
+flat_inputs = $(1)/final.v $(1)/final.spef $(or $(2),$(ROW))/final.v $(or $(2),$(ROW))/final.spef
 define flat_timing
 	$(call layout_stage,FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
 	  FLAT_SDC=constraints/cgra_top/$(word 1,$(subst _, ,$(1))).sdc FLAT_REPORTS=$(2) \
-	  LIB_FILES="$(if $(filter SS,$(word 2,$(subst _, ,$(1)))),$(SLOW_STD_LIBS),$(TOP_FAST_LIBS)) $(MACRO_LIBS)" \
-	  TOP_NETLIST=$(3)/final.v TOP_SPEF=$(3)/final.spef TILE_NETLIST=$(ROW)/final.v TILE_SPEF=$(ROW)/final.spef,\
+	  LIB_FILES="$(if $(filter SS,$(word 2,$(subst _, ,$(1)))),$(SLOW_STD_LIBS),$(TOP_FAST_LIBS)) $(TILE_MEMORY_LIBS)" \
+	  TOP_NETLIST=$(3)/final.v TOP_SPEF=$(3)/final.spef TILE_NETLIST=$(or $(4),$(ROW))/final.v TILE_SPEF=$(or $(4),$(ROW))/final.spef,\
 	  flow/cgra_top/flat_timing.tcl,$(2)/logs/$(1).log)
 endef
 
