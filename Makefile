@@ -252,6 +252,9 @@ TILE_SOURCE_DB := $(ROW)/6_final.odb
 # Functional ECO stages for a change after release, on whichever routed top they are given
 include eco/flow.mk
 
+# Release 2.1's patched sources
+include eco/source.mk
+
 # Pictures for the documents
 include flow/images.mk
 
