@@ -311,11 +311,11 @@ are in the core domain.
    * - 0x008
      - ``IRQ_STATUS``
      - R/W1C
-     - [0] DONE, [1] DFE_OVERFLOW, [2] L1_CMD_ERROR
+     - [0] DONE, [1] DFE_OVERFLOW, [2] L1_CMD_ERROR, [3] BUS_ERROR
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
-     - [2:0], as ``IRQ_STATUS``
+     - [3:0], as ``IRQ_STATUS``
    * - 0x100
      - ``SEQ_CTRL``
      - WO (reads 0)
@@ -366,7 +366,9 @@ Reserved bits read 0 and ignore writes. Core-domain registers reset to 0.
 Address bits [1:0] are ignored. RO marks exactly the four read-only
 registers, ``ID``, ``RESET_STATUS``, ``SEQ_STATUS`` and ``BANK_OWNER``.
 Release 1.0 gave ``DFE_DROP_COUNT`` the access "RO, write clears" for the
-same behaviour.
+same behaviour. ``IRQ_STATUS`` bit [3] and ``IRQ_ENABLE`` bit [3] are new in
+release 2.1. Release 2.0 and earlier gave ``IRQ_STATUS`` the fields [2:0]
+and ``IRQ_ENABLE`` the fields [2:0], with bits [31:3] reserved.
 
 Every word of the 4 KB window that the table does not list holds no
 register. These words are 0x010 to 0x0FC, 0x11C, 0x134 to 0x3FC and 0x5C0 to
@@ -376,7 +378,9 @@ Error responses
 ~~~~~~~~~~~~~~~
 
 An access that is refused is answered SLVERR, a refused read returns data 0,
-and a refused access changes no register. Release 1.1 refuses writes to the
+and a refused access changes no register but BUS_ERROR (release 2.1, see
+"Bus error flag" below). Release 2.0 and earlier said that a refused access
+changes no register. Release 1.1 refuses writes to the
 read-only registers, which release 1.0 answered OKAY unless it refused them
 as core-domain writes, as the table gives. Every other answer is the same in
 both releases. The last row gives ``DFE_DROP_COUNT``, which takes a write
@@ -452,6 +456,80 @@ an answer shows whether the slave or the core refused an access, but not
 which of the slave's four checks did. Every SLVERR that the slave gives in
 ``address_errors`` is held to this time, and every refusal that the core
 makes there to a later one.
+
+Bus error flag
+~~~~~~~~~~~~~~
+
+Release 2.1 adds BUS_ERROR, bit [3] of ``IRQ_STATUS``, so that a refused
+access raises ``irq`` as well as its SLVERR response. The flag is set at the
+``axi_aclk`` edge at which the slave raises ``axil_bvalid`` or
+``axil_rvalid`` with SLVERR, for every refusal of the table above, whether
+the slave or the core made it. An answer OKAY leaves the flag as it is. You
+clear it by writing 1 to bit [3], as the other flags. A set and a clear at
+the same edge leave it set, as they leave bits [2:0].
+
+``IRQ_ENABLE`` bit [3] enables the flag, and ``irq`` follows it as it follows
+bits [2:0]. Both bits reset to 0 with ``axi_aresetn``. A core reset leaves
+them, so an access refused during a core reset sets BUS_ERROR, and the flag
+stays set after the core reset ends. Release 2.0 has no such flag, and its
+refusals show only in their responses.
+
+The slave serves one access at a time and never refuses a write to
+``IRQ_STATUS`` with ``axil_wstrb`` 4'hF, so a set and a clear of BUS_ERROR
+never fall on one edge at the ports. A write of ones to ``IRQ_STATUS`` with
+any other strobe is refused, so it sets BUS_ERROR and clears nothing.
+
+The checks of BUS_ERROR are the ``bus_error`` checks of release 2.1's bench,
+which eco/tb.patch makes from release 2.0's. They run alone as
+``+test=bus_error`` and inside the ``registers`` run, and the address error
+checks there expect BUS_ERROR after every refusal.
+
+Tile registers
+~~~~~~~~~~~~~~
+
+The four tile registers of each row are written and read over the L1 port,
+at target 3 (the plan, section "Tile registers"). Release 2.1 adds the hold
+field to both address generator registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - register
+     - fields
+   * - 0
+     - ``AGU0``
+     - base [7:0], stride [15:8], length [24:16], hold [25]
+   * - 1
+     - ``AGU1``
+     - as ``AGU0``
+   * - 2
+     - ``PE0_CFG``
+     - rounding shift [4:0], shuffle [10:8]
+   * - 3
+     - ``PE1_CFG``
+     - as ``PE0_CFG``
+
+When a step advances a generator, ``t = offset + stride`` (the plan, section
+"Sample banks and address generators"). With hold 0 the offset becomes
+``t - length`` if ``t >= length``, else ``t``, as in release 2.0. With hold
+1 a step with ``t >= length`` leaves the offset unchanged, so the generator
+stays on its last address until its register is written again. A length of
+0 with hold 1 therefore keeps the generator on its base. Writing the
+register sets the offset to 0 whatever hold is, and a tile reset sets the
+offset and every field, hold included, to 0. Hold reads back at bit [25].
+Release 2.0 gave ``AGU0`` and ``AGU1`` the fields [24:0], with bit [25]
+reserved, and its generators always wrap.
+
+The checks of hold are the ``agu_hold`` checks of release 2.1's bench. They
+run alone as ``+test=agu_hold`` and inside the ``loads`` run: every
+generator of every row with hold 1 and with hold 0, strides below and above
+the length and a length of 0 ("10 steps"), a second program that starts
+where the first left each generator ("4 more steps in a second program"),
+the registers written again ("3 steps after the registers were written
+again"), the read-back of bit [25] ("hold bit written as 1") and the reset
+value ("after a core reset"). The ``loads`` run also reads bit [25] back in
+"the four tile registers of each row".
 
 Requests that meet
 ------------------
@@ -792,7 +870,35 @@ Interrupt flags
      - sets no DONE
      - ``reset_core``, "core reset mid-cycle with traffic running" and
        "core reset 100 ps before an edge with traffic running"
-       (``IRQ_STATUS`` 0 after the release)
+       (``IRQ_STATUS`` 0 after the release, and BUS_ERROR alone in release
+       2.1's bench, from the refusals during the reset)
+   * - refused access, by the slave or by the core (release 2.1)
+     - BUS_ERROR is set at the edge at which the response valid rises with
+       SLVERR, and ``irq`` rises from it after as many edges as it takes
+       behind an ``IRQ_ENABLE`` write
+     - ``bus_error``, "refusals of the slave" (reads and writes of unmapped
+       words, writes of ``ID`` and ``BANK_OWNER``, a partial strobe) and
+       "refusal by the core while busy", and "answers OKAY leave the flag
+       clear"
+   * - ``IRQ_STATUS`` read presented in the same cycle as a refused write
+       (release 2.1)
+     - The read is served first and shows BUS_ERROR as it was before the
+       write.
+     - ``bus_error``, "refusal right after a clear, and beside a read of
+       IRQ_STATUS"
+   * - refused access right after BUS_ERROR was cleared (release 2.1)
+     - the flag is set again
+     - ``bus_error``, the same check
+   * - write of ones to ``IRQ_STATUS`` with a partial strobe (release 2.1)
+     - refused, so BUS_ERROR is set, or stays set, and no flag is cleared
+     - ``bus_error``, "refused writes to IRQ_STATUS"
+   * - access refused during a core reset (release 2.1)
+     - BUS_ERROR is set and stays set after the core reset
+     - ``bus_error``, "refusal during a core reset"
+   * - AXI reset with BUS_ERROR set and enabled (release 2.1)
+     - ``irq`` falls, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0 after the
+       release
+     - ``bus_error``, "AXI reset with BUS_ERROR set and enabled"
 
 Resets
 ~~~~~~
