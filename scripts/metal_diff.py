@@ -89,6 +89,20 @@ def net_shapes(section, via_layers):
     return nets
 
 
+def shape_box(shape):
+    """Give the box of a wire's centre line, a via's point or a patch, in DEF units"""
+    words = shape.replace("(", " ").replace(")", " ").replace("'", " ").replace(",", " ").split()
+    if words[0] == "wire":
+        x1, y1, x2, y2 = (int(value) for value in words[1:5])
+        return min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)
+    if words[0] == "via":
+        x, y = int(words[2]), int(words[3])
+        return x, y, x, y
+    x, y = int(words[1]), int(words[2])
+    dx1, dy1, dx2, dy2 = (int(value) for value in words[3:7])
+    return x + dx1, y + dy1, x + dx2, y + dy2
+
+
 def main():
     if len(sys.argv) < 5:
         fail("give the base DEF, the fixed DEF, the report and the LEF files")
@@ -107,6 +121,7 @@ def main():
     layer_names = [name for name, kind in layers]
 
     changed_nets = {}
+    changed_shapes = set()
     added = {name: 0 for name in layer_names}
     removed = {name: 0 for name in layer_names}
     for section in ("NETS", "SPECIALNETS"):
@@ -119,6 +134,7 @@ def main():
             if old == new:
                 continue
             changed_nets[name] = sorted({layer for layer, shape in old ^ new})
+            changed_shapes.update(old ^ new)
             for layer, shape in new - old:
                 added[layer] = added.get(layer, 0) + 1
             for layer, shape in old - new:
@@ -133,6 +149,8 @@ def main():
             report.write(f"layer {name} {state} nets {nets} shapes added {added.get(name, 0)} removed {removed.get(name, 0)}\n")
         for name, layers_of in changed_nets.items():
             report.write(f"net {name} {' '.join(layers_of)}\n")
+        for layer, shape in sorted(changed_shapes):
+            report.write(f"box {layer} {' '.join(str(value) for value in shape_box(shape))}\n")
     unchanged = [name for name in layer_names if not added.get(name) and not removed.get(name)]
     print(f"metal diff: {len(changed_nets)} nets rerouted, unchanged layers {' '.join(unchanged)}", flush=True)
 

@@ -350,6 +350,84 @@ proc pin_slack {inst pin} {
   return $::slack_at($key)
 }
 
+# Give the diagram of one old gate's output with one input's diagram replaced
+proc gate_diagram {name input value} {
+  set cell $::old_cell($name)
+  set output [lindex $::master_outputs($cell) 0]
+  if {![info exists ::bdd_procedure($cell,$output)]} {
+    set procedure ::bdd_gate_[array size ::bdd_procedure]
+    proc $procedure [lsort $::master_inputs($cell)] "return [bdd_form $::master_function($cell,$output)]"
+    set ::bdd_procedure($cell,$output) $procedure
+  }
+  set arguments {}
+  foreach pin [lsort $::master_inputs($cell)] {
+    lappend arguments [expr {$pin eq $input ? $value : [bdd_of old [dict get $::old_pins($name) $pin]]}]
+  }
+  return [$::bdd_procedure($cell,$output) {*}$arguments]
+}
+
+# Prove a select against the new endpoint by decision diagrams: 1 equal, 0 not, -1 past the limit
+proc prove_select {key iterm source origin id invert net path} {
+  foreach table {::bdd_unique ::bdd_memo ::bdd_var ::bdd_low ::bdd_high ::bdd_leaf ::new_bdd ::old_bdd} {
+    array unset $table
+  }
+  set ::bdd_count 1
+  set ::bdd_var(0) Inf
+  set ::bdd_var(1) Inf
+  set counts {}
+  count_dependants new [endpoint_net new $key] counts
+  count_dependants old [endpoint_net old $key] counts
+  set index 0
+  foreach {leaf count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    set ::bdd_leaf($leaf) [bdd_node $index 0 1]
+    incr index
+  }
+  set ::bdd_limit 400000
+  set failed [catch {
+    set target [bdd_of new [endpoint_net new $key]]
+    if {$source eq "1'b0"} {
+      set value 0
+    } elseif {$source eq "1'b1"} {
+      set value 1
+    } else {
+      lassign $source value_id inverted
+      set value [bdd_of old $::old_net($value_id)]
+      if {$inverted} {
+        set value [bdd_not $value]
+      }
+    }
+    switch $origin {
+      gated {
+        lassign $id register_id register_invert net_id net_invert
+        set register [bdd_of new $::new_net($register_id)]
+        set other [bdd_of old $::old_net($net_id)]
+        set select [bdd_and [expr {$register_invert ? [bdd_not $register] : $register}] \
+          [expr {$net_invert ? [bdd_not $other] : $other}]]
+      }
+      default {
+        set select [bdd_of new $::new_net($id)]
+      }
+    }
+    if {$invert} {
+      set select [bdd_not $select]
+    }
+    set patched [bdd_ite $select $value [bdd_of old $net]]
+    foreach step $path {
+      lassign $step name input
+      set patched [gate_diagram $name $input $patched]
+    }
+    set same [expr {$patched == $target}]
+  } message]
+  set ::bdd_limit 50000
+  if {$failed} {
+    if {$message ne "bdd_limit"} {
+      error $message
+    }
+    return -1
+  }
+  return $same
+}
+
 # Write a changed endpoint as a select put on one pin of its base logic, where that suffices
 # A change that holds or forces a register under a new condition leaves the base
 # logic intact, so the fix needs only the condition and one gate a bit, where the
@@ -359,7 +437,8 @@ proc pin_slack {inst pin} {
 # as a carry need not pass the select. The value is the register's own output,
 # the base's inverter of it or a constant; the condition is a new register or a
 # net of the new cone, and comes in both polarities, so that each bit maps onto one
-# gate of a spare group. The random signatures must agree on every pattern.
+# gate of a spare group. The random signatures must agree on every pattern, and
+# decision diagrams then prove the chosen select equal to the new endpoint.
 proc rectify {key} {
   global block
   set new_value [signature new [endpoint_net new $key]]
@@ -413,7 +492,7 @@ proc rectify {key} {
   # Places: the endpoint's own pin, then gate inputs behind it
   set places [list [list $old_endpoint {}]]
   lappend places {*}[sole_paths $old_endpoint 4]
-  set best ""
+  set candidates {}
   foreach place $places {
     lassign $place net path
     set old_value [signature old $net]
@@ -442,23 +521,35 @@ proc rectify {key} {
             }
           }
           set slack [pin_slack [$iterm getInst] [[$iterm getMTerm] getName]]
-          set rank [list [dict get {register 2 gated 1 net 0} $origin] $slack]
-          if {$best eq "" || [lindex $rank 0] > [lindex $best_rank 0] ||
-              ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] > [lindex $best_rank 1])} {
-            set best [list $iterm $source $id $invert]
-            set best_rank $rank
-          }
+          lappend candidates [list [dict get {register 2 gated 1 net 0} $origin] $slack \
+            [list $iterm $source $origin $id $invert $net $path]]
           break
         }
       }
     }
+  }
+
+  # Prove the best candidates in turn, since the signatures only sample the function
+  set best ""
+  set tried 0
+  foreach candidate [lsort -integer -decreasing -index 0 [lsort -real -decreasing -index 1 $candidates]] {
+    if {[incr tried] > 40} {
+      break
+    }
+    set proof [prove_select $key {*}[lindex $candidate 2]]
+    if {$proof == 1} {
+      set best [lindex $candidate 2]
+      set best_rank [lrange $candidate 0 1]
+      break
+    }
+    incr [expr {$proof == 0 ? "::refuted" : "::undecided"}]
   }
   if {$best eq ""} {
     return ""
   }
 
   # Write the select over the chosen pin's net
-  lassign $best iterm source id invert
+  lassign $best iterm source origin id invert
   set condition_key "$id $invert"
   if {![dict exists $::conditions $condition_key]} {
     if {[llength $id] == 4} {
@@ -496,6 +587,8 @@ set register_signals {}
 set gate_count 0
 set rebuilt 0
 set rectified 0
+set refuted 0
+set undecided 0
 set conditions {}
 foreach key $changed {
   set iterm [endpoint_iterm $key]
@@ -641,6 +734,8 @@ puts $out "new registers [dict size $new_registers]"
 puts $out "patch inputs [dict size $inputs]"
 puts $out "patch gates before mapping $gate_count"
 puts $out "endpoints written as a select on their base net $rectified"
+puts $out "selects that matched the signatures and were refuted by proof $refuted"
+puts $out "selects left undecided at the diagram limit $undecided"
 foreach key $changed {
   puts $out "changed $key"
 }
