@@ -252,8 +252,9 @@ TILE_SOURCE_DB := $(ROW)/6_final.odb
 # Functional ECO stages for a change after release, on whichever routed top they are given
 include eco/flow.mk
 
-# Release 2.1's patched sources
+# Release 2.1's patched sources and its metal-only fix on the spares
 include eco/source.mk
+include eco/metal.mk
 
 # Pictures for the documents
 include flow/images.mk
