@@ -41,3 +41,8 @@ $(ECO2_SRC)/patched: $(ECO2_SRC).stamp
 	done; echo "eco2 source: $$(ls $(ECO2_SRC)/tests/cases/*.hex | wc -l) cases from the patched model, changed from release 2.0:$${changed:- none}"
 	@touch $@
 	@echo "eco2 source: $$(ls $(ECO2_SRC)/rtl/*.sv | wc -l) RTL and $$(ls $(ECO2_SRC)/tb/*.sv $(ECO2_SRC)/tb/*.svh | wc -l) bench files ready"
+
+# Bench runs of release 2.1's top RTL in four states, as make bench plays release 2.0's
+.PHONY: eco2-bench
+eco2-bench: $(ECO2_SRC)/patched
+	$(call bench_runs,build/eco2/bench,designs/cgra_top_eco2.json,sim/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),sim/$(macro).sv))
