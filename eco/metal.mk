@@ -134,3 +134,25 @@ $(ROW_ECO2_VIEWS)/cgra_row_FF.lib: $(ROW_ECO2_VIEWS)/cgra_row_TT.lib
 	$(call layout_stage,$(ROW_ECO2_VIEW_ENV) TILE_CORNER=FF LIB_FILES="$(FAST_STD_LIBS) $(TILE_MEMORY_LIBS)",flow/cgra_top/tile_views.tcl,$(ROW_ECO2_VIEWS)/logs/views_FF.log)
 $(ROW_ECO2_LEF): $(ROW_ECO2_LIB)
 	@test -f $@
+
+# Nets rerouted and shapes changed by layer against the base
+METAL_DIFF_LEFS := $(TECH_LEF) $(SC_LEF)
+$(ROW_ECO2)/reports/metal_diff.rpt: $(ROW_ECO2)/final.def $(SPARE_ROW_BASE)/final.def scripts/metal_diff.py
+	@python3 scripts/metal_diff.py $(SPARE_ROW_BASE)/final.def $< $@ $(METAL_DIFF_LEFS) $(ADDITIONAL_LEFS)
+$(TOP_ECO2)/reports/metal_diff.rpt: $(TOP_ECO2)/final.def $(SPARE_TOP_BASE)/final.def $(ROW_ECO2_LEF) scripts/metal_diff.py
+	@python3 scripts/metal_diff.py $(SPARE_TOP_BASE)/final.def $< $@ $(METAL_DIFF_LEFS) $(ROW_ECO2_LEF)
+
+# DRC windows that the rerouted shapes cross, against the sign-off run's draw and any further draws
+# Each further draw is a folder build/drc-seeds/LEVEL-SEED of signoff run --only drc --seed SEED.
+.PHONY: eco2-diff eco2-windows
+eco2-diff: $(ROW_ECO2)/reports/metal_diff.rpt $(TOP_ECO2)/reports/metal_diff.rpt
+	@grep -h "^nets rerouted\|^layer .* changed" $^
+eco2-windows: eco2-diff
+	@for level in cgra_row_eco2 cgra_top_eco2; do \
+	  draws=""; \
+	  for folder in build/signoff/$$level/drc build/drc-seeds/$$level-*/drc; do \
+	    [ -d $$folder ] && draws="$$draws --draw $$(basename $$(dirname $$folder))=$$folder"; \
+	  done; \
+	  $(PYTHON_EXE) scripts/drc_windows.py --def build/$$level/final.def --diff build/$$level/reports/metal_diff.rpt \
+	    $$draws --out build/$$level/reports/drc_windows.rpt || exit 1; \
+	done
