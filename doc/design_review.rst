@@ -309,3 +309,52 @@ patched RTL with a planted fault, with the lines given.
        refuses later). Faults that move the refusal of ``ID`` or of
        ``BANK_OWNER`` into the core gave "refused write of 000 answered 6
        edges after its handshake, expected 1" and the same for 118 there.
+
+Release 2.1
+-----------
+
+Release 2.1 adds two fields as a metal-only fix on release 2.0's layouts,
+carried as eco/rtl.patch with its bench and model as eco/tb.patch and
+eco/model.patch (doc/interface.rst, Bus error flag and Tile registers). The
+rows give the case that release 2.0 fails, the change that answers it and
+the check that shows it. The change has had no review of its own apart from
+these checks. Each check failed on release 2.0's RTL and on scratch copies
+of the patched RTL with planted faults, and passed on the patched RTL, in
+the runs of runs/eco2_bench.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R-1
+     - new function
+     - A refused access shows only in its SLVERR response. On release 2.0
+       a read of the unmapped word 0x5C0 leaves ``IRQ_STATUS`` 0 and
+       ``irq`` low, with every enable set.
+     - ``IRQ_STATUS`` bit [3] BUS_ERROR, set at the edge at which the
+       response valid rises with SLVERR, whether the slave or the core
+       refused, cleared by a write of 1 and enabled by ``IRQ_ENABLE`` bit
+       [3]. Both reset with ``axi_aresetn``.
+     - ``test=bus_error``, also inside ``test=registers``, whose address
+       error checks expect BUS_ERROR after every refusal. On release 2.0 it
+       gave "AXI read 00c gave 00000007 resp 0, expected 0000000f resp 0"
+       and "read of the unmapped word 5C0: irq is 0". Runs eco2-fn-top and
+       eco2-r20
+   * - R-2
+     - new function
+     - A generator whose step reaches its length always wraps. On release
+       2.0 row 0's ``AGU0`` with base 10, stride 7, length 40 and bit [25]
+       set writes its seventh step at word 12, not 45, and reads bit [25]
+       back as 0.
+     - ``AGU0`` and ``AGU1`` bit [25] hold. With hold 1 a step with
+       ``t >= length`` leaves the offset unchanged, until the register is
+       written again. Hold reads back and resets to 0.
+     - ``test=agu_hold``, also inside ``test=loads``. On release 2.0 it
+       gave "after 10 steps, row 0 bank 0 (stride 7, length 40, hold 1)
+       word 45 is eca1720ae556a0fb, expected 9179cfc742ca01b6". Runs
+       eco2-fn-row and eco2-r20
