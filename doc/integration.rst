@@ -685,15 +685,44 @@ rec-2.0, which rel-2.0 rebuilt unchanged.
 
 .. include:: spares.rst
 
+Spares after release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is a metal-only fix on release 2.0's routed layouts of both
+levels (Using the spares in a metal-only fix, below), and it uses some of
+the spares. The tables below give the spares that it used and those that it
+left, with the reach to the nearest free spare of each kind beside release
+2.0's. They come from the final DEFs and the fix's reports of build run
+eco2-dev, in build/cgra_row_eco2 and build/cgra_top_eco2. Every spare that
+the fix did not use keeps all its inputs on its group's tie net and can
+serve a later fix. A later fix near the changed logic has to reach farther
+for the kinds whose reach grew.
+
+.. include:: spares_2_1.rst
+
 Using the spares in a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A metal-only fix leaves every cell where it stands and changes only wires
-and vias. For each gate that the fix needs, pick the nearest group that
-still holds a spare of that kind, from the table of its level. Cut the
-spare's inputs from the group's tie net, and wire its inputs and its output
-to the logic in the metal layers only. The inputs that the fix does not use
-stay on the tie net.
+and vias. For each gate that the fix needs, the nearest group that still
+holds a free spare of that kind is taken, from the tables of its level. The
+spare's inputs are cut from the group's tie net, and its inputs and its
+output are wired to the logic in the metal layers only. The inputs that the
+fix does not use stay on the tie net.
+
+Release 2.1 was made this way by the stages in flow/spare_eco and
+eco/metal.mk, ``make eco-row2`` for the tile and ``make eco-top2`` for the
+spine. They find the endpoints that the patched RTL changes and write each
+one as a select put on a pin of its base logic. That pin is the endpoint's
+own or a gate input behind it whose output reaches the endpoint alone, so
+the select changes nothing else. Each select is proved equal to the patched
+endpoint by decision diagrams before it is taken. Synthesis maps the selects
+onto the spare kinds left near each endpoint, and each mapped cell takes the
+nearest free spare of its kind. The spares are wired in without moving or
+adding any cell, and only the rewired nets are routed again. The two new
+registers of each level are on spare flops, each with its clock pin joined
+to the nearest leaf of the clock tree in its domain, and they stay off the
+scan chains.
 
 A 2:1 multiplexer is the group's ``mux2`` (AO22) with the group's ``inv`` on
 the select. The select drives ``A1``, its inverse drives ``B1``, and the two
@@ -713,8 +742,10 @@ scanned, and the scan test does not cover its faults.
 
 A fix inside the tile changes the hardened tile, and so all eight copies of
 it in the top. Its abstract, timing views and GDS are built and handed off
-again, and the top is assembled and timed flat with them. A fix at the spine
-changes only the layout of ``cgra_top``.
+again, and the top is assembled and timed flat with them. For release 2.1,
+``make eco-row2`` also builds the fixed tile's abstract and timing views,
+and ``make eco-top2`` reads them and merges the spine's GDS with the fixed
+tile's. A fix at the spine changes only the layout of ``cgra_top``.
 
 Open items
 ----------
@@ -738,8 +769,12 @@ These weaknesses of the design still stand:
 
 - Three of the top's control mutants survive (runs/mutants.rst, Release
   2.0). Their per-cycle trace arguments are complete for one of them only.
-- No metal-only fix has yet been made on the spares, so the way that
-  Spare cells describes has not been run through the flow.
+- Release 2.1's metal-only fix used spares of both levels, and the reach
+  to a free spare of several kinds now exceeds the limit that release 2.0's
+  layouts were held to (Spare cells, Spares after release 2.1). A later fix
+  near the changed logic takes spares from farther away. The four new
+  registers of release 2.1 are not scanned, so the scan test does not cover
+  their faults.
 
 These gaps concern the integration itself:
 
