@@ -373,6 +373,11 @@ generator's register, and a tile reset, set the offset to 0. Otherwise the
 offset carries over from one pass to the next and from one program to the
 next, so you write the register before a program that needs a fresh start.
 
+From release 2.1 the register has a ``hold`` bit. With ``hold`` set, a step
+for which ``t >= length`` leaves the offset unchanged, so the generator stays
+on its last address until the register is written again. With ``hold``
+clear the generator wraps as above, which is release 2.0's behaviour.
+
 .. list-table:: Bank operation field (3 bits per bank)
    :header-rows: 1
 
@@ -467,7 +472,7 @@ Written and read over the load bus (target 3).
      - fields
    * - 0
      - ``AGU0``
-     - base [7:0], stride [15:8], length [24:16]
+     - base [7:0], stride [15:8], length [24:16], hold [25] from release 2.1
    * - 1
      - ``AGU1``
      - as ``AGU0``
@@ -773,6 +778,13 @@ The interface specification, section "Error responses", gives the order in
 which the refusals apply.
 
 ``irq`` is 1 while any flag of ``IRQ_STATUS`` is set with its enable.
+
+From release 2.1, ``IRQ_STATUS`` bit [3] (``BUS_ERROR``) is set at the
+``axi_aclk`` edge at which the slave raises ``axil_bvalid`` or
+``axil_rvalid`` with SLVERR, whether the slave or the core refused the
+access, and ``IRQ_ENABLE`` bit [3] enables it. It is cleared by writing 1,
+a set wins over a clear at the same edge, and both bits reset to 0 with
+``axi_aresetn`` (doc/interface.rst).
 
 Timing budget
 -------------
