@@ -21,6 +21,17 @@ HANDOFF_VIEWS := $(HANDOFF)/lef/cgra_row.lef \
   $(HANDOFF)/budgets/budgets.csv $(HANDOFF)/pin_order.rst $(HANDOFF)/pin_order.csv
 HANDOFF_FLAT_CHECK := $(HANDOFF_CHECKS)/flat_func_SS.pass
 
+# Flat timing of release 2.1, the fixed top with the fixed tile, each mode at SS and FF
+# It stands here, after the fix's own stages are known, and the hand-off's flat views check holds its run to it.
+TOP_ECO2_FLAT := $(TOP_ECO2)/flat
+TOP_ECO2_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_ECO2_FLAT)/$(mode)_$(corner).summary.rpt))
+.PHONY: flat-eco2
+flat-eco2: $(TOP_ECO2_FLAT_RUNS)
+	@cat $^
+$(TOP_ECO2_FLAT)/%.summary.rpt: flow/cgra_top/flat_timing.tcl $(call flat_inputs,$(TOP_ECO2),$(ROW_ECO2)) \
+  constraints/cgra_top/func.sdc constraints/cgra_top/shift.sdc $(SDC_HELPERS)
+	$(call flat_timing,$*,$(TOP_ECO2_FLAT),$(TOP_ECO2),$(ROW_ECO2))
+
 # Cells of each corner, as the tile's views were written with them
 HANDOFF_LIBS_SS := $(SLOW_STD_LIBS) $(TILE_MEMORY_LIBS)
 HANDOFF_LIBS_TT := $(TYPICAL_STD_LIBS) $(TILE_MEMORY_LIBS)
