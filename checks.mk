@@ -5,9 +5,13 @@
 # check on the same files. A missing input fails the check.
 CHECKS ?= build/checks
 
-# Layout and RTL that the own checks read, the routed top's unless a caller names another
+# Layouts, chains, views and RTL that the own checks read, the routed levels' unless a caller names others
+CHECK_ROW ?= $(ROW)
 CHECK_TOP ?= $(TOP)
+CHECK_ROW_CHAINS ?= $(CHECK_ROW)/reports/3_2_stitch.chains.rpt
 CHECK_CHAINS ?= $(CHECK_TOP)/reports/3_2_stitch.chains.rpt
+CHECK_TILE_VIEWS ?= $(TILE_VIEWS)
+CHECK_ROW_NETLIST ?= $(ROW_SYNTH_NETLIST)
 CHECK_RTL ?= rtl
 
 # Fail at once when an input file is missing or empty
@@ -26,9 +30,9 @@ handoff-checks: $(HANDOFF_CHECK_TARGETS)
 
 # Floorplan and scan targets of the final tile
 check-floorplan:
-	$(call require,$(ROW)/final.def $(ROW_SYNTH_NETLIST),floorplan check)
+	$(call require,$(CHECK_ROW)/final.def $(ROW_SYNTH_NETLIST),floorplan check)
 	@openroad -threads 1 -python -no_splash -exit scripts/check_floorplan.py \
-	  --def $(ROW)/final.def --netlist $(ROW_SYNTH_NETLIST)
+	  --def $(CHECK_ROW)/final.def --netlist $(ROW_SYNTH_NETLIST)
 
 # Cell models for the scan simulations, from the slow Liberty
 $(CHECKS)/cells.v: $(STD_LIBS)
@@ -38,28 +42,28 @@ $(CHECKS)/cells.v: $(STD_LIBS)
 # Scan shift through every chain of each final netlist
 SCAN_MODELS := $(CHECKS)/cells.v sim/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),sim/$(macro).sv)
 check-scan-row: $(CHECKS)/cells.v
-	$(call require,$(ROW)/final.v $(ROW)/reports/3_2_stitch.chains.rpt,scan shift)
-	$(call scan_shift,$(CHECKS)/scan_row,cgra_row_scan_tb,$(SCAN_MODELS) tb/scan/cgra_row_scan_tb.sv $(ROW)/final.v,\
-	  $(ROW)/reports/3_2_stitch.chains.rpt)
+	$(call require,$(CHECK_ROW)/final.v $(CHECK_ROW_CHAINS),scan shift)
+	$(call scan_shift,$(CHECKS)/scan_row,cgra_row_scan_tb,$(SCAN_MODELS) tb/scan/cgra_row_scan_tb.sv $(CHECK_ROW)/final.v,\
+	  $(CHECK_ROW_CHAINS))
 
 # The tile chains pass straight from the top's ports, so chain 4r+k is tile r's chain k.
 check-scan-top: $(CHECKS)/cells.v
-	$(call require,$(ROW)/final.v $(CHECK_TOP)/final.v $(ROW)/reports/3_2_stitch.chains.rpt $(CHECK_CHAINS),scan shift)
+	$(call require,$(CHECK_ROW)/final.v $(CHECK_TOP)/final.v $(CHECK_ROW_CHAINS) $(CHECK_CHAINS),scan shift)
 	@mkdir -p $(CHECKS)/scan_top
 	@for row in 0 1 2 3 4 5 6 7; do \
-	  awk -v row=$$row '/^chain/ {print "chain", 4 * row + $$2, "length", $$4, "inverting", $$6}' $(ROW)/reports/3_2_stitch.chains.rpt; \
+	  awk -v row=$$row '/^chain/ {print "chain", 4 * row + $$2, "length", $$4, "inverting", $$6}' $(CHECK_ROW_CHAINS); \
 	done > $(CHECKS)/scan_top/chains.rpt
 	@grep "^chain" $(CHECK_CHAINS) >> $(CHECKS)/scan_top/chains.rpt
-	$(call scan_shift,$(CHECKS)/scan_top,cgra_top_scan_tb,$(SCAN_MODELS) tb/scan/cgra_top_scan_tb.sv $(ROW)/final.v $(CHECK_TOP)/final.v,\
+	$(call scan_shift,$(CHECKS)/scan_top,cgra_top_scan_tb,$(SCAN_MODELS) tb/scan/cgra_top_scan_tb.sv $(CHECK_ROW)/final.v $(CHECK_TOP)/final.v,\
 	  $(CHECKS)/scan_top/chains.rpt)
 
 # Four-state reset check of the top RTL and the tile netlist
 check-reset:
-	@RESET_CHECK_OUT=$(CHECKS)/reset RESET_CHECK_RTL=$(CHECK_RTL) tests/reset_check/run.sh
+	@RESET_CHECK_OUT=$(CHECKS)/reset RESET_CHECK_RTL=$(CHECK_RTL) tests/reset_check/run.sh $(CHECK_ROW_NETLIST)
 
 # Arming of the tile's assertions after an observed reset
 check-arming:
-	@ASSERTION_ARMING_OUT=$(CHECKS)/arming tests/assertion_arming/run.sh
+	@ASSERTION_ARMING_OUT=$(CHECKS)/arming ASSERTION_ARMING_RTL=$(CHECK_RTL) tests/assertion_arming/run.sh
 
 # Flat timing of both final netlists with their parasitics, each mode at SS and FF, no negative slack
 CHECK_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS)/flat/$(mode)_$(corner).summary.rpt))
@@ -68,20 +72,21 @@ check-flat: $(CHECK_FLAT_RUNS)
 	@if grep -h "WNS" $^ | grep -q "WNS -"; then echo "flat timing: FAIL, negative slack in $(CHECKS)/flat"; exit 1; fi
 	@echo "flat timing: passed, no negative slack in $(words $^) runs"
 $(CHECKS)/flat/%.summary.rpt: FORCE
-	$(call require,$(call flat_inputs,$(CHECK_TOP)),flat timing)
-	$(call flat_timing,$*,$(CHECKS)/flat,$(CHECK_TOP))
+	$(call require,$(call flat_inputs,$(CHECK_TOP),$(CHECK_ROW)),flat timing)
+	$(call flat_timing,$*,$(CHECKS)/flat,$(CHECK_TOP),$(CHECK_ROW))
 
 # Targets that the sign-off command does not measure, on both final layouts
-TARGETS_ROW_DEF ?= $(ROW)/final.def
+TARGETS_ROW_DEF ?= $(CHECK_ROW)/final.def
 TARGETS_TOP_DEF ?= $(CHECK_TOP)/final.def
 TARGETS_TOP_SPEF ?= $(CHECK_TOP)/final.spef
 TARGETS_LOG ?= $(CHECKS)/targets.log
 check-targets:
-	$(call require,$(TARGETS_ROW_DEF) $(TARGETS_TOP_DEF) $(TARGETS_TOP_SPEF) $(TILE_LEF) $(TILE_LIB) $(ROW)/logs/2_1_floorplan.log,targets check)
+	$(call require,$(TARGETS_ROW_DEF) $(TARGETS_TOP_DEF) $(TARGETS_TOP_SPEF) $(CHECK_TILE_VIEWS)/cgra_row.lef $(CHECK_TILE_VIEWS)/cgra_row_SS.lib \
+	  $(ROW)/logs/2_1_floorplan.log,targets check)
 	@mkdir -p $(dir $(TARGETS_LOG))
 	@TARGETS_ROW_DEF=$(TARGETS_ROW_DEF) TARGETS_TOP_DEF=$(TARGETS_TOP_DEF) TARGETS_TOP_SPEF=$(TARGETS_TOP_SPEF) \
-	  TARGETS_TILE_LEF=$(TILE_LEF) TARGETS_TILE_LIB=$(TILE_LIB) TARGETS_SLOW_LIBS="$(STD_LIBS)" \
-	  TARGETS_ROW_FLOORPLAN_LOG=$(ROW)/logs/2_1_floorplan.log TARGETS_ROW_SETTINGS=$(ROW_SETTINGS) TARGETS_TOP_SDC=$(TOP_SDC) TARGETS_TOP_SETTINGS=$(TOP_SETTINGS) TARGETS_ROW_CHAINS=$(ROW)/reports/3_2_stitch.chains.rpt TARGETS_TOP_CHAINS=$(CHECK_CHAINS) \
+	  TARGETS_TILE_LEF=$(CHECK_TILE_VIEWS)/cgra_row.lef TARGETS_TILE_LIB=$(CHECK_TILE_VIEWS)/cgra_row_SS.lib TARGETS_SLOW_LIBS="$(STD_LIBS)" \
+	  TARGETS_ROW_FLOORPLAN_LOG=$(ROW)/logs/2_1_floorplan.log TARGETS_ROW_SETTINGS=$(ROW_SETTINGS) TARGETS_TOP_SDC=$(TOP_SDC) TARGETS_TOP_SETTINGS=$(TOP_SETTINGS) TARGETS_ROW_CHAINS=$(CHECK_ROW_CHAINS) TARGETS_TOP_CHAINS=$(CHECK_CHAINS) \
 	  timeout 1800 openroad -threads 1 -no_splash -exit scripts/check_targets.tcl 2>&1 | tee $(TARGETS_LOG) \
 	  | grep -E "^(PASS|FAIL|note|targets check)"
 
@@ -137,3 +142,23 @@ check-pin-order:
 	    echo "pin order check: FAIL, $$file differs from the order in $(HANDOFF_TOP)/final.def"; exit 1; }; \
 	done
 	@echo "pin order check: $(PIN_ORDER) and $(PIN_ORDER_CSV) match $(HANDOFF_TOP)/final.def"
+
+# Own checks of release 2.1, on the fixed levels, their views and the patched RTL, in a folder of their own
+# The fix's new registers sit on spare flops whose scan pins stay tied, so the chains are release 2.0's.
+# It keeps release 2.0's floorplan too, so the starting utilization comes from release 2.0's synthesis and floorplan log.
+ECO2_CHECKS := build/checks_eco2
+ECO2_CHECK_TARGETS := $(addsuffix -eco2,$(OWN_CHECKS) check-arming)
+.PHONY: $(ECO2_CHECK_TARGETS) own-checks-eco2
+own-checks-eco2: $(ECO2_CHECK_TARGETS)
+$(ECO2_CHECK_TARGETS): check-%-eco2:
+	@$(MAKE) --no-print-directory check-$* CHECKS=$(ECO2_CHECKS) CHECK_ROW=$(ROW_ECO2) CHECK_TOP=$(TOP_ECO2) \
+	  CHECK_ROW_CHAINS=$(ROW)/reports/3_2_stitch.chains.rpt CHECK_CHAINS=$(TOP)/reports/3_2_stitch.chains.rpt \
+	  CHECK_TILE_VIEWS=$(ROW_ECO2_VIEWS) CHECK_ROW_NETLIST=$(ROW_ECO2)/synth/netlist.v CHECK_RTL=$(SPARE_RTL_DIR)
+
+# Write the scan cell models once, ahead of both scan checks, which make -j may run side by side
+# The rule stands only in the calling make, since in the checks' own make it is the rule of CHECKS.
+ifneq ($(CHECKS),$(ECO2_CHECKS))
+check-scan-row-eco2 check-scan-top-eco2: $(ECO2_CHECKS)/cells.v
+$(ECO2_CHECKS)/cells.v: $(STD_LIBS)
+	@$(MAKE) --no-print-directory $@ CHECKS=$(ECO2_CHECKS)
+endif
