@@ -90,12 +90,12 @@ check-targets:
 	  timeout 1800 openroad -threads 1 -no_splash -exit scripts/check_targets.tcl 2>&1 | tee $(TARGETS_LOG) \
 	  | grep -E "^(PASS|FAIL|note|targets check)"
 
-# Hand-off checks, on the views of HANDOFF_TOP
+# Hand-off checks, on the layouts of HANDOFF_ROW and HANDOFF_TOP
 
 # Tile abstract against the tile's final DEF and GDS and the top's placement
 check-abstract:
-	$(call require,$(TILE_LEF) $(ROW)/final.def $(ROW)/final.gds $(HANDOFF_TOP)/final.def,abstract check)
-	$(call abstract_check,$(TILE_LEF),$(CHECKS)/abstract.log)
+	$(call require,$(HANDOFF_TILE_VIEWS)/cgra_row.lef $(HANDOFF_ROW)/final.def $(HANDOFF_ROW)/final.gds $(HANDOFF_TOP)/final.def,abstract check)
+	$(call abstract_check,$(HANDOFF_TILE_VIEWS)/cgra_row.lef,$(CHECKS)/abstract.log)
 
 # Tile timing views against the layout's own arcs, one session a source and corner
 CHECK_ARCS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach source,layout view,$(CHECKS)/arcs/$(source)_$(corner).arcs))
@@ -107,16 +107,16 @@ check-arcs: $(CHECK_ARCS)
 	  grep "^tile arcs check: $$corner " $(CHECKS)/arcs/check_$$corner.log; \
 	done
 $(CHECKS)/arcs/layout_%.arcs: FORCE
-	$(call require,$(ROW)/final.def $(ROW)/final.spef $(ROW)/final.v,tile arcs check)
+	$(call require,$(HANDOFF_ROW)/final.def $(HANDOFF_ROW)/final.spef $(HANDOFF_ROW)/final.v,tile arcs check)
 	$(call layout_arcs,$*,$@)
 $(CHECKS)/arcs/view_%.arcs: FORCE
-	$(call require,$(TILE_VIEWS)/cgra_row_$*.lib $(ROW)/final.v,tile arcs check)
-	$(call view_arcs,$*,$(TILE_VIEWS)/cgra_row_$*.lib,$@)
+	$(call require,$(HANDOFF_TILE_VIEWS)/cgra_row_$*.lib $(HANDOFF_ROW)/final.v,tile arcs check)
+	$(call view_arcs,$*,$(HANDOFF_TILE_VIEWS)/cgra_row_$*.lib,$@)
 $(CHECKS)/arcs/%: private PNR_THREADS := 1
 
 # Assembled GDS against eight exact copies of the tile's layout
 check-assembly:
-	$(call require,$(HANDOFF_TOP)/final.gds $(ROW)/final.gds $(HANDOFF_TOP)/final.def,assembly check)
+	$(call require,$(HANDOFF_TOP)/final.gds $(HANDOFF_ROW)/final.gds $(HANDOFF_TOP)/final.def,assembly check)
 	$(call assembly_check,$(HANDOFF_TOP)/final.gds,$(CHECKS)/assembly.log)
 
 # Flat netlist of the hand-off, linked against the cells alone

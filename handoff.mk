@@ -1,8 +1,11 @@
 # Hand-off views, each checked against the layout it came from, targets check and full sign-off
 
-# The top's views come from the routed top, or from HANDOFF_TOP with another HANDOFF folder.
+# The views come from release 2.1's layouts, the metal fix of both levels, and
+# HANDOFF_ROW=build/cgra_row HANDOFF_TOP=build/cgra_top give release 2.0's.
 HANDOFF ?= build/handoff
-HANDOFF_TOP ?= $(TOP)
+HANDOFF_ROW ?= $(ROW_ECO2)
+HANDOFF_TOP ?= $(TOP_ECO2)
+HANDOFF_TILE_VIEWS := $(HANDOFF_ROW)/views
 HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_COPIES := 8
@@ -20,6 +23,7 @@ HANDOFF_VIEWS := $(HANDOFF)/lef/cgra_row.lef \
   $(addprefix $(HANDOFF)/sdc/,$(HANDOFF_SDC)) \
   $(HANDOFF)/budgets/budgets.csv $(HANDOFF)/pin_order.rst $(HANDOFF)/pin_order.csv
 HANDOFF_FLAT_CHECK := $(HANDOFF_CHECKS)/flat_func_SS.pass
+HANDOFF_SOURCES := $(HANDOFF)/sources.txt
 
 # Flat timing of release 2.1, the fixed top with the fixed tile, each mode at SS and FF
 # It stands here, after the fix's own stages are known, and the hand-off's flat views check holds its run to it.
@@ -75,7 +79,7 @@ $(TILE_VIEWS)/cgra_row%:
 	@echo "handoff: make tile-views has no rule for $@ yet, so the tile view cannot be handed off"; exit 1
 
 # Tile abstract, open to both placed orientations and held to the tile's final DEF and GDS and to the top's placement
-$(HANDOFF)/lef/cgra_row.lef: $(TILE_LEF) $(ROW)/final.def $(ROW)/final.gds $(HANDOFF_TOP)/final.def scripts/check_abstract.py
+$(HANDOFF)/lef/cgra_row.lef: $(HANDOFF_TILE_VIEWS)/cgra_row.lef $(HANDOFF_ROW)/final.def $(HANDOFF_ROW)/final.gds $(HANDOFF_TOP)/final.def scripts/check_abstract.py
 	@mkdir -p $(@D) $(HANDOFF_CHECKS)
 	@cp $< $@.new
 	$(call abstract_check,$@.new,$(HANDOFF_CHECKS)/abstract.log) || { rm -f $@.new; echo "handoff: $< fails the abstract check"; exit 1; }
@@ -85,7 +89,7 @@ $(HANDOFF)/lef/cgra_row.lef: $(TILE_LEF) $(ROW)/final.def $(ROW)/final.gds $(HAN
 # Check an abstract: 1 LEF, 2 log
 define abstract_check
 	@mkdir -p $(dir $(2))
-	@ABSTRACT_LEF=$(1) ABSTRACT_DEF=$(ROW)/final.def ABSTRACT_GDS=$(ROW)/final.gds ABSTRACT_TOP_DEF=$(HANDOFF_TOP)/final.def \
+	@ABSTRACT_LEF=$(1) ABSTRACT_DEF=$(HANDOFF_ROW)/final.def ABSTRACT_GDS=$(HANDOFF_ROW)/final.gds ABSTRACT_TOP_DEF=$(HANDOFF_TOP)/final.def \
 	  ABSTRACT_COPIES=$(HANDOFF_COPIES) timeout 600 klayout -zz -r scripts/check_abstract.py > $(2) 2>&1 \
 	  || { cat $(2); echo "abstract check: FAIL, $(1) does not match the tile's layout"; exit 1; }
 	@grep "^abstract check" $(2)
@@ -94,26 +98,26 @@ endef
 # Port slacks of the tile's layout and of its view at one corner, one session each
 HANDOFF_ARCS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach source,layout view,$(HANDOFF_CHECKS)/arcs/$(source)_$(corner).arcs))
 .SECONDARY: $(HANDOFF_ARCS)
-$(HANDOFF_CHECKS)/arcs/layout_%.arcs: $(ROW)/final.def $(ROW)/final.spef $(ROW)/final.v scripts/tile_arcs.tcl $(TILE_VIEW_SDC) $(SDC_HELPERS)
+$(HANDOFF_CHECKS)/arcs/layout_%.arcs: $(HANDOFF_ROW)/final.def $(HANDOFF_ROW)/final.spef $(HANDOFF_ROW)/final.v scripts/tile_arcs.tcl $(TILE_VIEW_SDC) $(SDC_HELPERS)
 	$(call layout_arcs,$*,$@)
-$(HANDOFF_CHECKS)/arcs/view_%.arcs: $(TILE_VIEWS)/cgra_row_%.lib $(ROW)/final.v scripts/tile_arcs.tcl $(TILE_VIEW_SDC) $(SDC_HELPERS)
+$(HANDOFF_CHECKS)/arcs/view_%.arcs: $(HANDOFF_TILE_VIEWS)/cgra_row_%.lib $(HANDOFF_ROW)/final.v scripts/tile_arcs.tcl $(TILE_VIEW_SDC) $(SDC_HELPERS)
 	$(call view_arcs,$*,$<,$@)
 
 # Port slacks of the layout at one corner: 1 corner, 2 output
 define layout_arcs
 	$(call layout_stage,ARCS_CORNER=$(1) ARCS_SOURCE=layout ARCS_OUT=$(2) LIB_FILES="$(HANDOFF_LIBS_$(1))" \
-	  ARCS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" ARCS_DEF=$(ROW)/final.def ARCS_SPEF=$(ROW)/final.spef \
-	  ARCS_NETLIST=$(ROW)/final.v ARCS_SDC="$(TILE_VIEW_SDC)",scripts/tile_arcs.tcl,$(dir $(2))logs/layout_$(1).log)
+	  ARCS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" ARCS_DEF=$(HANDOFF_ROW)/final.def ARCS_SPEF=$(HANDOFF_ROW)/final.spef \
+	  ARCS_NETLIST=$(HANDOFF_ROW)/final.v ARCS_SDC="$(TILE_VIEW_SDC)",scripts/tile_arcs.tcl,$(dir $(2))logs/layout_$(1).log)
 endef
 
 # Port slacks of a view at one corner: 1 corner, 2 Liberty, 3 output
 define view_arcs
 	$(call layout_stage,ARCS_CORNER=$(1) ARCS_SOURCE=view ARCS_OUT=$(3) LIB_FILES="$(HANDOFF_LIBS_$(1))" \
-	  ARCS_VIEW_LIB=$(2) ARCS_NETLIST=$(ROW)/final.v ARCS_SDC="$(TILE_VIEW_SDC)",scripts/tile_arcs.tcl,$(dir $(3))logs/view_$(1).log)
+	  ARCS_VIEW_LIB=$(2) ARCS_NETLIST=$(HANDOFF_ROW)/final.v ARCS_SDC="$(TILE_VIEW_SDC)",scripts/tile_arcs.tcl,$(dir $(3))logs/view_$(1).log)
 endef
 
 # Tile timing views, one Liberty file a corner, each held to the layout's own arcs at that corner
-$(HANDOFF)/lib/cgra_row_%.lib: $(TILE_VIEWS)/cgra_row_%.lib $(HANDOFF_CHECKS)/arcs/view_%.arcs $(HANDOFF_CHECKS)/arcs/layout_%.arcs scripts/check_tile_arcs.py
+$(HANDOFF)/lib/cgra_row_%.lib: $(HANDOFF_TILE_VIEWS)/cgra_row_%.lib $(HANDOFF_CHECKS)/arcs/view_%.arcs $(HANDOFF_CHECKS)/arcs/layout_%.arcs scripts/check_tile_arcs.py
 	@python3 scripts/check_tile_arcs.py --corner $* --bound $(HANDOFF_ARC_BOUND) \
 	  --view $(HANDOFF_CHECKS)/arcs/view_$*.arcs --layout $(HANDOFF_CHECKS)/arcs/layout_$*.arcs > $(HANDOFF_CHECKS)/arcs/check_$*.log 2>&1 \
 	  || { cat $(HANDOFF_CHECKS)/arcs/check_$*.log; echo "handoff: $< fails the arcs check"; exit 1; }
@@ -121,11 +125,11 @@ $(HANDOFF)/lib/cgra_row_%.lib: $(TILE_VIEWS)/cgra_row_%.lib $(HANDOFF_CHECKS)/ar
 	$(handoff_copy)
 
 # Tile GDS, whose pins the abstract check has held to the final DEF
-$(HANDOFF)/gds/cgra_row.gds: $(ROW)/final.gds $(HANDOFF)/lef/cgra_row.lef
+$(HANDOFF)/gds/cgra_row.gds: $(HANDOFF_ROW)/final.gds $(HANDOFF)/lef/cgra_row.lef
 	$(handoff_copy)
 
 # Assembled GDS, held to eight exact copies of the tile's own layout, each placed as the top's DEF gives
-$(HANDOFF)/gds/cgra_top.gds: $(HANDOFF_TOP)/final.gds $(ROW)/final.gds $(HANDOFF_TOP)/final.def scripts/check_assembly.py
+$(HANDOFF)/gds/cgra_top.gds: $(HANDOFF_TOP)/final.gds $(HANDOFF_ROW)/final.gds $(HANDOFF_TOP)/final.def scripts/check_assembly.py
 	@mkdir -p $(@D)
 	$(call assembly_check,$<,$(HANDOFF)/assembly.log) || { echo "handoff: $< fails the assembly check"; exit 1; }
 	@cp $< $@
@@ -134,19 +138,19 @@ $(HANDOFF)/gds/cgra_top.gds: $(HANDOFF_TOP)/final.gds $(ROW)/final.gds $(HANDOFF
 # Check an assembled GDS: 1 GDS, 2 log
 define assembly_check
 	@mkdir -p $(dir $(2))
-	@ASSEMBLY_TOP_GDS=$(1) ASSEMBLY_TILE_GDS=$(ROW)/final.gds ASSEMBLY_TOP_DEF=$(HANDOFF_TOP)/final.def ASSEMBLY_COPIES=$(HANDOFF_COPIES) \
+	@ASSEMBLY_TOP_GDS=$(1) ASSEMBLY_TILE_GDS=$(HANDOFF_ROW)/final.gds ASSEMBLY_TOP_DEF=$(HANDOFF_TOP)/final.def ASSEMBLY_COPIES=$(HANDOFF_COPIES) \
 	  timeout 600 klayout -zz -r scripts/check_assembly.py > $(2) 2>&1 \
 	  || { cat $(2); echo "assembly check: FAIL, $(1) is not the top with eight copies of the tile"; exit 1; }
 	@grep "^assembly check" $(2)
 endef
 
 # Flat netlist: the tile's module once, then the top that instantiates it, linked against the cells alone
-$(HANDOFF)/netlist/cgra_top_flat.v: $(HANDOFF_TOP)/final.v $(ROW)/final.v scripts/check_netlist.tcl
+$(HANDOFF)/netlist/cgra_top_flat.v: $(HANDOFF_TOP)/final.v $(HANDOFF_ROW)/final.v scripts/check_netlist.tcl
 	@mkdir -p $(@D)
-	@test "$$(grep -c '^module cgra_row ' $(ROW)/final.v)" = 1 || { echo "handoff: $(ROW)/final.v must define cgra_row once"; exit 1; }
+	@test "$$(grep -c '^module cgra_row ' $(HANDOFF_ROW)/final.v)" = 1 || { echo "handoff: $(HANDOFF_ROW)/final.v must define cgra_row once"; exit 1; }
 	@! grep -q '^module cgra_row ' $(HANDOFF_TOP)/final.v || { echo "handoff: $(HANDOFF_TOP)/final.v defines cgra_row itself"; exit 1; }
 	@grep -q '^ *cgra_row ' $(HANDOFF_TOP)/final.v || { echo "handoff: $(HANDOFF_TOP)/final.v has no cgra_row instance"; exit 1; }
-	@{ cat $(ROW)/final.v; echo; cat $(HANDOFF_TOP)/final.v; } > $@
+	@{ cat $(HANDOFF_ROW)/final.v; echo; cat $(HANDOFF_TOP)/final.v; } > $@
 	$(call netlist_check,$@,$(HANDOFF_CHECKS)/logs/netlist.log)
 	@echo "handoff: $@, modules $$(grep '^module' $@ | awk '{printf "%s ", $$2}')"
 
@@ -158,7 +162,7 @@ define netlist_check
 endef
 
 # Parasitics of both levels as the final stage of each flow extracted them, with the instance path of each
-$(HANDOFF)/spef/cgra_row.spef: $(ROW)/final.spef
+$(HANDOFF)/spef/cgra_row.spef: $(HANDOFF_ROW)/final.spef
 	$(handoff_copy)
 $(HANDOFF)/spef/cgra_top.spef: $(HANDOFF_TOP)/final.spef
 	$(handoff_copy)
@@ -204,9 +208,18 @@ $(HANDOFF)/pin_order.rst $(HANDOFF)/pin_order.csv &: $(HANDOFF_TOP)/final.def sc
 $(PIN_ORDER) $(PIN_ORDER_CSV) &: $(HANDOFF_TOP)/final.def scripts/pin_order.py $(HANDOFF)/budgets/budgets.csv
 	@python3 scripts/pin_order.py --def $< --out $(PIN_ORDER) --csv $(PIN_ORDER_CSV) --budgets $(HANDOFF)/budgets/budgets.csv --csv-name $(PIN_ORDER_CSV)
 
+# Record the layouts that the views come from, renewed only when they change
+# Every view taken from a layout depends on it, because the other release's
+# layouts are older than its views and would otherwise leave them standing.
+$(HANDOFF_SOURCES): FORCE
+	@mkdir -p $(@D)
+	@echo "tile $(HANDOFF_ROW), top $(HANDOFF_TOP)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "handoff: views from $(HANDOFF_ROW) and $(HANDOFF_TOP)"; fi
+$(filter-out $(HANDOFF)/sdc/% $(HANDOFF)/budgets/%,$(HANDOFF_VIEWS)) $(HANDOFF_ARCS) $(HANDOFF_FLAT_CHECK): $(HANDOFF_SOURCES)
+
 # List every view with its checksum and the commit it was built from, once every check has passed
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_FLAT_CHECK)
-	@{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ', with local changes'), top layout $(HANDOFF_TOP)"; \
+	@{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ', with local changes'), tile layout $(HANDOFF_ROW), top layout $(HANDOFF_TOP)"; \
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)); } > $@
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), listed in $@"
 
