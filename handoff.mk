@@ -223,8 +223,9 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_FLAT_CHECK)
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)); } > $@
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), listed in $@"
 
-# Full sign-off: both levels to GDS with the hand-off views, the sign-off command on each level
-# in turn, then the project's own checks
+# Full sign-off: both levels of release 2.0 and of its metal fix, release 2.1, to GDS with the
+# hand-off views, the sign-off command on each level in turn, each tile ahead of its top, then the
+# project's own checks on both releases
 # It fails unless every step passes, and a sign-off run passes only with SIGNOFF PASS, since OPEN is not signed off.
 # make -n returns at once, because the recipe calls make and would otherwise run for real.
 # A whole run renews its figures in runs/signoff.csv, which the record check holds later runs to,
@@ -235,9 +236,10 @@ SIGNOFF_COMMAND ?= signoff
 RELEASE ?=
 SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 SIGNOFF_LOG := $(HANDOFF)/signoff
-SIGNOFF_BUILD := gds-row tile-views gds-top pin-places flat-top pictures cases
-SIGNOFF_LEVELS := cgra_row cgra_top
-SIGNOFF_CHECKS := scan-row scan-top reset arming flat floorplan targets
+SIGNOFF_BUILD := gds-row tile-views gds-top pin-places flat-top pictures cases eco-row2 eco-top2 flat-eco2
+SIGNOFF_LEVELS := cgra_row cgra_top cgra_row_eco2 cgra_top_eco2
+SIGNOFF_CHECKS := scan-row scan-top reset arming flat floorplan targets \
+  scan-row-eco2 scan-top-eco2 reset-eco2 arming-eco2 flat-eco2 floorplan-eco2 targets-eco2
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
