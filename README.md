@@ -149,6 +149,8 @@ cores.
 | `make signoff RELEASE=1` | the same with the release bars (`--release`), which records nothing and holds every figure to runs/signoff.csv |
 | `make own-checks`, `make handoff-checks` | the project's own checks, or the hand-off checks, on what the flow has built, one `make check-NAME` each |
 | `make eco-top ECO_NAME=NAME ECO_RTL_DIR=FOLDER`, `make flat-eco` | a functional ECO of the changed RTL in FOLDER on the routed top (or on the top in `ECO_BASE`) to GDS, and its flat timing |
+| `make flat-eco2` | flat timing of release 2.1, the fixed top with the fixed tile, in build/cgra_top_eco2/flat |
+| `make own-checks-eco2` | the project's own checks and the assertion arming check on release 2.1's layouts, views and patched RTL, one `make check-NAME-eco2` each, in build/checks_eco2 |
 | `make spares-row`, `make spares-top` | each level through its spare cell stage |
 | `make bench` | every bench run of the top RTL in the four-state simulator, from an unknown start |
 | `make pictures`, `make images` | the layout pictures in build/pictures, and copies of those that changed in doc/images |
