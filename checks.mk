@@ -80,6 +80,8 @@ TARGETS_ROW_DEF ?= $(CHECK_ROW)/final.def
 TARGETS_TOP_DEF ?= $(CHECK_TOP)/final.def
 TARGETS_TOP_SPEF ?= $(CHECK_TOP)/final.spef
 TARGETS_LOG ?= $(CHECKS)/targets.log
+TARGETS_ROW_TAKEN ?=
+TARGETS_TOP_TAKEN ?=
 check-targets:
 	$(call require,$(TARGETS_ROW_DEF) $(TARGETS_TOP_DEF) $(TARGETS_TOP_SPEF) $(CHECK_TILE_VIEWS)/cgra_row.lef $(CHECK_TILE_VIEWS)/cgra_row_SS.lib \
 	  $(ROW)/logs/2_1_floorplan.log,targets check)
@@ -87,7 +89,7 @@ check-targets:
 	@TARGETS_ROW_DEF=$(TARGETS_ROW_DEF) TARGETS_TOP_DEF=$(TARGETS_TOP_DEF) TARGETS_TOP_SPEF=$(TARGETS_TOP_SPEF) \
 	  TARGETS_TILE_LEF=$(CHECK_TILE_VIEWS)/cgra_row.lef TARGETS_TILE_LIB=$(CHECK_TILE_VIEWS)/cgra_row_SS.lib TARGETS_SLOW_LIBS="$(STD_LIBS)" \
 	  TARGETS_ROW_FLOORPLAN_LOG=$(ROW)/logs/2_1_floorplan.log TARGETS_ROW_SETTINGS=$(ROW_SETTINGS) TARGETS_TOP_SDC=$(TOP_SDC) TARGETS_TOP_SETTINGS=$(TOP_SETTINGS) TARGETS_ROW_CHAINS=$(CHECK_ROW_CHAINS) TARGETS_TOP_CHAINS=$(CHECK_CHAINS) \
-	  timeout 1800 openroad -threads 1 -no_splash -exit scripts/check_targets.tcl 2>&1 | tee $(TARGETS_LOG) \
+	  TARGETS_ROW_TAKEN=$(TARGETS_ROW_TAKEN) TARGETS_TOP_TAKEN=$(TARGETS_TOP_TAKEN) timeout 1800 openroad -threads 1 -no_splash -exit scripts/check_targets.tcl 2>&1 | tee $(TARGETS_LOG) \
 	  | grep -E "^(PASS|FAIL|note|targets check)"
 
 # Hand-off checks, on the layouts of HANDOFF_ROW and HANDOFF_TOP
@@ -153,7 +155,8 @@ own-checks-eco2: $(ECO2_CHECK_TARGETS)
 $(ECO2_CHECK_TARGETS): check-%-eco2:
 	@$(MAKE) --no-print-directory check-$* CHECKS=$(ECO2_CHECKS) CHECK_ROW=$(ROW_ECO2) CHECK_TOP=$(TOP_ECO2) \
 	  CHECK_ROW_CHAINS=$(ROW)/reports/3_2_stitch.chains.rpt CHECK_CHAINS=$(TOP)/reports/3_2_stitch.chains.rpt \
-	  CHECK_TILE_VIEWS=$(ROW_ECO2_VIEWS) CHECK_ROW_NETLIST=$(ROW_ECO2)/synth/netlist.v CHECK_RTL=$(SPARE_RTL_DIR)
+	  CHECK_TILE_VIEWS=$(ROW_ECO2_VIEWS) CHECK_ROW_NETLIST=$(ROW_ECO2)/synth/netlist.v CHECK_RTL=$(SPARE_RTL_DIR) \
+	  TARGETS_ROW_TAKEN=$(ROW_ECO2)/reports/2_spares.rpt TARGETS_TOP_TAKEN=$(TOP_ECO2)/reports/2_spares.rpt
 
 # Write the scan cell models once, ahead of both scan checks, which make -j may run side by side
 # The rule stands only in the calling make, since in the checks' own make it is the rule of CHECKS.

@@ -25,6 +25,10 @@ set top_settings [input TARGETS_TOP_SETTINGS flow/cgra_top/settings.tcl]
 set row_chains [input TARGETS_ROW_CHAINS build/cgra_row/reports/3_2_stitch.chains.rpt]
 set top_chains [input TARGETS_TOP_CHAINS build/cgra_top/reports/3_2_stitch.chains.rpt]
 
+# Spares that a metal-only fix took, from its report, where the layouts are a fix's
+set row_taken [input TARGETS_ROW_TAKEN ""]
+set top_taken [input TARGETS_TOP_TAKEN ""]
+
 # Limits of the specification, lengths in um and times in ps
 set start_utilization 53.0
 set channel_limit 10.0
@@ -287,9 +291,33 @@ proc faults_text {faults} {
 }
 
 # Check the spare groups of one level
-proc spares {level block settings_path chains_path} {
+proc spares {level block settings_path chains_path taken_path} {
   global spare_radius_limits spare_share_limits spare_group_limits
   set items {kinds count ties chain clock reach keep_out}
+
+  # Read the spares that a fix took: each may drive logic, and a taken flop may sit on a clock leaf
+  set taken [dict create]
+  if {$taken_path ne ""} {
+    if {[catch {open $taken_path} source]} {
+      foreach item $items {
+        verdict spares/$item/$level 0 "no report of the spares taken: $source"
+      }
+      return
+    }
+    foreach line [split [read $source] \n] {
+      if {$line ne "" && ![string match "#*" $line]} {
+        dict set taken [lindex $line 0] 1
+      }
+    }
+    close $source
+    if {[dict size $taken] == 0} {
+      foreach item $items {
+        verdict spares/$item/$level 0 "no spare in $taken_path"
+      }
+      return
+    }
+    note spares/taken/$level "[dict size $taken] spares taken by the fix, from $taken_path"
+  }
   if {[catch {spare_settings $settings_path} settings]} {
     foreach item $items {
       verdict spares/$item/$level 0 "no spare settings: $settings"
@@ -444,8 +472,21 @@ proc spares {level block settings_path chains_path} {
   }
   set inputs 0
   set outputs 0
+  set wired 0
   foreach spare $spares {
     lassign $spare inst group
+    if {[dict exists $taken [$inst getName]]} {
+      incr wired
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        foreach pin {SE SI} {
+          set net [[$inst findITerm $pin] getNet]
+          if {$net eq "NULL" || ![dict exists $tie_nets $group] || [$net getName] ne [dict get $tie_nets $group]} {
+            lappend faults "[$inst getName] $pin, a taken flop's scan pin, left its tie"
+          }
+        }
+      }
+      continue
+    }
     foreach iterm [signal_iterms $inst] {
       set net [$iterm getNet]
       set pin "[$inst getName] [[$iterm getMTerm] getName]"
@@ -466,12 +507,15 @@ proc spares {level block settings_path chains_path} {
   }
   verdict spares/ties/$level [expr {[llength $faults] == 0 && $inputs > 0}] [expr {[llength $faults] ?
     "[faults_text $faults]; $inputs inputs and $outputs outputs checked" :
-    "$inputs inputs on their group's tie net, [dict size $tie_nets] tie nets, $outputs outputs open"}]
+    "$inputs inputs on their group's tie net, [dict size $tie_nets] tie nets, $outputs outputs open, $wired spares taken by a fix"}]
 
   # Check that no spare net reaches another cell, and that the chains hold only the level's own scan flops
   set faults {}
   set nets [dict create]
   foreach inst [concat [lmap spare $spares {lindex $spare 0}] [dict values $ties]] {
+    if {[dict exists $taken [$inst getName]]} {
+      continue
+    }
     foreach iterm [signal_iterms $inst] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
@@ -482,8 +526,12 @@ proc spares {level block settings_path chains_path} {
         lappend faults "[$net getName] reaches a port"
       }
       set others [lmap other [$net getITerms] {
-        expr {[dict exists $members [[$other getInst] getName]] ? [continue] : "[[$other getInst] getName] [[$other getMTerm] getName]"}
+        expr {[dict exists $members [[$other getInst] getName]] && ![dict exists $taken [[$other getInst] getName]] ? [continue] :
+          "[[$other getInst] getName] [[$other getMTerm] getName]"}
       }]
+      if {[string match "*_tie_lo" [$net getName]]} {
+        set others [lmap other $others {expr {[dict exists $taken [lindex $other 0]] ? [continue] : $other}}]
+      }
       if {[llength $others] > 0} {
         lappend faults "[$inst getName] [[$iterm getMTerm] getName] is on [$net getName], which reaches [llength $others] other pins ([join $others {, }])"
       }
@@ -530,6 +578,9 @@ proc spares {level block settings_path chains_path} {
       incr pins
       set net [$iterm getNet]
       if {$net eq "NULL"} {
+        continue
+      }
+      if {[dict exists $taken [$inst getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         continue
       }
       if {[$net getSigType] eq "CLOCK"} {
@@ -662,6 +713,7 @@ proc check {} {
   global tech_lef cell_lefs macro_lefs slow_libs row_def row_settings row_floorplan_log tile_lef tile_lib
   global top_def top_spef top_sdc top_settings row_chains top_chains start_utilization utilization_tolerance channel_limit slvt_limit
   global port_clock_limit tile_top_layer top_signal_layer power_layers tile_master interfaces outlines
+  global row_taken top_taken
 
   # Refuse missing inputs
   foreach path [concat [list $tech_lef $row_def $row_settings $row_floorplan_log $tile_lef $tile_lib $top_def $top_spef $top_sdc] \
@@ -751,7 +803,7 @@ proc check {} {
     "the tile abstract has pins and blockages on [join $abstract_layers {, }]"
 
   # Check the tile's spare groups
-  spares cgra_row $row_block $row_settings $row_chains
+  spares cgra_row $row_block $row_settings $row_chains $row_taken
 
   # Read the top's final layout for the timer, with the tile's slow view
   read_lef $tech_lef
@@ -847,7 +899,7 @@ proc check {} {
     "[join $mesh {; }][expr {[llength $mesh_faults] ? "; [join $mesh_faults {; }]" : ""}]"
 
   # Check the spine's spare groups
-  spares cgra_top $block $top_settings $top_chains
+  spares cgra_top $block $top_settings $top_chains $top_taken
 
   # Time the top at SS with its functional constraints and extracted parasitics
   set ::clock_tree_built 1
