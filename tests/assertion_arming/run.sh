@@ -18,9 +18,10 @@ for tool in verilator make timeout; do
 done
 
 # Build the bench with a drawn start state, on one thread
+# A later release's row_load may carry outputs that the bench leaves open, such as release 2.1's agu_hold.
 echo "assertion arming: building the bench on $rtl/row_load.sv"
 rm -f "$out/obj/arming"
-if ! verilator --binary --timing --assert --x-initial unique --timescale 1ns/1ps \
+if ! verilator --binary --timing --assert --x-initial unique --timescale 1ns/1ps -Wno-PINMISSING \
     --threads 1 --build-jobs 2 --top-module assertion_arming_tb --Mdir "$out/obj" -o arming \
     "$rtl/cgra_pkg.sv" "$rtl/reset_observer.sv" "$rtl/clock_gate.sv" sim/ICGx1_ASAP7_75t_R.sv \
     "$rtl/row_load.sv" tests/assertion_arming/assertion_arming_tb.sv > "$out/build.log" 2>&1 \
