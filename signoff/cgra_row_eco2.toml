@@ -34,3 +34,21 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Planted faults of the hand-off checks, which read release 2.1's layouts
+# Each damages a copy of a built file, and the check that make handoff runs on that file
+# must fail with the message given.
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/damage.py move-lef-pin build/cgra_row_eco2/views/cgra_row.lef 'link_in_ctx_addr[0]' 0.144"
+command = "make --no-print-directory check-abstract"
+says = "abstract check: FAIL"
+needs = ["build/cgra_row_eco2/final.def", "build/cgra_row_eco2/final.gds", "build/cgra_top_eco2/final.def"]
+
+[[fault]]
+name = "arcs_fast_view_slow"
+build = "python3 tests/faults/damage.py slow-view build/cgra_row_eco2/views/cgra_row_SS.lib build/cgra_row_eco2/views/cgra_row_FF.lib"
+command = "make --no-print-directory check-arcs"
+says = "tile arcs check: FAIL at FF"
+needs = ["build/cgra_row_eco2/final.def", "build/cgra_row_eco2/final.spef", "build/cgra_row_eco2/final.v"]
+release = true

@@ -45,3 +45,21 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Planted faults of the hand-off checks, which read release 2.1's layouts
+# Each damages a copy of a built file, and the check that make handoff runs on that file
+# must fail with the message given.
+[[fault]]
+name = "assembly_tile_moved"
+build = "python3 tests/faults/damage.py move-gds-instance build/cgra_top_eco2/final.gds cgra_row 1.0"
+command = "make --no-print-directory check-assembly"
+says = "assembly check: FAIL"
+needs = ["build/cgra_top_eco2/final.gds", "build/cgra_row_eco2/final.gds", "build/cgra_top_eco2/final.def"]
+
+[[fault]]
+name = "pin_order_swapped"
+build = "python3 tests/faults/damage.py swap-pins build/cgra_top_eco2/final.def 'dfe_in_tdata[0]' 'dfe_in_tdata[1]'"
+command = "make --no-print-directory check-pin-order"
+says = "pin order check: FAIL"
+needs = ["build/cgra_top_eco2/final.def"]
+
