@@ -236,7 +236,7 @@ SIGNOFF_COMMAND ?= signoff
 RELEASE ?=
 SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 SIGNOFF_LOG := $(HANDOFF)/signoff
-SIGNOFF_BUILD := gds-row tile-views gds-top pin-places flat-top pictures cases eco-row2 eco-top2 flat-eco2
+SIGNOFF_BUILD := gds-row tile-views gds-top pin-places flat-top pictures cases eco-row2 eco-top2 flat-eco2 spare-table-eco2
 SIGNOFF_LEVELS := cgra_row cgra_top cgra_row_eco2 cgra_top_eco2
 SIGNOFF_CHECKS := scan-row scan-top reset arming flat floorplan targets \
   scan-row-eco2 scan-top-eco2 reset-eco2 arming-eco2 flat-eco2 floorplan-eco2 targets-eco2

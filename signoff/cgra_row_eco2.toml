@@ -35,6 +35,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Committed file that the build writes again: the spares that the fix used and left
+[[rebuilt]]
+committed = "doc/spares_2_1.rst"
+built = "build/pictures/spares_2_1.rst"
+
 # Planted faults of the hand-off checks, which read release 2.1's layouts
 # Each damages a copy of a built file, and the check that make handoff runs on that file
 # must fail with the message given.

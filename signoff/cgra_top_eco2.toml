@@ -46,6 +46,15 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Committed files that the build writes again: the pin order of release 2.1's hand-off
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "build/handoff/pin_order.rst"
+
+[[rebuilt]]
+committed = "doc/pin_order.csv"
+built = "build/handoff/pin_order.csv"
+
 # Planted faults of the hand-off checks, which read release 2.1's layouts
 # Each damages a copy of a built file, and the check that make handoff runs on that file
 # must fail with the message given.
