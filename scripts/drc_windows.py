@@ -56,9 +56,9 @@ if not crossed:
     fail(f"no changed shape in {arguments.diff}")
 print(f"drc windows: {len(crossed)} windows crossed by rerouted shapes", flush=True)
 
-# Place each drawn window on the grid cell that holds most of its shapes' area
-# The clip keeps whole shapes that cross the window, so long straps reach past it,
-# while the cells and short wires fill the window alone.
+# Place each drawn window on the grid cell that holds most of its small shapes
+# The clip keeps whole shapes that cross the window, so straps and long wires reach
+# past it, while vias and short pieces lie within it or touch its edge.
 checked = {}
 for entry in arguments.draw:
     name, folder = entry.split("=", 1)
@@ -70,18 +70,15 @@ for entry in arguments.draw:
         layout.read(path)
         top = layout.top_cell()
         area = {}
+        small = 0.5 * min(width, height) / layout.dbu
         for index in layout.layer_indexes():
             for shape in top.shapes(index).each():
                 box = shape.bbox()
-                first = window_of(box.left * layout.dbu, box.bottom * layout.dbu)
-                last = window_of(box.right * layout.dbu, box.top * layout.dbu)
-                for column in range(first[0], last[0] + 1):
-                    for row in range(first[1], last[1] + 1):
-                        cell = db.Box(round((x0 + column * width) / layout.dbu), round((y0 + row * height) / layout.dbu),
-                                      round((x0 + (column + 1) * width) / layout.dbu), round((y0 + (row + 1) * height) / layout.dbu))
-                        part = box & cell
-                        if not part.empty():
-                            area[(column, row)] = area.get((column, row), 0) + part.area()
+                if box.width() > small or box.height() > small:
+                    continue
+                centre = box.center()
+                cell = window_of(centre.x * layout.dbu, centre.y * layout.dbu)
+                area[cell] = area.get(cell, 0) + 1
         if not area:
             fail(f"{path} has no shape to place")
         checked.setdefault(max(area, key=area.get), []).append(name)
