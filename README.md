@@ -144,18 +144,21 @@ cores.
 |---|---|
 | `make final-row`, `make gds-top` | each level to its final database and GDS |
 | `make flat-top` | flat timing across both levels with extracted parasitics |
-| `make handoff` | the hand-off views with their checks (doc/integration.rst) |
-| `make signoff` | both levels to GDS with the hand-off views, the sign-off command on each with `--record`, and the project's own checks |
+| `make handoff` | the hand-off views of release 2.1's layouts with their checks (doc/integration.rst); `HANDOFF_ROW=build/cgra_row HANDOFF_TOP=build/cgra_top` gives release 2.0's |
+| `make signoff` | release 2.0's two levels and release 2.1's two fixed levels to GDS with the hand-off views, the sign-off command on all four with `--record`, and the project's own checks on both releases |
 | `make signoff RELEASE=1` | the same with the release bars (`--release`), which records nothing and holds every figure to runs/signoff.csv |
 | `make own-checks`, `make handoff-checks` | the project's own checks, or the hand-off checks, on what the flow has built, one `make check-NAME` each |
 | `make eco-top ECO_NAME=NAME ECO_RTL_DIR=FOLDER`, `make flat-eco` | a functional ECO of the changed RTL in FOLDER on the routed top (or on the top in `ECO_BASE`) to GDS, and its flat timing |
+| `make eco2-source`, `make eco2-bench` | release 2.1's patched RTL, bench and model in build/eco2/src, and its bench runs in the four-state simulator |
+| `make eco-row2`, `make eco-top2` | release 2.1's metal-only fix on the spares of the routed tile and top (or of the levels in `SPARE_ROW_BASE` and `SPARE_TOP_BASE`), to GDS, with the fixed tile's views |
+| `make eco2-diff`, `make eco2-windows` | the nets rerouted and shapes changed by layer against release 2.0, and the DRC windows that they cross with the draws that checked them |
 | `make flat-eco2` | flat timing of release 2.1, the fixed top with the fixed tile, in build/cgra_top_eco2/flat |
 | `make own-checks-eco2` | the project's own checks and the assertion arming check on release 2.1's layouts, views and patched RTL, one `make check-NAME-eco2` each, in build/checks_eco2 |
 | `make spares-row`, `make spares-top` | each level through its spare cell stage |
 | `make bench` | every bench run of the top RTL in the four-state simulator, from an unknown start |
 | `make pictures`, `make images` | the layout pictures in build/pictures, and copies of those that changed in doc/images |
 | `make cases`, `make pin-order`, `make pin-places` | the bench cases from the reference model in build/cases, the pin order pages in doc/, and the top's pin places from its final DEF in build/cgra_top |
-| `make spare-table` | the spare group tables of both levels in build/pictures, which `make images` copies to doc/spares.rst |
+| `make spare-table`, `make spare-table-eco2` | the spare group tables of both levels, and the spares that release 2.1 used and left, in build/pictures, which `make images` copies to doc/spares.rst and doc/spares_2_1.rst |
 
 The own checks are `check-floorplan`, `check-scan-row`, `check-scan-top`,
 `check-reset`, `check-arming`, `check-flat` and `check-targets`, and the
