@@ -8,23 +8,56 @@ columns beside the spine and its own M8 and M9 power mesh. The ports and
 registers are in doc/interface.rst, the behaviour in doc/plan.rst and the
 exact place of every DFE and L1 pin in doc/pin_order.rst.
 
-The block that you take is release 2.0. Both of its levels are laid out
-again from RTL that carries release 1.1's change, the AXI4-Lite slave's
-SLVERR on a write to a read-only register (doc/interface.rst, Error
-responses; runs/eco1.rst), and each level carries groups of spare cells for
-a metal-only fix (Spare cells, below). Its outline, ports, pin places, pin
-order and the tile abstract's pins are release 1.1's, which were release
-1.0's: the top's pin stage sets every port's box from
-flow/cgra_top/pin_places.tcl, and the sign-off command's rebuilt check
-holds that file, the pin order pages and doc/pin_order.csv to the final
-layout. The power grid, bump feed points, clocks, port budgets, resets and
-scan chains are those of release 1.1. The timing, power, drop, wire and
-clock insertion figures below are release 2.0's own; runs/release_2_0.rst
-sets them beside release 1.1's and gives the cause of each move.
+The block that you take is release 2.1, a metal-only fix on release 2.0's
+routed layouts that adds ``BUS_ERROR`` to ``IRQ_STATUS`` and ``IRQ_ENABLE``
+and the ``hold`` bit of the tiles' address generators (doc/interface.rst;
+runs/release_2_1.rst). Every cell of release 2.0 stands where it stood with
+its master, the new logic is built from release 2.0's spare cells, and the
+masks from V6 up in the tile and from V7 up at the top are release 2.0's,
+which the sign-off command's frozen check holds. The outline, ports, pin
+places, pin order, power grid, bump feed points, clock trees, port budgets,
+resets and scan chains are therefore release 2.0's, and so are the figures
+below that rest on them. Release 2.1's own timing, power and drop figures
+are given in the table of this section; the rest of the page gives release
+2.0's.
 
-Each figure on this page names the run that made it. Run rec-2.0 is the
-whole build and sign-off (``make signoff`` with ``--record``) of release
-2.0, and run rel-2.0 is its release form from a clean checkout
+Release 2.0 was laid out again from RTL that carries release 1.1's change,
+the AXI4-Lite slave's SLVERR on a write to a read-only register
+(doc/interface.rst, Error responses; runs/eco1.rst), with groups of spare
+cells in each level for a metal-only fix (Spare cells, below). Its outline,
+ports, pin places, pin order and the tile abstract's pins are release
+1.1's, which were release 1.0's: the top's pin stage sets every port's box
+from flow/cgra_top/pin_places.tcl, and the sign-off command's rebuilt check
+holds that file, the pin order pages and doc/pin_order.csv to the final
+layout. The timing, power, drop, wire and clock insertion figures below are
+release 2.0's own; runs/release_2_0.rst sets them beside release 1.1's.
+
+.. list-table:: Release 2.1 against release 2.0 (runs rec-2.1 and rec-2.0, sign-off)
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - tile setup at SS / hold at FF
+     - +36.9 / +10.4 ps
+     - +36.9 / +10.4 ps
+   * - top setup at SS / hold at FF
+     - +22.7 / +10.1 ps
+     - +23.9 / +10.2 ps
+   * - flat func setup at SS / hold at FF
+     - +17.1 / +10.2 ps
+     - +16.9 / +10.6 ps
+   * - tile power / top power, with the tiles' own
+     - 24.82 / 208.63 mW
+     - 24.83 / 208.64 mW
+   * - static IR drop, tile / top
+     - 0.41% / 1.00%
+     - 0.41% / 1.00%
+
+Each figure on this page names the run that made it. Run rec-2.1 is the
+whole build and sign-off (``make signoff`` with ``--record``) of both
+releases, which rebuilt release 2.0's levels with rec-2.0's figures. Run
+rec-2.0 is the whole build and sign-off of release 2.0, and run rel-2.0 is its release form from a clean checkout
 (runs/release_2_0.rst); rel-2.0 rebuilt both levels byte for byte and gave
 the same figures. The other runs are listed in runs/index.rst. The SRAM
 macros have typical-only views, and the top's own figures read the tiles
@@ -692,8 +725,8 @@ Release 2.1 is a metal-only fix on release 2.0's routed layouts of both
 levels (Using the spares in a metal-only fix, below), and it uses some of
 the spares. The tables below give the spares that it used and those that it
 left, with the reach to the nearest free spare of each kind beside release
-2.0's. They come from the final DEFs and the fix's reports of build run
-eco2-dev, in build/cgra_row_eco2 and build/cgra_top_eco2. Every spare that
+2.0's. They come from the final DEFs and the fix's reports of run
+rec-2.1, in build/cgra_row_eco2 and build/cgra_top_eco2. Every spare that
 the fix did not use keeps all its inputs on its group's tie net and can
 serve a later fix. A later fix near the changed logic has to reach farther
 for the kinds whose reach grew.

@@ -462,6 +462,56 @@ means the stage does not give the figure.
      - 0
      - -
      - release_2_0.rst
+   * - eco2-dev
+     - 2bcfb21 to c5ff6aa
+     - development builds of release 2.1's metal fix: selects at the offset registers' D pins with a cone of conditions missed setup by 96.7 ps, selects on the adders' sum outputs by 36.6 ps, mapping by cluster by 7.8 ps, and a signature-only select for axil_rdata[3] failed equiv and rtl; mapping by unit with proved selects met the base's 28.8 and 21.7 ps
+     - +28.8 tile, +21.7 top (flow)
+     - 0
+     - +10.6 tile, +10.7 top (flow)
+     - 0
+     - 0
+     - -
+     - release_2_1.rst
+   * - rec-2.1
+     - 9bcd54d
+     - whole ``make signoff`` with ``--record`` of releases 2.0 and 2.1: SIGNOFF PASS at cgra_row, cgra_top, cgra_row_eco2 and cgra_top_eco2, frozen and goals passing with no cell added, removed, moved or resized, 159 and 63 nets rerouted, every own check of both releases passed; renewed runs/signoff.csv
+     - +36.9 tile, +22.7 top, +36.9 tile 2.1, +23.9 top 2.1
+     - 0
+     - +10.4 tile, +10.1 top, +10.4 tile 2.1, +10.2 top 2.1
+     - 0
+     - 0
+     - 3912.6 tile, 6107.2 spine, both releases
+     - release_2_1.rst
+   * - row-drc-2.1-seed2 to seed7
+     - 9bcd54d's layouts
+     - ``--only drc --seed N`` on release 2.1's ``cgra_row_eco2``, N from 2 to 7: 36 of 108 windows each, passed; with rec-2.1's draw every window that a rerouted shape crosses was checked
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - release_2_1.rst
+   * - top-drc-2.1-seed2 to seed4
+     - 9bcd54d's layouts
+     - ``--only drc --seed N`` on release 2.1's ``cgra_top_eco2``, N from 2 to 4: 193 of 962 windows each, passed; every window that a rerouted shape crosses was checked
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - release_2_1.rst
+   * - ci-2.1
+     - 4e40fa9
+     - ``.ci/run`` in a clean clone with an empty HOME, release 2.1's function checks included: 17 steps passed in 728 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_1.rst
    * - holds-2.0
      - 9b2fa80's layouts, read by scripts/hold_buffers.py
      - every hold buffer of both final layouts traced to its endpoints: top 4,957 (69% on scan hops across clock gates, 19% on input port registers), tile 1,167 (56% on the sample bank inputs); hold at FF of the 3,373 endpoints behind them re-timed at three stages

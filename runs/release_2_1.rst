@@ -1,0 +1,336 @@
+Release 2.1
+===========
+
+Release 2.1 is a metal-only fix on release 2.0's routed layouts. It adds
+two functions, ``BUS_ERROR`` in ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit [3] at
+the spine, and the ``hold`` bit [25] of ``AGU0`` and ``AGU1`` in the row
+tile (doc/interface.rst, doc/plan.rst). Every cell of release 2.0 stays
+where it stands with its master, the fill included, and every new gate and
+register is a spare cell that release 2.0 placed. The head's rtl/ and tb/
+stay release 2.0's. The change lives in eco/rtl.patch, eco/tb.patch and
+eco/model.patch, which ``make eco2-source`` applies to copies in
+build/eco2/src, and the bench side is recorded in runs/eco2_bench.rst.
+
+How the fix is made
+-------------------
+
+The stages are flow/spare_eco and eco/metal.mk (``make eco-row2`` and
+``make eco-top2``), and they work on whichever routed base
+``SPARE_ROW_BASE`` and ``SPARE_TOP_BASE`` name.
+
+#. Synthesis builds the patched RTL as the base was built, with the base's
+   operator choices (tools/synth.tcl, ``SYNTH_LIKE``), so that the adders
+   and compares come out alike.
+#. The cut stage (flow/spare_eco/cut.tcl) finds the endpoints whose logic
+   changed by random signatures against the base netlist, and the new
+   registers. Each changed endpoint is written as a select on one pin of its
+   base logic whose output reaches that endpoint alone, with the base net
+   on one side and the register's own value or a constant on the other.
+   The condition is a new register where one serves, a new register gated
+   by one base net, or a net of the new cone. Of the candidates that match
+   the signatures, the pin with the most setup slack wins, and decision
+   diagrams must prove the select equal to the new endpoint before it is
+   taken. Where no select serves, the endpoint's new cone is copied down to
+   nets that the base holds.
+#. The cones are mapped onto the spare kinds by synthesis
+   (tools/spare_synth.py), one unit at a time, the tightest endpoint first,
+   each unit from the kinds of the free spares within its reach. A kind
+   that a unit needs more often than is left nearby is barred and the unit
+   built again, and the reach grows only where nothing fits. Each mapped
+   cell takes the nearest free spare of its kind.
+#. The spare stage (flow/spare_eco/spares.tcl) takes the spares' inputs off
+   their group's tie net, wires them and moves each changed endpoint pin
+   onto its new net. Each new register goes on a spare flop and joins the
+   leaf of its clock tree nearest to it (``clk`` in the tile, ``axi_aclk``
+   at the spine). Gates that the change leaves without loads stay in place
+   with their outputs open. A check fails the stage if any cell was added,
+   removed, moved or resized.
+#. Only the rewired nets lose their wires and are routed again, first
+   globally and then in detail (flow/spare_eco/route.tcl). The router may
+   move a neighbour's wires where it must, and those nets are counted too.
+#. The final stage writes the DEF, netlist and parasitics, and the slack
+   through each spare taken.
+
+The four new registers stay off the scan chains. Stitching them in by metal
+would cut a chain of release 2.0 at two points, lengthen it, and route
+``scan_en`` and two new shift hops across the die with no hold buffer to
+give them, since a metal fix may add no cell. The chains, their lengths and
+the tester's patterns stay release 2.0's instead. Scan then neither sets
+nor reads the four flops, so a stuck-at fault on their ``D``, ``QN`` and
+``CLK`` pins, and on the select gates' inputs that they drive (the
+conditions of the 18 offset selects in the tile, and of ``axil_rdata[3]``
+and ``irq`` at the spine), is found only by a functional test. Their scan
+pins stay on the group's tie net, which the targets check holds.
+
+The change
+----------
+
+.. list-table:: Changed endpoints and their selects (flow timing at SS, build of rec-2.1)
+   :header-rows: 1
+
+   * - level
+     - endpoints
+     - new registers
+     - gates before mapping
+     - spares taken
+     - nets rewired
+     - nets rerouted
+   * - ``cgra_row``
+     - 19 (18 offset bits, ``rb_data[25]``)
+     - ``u_load.agu_hold[1:0]``
+     - 15
+     - 42
+     - 99
+     - 159
+   * - ``cgra_top``
+     - 2 (``axil_rdata[3]``, ``irq``)
+     - ``u_axil_slave.irq_status[3]``, ``irq_enable[3]``
+     - 20
+     - 27
+     - 46
+     - 63
+
+Every changed endpoint took a select, and every select was proved. Each
+spare taken, with its group, kind, the net it drives and its distance from
+its fan-in, is listed in doc/spares_2_1.rst, with the spares left by group
+and kind. The fix takes 42 of the tile's 288 spares and 27 of the spine's
+320. The spares left reach every logic cell within 39.6 um in the tile and
+113.9 um at the spine, against 17.5 and 27.1 um before, so a second fix of
+this size near the same units would need spares from further away.
+
+Nets and masks
+--------------
+
+``make eco2-diff`` compares each level's final DEF with release 2.0's
+(scripts/metal_diff.py). Shapes count wires by their centre lines and vias
+by their places.
+
+.. list-table:: Shapes changed by layer (added / removed), run rec-2.1
+   :header-rows: 1
+
+   * - layer
+     - ``cgra_row`` nets
+     - ``cgra_row`` shapes
+     - ``cgra_top`` nets
+     - ``cgra_top`` shapes
+   * - M1, V1
+     - 112
+     - 287 / 245 each
+     - 59
+     - 159 / 136 each
+   * - M2
+     - 143
+     - 1,524 / 1,081
+     - 61
+     - 794 / 577
+   * - V2
+     - 136
+     - 608 / 353
+     - 59
+     - 303 / 176
+   * - M3
+     - 142
+     - 1,681 / 812
+     - 61
+     - 893 / 375
+   * - V3
+     - 124
+     - 405 / 107
+     - 55
+     - 249 / 41
+   * - M4
+     - 133
+     - 1,288 / 234
+     - 55
+     - 664 / 93
+   * - V4
+     - 103
+     - 382 / 27
+     - 46
+     - 160 / 13
+   * - M5
+     - 106
+     - 1,335 / 82
+     - 46
+     - 499 / 38
+   * - V5
+     - 75
+     - 296 / 12
+     - 35
+     - 102 / 7
+   * - M6
+     - 75
+     - 455 / 23
+     - 35
+     - 232 / 12
+   * - V6, M7
+     - unchanged
+     - unchanged
+     - 17
+     - 49 / 1 and 76 / 3
+   * - V7 to M9
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+
+So the fix changes the masks of M1 to M6 with their vias in the tile and
+M1 to M7 at the top, and leaves V6 and above in the tile and V7 to M9 at the
+top as release 2.0 drew them. The sign-off command's ``frozen`` check holds
+exactly those layers (``layers`` in signoff/cgra_row_eco2.toml and
+signoff/cgra_top_eco2.toml), with the base layers, ports, pins, pin order,
+outline and clock tree, and counts no cell added, removed, moved or
+resized. The supply nets are unchanged at both levels.
+
+Slack through the change
+------------------------
+
+The table gives, for each select, the base's worst setup slack through the
+chosen pin and the fix's worst setup slack through the spare that now
+drives it, both the flow's own timing at SS on extracted parasitics.
+
+.. include:: release_2_1_selects.txt
+   :literal:
+
+The closest are the offset bits whose select had to stand at the register's
+``D`` pin, since the only pin with a static condition behind them is driven
+by an adder's sum output, whose weak drive the cut stage passes over
+(50.0 to 87.8 ps left). An earlier build that put those selects on the sum
+outputs missed setup by 36.6 ps, because the adder's ``SN`` then drove a
+long wire (367.6 ps for 9.7 fF), and one that mapped the cones by cluster
+rather than by unit missed by 7.8 ps with a select 45 um from its register.
+
+.. list-table:: Sign-off figures, release 2.0 (rec-2.0) and release 2.1 (rec-2.1)
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - tile setup at SS / hold at FF
+     - +36.9 / +10.4 ps
+     - +36.9 / +10.4 ps
+   * - top setup at SS / hold at FF
+     - +22.7 / +10.1 ps
+     - +23.9 / +10.2 ps
+   * - flat func setup at SS / hold at FF
+     - +17.1 / +10.2 ps
+     - +16.9 / +10.6 ps
+   * - tile / top power
+     - 24.82 / 208.63 mW
+     - 24.83 / 208.64 mW
+
+Run time of each stage
+----------------------
+
+.. list-table:: Stage run times of the rec-2.1 build (s)
+   :header-rows: 1
+
+   * - stage
+     - ``cgra_row``
+     - ``cgra_top``
+   * - synthesis of the patched RTL
+     - 6
+     - 4
+   * - cut, with the proofs
+     - 83
+     - 22
+   * - spare mapping
+     - 16
+     - 11
+   * - spare wiring
+     - 2
+     - 1
+   * - routing
+     - 4
+     - 5
+   * - final
+     - 3
+     - 6
+
+DRC windows
+-----------
+
+The sign-off command runs the kit's DRC deck on a draw of windows.
+``make eco2-windows`` (scripts/drc_windows.py) finds the windows that the
+rerouted shapes cross and the draws that checked each, from the windows
+that each run wrote.
+
+.. list-table:: DRC windows crossed by rerouted shapes
+   :header-rows: 1
+
+   * - level
+     - windows on the die
+     - windows crossed
+     - checked by rec-2.1's draw
+     - checked by the further draws
+     - left unchecked
+   * - ``cgra_row_eco2``
+     - 108, 36 a draw
+     - 24
+     - 12
+     - 9 to 14 each, seeds 2 to 7
+     - none
+   * - ``cgra_top_eco2``
+     - 962, 193 a draw
+     - 24
+     - 22
+     - 24, 24 and 22, seeds 2 to 4
+     - none
+
+Every draw passed with no violation. The windows are placed on the grid
+from the vias and short shapes that each drawn window holds, which is the
+script's own reading of the command's windows; a draw whose windows fell
+two on one grid cell would stop it. The windows that no rerouted shape
+crosses were checked only as far as the draws reached, as for release 2.0.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what ran
+   * - eco2-dev
+     - 2bcfb21 to c5ff6aa
+     - the development builds of the fix, with the sign-off command's
+       ``logic``, ``timing``, ``layout`` and ``goals`` groups and a draw of
+       DRC on each level
+   * - rec-2.1
+     - 9bcd54d
+     - ``make signoff`` (with ``--record``): SIGNOFF PASS at ``cgra_row``,
+       ``cgra_top``, ``cgra_row_eco2`` and ``cgra_top_eco2``, frozen, goals,
+       faults and rebuilt passing at the release 2.1 levels, and every own
+       check of both releases passing, in 5,877 s; renewed runs/signoff.csv
+   * - row-drc-2.1-seed2 to seed7, top-drc-2.1-seed2 to seed4
+     - 9bcd54d's layouts
+     - ``signoff run ... --only drc --seed N`` on the release 2.1 levels, all
+       passed
+   * - ci-2.1
+     - 4e40fa9
+     - ``.ci/run`` in a clean clone with an empty HOME: 17 steps passed in
+       728 s
+
+Release 2.0's levels came out of rec-2.1 with rec-2.0's figures (setup
++36.9 and +22.7 ps, hold +10.4 and +10.1 ps, 24.82 and 208.63 mW).
+
+What failed or went unchecked
+-----------------------------
+
+* The first spine build took a select for ``axil_rdata[3]`` that matched
+  512 random patterns but not a rare address decode, and the sign-off
+  command's ``equiv`` and ``rtl`` checks refuted it. Since then every
+  select is proved by decision diagrams before it is taken.
+* The four new flops are not scanned (see above).
+* The spares left no longer meet the reach that release 2.0 was held to
+  (doc/spares_2_1.rst). The targets check judges the spares as placed, and
+  takes the fix's report of the spares it used for the tie, chain and clock
+  items.
+* The release form of ``make signoff`` from a clean checkout
+  (``make signoff RELEASE=1``) has not been run on release 2.1 yet, so its
+  ``record`` check, which holds every figure to runs/signoff.csv, has not
+  been seen to pass at the release 2.1 levels; rec-2.1 recorded them.
+* The release 2.1 levels carry planted faults for the hand-off checks only;
+  the own checks on release 2.1 were seen to fail on damaged copies by hand,
+  not as sign-off faults.

@@ -24,6 +24,21 @@ release's handle, since a clone may not carry the tags.
 | 1.0.1 | a62319d | 308bffd | rel-1.0.1, `make signoff RELEASE=1` (runs/release_1_0_1.rst) |
 | 1.1 | 67bc1ec | 67bc1ec, an ECO on 308bffd | rel-1.1, `make signoff RELEASE=1` (runs/release_1_1.rst) |
 | 2.0 | 9b2fa80 | 9b2fa80 | rel-2.0, `make signoff RELEASE=1` (runs/release_2_0.rst) |
+| 2.1 (recorded, release run to come) | - | 9bcd54d, a metal fix on 9b2fa80 | rec-2.1, `make signoff` with `--record` (runs/release_2_1.rst) |
+
+Release 2.1 is a metal-only fix on release 2.0's routed layouts. It adds
+`BUS_ERROR` to `IRQ_STATUS` and `IRQ_ENABLE` bit [3] at the spine and the
+`hold` bit [25] of `AGU0` and `AGU1` in the tile (doc/interface.rst), built
+from release 2.0's spare cells (42 in the tile, 27 at the spine) with every
+other cell, the fill and the masks from V6 up in the tile and from V7 up at
+the top unchanged (doc/spares_2_1.rst, runs/release_2_1.rst). The head's
+rtl/ and tb/ stay release 2.0's; the change is in eco/ and is applied to
+copies. Run rec-2.1, the whole `make signoff` with `--record` on 9bcd54d,
+gave SIGNOFF PASS at all four levels, `cgra_row`, `cgra_top`,
+`cgra_row_eco2` and `cgra_top_eco2`, with the frozen check and the goals of
+no cell added, removed, moved or resized passing, and every own check of
+both releases passing. The release form of `make signoff` from a clean
+checkout has not yet been run on release 2.1, so it is not yet a release.
 
 Release 2.0 is the block's new base. Both levels are laid out again from
 RTL that carries release 1.1's change, the AXI4-Lite slave's SLVERR on a
@@ -57,27 +72,28 @@ commits with this version of the sign-off command.
 ## Targets
 
 Figures from run rec-2.0, which the release run rel-2.0 repeated to the
-last digit (runs/release_2_0.rst). Figures on paths through the SRAMs rest
+last digit (runs/release_2_0.rst) and run rec-2.1 repeated for release
+2.0's levels; release 2.1's figures are from rec-2.1 (runs/release_2_1.rst). Figures on paths through the SRAMs rest
 on their typical-only views, and the top's figures read the tiles through
 their abstract and timing views, so they are estimates, as are power and
 drop.
 
 | target | limit | measured |
 |---|---|---|
-| core clock 983.04 MHz, setup at SS, tile and top | slack >= 0 | +36.9 ps and +22.7 ps |
-| flat timing over both levels, setup at SS | slack >= 0 | +17.1 ps |
-| hold at FF, tile, top and flat | slack >= 0 | +10.4, +10.1 and +10.2 ps |
+| core clock 983.04 MHz, setup at SS, tile and top | slack >= 0 | +36.9 ps and +22.7 ps; release 2.1 +36.9 and +23.9 ps |
+| flat timing over both levels, setup at SS | slack >= 0 | +17.1 ps; release 2.1 +16.9 ps |
+| hold at FF, tile, top and flat | slack >= 0 | +10.4, +10.1 and +10.2 ps; release 2.1 +10.4, +10.2 and +10.6 ps |
 | scan shift at 100 MHz, flat, setup at SS | slack >= 0 | +6.93 ns |
 | complex 16-bit and 8-bit MACs per cycle | at least 16 and 32 | 16.0 and 32.0 |
 | SLVT share of cells | at most 28% | tile 11.6%, spine 0.5%, array 10.2% |
 | starting utilization of the tile | 53% | 52.8%, 58.9% after routing |
 | channels between tiles | at most 10 um | 4.32 um |
 | routing layers | tile M1-M6, top M1-M7, M8-M9 power | as limited |
-| static IR drop per rail | 3% in all: 0.8% tile, 2.2% top | 0.41% tile, 1.00% top with 208.63 mW |
+| static IR drop per rail | 3% in all: 0.8% tile, 2.2% top | 0.41% tile, 1.00% top with 208.63 mW; release 2.1 the same with 208.64 mW |
 | port registers against the spine's mean clock | within 30 ps | 4.4 ps worst |
 | tile port budgets, one set for all eight tiles | spine within its share | every group, load bus 597.3 ps of 732.4 ps |
 | cells as placed | about 223,000 | 252,464 (8 x 27,528 and 32,240), 2,788 of them spare and tie cells |
-| spare cells | about 1% of each level's cells, every kind within 20 um (tile) and 30 um (spine) | 1.06% and 1.00%, within 17.5 um and 27.1 um |
+| spare cells | about 1% of each level's cells, every kind within 20 um (tile) and 30 um (spine) | 1.06% and 1.00%, within 17.5 um and 27.1 um; after release 2.1's fix, 246 and 293 free, within 39.6 and 113.9 um (doc/spares_2_1.rst) |
 | outline | die at most 93,721 um2, tile 9,705 um2 | 255.042 x 367.470 um, tile 112.32 x 86.4 um |
 | scan chains | every chain shifts | 45 chains, 241 to 845 flops |
 
@@ -92,8 +108,14 @@ Known weaknesses, found by probes or by reasoning:
 - The functional ECO stages (flow/eco) cannot take a change that adds or
   removes a register, and they reuse a released gate on a random-pattern
   test, which the sign-off command's equivalence check then confirms. They
-  have not yet been run on release 2.0's layout, nor has a metal-only fix
-  on its spares.
+  have not been run on release 2.0's layout; release 2.1's metal-only fix
+  uses the stages of flow/spare_eco instead.
+- Release 2.1's four new registers are on spare flops off the scan chains,
+  so scan neither sets nor reads them, and stuck-at faults on them and on
+  the select inputs that they drive are found only by functional tests
+  (runs/release_2_1.rst). The spares that the fix left reach every logic
+  cell within 39.6 um in the tile and 113.9 um at the spine, beyond the
+  20 and 30 um that release 2.0's spares were placed to.
 - Four of the top's mutants survive (runs/mutants.rst, Release 2.0). In
   the draw of all modules, 26, the DFE input FIFO's count with an empty
   pop, survived in the release run rel-2.0 and in a later run of the check
@@ -135,10 +157,11 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks on both levels
 beside the tile's flow through global placement with its stage checks, the
 equivalence proof of that netlist, the assertion arming check, the bench
-runs in the four-state simulator, the early sign-off run of both levels
-and the floorplan check. Each step logs to
-`build/ci/NAME.log`, and a clean checkout takes about 9 minutes on 15
-cores.
+runs in the four-state simulator, release 2.1's patched bench with the
+design and bench checks of its two levels, the early sign-off run of both
+levels and the floorplan check. Each step logs to
+`build/ci/NAME.log`, and a clean checkout took 12 minutes on 15 cores
+(run ci-2.1).
 
 | target | result |
 |---|---|
