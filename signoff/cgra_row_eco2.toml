@@ -57,3 +57,41 @@ command = "make --no-print-directory check-arcs"
 says = "tile arcs check: FAIL at FF"
 needs = ["build/cgra_row_eco2/final.def", "build/cgra_row_eco2/final.spef", "build/cgra_row_eco2/final.v"]
 release = true
+
+# Planted faults of the project's own checks of the fixed tile, run through their release 2.1 targets
+# Each damages a copy of a release 2.1 file, the fix's patched RTL included, and the check
+# that make signoff runs on release 2.1 must fail with the message given.
+[[fault]]
+name = "scan_row_eco2_cut_chain"
+build = "python3 tests/faults/damage.py cut-scan build/cgra_row_eco2/final.v"
+command = "make --no-print-directory check-scan-row-eco2"
+says = "passed, 1 failed"
+needs = ["build/cgra_row_eco2/final.v"]
+
+[[fault]]
+name = "floorplan_eco2_pin_off_track"
+build = "python3 tests/faults/damage.py move-pin build/cgra_row_eco2/final.def 'link_in_ctx_addr[0]' 0 10"
+command = "make --no-print-directory check-floorplan-eco2"
+says = "FAIL  tracks/west_column"
+needs = ["build/cgra_row_eco2/final.def", "build/cgra_row/synth/netlist.v"]
+
+[[fault]]
+name = "targets_eco2_layers"
+build = "python3 tests/faults/damage.py relayer build/cgra_row_eco2/final.def M6 M7"
+command = "make --no-print-directory check-targets-eco2"
+says = "FAIL  layers/cgra_row"
+needs = ["build/cgra_row_eco2/final.def", "build/cgra_top_eco2/final.def", "build/cgra_top_eco2/final.spef"]
+
+# A flop that the fix took but its report leaves out reads as a free spare on a clock leaf
+[[fault]]
+name = "targets_eco2_taken_flop_unlisted"
+build = "python3 tests/faults/damage.py untake build/cgra_row_eco2/reports/2_spares.rpt spare_g07_flop_0"
+command = "make --no-print-directory check-targets-eco2"
+says = "FAIL  spares/clock/cgra_row"
+needs = ["build/cgra_row_eco2/final.def", "build/cgra_top_eco2/final.def", "build/cgra_top_eco2/final.spef"]
+
+[[fault]]
+name = "arming_eco2_after_one_edge"
+build = "python3 tests/faults/damage.py patch-copy build/eco2/src tests/faults/arming_early.patch"
+command = "make --no-print-directory check-arming-eco2"
+says = "assertion arming: failed:"

@@ -72,3 +72,36 @@ command = "make --no-print-directory check-pin-order"
 says = "pin order check: FAIL"
 needs = ["build/cgra_top_eco2/final.def"]
 
+
+# Planted faults of the project's own checks of the fixed top, run through their release 2.1 targets
+# Each damages a copy of a release 2.1 file, the fix's patched RTL included, or patches a source,
+# and the check that make signoff runs on release 2.1 must fail with the message given.
+[[fault]]
+name = "scan_top_eco2_cut_chain"
+build = "python3 tests/faults/damage.py cut-scan build/cgra_top_eco2/final.v"
+command = "make --no-print-directory check-scan-top-eco2"
+says = "passed, 1 failed"
+needs = ["build/cgra_row_eco2/final.v", "build/cgra_top_eco2/final.v"]
+
+[[fault]]
+name = "reset_eco2_unreset_state"
+build = "python3 tests/faults/damage.py patch-copy build/eco2/src tests/faults/reset_unreset_state.patch"
+command = "make --no-print-directory check-reset-eco2"
+says = "reset check: top FAILED"
+needs = ["build/cgra_row_eco2/synth/netlist.v"]
+
+# A flop that the fix took but its report leaves out reads as a free spare on a clock leaf
+[[fault]]
+name = "targets_eco2_taken_flop_unlisted"
+build = "python3 tests/faults/damage.py untake build/cgra_top_eco2/reports/2_spares.rpt spare_g10_flop_0"
+command = "make --no-print-directory check-targets-eco2"
+says = "FAIL  spares/clock/cgra_top"
+needs = ["build/cgra_row_eco2/final.def", "build/cgra_top_eco2/final.def", "build/cgra_top_eco2/final.spef"]
+
+[[fault]]
+name = "flat_eco2_period_cut"
+patch = "tests/faults/flat_period.patch"
+command = "make --no-print-directory check-flat-eco2"
+says = "flat timing: FAIL"
+needs = ["build/cgra_row_eco2/final.v", "build/cgra_row_eco2/final.spef", "build/cgra_top_eco2/final.v", "build/cgra_top_eco2/final.spef"]
+release = true
