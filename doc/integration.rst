@@ -57,6 +57,10 @@ release 2.0's own; runs/release_2_0.rst sets them beside release 1.1's.
 Each figure on this page names the run that made it. Run rec-2.1 is the
 whole build and sign-off (``make signoff`` with ``--record``) of both
 releases, which rebuilt release 2.0's levels with rec-2.0's figures. Run
+rel-2.1 is its release form from a clean checkout of 2395fef
+(runs/release_2_1.rst); it rebuilt all four levels byte for byte and gave
+the same figures, and ``make handoff`` after it built the views that you
+take from release 2.1's layouts. Run
 rec-2.0 is the whole build and sign-off of release 2.0, and run rel-2.0 is its release form from a clean checkout
 (runs/release_2_0.rst); rel-2.0 rebuilt both levels byte for byte and gave
 the same figures. The other runs are listed in runs/index.rst. The SRAM
@@ -726,7 +730,8 @@ levels (Using the spares in a metal-only fix, below), and it uses some of
 the spares. The tables below give the spares that it used and those that it
 left, with the reach to the nearest free spare of each kind beside release
 2.0's. They come from the final DEFs and the fix's reports of run
-rec-2.1, in build/cgra_row_eco2 and build/cgra_top_eco2. Every spare that
+rec-2.1, in build/cgra_row_eco2 and build/cgra_top_eco2, which rel-2.1
+rebuilt unchanged. Every spare that
 the fix did not use keeps all its inputs on its group's tie net and can
 serve a later fix. A later fix near the changed logic has to reach farther
 for the kinds whose reach grew.

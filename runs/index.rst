@@ -30,6 +30,10 @@ constraints and flow its figures come from, and its sign-off run.
      - 9b2fa80
      - 9b2fa80
      - rel-2.0 (release_2_0.rst)
+   * - 2.1
+     - 2395fef
+     - 9bcd54d, metal fix on 9b2fa80
+     - rel-2.1 (release_2_1.rst)
 
 Runs table
 ----------
@@ -505,6 +509,26 @@ means the stage does not give the figure.
    * - ci-2.1
      - 4e40fa9
      - ``.ci/run`` in a clean clone with an empty HOME, release 2.1's function checks included: 17 steps passed in 728 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_1.rst
+   * - rel-2.1
+     - 2395fef
+     - ``make signoff RELEASE=1`` and ``make handoff`` on a clean clone with the locked copy beside it: SIGNOFF PASS at cgra_row, cgra_top, cgra_row_eco2 and cgra_top_eco2 with lock, frozen, goals, faults, record and rebuilt passing at the release 2.1 levels, every final DEF, netlist and SPEF equal to rec-2.1's, every own check and hand-off check passed, 6,329 s
+     - +36.9 tile, +22.7 top, +36.9 tile 2.1, +23.9 top 2.1
+     - 0
+     - +10.4 tile, +10.1 top, +10.4 tile 2.1, +10.2 top 2.1
+     - 0
+     - 0
+     - 3912.6 tile, 6107.2 spine, both releases
+     - release_2_1.rst
+   * - faults-2.1-row, faults-2.1-top
+     - f13687c, on rec-2.1's build
+     - ``--only faults`` on cgra_row_eco2 and cgra_top_eco2 with the planted faults of release 2.1's own checks: 6 of 6 and 5 of 5 caught; the release-only flat fault made ``make check-flat-eco2`` fail by hand
      - -
      - -
      - -

@@ -311,9 +311,89 @@ What was run
      - 4e40fa9
      - ``.ci/run`` in a clean clone with an empty HOME: 17 steps passed in
        728 s
+   * - rel-2.1
+     - 2395fef
+     - ``make signoff RELEASE=1`` and ``make handoff`` from a clean clone
+       with the locked copy beside it: SIGNOFF PASS at all four levels in
+       6,329 s, every figure and final file equal to rec-2.1's
+   * - faults-2.1-row, faults-2.1-top
+     - f13687c, on rec-2.1's build
+     - ``signoff run ... --only faults`` on ``cgra_row_eco2`` and
+       ``cgra_top_eco2`` with the planted faults of release 2.1's own
+       checks: 6 of 6 and 5 of 5 caught, the release-only flat timing fault
+       left out; that fault's patch then made ``make check-flat-eco2`` fail
+       with negative slack, and the check passed again without it
 
 Release 2.0's levels came out of rec-2.1 with rec-2.0's figures (setup
 +36.9 and +22.7 ps, hold +10.4 and +10.1 ps, 24.82 and 208.63 mW).
+
+The release run
+---------------
+
+``make signoff RELEASE=1`` ran on a fresh clone of 2395fef, with the
+project's locked copy beside it so that ``lock`` had something to compare,
+an empty ``build/`` and no environment beyond the path, the kit and the
+tools (``env -i PATH HOME=/nonexistent FLOW_HOME PDK_ROOT``), and
+``make handoff`` after it. The build step made all four levels from
+synthesis to GDS, release 2.1's fix on release 2.0's layouts included, with
+the tile views, the flat timing, the pictures, the bench cases and the
+spare tables; the sign-off command then ran on each level with
+``--release``, each tile ahead of its top, and the project's own checks of
+both releases after them. The whole run took 6,329 s::
+
+  build          passed     430 s
+  handoff        passed      80 s
+  cgra_row       passed     938 s
+  cgra_top       passed    1815 s
+  cgra_row_eco2  passed    1046 s
+  cgra_top_eco2  passed    1800 s
+  scan-row       passed       3 s
+  scan-top       passed       6 s
+  reset          passed       1 s
+  arming         passed       5 s
+  flat           passed      22 s
+  floorplan      passed       5 s
+  targets        passed      62 s
+  scan-row-eco2  passed       4 s
+  scan-top-eco2  passed       6 s
+  reset-eco2     passed       1 s
+  arming-eco2    passed       6 s
+  flat-eco2      passed      26 s
+  floorplan-eco2 passed       5 s
+  targets-eco2   passed      68 s
+  cgra_row: SIGNOFF PASS cgra_row: 31 passed; not applicable: frozen, antenna, levels
+  cgra_top: SIGNOFF PASS cgra_top: 32 passed; not applicable: frozen, antenna
+  cgra_row_eco2: SIGNOFF PASS cgra_row_eco2: 32 passed; not applicable: antenna, levels
+  cgra_top_eco2: SIGNOFF PASS cgra_top_eco2: 33 passed; not applicable: antenna
+
+The check lines of the four reports are in runs/release_2_1_excerpt.txt.
+At the release 2.1 levels:
+
+* ``lock`` passed at every level (3 and 3 items at release 2.0's levels, 2
+  and 2 at release 2.1's).
+* ``frozen`` held 13 items in the tile and 11 at the top against release
+  2.0's final DEFs, and the goals of no cell added, removed, moved or
+  resized passed (5 and 7 items with the shared ones).
+* ``faults`` caught 2 of 2 at each, the release-only hand-off faults
+  included; release 2.0's levels caught 11 of 11 each.
+* ``record`` held 17 and 18 figures to runs/signoff.csv at each level of
+  both releases.
+* ``rebuilt`` held doc/spares_2_1.rst in the tile, and at the top
+  doc/pin_order.rst and doc/pin_order.csv.
+* ``equiv`` proved each fixed netlist against the resynthesized patched
+  RTL (6 of 6 items at each level).
+
+Every final DEF, netlist and parasitics file of the four levels is byte for
+byte rec-2.1's, and each final GDS differs from rec-2.1's only in the
+dates of its library and cell records. The figures of the four reports are
+rec-2.1's to the last digit, the bench's run time aside. The DRC draws are
+the default seed's, and each window's GDS is the one that rec-2.1 checked,
+so the windows table above holds for this run too. Scan shift through all
+chains, the four-state reset check, the assertion arming check, flat timing
+at SS and FF in both modes, the floorplan check and the targets check
+passed on both releases. ``make handoff`` built the 19 views from release
+2.1's layouts and passed every view's check; the flat timing rerun from the
+hand-off files gave +16.9 ps of setup at SS, within 0.1 ps of the layout's.
 
 What failed or went unchecked
 -----------------------------
@@ -327,10 +407,10 @@ What failed or went unchecked
   (doc/spares_2_1.rst). The targets check judges the spares as placed, and
   takes the fix's report of the spares it used for the tie, chain and clock
   items.
-* The release form of ``make signoff`` from a clean checkout
-  (``make signoff RELEASE=1``) has not been run on release 2.1 yet, so its
-  ``record`` check, which holds every figure to runs/signoff.csv, has not
-  been seen to pass at the release 2.1 levels; rec-2.1 recorded them.
-* The release 2.1 levels carry planted faults for the hand-off checks only;
-  the own checks on release 2.1 were seen to fail on damaged copies by hand,
-  not as sign-off faults.
+* At the release commit, 2395fef, the release 2.1 levels carry planted
+  faults for the hand-off checks only, so in rec-2.1 and rel-2.1 the own
+  checks on release 2.1 had been seen to fail on damaged copies by hand,
+  not as sign-off faults. Since f13687c each release 2.1 level plants a
+  fault for every own check that reads its files (tests/faults/README.rst),
+  and runs faults-2.1-row and faults-2.1-top caught them with
+  ``--only faults``; no whole sign-off has yet run with them.

@@ -24,7 +24,7 @@ release's handle, since a clone may not carry the tags.
 | 1.0.1 | a62319d | 308bffd | rel-1.0.1, `make signoff RELEASE=1` (runs/release_1_0_1.rst) |
 | 1.1 | 67bc1ec | 67bc1ec, an ECO on 308bffd | rel-1.1, `make signoff RELEASE=1` (runs/release_1_1.rst) |
 | 2.0 | 9b2fa80 | 9b2fa80 | rel-2.0, `make signoff RELEASE=1` (runs/release_2_0.rst) |
-| 2.1 (recorded, release run to come) | - | 9bcd54d, a metal fix on 9b2fa80 | rec-2.1, `make signoff` with `--record` (runs/release_2_1.rst) |
+| 2.1 | 2395fef | 9bcd54d, a metal fix on 9b2fa80 | rel-2.1, `make signoff RELEASE=1` (runs/release_2_1.rst) |
 
 Release 2.1 is a metal-only fix on release 2.0's routed layouts. It adds
 `BUS_ERROR` to `IRQ_STATUS` and `IRQ_ENABLE` bit [3] at the spine and the
@@ -37,8 +37,13 @@ copies. Run rec-2.1, the whole `make signoff` with `--record` on 9bcd54d,
 gave SIGNOFF PASS at all four levels, `cgra_row`, `cgra_top`,
 `cgra_row_eco2` and `cgra_top_eco2`, with the frozen check and the goals of
 no cell added, removed, moved or resized passing, and every own check of
-both releases passing. The release form of `make signoff` from a clean
-checkout has not yet been run on release 2.1, so it is not yet a release.
+both releases passing. The release form of `make signoff`, run from a
+clean checkout of 2395fef with the locked copy beside it (run rel-2.1,
+runs/release_2_1.rst), gave SIGNOFF PASS at all four levels with `lock`,
+`frozen`, `goals`, `faults`, `record` and `rebuilt` passing, every own check
+of both releases passing, and every final DEF, netlist and parasitics file
+equal to rec-2.1's; `make handoff` after it built the hand-off views from
+release 2.1's layouts and passed every view's check.
 
 Release 2.0 is the block's new base. Both levels are laid out again from
 RTL that carries release 1.1's change, the AXI4-Lite slave's SLVERR on a
@@ -72,8 +77,9 @@ commits with this version of the sign-off command.
 ## Targets
 
 Figures from run rec-2.0, which the release run rel-2.0 repeated to the
-last digit (runs/release_2_0.rst) and run rec-2.1 repeated for release
-2.0's levels; release 2.1's figures are from rec-2.1 (runs/release_2_1.rst). Figures on paths through the SRAMs rest
+last digit (runs/release_2_0.rst) and runs rec-2.1 and rel-2.1 repeated for release
+2.0's levels; release 2.1's figures are from rec-2.1, which the release run
+rel-2.1 repeated to the last digit (runs/release_2_1.rst). Figures on paths through the SRAMs rest
 on their typical-only views, and the top's figures read the tiles through
 their abstract and timing views, so they are estimates, as are power and
 drop.
@@ -143,7 +149,10 @@ Known weaknesses, found by probes or by reasoning:
 - The sign-off command's DRC runs on a draw of windows of 10 um. On
   release 2.0 it ran three draws at each level, 193 of the top's 962 windows and 36 of
   the tile's 108 each time (runs rec-2.0, rel-2.0 and two more seeds), and all passed, so part of each die has
-  had no DRC run.
+  had no DRC run. On release 2.1, every window that a rerouted shape crosses
+  was checked, by the default draw (rec-2.1, whose windows rel-2.1 drew
+  again) and further seeds, and the windows that no rerouted shape crosses
+  only as far as those draws reached.
 - ASAP7 has no LVS deck. The sign-off command's LVS holds each cell's
   layout to the library's, traces the GDS's metal and vias to every pin,
   supplies included, for opens, shorts and port labels, and sees that each
