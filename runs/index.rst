@@ -536,6 +536,26 @@ means the stage does not give the figure.
      - -
      - -
      - release_2_1.rst
+   * - ci-2.1b
+     - 8d8860f
+     - ``.ci/run`` in a clean clone with an empty HOME: 17 steps passed in 679 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_1.rst
+   * - rec-2.1b
+     - 8d8860f
+     - whole ``make signoff`` with ``--record`` at the head with the planted faults of release 2.1's own checks: SIGNOFF PASS at all four levels, faults 6 of 6 and 5 of 5 at the release 2.1 levels, every own check passed, runs/signoff.csv unchanged, 5,878 s
+     - +36.9 tile, +22.7 top, +36.9 tile 2.1, +23.9 top 2.1
+     - 0
+     - +10.4 tile, +10.1 top, +10.4 tile 2.1, +10.2 top 2.1
+     - 0
+     - 0
+     - 3912.6 tile, 6107.2 spine, both releases
+     - release_2_1.rst
    * - holds-2.0
      - 9b2fa80's layouts, read by scripts/hold_buffers.py
      - every hold buffer of both final layouts traced to its endpoints: top 4,957 (69% on scan hops across clock gates, 19% on input port registers), tile 1,167 (56% on the sample bank inputs); hold at FF of the 3,373 endpoints behind them re-timed at three stages

@@ -323,6 +323,17 @@ What was run
        checks: 6 of 6 and 5 of 5 caught, the release-only flat timing fault
        left out; that fault's patch then made ``make check-flat-eco2`` fail
        with negative slack, and the check passed again without it
+   * - ci-2.1b
+     - 8d8860f
+     - ``.ci/run`` in a clean clone with an empty HOME: 17 steps passed in
+       679 s
+   * - rec-2.1b
+     - 8d8860f
+     - ``make signoff`` (with ``--record``) at the head with the new faults:
+       SIGNOFF PASS at all four levels, faults 6 of 6 in the tile and 5 of 5
+       at the top of release 2.1 (11 of 11 and 9 of 9 at release 2.0's
+       levels, the release-only faults left out), every own check of both
+       releases passing, in 5,878 s; runs/signoff.csv came out unchanged
 
 Release 2.0's levels came out of rec-2.1 with rec-2.0's figures (setup
 +36.9 and +22.7 ps, hold +10.4 and +10.1 ps, 24.82 and 208.63 mW).
@@ -413,4 +424,6 @@ What failed or went unchecked
   not as sign-off faults. Since f13687c each release 2.1 level plants a
   fault for every own check that reads its files (tests/faults/README.rst),
   and runs faults-2.1-row and faults-2.1-top caught them with
-  ``--only faults``; no whole sign-off has yet run with them.
+  ``--only faults``, and the whole ``make signoff`` of rec-2.1b caught them
+  too. The release-only flat timing fault of release 2.1 has run only
+  through its make target, since no release run has been made since.
