@@ -130,10 +130,11 @@ def element(op, lane=0, a=SRC_LINK_LO, b=SRC_LINK_LO, ra=0, rb=0, wa=None,
 
 
 # Tile register words
-def agu_word(base=0, stride=0, length=0):
+def agu_word(base=0, stride=0, length=0, hold=0):
     word = _put(0, base, 0, 8, "base")
     word = _put(word, stride, 8, 8, "stride")
-    return _put(word, length, 16, 9, "length")
+    word = _put(word, length, 16, 9, "length")
+    return _put(word, hold, 25, 1, "hold")
 
 
 def pe_cfg_word(shift=0, shuffle=0):

@@ -34,6 +34,8 @@ REG_PERM_BASE = 0x400
 IRQ_DONE = 1
 IRQ_DFE_OVERFLOW = 2
 IRQ_L1_CMD_ERROR = 4
+IRQ_BUS_ERROR = 8
+IRQ_FLAGS = 0xF
 
 L1_LOAD = 1
 L1_READ = 2
@@ -48,7 +50,7 @@ TILE_AGU0 = 0
 TILE_AGU1 = 1
 TILE_PE0_CFG = 2
 TILE_PE1_CFG = 3
-TILE_REGISTER_MASKS = (0x1FFFFFF, 0x1FFFFFF, 0x71F, 0x71F)
+TILE_REGISTER_MASKS = (0x3FFFFFF, 0x3FFFFFF, 0x71F, 0x71F)
 
 # Sequencer registers: address, attribute, field mask
 SEQUENCER_FIELDS = {
@@ -107,16 +109,18 @@ class Row:
     # Address generators
     def agu_fields(self, k):
         value = self.registers[TILE_AGU0 + k]
-        return value & 0xFF, (value >> 8) & 0xFF, (value >> 16) & 0x1FF
+        return value & 0xFF, (value >> 8) & 0xFF, (value >> 16) & 0x1FF, (value >> 25) & 1
 
     def address(self, k):
-        base, _, _ = self.agu_fields(k)
+        base, _, _, _ = self.agu_fields(k)
         return (base + self.offsets[k]) % BANK_WORDS
 
     def advance(self, k):
-        _, stride, length = self.agu_fields(k)
+        _, stride, length, hold = self.agu_fields(k)
         t = self.offsets[k] + stride
         if t >= length:
+            if hold:
+                return
             t -= length
         self.offsets[k] = t & 0x1FF
 
@@ -271,15 +275,20 @@ class Cgra:
             unit, entry, high = slot
             pattern = self.patterns[unit][entry]
             return (pattern >> 32 if high else pattern & WORD_MASK), OKAY
-        return 0, SLVERR
+        return 0, self._refuse()
+
+    # Every refused access sets BUS_ERROR
+    def _refuse(self):
+        self.irq_status |= IRQ_BUS_ERROR
+        return SLVERR
 
     def axi_write(self, address, data):
         data &= WORD_MASK
         if address == REG_IRQ_STATUS:
-            self.irq_status &= ~data & 7
+            self.irq_status &= ~data & IRQ_FLAGS
             return OKAY
         if address == REG_IRQ_ENABLE:
-            self.irq_enable = data & 7
+            self.irq_enable = data & IRQ_FLAGS
             return OKAY
         if address == REG_DFE_DROP_COUNT:
             self.drop_count = 0
@@ -291,9 +300,9 @@ class Cgra:
             or address in REG_SEQ_IN_MASK
         slot = decode_pattern_register(address)
         if not sequencer and slot is None:
-            return SLVERR
+            return self._refuse()
         if self.busy:
-            return SLVERR
+            return self._refuse()
         if address == REG_SEQ_CTRL:
             if data & 1:
                 self._start()

@@ -19,7 +19,8 @@ from datapath import (ACC_ADD, ACC_LOAD, ACC_NONE, ACC_SUB, LANE_W8,
                       LANE_W16, LANE_W32, OP_ABS, OP_ADD, OP_CMUL, OP_CMULC,
                       OP_MAX, OP_MUL, OP_PASS, OP_SHRA, OP_SUBS, OP_XOR,
                       WORD_MASK, benes_pattern)
-from device import (ID_VALUE, IRQ_DONE, IRQ_L1_CMD_ERROR, OKAY, REG_BANK_OWNER,
+from device import (ID_VALUE, IRQ_BUS_ERROR, IRQ_DONE, IRQ_L1_CMD_ERROR, OKAY,
+                    REG_BANK_OWNER,
                     REG_DFE_DROP_COUNT, REG_ID, REG_IRQ_ENABLE, REG_IRQ_STATUS,
                     REG_RESET_STATUS, REG_SEQ_BANKS, REG_SEQ_CTRL,
                     REG_SEQ_IN_MASK, REG_SEQ_LENGTH, REG_SEQ_REPEAT,
@@ -867,6 +868,11 @@ def case_registers():
         script.axi_write(address, 0xFFFFFFFF, expect=SLVERR)
     script.axi_read(REG_ID, expect=(ID_VALUE, OKAY))
 
+    script.comment("the refusals set BUS_ERROR, which a write of one clears")
+    script.axi_read(REG_IRQ_STATUS, expect=(IRQ_BUS_ERROR, OKAY))
+    script.axi_write(REG_IRQ_STATUS, IRQ_BUS_ERROR)
+    script.axi_read(REG_IRQ_STATUS, expect=(0, OKAY))
+
     script.comment("START with length 0 runs no step and sets DONE")
     script.axi_write(REG_SEQ_LENGTH, 0)
     script.axi_write(REG_SEQ_BANKS, 0x00FF)
@@ -893,7 +899,7 @@ def case_registers():
     script.axi_write(pattern_register(2, 0), 0x12345678, expect=SLVERR)
     script.axi_write(REG_SEQ_CTRL, 1, expect=SLVERR)
     script.axi_write(REG_IRQ_ENABLE, 0x5, expect=OKAY)
-    script.axi_read(REG_IRQ_STATUS, expect=(0, OKAY))
+    script.axi_read(REG_IRQ_STATUS, expect=(IRQ_BUS_ERROR, OKAY))
     script.comment("send the two beats, then check that nothing changed")
     script.dfe_send([random_beat(rng) for _ in range(2)])
     script.wait_idle()
@@ -901,7 +907,7 @@ def case_registers():
     script.axi_read(REG_SEQ_IN_MASK[1], expect=(0, OKAY))
     script.axi_read(pattern_register(2, 0))
     script.axi_read(REG_IRQ_ENABLE, expect=(5, OKAY))
-    script.axi_read(REG_IRQ_STATUS, expect=(IRQ_DONE, OKAY))
+    script.axi_read(REG_IRQ_STATUS, expect=(IRQ_DONE | IRQ_BUS_ERROR, OKAY))
     script.axi_read(REG_BANK_OWNER, expect=(0, OKAY))
     script.end()
     return script

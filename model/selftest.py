@@ -12,8 +12,9 @@ from context import (BANK_PACK0, BANK_READ, BANK_WRITE, BANK_WRITE_PACK1,
                      SRC_BANK0_LO, SRC_LINK_HI, SRC_RF_OTHER, SRC_RF_OWN,
                      Context, Element, Program, agu_word, element)
 from datapath import *  # noqa: F401,F403
-from device import (IRQ_DONE, IRQ_L1_CMD_ERROR, L1_LOAD, L1_READ, OKAY,
-                    REG_BANK_OWNER, REG_ID, REG_IRQ_STATUS, REG_SEQ_BANKS,
+from device import (IRQ_BUS_ERROR, IRQ_DONE, IRQ_L1_CMD_ERROR, L1_LOAD,
+                    L1_READ, OKAY, REG_BANK_OWNER, REG_ID, REG_IRQ_ENABLE,
+                    REG_IRQ_STATUS, REG_SEQ_BANKS,
                     REG_SEQ_CTRL, REG_SEQ_IN_MASK, REG_SEQ_LENGTH,
                     REG_SEQ_START, REG_SEQ_STATUS, SLVERR, TARGET_BANK1,
                     TARGET_CONTEXT, TARGET_REGISTERS, Cgra, Row, l1_header,
@@ -166,6 +167,24 @@ def address_generator_wrap():
     expect("base plus offset wraps", row.address(0), 1)
 
 
+@test
+def address_generator_hold():
+    row = Row(0)
+    row.write_register(1, agu_word(base=100, stride=3, length=7, hold=1))
+    expect("read-back", row.read_register(1), 0x2070364)
+    addresses = []
+    for _ in range(5):
+        addresses.append(row.address(1))
+        row.advance(1)
+    expect("stays on its last address", addresses, [100, 103, 106, 106, 106])
+    row.write_register(1, agu_word(base=100, stride=3, length=7))
+    addresses = []
+    for _ in range(4):
+        addresses.append(row.address(1))
+        row.advance(1)
+    expect("wraps without hold", addresses, [100, 103, 106, 102])
+
+
 # Context word layout
 @test
 def context_encoding():
@@ -260,6 +279,11 @@ def register_map():
     expect("ID", device.axi_read(REG_ID), (0x43475241, OKAY))
     expect("unmapped read", device.axi_read(0x11C), (0, SLVERR))
     expect("unmapped write", device.axi_write(0x5C0, 1), SLVERR)
+    expect("BUS_ERROR", device.axi_read(REG_IRQ_STATUS), (IRQ_BUS_ERROR, OKAY))
+    device.axi_write(REG_IRQ_ENABLE, 0xFFFFFFFF)
+    expect("IRQ_ENABLE mask", device.axi_read(REG_IRQ_ENABLE), (0xF, OKAY))
+    device.axi_write(REG_IRQ_STATUS, IRQ_BUS_ERROR)
+    expect("BUS_ERROR cleared", device.axi_read(REG_IRQ_STATUS), (0, OKAY))
     device.axi_write(REG_SEQ_START, 0xFFFFFFFF)
     expect("SEQ_START mask", device.axi_read(REG_SEQ_START), (0x7F, OKAY))
     device.axi_write(pattern_register(6, 7, True), 0xFFFFFFFF)

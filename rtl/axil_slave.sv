@@ -73,8 +73,8 @@ module axil_slave (
   logic [31:0] access_wdata;
   logic        access_whole;
 
-  logic [2:0]  irq_status;
-  logic [2:0]  irq_enable;
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_enable;
 
   logic        local_word;
   logic        core_word;
@@ -82,7 +82,7 @@ module axil_slave (
   logic        finish;
   logic        finish_error;
   logic [31:0] finish_rdata;
-  logic [2:0]  clear_mask;
+  logic [3:0]  clear_mask;
 
   // Register the request channels next to the pins
   always_ff @(posedge clk) begin
@@ -118,7 +118,7 @@ module axil_slave (
     finish_error = 1'b0;
     finish_rdata = 32'd0;
     bridge_start = 1'b0;
-    clear_mask   = 3'd0;
+    clear_mask   = 4'd0;
     if (state == EXECUTE) begin
       if (access_write && (!access_whole || read_only_word)) begin
         finish       = 1'b1;
@@ -128,11 +128,11 @@ module axil_slave (
         case (access_addr[1:0])
           ID_WORD[1:0]:         finish_rdata = ID_VALUE;
           RESET_WORD[1:0]:      finish_rdata = {31'd0, core_in_reset};
-          IRQ_STATUS_WORD[1:0]: finish_rdata = {29'd0, irq_status};
-          default:              finish_rdata = {29'd0, irq_enable};
+          IRQ_STATUS_WORD[1:0]: finish_rdata = {28'd0, irq_status};
+          default:              finish_rdata = {28'd0, irq_enable};
         endcase
         if (access_write && (access_addr[1:0] == IRQ_STATUS_WORD[1:0])) begin
-          clear_mask = access_wdata[2:0];
+          clear_mask = access_wdata[3:0];
         end
       end else if (!core_word || core_in_reset) begin
         finish       = 1'b1;
@@ -241,15 +241,16 @@ module axil_slave (
   end
 
   // Keep the interrupt flags; a new event wins over a clear
+  // BUS_ERROR is set at the edge at which a response valid rises with SLVERR.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      irq_status <= 3'd0;
-      irq_enable <= 3'd0;
+      irq_status <= 4'd0;
+      irq_enable <= 4'd0;
       irq        <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~clear_mask) | irq_events;
+      irq_status <= (irq_status & ~clear_mask) | {finish && finish_error, irq_events};
       if (finish && access_write && !finish_error && local_word && (access_addr[1:0] == IRQ_ENABLE_WORD[1:0])) begin
-        irq_enable <= access_wdata[2:0];
+        irq_enable <= access_wdata[3:0];
       end
       irq <= |(irq_status & irq_enable);
     end

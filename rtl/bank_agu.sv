@@ -6,6 +6,7 @@ module bank_agu (
   input  logic [7:0] stride,
   input  logic [8:0] length,
   input  logic       restart,
+  input  logic       hold,
   input  logic       advance,
   output logic [7:0] address
 );
@@ -26,10 +27,11 @@ module bank_agu (
   assign offset_next = difference[10] ? sum : difference[8:0];
 
   // Hold the offset, cleared by reset and by a register write
+  // With hold set, a step that would wrap leaves the offset where it is.
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
       offset <= '0;
-    end else if (advance) begin
+    end else if (advance && (difference[10] || !hold)) begin
       offset <= offset_next;
     end
   end

@@ -77,6 +77,7 @@ module cgra_row
   logic [1:0][7:0]  agu_base;
   logic [1:0][7:0]  agu_stride;
   logic [1:0][8:0]  agu_length;
+  logic [1:0]       agu_hold;
   logic [1:0]       agu_restart;
   logic [1:0][4:0]  pe_rshift;
   logic [1:0][2:0]  pe_shuffle;
@@ -104,6 +105,7 @@ module cgra_row
     .agu_base    (agu_base),
     .agu_stride  (agu_stride),
     .agu_length  (agu_length),
+    .agu_hold    (agu_hold),
     .agu_restart (agu_restart),
     .pe_rshift   (pe_rshift),
     .pe_shuffle  (pe_shuffle)
@@ -169,6 +171,7 @@ module cgra_row
       .stride (agu_stride[k]),
       .length (agu_length[k]),
       .restart(agu_restart[k]),
+      .hold   (agu_hold[k]),
       .advance(bank_advance[k] || array_write),
       .address(agu_address)
     );

@@ -27,6 +27,7 @@ module row_load
   output logic [1:0][7:0] agu_base,
   output logic [1:0][7:0] agu_stride,
   output logic [1:0][8:0] agu_length,
+  output logic [1:0]      agu_hold,
   output logic [1:0]      agu_restart,
   output logic [1:0][4:0] pe_rshift,
   output logic [1:0][2:0] pe_shuffle
@@ -77,6 +78,7 @@ module row_load
       agu_base   <= '0;
       agu_stride <= '0;
       agu_length <= '0;
+      agu_hold   <= '0;
       pe_rshift  <= '0;
       pe_shuffle <= '0;
     end else if (register_write) begin
@@ -85,11 +87,13 @@ module row_load
           agu_base[0]   <= load_data[7:0];
           agu_stride[0] <= load_data[15:8];
           agu_length[0] <= load_data[24:16];
+          agu_hold[0]   <= load_data[25];
         end
         2'd1: begin
           agu_base[1]   <= load_data[7:0];
           agu_stride[1] <= load_data[15:8];
           agu_length[1] <= load_data[24:16];
+          agu_hold[1]   <= load_data[25];
         end
         2'd2: begin
           pe_rshift[0]  <= load_data[4:0];
@@ -133,8 +137,8 @@ module row_load
     register_word = '0;
     if (read_in_range[3]) begin
       case (read_index[3])
-        2'd0:    register_word[24:0] = {agu_length[0], agu_stride[0], agu_base[0]};
-        2'd1:    register_word[24:0] = {agu_length[1], agu_stride[1], agu_base[1]};
+        2'd0:    register_word[25:0] = {agu_hold[0], agu_length[0], agu_stride[0], agu_base[0]};
+        2'd1:    register_word[25:0] = {agu_hold[1], agu_length[1], agu_stride[1], agu_base[1]};
         2'd2:    register_word[10:0] = {pe_shuffle[0], 3'b000, pe_rshift[0]};
         default: register_word[10:0] = {pe_shuffle[1], 3'b000, pe_rshift[1]};
       endcase
