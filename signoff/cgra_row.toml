@@ -91,3 +91,8 @@ name = "arming_after_one_edge"
 patch = "tests/faults/arming_early.patch"
 command = "make --no-print-directory check-arming"
 says = "assertion arming: failed:"
+
+# Release 3.0's power target on the locked workload
+[[goal]]
+figure = "power_mw"
+max = 24.40

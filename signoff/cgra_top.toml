@@ -129,3 +129,8 @@ command = "make --no-print-directory check-flat-views"
 says = "ERROR: flat views check failed"
 needs = ["build/handoff/netlist/cgra_top_flat.v", "build/handoff/spef/cgra_row.spef", "build/handoff/spef/cgra_top.spef"]
 release = true
+
+# Release 3.0's target for the spine's own power, the tiles taken off
+[[goal]]
+figure = "power_mw - macro_power_mw"
+max = 9.50
