@@ -211,7 +211,32 @@ for {set step 0} {$step < $SPARE_PULLS} {incr step} {
 set centres $best_centres
 puts [format "spares: %d covering groups reach every sampled cell within %.1f um" [llength $centres] $best_reach]
 
-# Add a group at the farthest cell until every cell has one close enough
+# Pull the centre nearest the farthest of all cells toward it, until every cell is close enough
+# The covering settles on the sample, whose reach can fall short of every cell's by up to a
+# bin's diagonal, and a group added for that alone would cover almost nothing.
+proc pull_to_radius {points centres radius steps} {
+  set best_centres $centres
+  set best_reach [lindex [reach $points $centres] 0]
+  for {set step 0} {$step < $steps && $best_reach > $radius} {incr step} {
+    lassign [reach $points $centres] worst far_x far_y
+    if {$worst < $best_reach} {
+      set best_reach $worst
+      set best_centres $centres
+    }
+    set index [lindex [nearest $far_x $far_y $centres] 0]
+    lassign [lindex $centres $index] cx cy
+    set share [expr {0.02 + 0.1 * (1.0 - double($step) / $steps)}]
+    lset centres $index [list [expr {$cx + $share * ($far_x - $cx)}] [expr {$cy + $share * ($far_y - $cy)}]]
+  }
+  lassign [reach $points $centres] worst
+  if {$worst < $best_reach} {
+    set best_centres $centres
+  }
+  return $best_centres
+}
+
+# Add a group at the farthest cell only where pulling leaves a cell too far
+set centres [pull_to_radius $points $centres $SPARE_PLACE_RADIUS $SPARE_EDGE_PULLS]
 while {1} {
   lassign [reach $points $centres] far_distance far_x far_y
   if {$far_distance <= $SPARE_PLACE_RADIUS} {
@@ -219,7 +244,9 @@ while {1} {
   }
   lappend centres [list $far_x $far_y]
   puts [format "spares: group added at (%.1f, %.1f), %.1f um from the nearest" $far_x $far_y $far_distance]
+  set centres [pull_to_radius $points $centres $SPARE_PLACE_RADIUS $SPARE_EDGE_PULLS]
 }
+puts [format "spares: %d groups reach every logic cell within %.1f um" [llength $centres] [lindex [reach $points $centres] 0]]
 
 # Put more groups among the control logic, at the weighted middles of its cells
 set control_points [lmap point $points {expr {[lindex $point 2] > 1.0 ? $point : [continue]}}]
