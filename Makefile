@@ -252,8 +252,7 @@ TILE_SOURCE_DB := $(ROW)/6_final.odb
 # Functional ECO stages for a change after release, on whichever routed top they are given
 include eco/flow.mk
 
-# Release 2.1's patched sources and its metal-only fix on the spares
-include eco/source.mk
+# Metal-only fix on the spares of whichever routed levels it is given
 include eco/metal.mk
 
 # Pictures for the documents

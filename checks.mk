@@ -144,24 +144,3 @@ check-pin-order:
 	    echo "pin order check: FAIL, $$file differs from the order in $(HANDOFF_TOP)/final.def"; exit 1; }; \
 	done
 	@echo "pin order check: $(PIN_ORDER) and $(PIN_ORDER_CSV) match $(HANDOFF_TOP)/final.def"
-
-# Own checks of release 2.1, on the fixed levels, their views and the patched RTL, in a folder of their own
-# The fix's new registers sit on spare flops whose scan pins stay tied, so the chains are release 2.0's.
-# It keeps release 2.0's floorplan too, so the starting utilization comes from release 2.0's synthesis and floorplan log.
-ECO2_CHECKS := build/checks_eco2
-ECO2_CHECK_TARGETS := $(addsuffix -eco2,$(OWN_CHECKS) check-arming)
-.PHONY: $(ECO2_CHECK_TARGETS) own-checks-eco2
-own-checks-eco2: $(ECO2_CHECK_TARGETS)
-$(ECO2_CHECK_TARGETS): check-%-eco2:
-	@$(MAKE) --no-print-directory check-$* CHECKS=$(ECO2_CHECKS) CHECK_ROW=$(ROW_ECO2) CHECK_TOP=$(TOP_ECO2) \
-	  CHECK_ROW_CHAINS=$(ROW)/reports/3_2_stitch.chains.rpt CHECK_CHAINS=$(TOP)/reports/3_2_stitch.chains.rpt \
-	  CHECK_TILE_VIEWS=$(ROW_ECO2_VIEWS) CHECK_ROW_NETLIST=$(ROW_ECO2)/synth/netlist.v CHECK_RTL=$(SPARE_RTL_DIR) \
-	  TARGETS_ROW_TAKEN=$(ROW_ECO2)/reports/2_spares.rpt TARGETS_TOP_TAKEN=$(TOP_ECO2)/reports/2_spares.rpt
-
-# Write the scan cell models once, ahead of both scan checks, which make -j may run side by side
-# The rule stands only in the calling make, since in the checks' own make it is the rule of CHECKS.
-ifneq ($(CHECKS),$(ECO2_CHECKS))
-check-scan-row-eco2 check-scan-top-eco2: $(ECO2_CHECKS)/cells.v
-$(ECO2_CHECKS)/cells.v: $(STD_LIBS)
-	@$(MAKE) --no-print-directory $@ CHECKS=$(ECO2_CHECKS)
-endif

@@ -2,7 +2,7 @@
 
 CI_SIGNOFF := build/signoff
 CI_LOG := build/ci
-CI_STEPS := design-files row-function top-function assertion-arming bench eco2-function top-mutants row-mutants row-coverage top-coverage \
+CI_STEPS := design-files row-function top-function assertion-arming bench top-mutants row-mutants row-coverage top-coverage \
   row-place row-floorplan row-early row-equiv top-synth tile-views top-early
 
 # Thread counts of the steps
@@ -12,7 +12,6 @@ CI_STEPS := design-files row-function top-function assertion-arming bench eco2-f
 # that the function checks have freed.
 CI_ROW_FUNCTION_THREADS := 2
 CI_TOP_FUNCTION_THREADS := 2
-CI_ECO2_FUNCTION_THREADS := 2
 CI_TOP_MUTANT_THREADS := 5
 CI_ROW_MUTANT_THREADS := 6
 CI_COVERAGE_THREADS := 2
@@ -83,12 +82,6 @@ ci-top-function: private CI_COMMAND = signoff run signoff/cgra_top.toml -j $(CI_
 # Bench runs in four states, one thread, behind the arming check
 ci-bench: ci-assertion-arming
 ci-bench: private CI_COMMAND = $(CI_FLOW) bench
-
-# Release 2.1's patched copies, their four-state bench, and the design and bench checks of both its levels
-ci-eco2-function: ci-bench
-ci-eco2-function: private CI_COMMAND = $(CI_FLOW) eco2-bench \
-  && signoff run signoff/cgra_row_eco2.toml -j $(CI_ECO2_FUNCTION_THREADS) --only design,bench --out $(CI_SIGNOFF)/cgra_row_eco2.function \
-  && signoff run signoff/cgra_top_eco2.toml -j $(CI_ECO2_FUNCTION_THREADS) --only design,bench --out $(CI_SIGNOFF)/cgra_top_eco2.function
 
 # Arming of the tile's assertions, on the two threads that the top's function checks free
 ci-assertion-arming: ci-top-function

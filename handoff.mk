@@ -1,10 +1,10 @@
 # Hand-off views, each checked against the layout it came from, targets check and full sign-off
 
-# The views come from release 2.1's layouts, the metal fix of both levels, and
-# HANDOFF_ROW=build/cgra_row HANDOFF_TOP=build/cgra_top give release 2.0's.
+# The views come from the routed levels, or from the folders in HANDOFF_ROW and HANDOFF_TOP,
+# such as a metal fix's build/cgra_row_NAME and build/cgra_top_NAME.
 HANDOFF ?= build/handoff
-HANDOFF_ROW ?= $(ROW_ECO2)
-HANDOFF_TOP ?= $(TOP_ECO2)
+HANDOFF_ROW ?= $(ROW)
+HANDOFF_TOP ?= $(TOP)
 HANDOFF_TILE_VIEWS := $(HANDOFF_ROW)/views
 HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_CORNERS := SS TT FF
@@ -24,17 +24,6 @@ HANDOFF_VIEWS := $(HANDOFF)/lef/cgra_row.lef \
   $(HANDOFF)/budgets/budgets.csv $(HANDOFF)/pin_order.rst $(HANDOFF)/pin_order.csv
 HANDOFF_FLAT_CHECK := $(HANDOFF_CHECKS)/flat_func_SS.pass
 HANDOFF_SOURCES := $(HANDOFF)/sources.txt
-
-# Flat timing of release 2.1, the fixed top with the fixed tile, each mode at SS and FF
-# It stands here, after the fix's own stages are known, and the hand-off's flat views check holds its run to it.
-TOP_ECO2_FLAT := $(TOP_ECO2)/flat
-TOP_ECO2_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_ECO2_FLAT)/$(mode)_$(corner).summary.rpt))
-.PHONY: flat-eco2
-flat-eco2: $(TOP_ECO2_FLAT_RUNS)
-	@cat $^
-$(TOP_ECO2_FLAT)/%.summary.rpt: flow/cgra_top/flat_timing.tcl $(call flat_inputs,$(TOP_ECO2),$(ROW_ECO2)) \
-  constraints/cgra_top/func.sdc constraints/cgra_top/shift.sdc $(SDC_HELPERS)
-	$(call flat_timing,$*,$(TOP_ECO2_FLAT),$(TOP_ECO2),$(ROW_ECO2))
 
 # Cells of each corner, as the tile's views were written with them
 HANDOFF_LIBS_SS := $(SLOW_STD_LIBS) $(TILE_MEMORY_LIBS)
@@ -209,8 +198,8 @@ $(PIN_ORDER) $(PIN_ORDER_CSV) &: $(HANDOFF_TOP)/final.def scripts/pin_order.py $
 	@python3 scripts/pin_order.py --def $< --out $(PIN_ORDER) --csv $(PIN_ORDER_CSV) --budgets $(HANDOFF)/budgets/budgets.csv --csv-name $(PIN_ORDER_CSV)
 
 # Record the layouts that the views come from, renewed only when they change
-# Every view taken from a layout depends on it, because the other release's
-# layouts are older than its views and would otherwise leave them standing.
+# Every view taken from a layout depends on it, because the other folders'
+# layouts can be older than its views and would otherwise leave them standing.
 $(HANDOFF_SOURCES): FORCE
 	@mkdir -p $(@D)
 	@echo "tile $(HANDOFF_ROW), top $(HANDOFF_TOP)" > $@.new
@@ -223,9 +212,8 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_FLAT_CHECK)
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)); } > $@
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), listed in $@"
 
-# Full sign-off: both levels of release 2.0 and of its metal fix, release 2.1, to GDS with the
-# hand-off views, the sign-off command on each level in turn, each tile ahead of its top, then the
-# project's own checks on both releases
+# Full sign-off: both levels to GDS with the hand-off views, the sign-off command on each level
+# in turn, the tile ahead of the top, then the project's own checks
 # It fails unless every step passes, and a sign-off run passes only with SIGNOFF PASS, since OPEN is not signed off.
 # make -n returns at once, because the recipe calls make and would otherwise run for real.
 # A whole run renews its figures in runs/signoff.csv, which the record check holds later runs to,
@@ -236,10 +224,9 @@ SIGNOFF_COMMAND ?= signoff
 RELEASE ?=
 SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 SIGNOFF_LOG := $(HANDOFF)/signoff
-SIGNOFF_BUILD := gds-row tile-views gds-top pin-places flat-top pictures cases eco-row2 eco-top2 flat-eco2 spare-table-eco2
-SIGNOFF_LEVELS := cgra_row cgra_top cgra_row_eco2 cgra_top_eco2
-SIGNOFF_CHECKS := scan-row scan-top reset arming flat floorplan targets \
-  scan-row-eco2 scan-top-eco2 reset-eco2 arming-eco2 flat-eco2 floorplan-eco2 targets-eco2
+SIGNOFF_BUILD := gds-row tile-views gds-top pin-places flat-top pictures cases
+SIGNOFF_LEVELS := cgra_row cgra_top
+SIGNOFF_CHECKS := scan-row scan-top reset arming flat floorplan targets
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)

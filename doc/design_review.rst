@@ -315,7 +315,8 @@ Release 2.1
 
 Release 2.1 adds two fields as a metal-only fix on release 2.0's layouts,
 carried as eco/rtl.patch with its bench and model as eco/tb.patch and
-eco/model.patch (doc/interface.rst, Bus error flag and Tile registers). The
+eco/model.patch in commit 2395fef, and since folded into rtl/, tb/ and
+model/ (doc/interface.rst, Bus error flag and Tile registers). The
 rows give the case that release 2.0 fails, the change that answers it and
 the check that shows it. The change has had no review of its own apart from
 these checks. Each check failed on release 2.0's RTL and on scratch copies

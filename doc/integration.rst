@@ -749,8 +749,10 @@ output are wired to the logic in the metal layers only. The inputs that the
 fix does not use stay on the tie net.
 
 Release 2.1 was made this way by the stages in flow/spare_eco and
-eco/metal.mk, ``make eco-row2`` for the tile and ``make eco-top2`` for the
-spine. They find the endpoints that the patched RTL changes and write each
+eco/metal.mk, with ``make eco-row2`` for the tile and ``make eco-top2`` for
+the spine at commit 2395fef. The same stages now run as ``make
+spare-eco-row`` and ``make spare-eco-top``, with the fix's name in
+``SPARE_NAME`` and the folder of its changed RTL in ``SPARE_RTL_DIR``. They find the endpoints that the patched RTL changes and write each
 one as a select put on a pin of its base logic. That pin is the endpoint's
 own or a gate input behind it whose output reaches the endpoint alone, so
 the select changes nothing else. Each select is proved equal to the patched
@@ -780,9 +782,9 @@ scanned, and the scan test does not cover its faults.
 
 A fix inside the tile changes the hardened tile, and so all eight copies of
 it in the top. Its abstract, timing views and GDS are built and handed off
-again, and the top is assembled and timed flat with them. For release 2.1,
-``make eco-row2`` also builds the fixed tile's abstract and timing views,
-and ``make eco-top2`` reads them and merges the spine's GDS with the fixed
+again, and the top is assembled and timed flat with them. ``make
+spare-eco-row`` also builds the fixed tile's abstract and timing views, and
+``make spare-eco-top`` reads them and merges the spine's GDS with the fixed
 tile's. A fix at the spine changes only the layout of ``cgra_top``.
 
 Open items

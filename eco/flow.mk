@@ -1,7 +1,7 @@
 # Functional ECO on a routed top
 
 # Name the ECO and give the folder of its changed RTL, which holds every file of rtl/,
-#   make eco-top ECO_NAME=eco2 ECO_RTL_DIR=build/eco2_rtl
+#   make eco-top ECO_NAME=NAME ECO_RTL_DIR=FOLDER
 # The stages patch the change into the base layout, this checkout's routed top unless
 # ECO_BASE names the folder of another, and write build/cgra_top_ECO_NAME.
 ECO_FLOW := flow/eco

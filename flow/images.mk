@@ -9,23 +9,19 @@ TOP_IMAGE := $(PICTURES)/cgra_top_place.png
 DOC_IMAGES := doc/images
 SPARE_TABLE := $(PICTURES)/spares.rst
 DOC_SPARES := doc/spares.rst
-SPARE_TABLE_ECO2 := $(PICTURES)/spares_2_1.rst
-DOC_SPARES_ECO2 := doc/spares_2_1.rst
-.PHONY: pictures images image-row image-assembly image-top spare-table spare-table-eco2
+.PHONY: pictures images image-row image-assembly image-top spare-table
 pictures: image-row image-assembly image-top
 image-row: $(ROW_IMAGE)
 image-assembly: $(ASSEMBLY_IMAGE)
 image-top: $(TOP_IMAGE)
 spare-table: $(SPARE_TABLE)
-spare-table-eco2: $(SPARE_TABLE_ECO2)
 
-# Draw the pictures and the spare tables in the build and copy those that changed into the documents
-images: pictures spare-table spare-table-eco2
+# Draw the pictures and the spare table in the build and copy those that changed into the documents
+images: pictures spare-table
 	@for file in $(ROW_IMAGE) $(ASSEMBLY_IMAGE) $(TOP_IMAGE); do \
 	  cmp -s $$file $(DOC_IMAGES)/$$(basename $$file) || { cp $$file $(DOC_IMAGES)/; echo "images: $(DOC_IMAGES)/$$(basename $$file) changed"; }; \
 	done
 	@cmp -s $(SPARE_TABLE) $(DOC_SPARES) || { cp $(SPARE_TABLE) $(DOC_SPARES); echo "images: $(DOC_SPARES) changed"; }
-	@cmp -s $(SPARE_TABLE_ECO2) $(DOC_SPARES_ECO2) || { cp $(SPARE_TABLE_ECO2) $(DOC_SPARES_ECO2); echo "images: $(DOC_SPARES_ECO2) changed"; }
 
 # Draw a picture with KLayout, named by its kind, from the files in the environment given
 # KLayout runs with a hidden window, because its batch mode has no fonts for the legend.
@@ -56,16 +52,3 @@ $(SPARE_TABLE): $(ROW)/final.def $(TOP)/final.def $(ROW_SETTINGS) $(TOP_SETTINGS
 	@python3 scripts/spare_table.py --level $(ROW)/final.def $(ROW_SETTINGS) --level $(TOP)/final.def $(TOP_SETTINGS) \
 	  --lef $(SC_LEF) --out $@ > $(PICTURES)/spares.log 2>&1 || { cat $(PICTURES)/spares.log; rm -f $@; exit 1; }
 	@grep -e "groups," -e "warning" -e "wrote" $(PICTURES)/spares.log
-
-# Spares that release 2.1's metal fix used and left, from the final layouts of both releases and the fix's reports
-# The drivers of a spare's inputs can be SRAM or tile pins, so their abstracts are read too.
-SPARE_ECO2_REPORTS := $(foreach level,$(ROW_ECO2) $(TOP_ECO2),$(level)/reports/2_spares.rpt $(level)/reports/6_final.spares.slack.rpt)
-$(SPARE_TABLE_ECO2): $(ROW)/final.def $(TOP)/final.def $(ROW_ECO2)/final.def $(TOP_ECO2)/final.def $(SPARE_ECO2_REPORTS) \
-  $(ROW_ECO2_LEF) $(ROW_SETTINGS) $(TOP_SETTINGS) scripts/spare_table.py flow/images.mk
-	@mkdir -p $(@D)
-	@python3 scripts/spare_table.py \
-	  --fix $(ROW)/final.def $(ROW_ECO2)/final.def $(ROW_SETTINGS) $(ROW_ECO2)/reports/2_spares.rpt $(ROW_ECO2)/reports/6_final.spares.slack.rpt \
-	  --fix $(TOP)/final.def $(TOP_ECO2)/final.def $(TOP_SETTINGS) $(TOP_ECO2)/reports/2_spares.rpt $(TOP_ECO2)/reports/6_final.spares.slack.rpt \
-	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) $(ROW_ECO2_LEF) --out $@ > $(PICTURES)/spares_2_1.log 2>&1 \
-	  || { cat $(PICTURES)/spares_2_1.log; rm -f $@; exit 1; }
-	@grep -e "spares used in" -e "wrote" $(PICTURES)/spares_2_1.log

@@ -11,6 +11,11 @@ patches, the bench checks, what they gave on release 2.0's RTL and on the
 patched RTL, and the sign-off command's function checks on both release 2.1
 levels. The layout of the metal-only fix is recorded apart.
 
+At the head the change is folded into rtl/, tb/, model/ and tests/cases,
+and the make targets that this record names (``make eco2-source``,
+``make eco2-bench`` and CI's ``ci-eco2-function`` step) stand only at
+commit 2395fef.
+
 The change
 ----------
 

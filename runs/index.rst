@@ -556,6 +556,16 @@ means the stage does not give the figure.
      - 0
      - 3912.6 tile, 6107.2 spine, both releases
      - release_2_1.rst
+   * - spare-eco-2.1
+     - 1a9ce6f with the metal fix's make include made general, on 44da480's layouts of release 2.0
+     - ``make spare-eco spare-eco-diff spare-eco-table`` with ``SPARE_NAME=probe``, ``SPARE_RTL_DIR=rtl`` and the bases in another build folder: 42 and 27 spares taken, 159 and 63 nets rerouted, every final DEF line equal to release 2.1's but the new nets' names, 208 s on four threads
+     - +28.8 tile, +21.7 top (flow)
+     - 0
+     - +10.6 tile, +10.7 top (flow)
+     - -
+     - 0 (router)
+     - -
+     - release_2_1.rst
    * - holds-2.0
      - 9b2fa80's layouts, read by scripts/hold_buffers.py
      - every hold buffer of both final layouts traced to its endpoints: top 4,957 (69% on scan hops across clock gates, 19% on input port registers), tile 1,167 (56% on the sample bank inputs); hold at FF of the 3,373 endpoints behind them re-timed at three stages

@@ -6,17 +6,25 @@ two functions, ``BUS_ERROR`` in ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit [3] at
 the spine, and the ``hold`` bit [25] of ``AGU0`` and ``AGU1`` in the row
 tile (doc/interface.rst, doc/plan.rst). Every cell of release 2.0 stays
 where it stands with its master, the fill included, and every new gate and
-register is a spare cell that release 2.0 placed. The head's rtl/ and tb/
-stay release 2.0's. The change lives in eco/rtl.patch, eco/tb.patch and
-eco/model.patch, which ``make eco2-source`` applies to copies in
-build/eco2/src, and the bench side is recorded in runs/eco2_bench.rst.
+register is a spare cell that release 2.0 placed. At the release commit,
+2395fef, rtl/ and tb/ stayed release 2.0's, and the change lived in
+eco/rtl.patch, eco/tb.patch and eco/model.patch, which ``make eco2-source``
+applied to copies in build/eco2/src. The bench side is recorded in
+runs/eco2_bench.rst. The head has since folded the change into rtl/, tb/,
+model/ and tests/cases, and no longer builds release 2.1's levels. The make
+targets and sign-off configurations that this record names with ``eco2``
+in them stand at 2395fef.
 
 How the fix is made
 -------------------
 
 The stages are flow/spare_eco and eco/metal.mk (``make eco-row2`` and
-``make eco-top2``), and they work on whichever routed base
-``SPARE_ROW_BASE`` and ``SPARE_TOP_BASE`` name.
+``make eco-top2`` at 2395fef), and they work on whichever routed base
+``SPARE_ROW_BASE`` and ``SPARE_TOP_BASE`` name. At the head the same stages
+run as ``make spare-eco``, with the fix's name in ``SPARE_NAME`` and its RTL
+folder in ``SPARE_RTL_DIR``. Run spare-eco-2.1 rebuilt both fixed levels with
+them from release 2.0's layouts and the folded RTL, and every line of each
+final DEF came out as release 2.1's, the names of the new nets aside.
 
 #. Synthesis builds the patched RTL as the base was built, with the base's
    operator choices (tools/synth.tcl, ``SYNTH_LIKE``), so that the adders
@@ -101,7 +109,8 @@ this size near the same units would need spares from further away.
 Nets and masks
 --------------
 
-``make eco2-diff`` compares each level's final DEF with release 2.0's
+``make eco2-diff`` (``make spare-eco-diff`` at the head) compares each
+level's final DEF with release 2.0's
 (scripts/metal_diff.py). Shapes count wires by their centre lines and vias
 by their places.
 
@@ -251,7 +260,8 @@ DRC windows
 -----------
 
 The sign-off command runs the kit's DRC deck on a draw of windows.
-``make eco2-windows`` (scripts/drc_windows.py) finds the windows that the
+``make eco2-windows`` (``make spare-eco-windows`` at the head, with
+scripts/drc_windows.py) finds the windows that the
 rerouted shapes cross and the draws that checked each, from the windows
 that each run wrote.
 

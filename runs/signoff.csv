@@ -14,21 +14,6 @@ cgra_row,setup_slack_ns,0.036897
 cgra_row,synth_cells,24280
 cgra_row,timed_endpoints,14328
 cgra_row,wire_length_um,156336
-cgra_row_eco2,bench_cmac16_per_cycle,16
-cgra_row_eco2,bench_cmac8_per_cycle,32
-cgra_row_eco2,bench_cycles,1678
-cgra_row_eco2,cell_area_um2,3912.57
-cgra_row_eco2,core_area_um2,8164.8
-cgra_row_eco2,die_area_um2,9704.45
-cgra_row_eco2,excepted_endpoints,0
-cgra_row_eco2,exceptions,2
-cgra_row_eco2,hold_slack_ns,0.010425
-cgra_row_eco2,period_ns,1.01725
-cgra_row_eco2,power_mw,24.8348
-cgra_row_eco2,setup_slack_ns,0.036891
-cgra_row_eco2,synth_cells,24436
-cgra_row_eco2,timed_endpoints,14332
-cgra_row_eco2,wire_length_um,158403
 cgra_top,bench_cmac16_per_cycle,16
 cgra_top,bench_cmac8_per_cycle,32
 cgra_top,bench_cycles,1678
@@ -45,19 +30,3 @@ cgra_top,setup_slack_ns,0.022739
 cgra_top,synth_cells,23288
 cgra_top,timed_endpoints,44812
 cgra_top,wire_length_um,321927
-cgra_top_eco2,bench_cmac16_per_cycle,16
-cgra_top_eco2,bench_cmac8_per_cycle,32
-cgra_top_eco2,bench_cycles,1678
-cgra_top_eco2,cell_area_um2,6107.2
-cgra_top_eco2,core_area_um2,16531.3
-cgra_top_eco2,die_area_um2,93720.3
-cgra_top_eco2,excepted_endpoints,16
-cgra_top_eco2,exceptions,10
-cgra_top_eco2,hold_slack_ns,0.010233
-cgra_top_eco2,max_delays_ns,3.05175
-cgra_top_eco2,period_ns,1.01725
-cgra_top_eco2,power_mw,208.639
-cgra_top_eco2,setup_slack_ns,0.023895
-cgra_top_eco2,synth_cells,23268
-cgra_top_eco2,timed_endpoints,44816
-cgra_top_eco2,wire_length_um,323433

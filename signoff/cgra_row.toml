@@ -87,6 +87,21 @@ says = "FAIL  spares/keep_out/cgra_row"
 needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
 
 [[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/damage.py move-lef-pin build/cgra_row/views/cgra_row.lef 'link_in_ctx_addr[0]' 0.144"
+command = "make --no-print-directory check-abstract"
+says = "abstract check: FAIL"
+needs = ["build/cgra_row/final.def", "build/cgra_row/final.gds", "build/cgra_top/final.def"]
+
+[[fault]]
+name = "arcs_fast_view_slow"
+build = "python3 tests/faults/damage.py slow-view build/cgra_row/views/cgra_row_SS.lib build/cgra_row/views/cgra_row_FF.lib"
+command = "make --no-print-directory check-arcs"
+says = "tile arcs check: FAIL at FF"
+needs = ["build/cgra_row/final.def", "build/cgra_row/final.spef", "build/cgra_row/final.v"]
+release = true
+
+[[fault]]
 name = "arming_after_one_edge"
 patch = "tests/faults/arming_early.patch"
 command = "make --no-print-directory check-arming"

@@ -116,6 +116,13 @@ says = "FAIL  spares/clock/cgra_top"
 needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]
 
 [[fault]]
+name = "assembly_tile_moved"
+build = "python3 tests/faults/damage.py move-gds-instance build/cgra_top/final.gds cgra_row 1.0"
+command = "make --no-print-directory check-assembly"
+says = "assembly check: FAIL"
+needs = ["build/cgra_top/final.gds", "build/cgra_row/final.gds", "build/cgra_top/final.def"]
+
+[[fault]]
 name = "netlist_tile_dropped"
 build = "python3 tests/faults/damage.py drop-instance build/handoff/netlist/cgra_top_flat.v cgra_row"
 command = "make --no-print-directory check-netlist"
@@ -129,6 +136,13 @@ command = "make --no-print-directory check-flat-views"
 says = "ERROR: flat views check failed"
 needs = ["build/handoff/netlist/cgra_top_flat.v", "build/handoff/spef/cgra_row.spef", "build/handoff/spef/cgra_top.spef"]
 release = true
+
+[[fault]]
+name = "pin_order_swapped"
+build = "python3 tests/faults/damage.py swap-pins build/cgra_top/final.def 'dfe_in_tdata[0]' 'dfe_in_tdata[1]'"
+command = "make --no-print-directory check-pin-order"
+says = "pin order check: FAIL"
+needs = ["build/cgra_top/final.def"]
 
 # Release 3.0's target for the spine's own power, the tiles taken off
 [[goal]]

@@ -1,8 +1,6 @@
 # Deliberate damage to a built file
 import argparse
-import os
 import re
-import subprocess
 import sys
 
 
@@ -272,27 +270,6 @@ def join_scan(args):
     print(f"damage: {args.cell} {args.pin} of {args.file} taken off {moved} net and joined to the net of {match.group(1)} {args.onto}", flush=True)
 
 
-# Take one spare off a fix's report of the spares it used, so that the cell reads as a free spare
-def untake(args):
-    lines = read(args.file).splitlines(keepends=True)
-    kept = [line for line in lines if line.split()[:1] != [args.cell]]
-    if len(kept) == len(lines):
-        stop(f"{args.cell} is not in {args.file}")
-    write(args.file, "".join(kept))
-    print(f"damage: {args.cell} taken off {args.file}", flush=True)
-
-
-# Apply a deliberate test bug to a built copy of the sources, such as the patched RTL of a fix
-def patch_copy(args):
-    if not read(args.patch).startswith("deliberate test bug"):
-        stop(f"{args.patch} does not say that it is a deliberate test bug")
-    result = subprocess.run(["patch", "-s", "-f", "--no-backup-if-mismatch", "-p1", "-d", args.folder, "-i", os.path.abspath(args.patch)],
-                            stdin=subprocess.DEVNULL, capture_output=True, text=True)
-    if result.returncode != 0:
-        stop(f"{args.patch} does not apply to {args.folder}: {(result.stdout + result.stderr).strip()}")
-    print(f"damage: {args.patch} applied to {args.folder}", flush=True)
-
-
 parser = argparse.ArgumentParser(description="Damages one built file for a planted fault.")
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("move-pin")
@@ -365,13 +342,5 @@ command.add_argument("cell")
 command.add_argument("pin")
 command.add_argument("--onto", default="SI", help="the pin whose net the spare's pin joins, SI unless given")
 command.set_defaults(run=join_scan)
-command = commands.add_parser("untake")
-command.add_argument("file", help="a fix's report of the spares that it used")
-command.add_argument("cell")
-command.set_defaults(run=untake)
-command = commands.add_parser("patch-copy")
-command.add_argument("folder", help="the copy's root, to which the patch's paths count")
-command.add_argument("patch")
-command.set_defaults(run=patch_copy)
 arguments = parser.parse_args()
 arguments.run(arguments)

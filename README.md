@@ -166,31 +166,27 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks on both levels
 beside the tile's flow through global placement with its stage checks, the
 equivalence proof of that netlist, the assertion arming check, the bench
-runs in the four-state simulator, release 2.1's patched bench with the
-design and bench checks of its two levels, the early sign-off run of both
-levels and the floorplan check. Each step logs to
-`build/ci/NAME.log`, and a clean checkout took 12 minutes on 15 cores
-(run ci-2.1).
+runs in the four-state simulator, the early sign-off run of both levels
+and the floorplan check. Each step logs to `build/ci/NAME.log`. A clean
+checkout took 12 minutes on 15 cores in run ci-2.1, which also ran release
+2.1's function checks.
 
 | target | result |
 |---|---|
 | `make final-row`, `make gds-top` | each level to its final database and GDS |
 | `make flat-top` | flat timing across both levels with extracted parasitics |
-| `make handoff` | the hand-off views of release 2.1's layouts with their checks (doc/integration.rst); `HANDOFF_ROW=build/cgra_row HANDOFF_TOP=build/cgra_top` gives release 2.0's |
-| `make signoff` | release 2.0's two levels and release 2.1's two fixed levels to GDS with the hand-off views, the sign-off command on all four with `--record`, and the project's own checks on both releases |
+| `make handoff` | the hand-off views of the routed layouts with their checks (doc/integration.rst); `HANDOFF_ROW` and `HANDOFF_TOP` name other folders, such as a metal fix's |
+| `make signoff` | both levels to GDS with the hand-off views, the sign-off command on both with `--record`, and the project's own checks |
 | `make signoff RELEASE=1` | the same with the release bars (`--release`), which records nothing and holds every figure to runs/signoff.csv |
 | `make own-checks`, `make handoff-checks` | the project's own checks, or the hand-off checks, on what the flow has built, one `make check-NAME` each |
 | `make eco-top ECO_NAME=NAME ECO_RTL_DIR=FOLDER`, `make flat-eco` | a functional ECO of the changed RTL in FOLDER on the routed top (or on the top in `ECO_BASE`) to GDS, and its flat timing |
-| `make eco2-source`, `make eco2-bench` | release 2.1's patched RTL, bench and model in build/eco2/src, and its bench runs in the four-state simulator |
-| `make eco-row2`, `make eco-top2` | release 2.1's metal-only fix on the spares of the routed tile and top (or of the levels in `SPARE_ROW_BASE` and `SPARE_TOP_BASE`), to GDS, with the fixed tile's views |
-| `make eco2-diff`, `make eco2-windows` | the nets rerouted and shapes changed by layer against release 2.0, and the DRC windows that they cross with the draws that checked them |
-| `make flat-eco2` | flat timing of release 2.1, the fixed top with the fixed tile, in build/cgra_top_eco2/flat |
-| `make own-checks-eco2` | the project's own checks and the assertion arming check on release 2.1's layouts, views and patched RTL, one `make check-NAME-eco2` each, in build/checks_eco2 |
+| `make spare-eco SPARE_NAME=NAME SPARE_RTL_DIR=FOLDER` | a metal-only fix of the changed RTL in FOLDER on the spares of the routed tile and top (or of the levels in `SPARE_ROW_BASE` and `SPARE_TOP_BASE`), to GDS in build/cgra_row_NAME and build/cgra_top_NAME, with the fixed tile's views; `make spare-eco-row` and `make spare-eco-top` build one level |
+| `make spare-eco-flat`, `make spare-eco-diff`, `make spare-eco-windows`, `make spare-eco-table` | with the same variables, the fix's flat timing, the nets rerouted and shapes changed by layer against the base, the DRC windows that they cross with the draws that checked them, and the spares that the fix used and left |
 | `make spares-row`, `make spares-top` | each level through its spare cell stage |
 | `make bench` | every bench run of the top RTL in the four-state simulator, from an unknown start |
 | `make pictures`, `make images` | the layout pictures in build/pictures, and copies of those that changed in doc/images |
 | `make cases`, `make pin-order`, `make pin-places` | the bench cases from the reference model in build/cases, the pin order pages in doc/, and the top's pin places from its final DEF in build/cgra_top |
-| `make spare-table`, `make spare-table-eco2` | the spare group tables of both levels, and the spares that release 2.1 used and left, in build/pictures, which `make images` copies to doc/spares.rst and doc/spares_2_1.rst |
+| `make spare-table` | the spare group tables of both levels in build/pictures, which `make images` copies to doc/spares.rst |
 
 The own checks are `check-floorplan`, `check-scan-row`, `check-scan-top`,
 `check-reset`, `check-arming`, `check-flat` and `check-targets`, and the
