@@ -365,10 +365,7 @@ are in the core domain.
 Reserved bits read 0 and ignore writes. Core-domain registers reset to 0.
 Address bits [1:0] are ignored. RO marks exactly the four read-only
 registers, ``ID``, ``RESET_STATUS``, ``SEQ_STATUS`` and ``BANK_OWNER``.
-Release 1.0 gave ``DFE_DROP_COUNT`` the access "RO, write clears" for the
-same behaviour. ``IRQ_STATUS`` bit [3] and ``IRQ_ENABLE`` bit [3] are new in
-release 2.1. Release 2.0 and earlier gave ``IRQ_STATUS`` the fields [2:0]
-and ``IRQ_ENABLE`` the fields [2:0], with bits [31:3] reserved.
+``DFE_DROP_COUNT`` is not one of them, since a write clears it.
 
 Every word of the 4 KB window that the table does not list holds no
 register. These words are 0x010 to 0x0FC, 0x11C, 0x134 to 0x3FC and 0x5C0 to
@@ -378,42 +375,33 @@ Error responses
 ~~~~~~~~~~~~~~~
 
 An access that is refused is answered SLVERR, a refused read returns data 0,
-and a refused access changes no register but BUS_ERROR (release 2.1, see
-"Bus error flag" below). Release 2.0 and earlier said that a refused access
-changes no register. Release 1.1 refuses writes to the
-read-only registers, which release 1.0 answered OKAY unless it refused them
-as core-domain writes, as the table gives. Every other answer is the same in
-both releases. The last row gives ``DFE_DROP_COUNT``, which takes a write
-although it is not RW, and which neither release refuses. The test column
-names the bench of release 1.1.
+and a refused access changes no register but BUS_ERROR (see "Bus error
+flag" below). The table gives the answer to each kind of access that can be
+refused. The last row gives ``DFE_DROP_COUNT``, which takes a write although
+it is not RW, and which the slave does not refuse. The test column names the
+bench's checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 30 30 40
 
    * - access
-     - release 1.0
-     - release 1.1
+     - answer
      - test
    * - read or write of a word that holds no register
-     - SLVERR
      - SLVERR
      - ``address_errors``, "first and last word of every hole" (both ends of
        each hole, read and written, also with address bits [1:0] set, and
        six random words of each) and "one word in four across the window"
    * - write to ``ID`` or ``RESET_STATUS``
-     - OKAY, no change
      - SLVERR
      - ``address_errors``, "writes to read-only registers" (all ones and all
        zeros, each read back unchanged)
    * - write to ``SEQ_STATUS`` or ``BANK_OWNER``
-     - OKAY, no change, and SLVERR while BUSY or START_PENDING or during a
-       core reset
      - SLVERR
      - ``address_errors``, the same check, and "read-only registers written
        while busy"
    * - write with ``axil_wstrb`` other than 4'hF
-     - SLVERR
      - SLVERR
      - ``registers``, "write strobes", and ``address_errors``, "partial
        strobes answered by the slave" (every strobe below 4'hF, on AXI-domain,
@@ -421,16 +409,13 @@ names the bench of release 1.1.
    * - write to a writable sequencer register (0x100 to 0x12C) or to a
        pattern table while BUSY or START_PENDING
      - SLVERR
-     - SLVERR
      - ``registers``, "writes while busy", and ``address_errors``, "writes
        refused while busy beside unmapped ones"
    * - core-domain access while the core is in reset
      - SLVERR
-     - SLVERR
      - ``reset_core``, "core reset mid-cycle with traffic running", and
        ``address_errors``, "errors during a core reset"
    * - write to ``DFE_DROP_COUNT``
-     - OKAY, the count clears
      - OKAY, the count clears
      - ``backpressure``, "output FIFO overflow" (a count of 24 cleared), and
        ``address_errors``, "DFE_DROP_COUNT written after 24 drops" (answered
@@ -460,36 +445,33 @@ makes there to a later one.
 Bus error flag
 ~~~~~~~~~~~~~~
 
-Release 2.1 adds BUS_ERROR, bit [3] of ``IRQ_STATUS``, so that a refused
-access raises ``irq`` as well as its SLVERR response. The flag is set at the
-``axi_aclk`` edge at which the slave raises ``axil_bvalid`` or
-``axil_rvalid`` with SLVERR, for every refusal of the table above, whether
-the slave or the core made it. An answer OKAY leaves the flag as it is. You
-clear it by writing 1 to bit [3], as the other flags. A set and a clear at
-the same edge leave it set, as they leave bits [2:0].
+BUS_ERROR, bit [3] of ``IRQ_STATUS``, lets a refused access raise ``irq`` as
+well as its SLVERR response. The flag is set at the ``axi_aclk`` edge at
+which the slave raises ``axil_bvalid`` or ``axil_rvalid`` with SLVERR, for
+every refusal of the table above, whether the slave or the core made it. An
+answer OKAY leaves the flag as it is. You clear it by writing 1 to bit [3],
+as the other flags. A set and a clear at the same edge leave it set, as they
+leave bits [2:0].
 
 ``IRQ_ENABLE`` bit [3] enables the flag, and ``irq`` follows it as it follows
 bits [2:0]. Both bits reset to 0 with ``axi_aresetn``. A core reset leaves
 them, so an access refused during a core reset sets BUS_ERROR, and the flag
-stays set after the core reset ends. Release 2.0 has no such flag, and its
-refusals show only in their responses.
+stays set after the core reset ends.
 
 The slave serves one access at a time and never refuses a write to
 ``IRQ_STATUS`` with ``axil_wstrb`` 4'hF, so a set and a clear of BUS_ERROR
 never fall on one edge at the ports. A write of ones to ``IRQ_STATUS`` with
 any other strobe is refused, so it sets BUS_ERROR and clears nothing.
 
-The checks of BUS_ERROR are the ``bus_error`` checks of release 2.1's bench,
-which eco/tb.patch makes from release 2.0's. They run alone as
-``+test=bus_error`` and inside the ``registers`` run, and the address error
-checks there expect BUS_ERROR after every refusal.
+The checks of BUS_ERROR are the bench's ``bus_error`` checks. They run alone
+as ``+test=bus_error`` and inside the ``registers`` run, and the address
+error checks there expect BUS_ERROR after every refusal.
 
 Tile registers
 ~~~~~~~~~~~~~~
 
 The four tile registers of each row are written and read over the L1 port,
-at target 3 (the plan, section "Tile registers"). Release 2.1 adds the hold
-field to both address generator registers.
+at target 3 (the plan, section "Tile registers").
 
 .. list-table::
    :header-rows: 1
@@ -511,25 +493,23 @@ field to both address generator registers.
      - as ``PE0_CFG``
 
 When a step advances a generator, ``t = offset + stride`` (the plan, section
-"Sample banks and address generators"). With hold 0 the offset becomes
-``t - length`` if ``t >= length``, else ``t``, as in release 2.0. With hold
-1 a step with ``t >= length`` leaves the offset unchanged, so the generator
-stays on its last address until its register is written again. A length of
-0 with hold 1 therefore keeps the generator on its base. Writing the
-register sets the offset to 0 whatever hold is, and a tile reset sets the
-offset and every field, hold included, to 0. Hold reads back at bit [25].
-Release 2.0 gave ``AGU0`` and ``AGU1`` the fields [24:0], with bit [25]
-reserved, and its generators always wrap.
+"Sample banks and address generators"). With hold 0 the offset becomes ``t -
+length`` if ``t >= length``, else ``t``. With hold 1 a step with ``t >=
+length`` leaves the offset unchanged, so the generator stays on its last
+address until its register is written again. A length of 0 with hold 1
+therefore keeps the generator on its base. Writing the register sets the
+offset to 0 whatever hold is, and a tile reset sets the offset and every
+field, hold included, to 0. Hold reads back at bit [25].
 
-The checks of hold are the ``agu_hold`` checks of release 2.1's bench. They
-run alone as ``+test=agu_hold`` and inside the ``loads`` run: every
-generator of every row with hold 1 and with hold 0, strides below and above
-the length and a length of 0 ("10 steps"), a second program that starts
-where the first left each generator ("4 more steps in a second program"),
-the registers written again ("3 steps after the registers were written
-again"), the read-back of bit [25] ("hold bit written as 1") and the reset
-value ("after a core reset"). The ``loads`` run also reads bit [25] back in
-"the four tile registers of each row".
+The checks of hold are the bench's ``agu_hold`` checks. They run alone as
+``+test=agu_hold`` and inside the ``loads`` run: every generator of every
+row with hold 1 and with hold 0, strides below and above the length and a
+length of 0 ("10 steps"), a second program that starts where the first left
+each generator ("4 more steps in a second program"), the registers written
+again ("3 steps after the registers were written again"), the read-back of
+bit [25] ("hold bit written as 1") and the reset value ("after a core
+reset"). The ``loads`` run also reads bit [25] back in "the four tile
+registers of each row".
 
 Requests that meet
 ------------------
@@ -540,8 +520,8 @@ bench run (``+test=NAME`` in the run list, designs/cgra_top.json) and the
 check inside it, by the progress line that the run prints or, for a script
 from tests/cases, by its comment line. Every outcome has a test but one
 that the specification leaves undefined, which the tile's assertions reject.
-The outcomes of release 1.1 are tested by ``address_errors``, which runs
-alone as ``+test=address_errors`` and inside the ``registers`` run.
+The error responses are tested by ``address_errors``, which runs alone as
+``+test=address_errors`` and inside the ``registers`` run.
 
 The AXI4-Lite port and the L1 port reach disjoint addresses. AXI4-Lite
 reaches the registers of the table above, the pattern tables included, and
@@ -593,9 +573,7 @@ AXI4-Lite accesses
        BUSY
      - carried out and answered OKAY. BUSY adds refusals only for writes
        to the writable sequencer registers and the pattern tables. The
-       refusals in "Error responses" apply at any time. Release 1.0 said
-       that only writes to 0x100 to 0x12C and to the pattern tables are
-       refused while BUSY.
+       refusals in "Error responses" apply at any time.
      - ``backpressure``, "drop count cleared while a program waits for
        input", and ``registers``, script step "a program that waits for its
        input beat keeps the sequencer busy" (``IRQ_ENABLE``)
@@ -608,7 +586,7 @@ AXI4-Lite accesses
        accesses in random order, a quarter of them a read and a write
        presented in one cycle)
    * - write to a word that holds no register or to a read-only register
-       while BUSY or START_PENDING (release 1.1)
+       while BUSY or START_PENDING
      - SLVERR from the slave at its own time, no change. Writes that the
        core refuses while busy, next to it, keep their SLVERR and the
        core's later answer.
@@ -870,9 +848,9 @@ Interrupt flags
      - sets no DONE
      - ``reset_core``, "core reset mid-cycle with traffic running" and
        "core reset 100 ps before an edge with traffic running"
-       (``IRQ_STATUS`` 0 after the release, and BUS_ERROR alone in release
-       2.1's bench, from the refusals during the reset)
-   * - refused access, by the slave or by the core (release 2.1)
+       (``IRQ_STATUS`` holds BUS_ERROR alone after the release, set by the
+       refusals during the reset)
+   * - refused access, by the slave or by the core
      - BUS_ERROR is set at the edge at which the response valid rises with
        SLVERR, and ``irq`` rises from it after as many edges as it takes
        behind an ``IRQ_ENABLE`` write
@@ -881,21 +859,20 @@ Interrupt flags
        "refusal by the core while busy", and "answers OKAY leave the flag
        clear"
    * - ``IRQ_STATUS`` read presented in the same cycle as a refused write
-       (release 2.1)
      - The read is served first and shows BUS_ERROR as it was before the
        write.
      - ``bus_error``, "refusal right after a clear, and beside a read of
        IRQ_STATUS"
-   * - refused access right after BUS_ERROR was cleared (release 2.1)
+   * - refused access right after BUS_ERROR was cleared
      - the flag is set again
      - ``bus_error``, the same check
-   * - write of ones to ``IRQ_STATUS`` with a partial strobe (release 2.1)
+   * - write of ones to ``IRQ_STATUS`` with a partial strobe
      - refused, so BUS_ERROR is set, or stays set, and no flag is cleared
      - ``bus_error``, "refused writes to IRQ_STATUS"
-   * - access refused during a core reset (release 2.1)
+   * - access refused during a core reset
      - BUS_ERROR is set and stays set after the core reset
      - ``bus_error``, "refusal during a core reset"
-   * - AXI reset with BUS_ERROR set and enabled (release 2.1)
+   * - AXI reset with BUS_ERROR set and enabled
      - ``irq`` falls, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0 after the
        release
      - ``bus_error``, "AXI reset with BUS_ERROR set and enabled"
@@ -939,7 +916,7 @@ Resets
        (SEQ_REPEAT holds each value written 0 to 5 cycles before the reset)
    * - AXI-domain register access during a core reset
      - answered normally, so a write to ``ID`` or ``RESET_STATUS`` is
-       answered SLVERR in release 1.1, as at any time
+       answered SLVERR, as at any time
      - ``reset_core``, "core reset mid-cycle with traffic running" (ID,
        ``RESET_STATUS`` 1, ``IRQ_ENABLE`` written and read), and
        ``address_errors``, "errors during a core reset"

@@ -373,10 +373,10 @@ generator's register, and a tile reset, set the offset to 0. Otherwise the
 offset carries over from one pass to the next and from one program to the
 next, so you write the register before a program that needs a fresh start.
 
-From release 2.1 the register has a ``hold`` bit. With ``hold`` set, a step
-for which ``t >= length`` leaves the offset unchanged, so the generator stays
-on its last address until the register is written again. With ``hold``
-clear the generator wraps as above, which is release 2.0's behaviour.
+The register also holds a ``hold`` bit. With ``hold`` set, a step for
+which ``t >= length`` leaves the offset unchanged, so the generator stays on
+its last address until the register is written again. With ``hold`` clear
+the generator wraps as above.
 
 .. list-table:: Bank operation field (3 bits per bank)
    :header-rows: 1
@@ -472,7 +472,7 @@ Written and read over the load bus (target 3).
      - fields
    * - 0
      - ``AGU0``
-     - base [7:0], stride [15:8], length [24:16], hold [25] from release 2.1
+     - base [7:0], stride [15:8], length [24:16], hold [25]
    * - 1
      - ``AGU1``
      - as ``AGU0``
@@ -762,11 +762,7 @@ accepted only with ``axil_awvalid`` and ``axil_wvalid`` both high, and takes
 the whole word: a write with ``axil_wstrb`` other than 4'hF is answered with
 SLVERR and changes nothing. An unmapped address gives SLVERR, with read data
 0. A write to a read-only register (``ID``, ``RESET_STATUS``, ``SEQ_STATUS``
-or ``BANK_OWNER``) is answered with SLVERR and changes nothing. Release 1.0
-answered such a write OKAY and changed nothing, except for a write to
-``SEQ_STATUS`` or ``BANK_OWNER`` while the sequencer was busy, a start was
-pending or the core was in reset, which it refused as it refused every other
-core-domain write at those times.
+or ``BANK_OWNER``) is answered with SLVERR and changes nothing.
 
 The slave answers these refusals itself, as it answers the AXI-domain
 registers and every core-domain access while the core is in reset, and
@@ -779,7 +775,7 @@ which the refusals apply.
 
 ``irq`` is 1 while any flag of ``IRQ_STATUS`` is set with its enable.
 
-From release 2.1, ``IRQ_STATUS`` bit [3] (``BUS_ERROR``) is set at the
+``IRQ_STATUS`` bit [3] (``BUS_ERROR``) is set at the
 ``axi_aclk`` edge at which the slave raises ``axil_bvalid`` or
 ``axil_rvalid`` with SLVERR, whether the slave or the core refused the
 access, and ``IRQ_ENABLE`` bit [3] enables it. It is cleared by writing 1,
@@ -1031,3 +1027,13 @@ Changes since the freeze:
   bench that checks it is the locked bench, since both levels are laid out
   again from the RTL. runs/eco1.rst, section The change in the RTL, gives
   the reason.
+
+* Release 2.1 added ``BUS_ERROR``, bit [3] of ``IRQ_STATUS`` and
+  ``IRQ_ENABLE``, so that a refused access can raise ``irq``, and the
+  ``hold`` bit [25] of ``AGU0`` and ``AGU1``, so that a generator can stop on
+  its last address instead of wrapping (doc/design_review.rst, Release 2.1).
+  It carried them as patches and built them from release 2.0's spare cells
+  in a metal-only fix (runs/release_2_1.rst). From release 3.0 they are in
+  ``rtl/axil_slave.sv``, ``rtl/bank_agu.sv``, ``rtl/row_load.sv`` and
+  ``rtl/cgra_row.sv``, and the bench that checks them is the locked bench,
+  since both levels are laid out again from the RTL.

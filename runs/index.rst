@@ -556,6 +556,26 @@ means the stage does not give the figure.
      - 0
      - 3912.6 tile, 6107.2 spine, both releases
      - release_2_1.rst
+   * - rel-2.1b
+     - 44da480
+     - ``make signoff RELEASE=1`` on a clean clone with an empty build folder and the locked copy beside it: SIGNOFF PASS at cgra_row (31 passed), cgra_top (32), cgra_row_eco2 (32) and cgra_top_eco2 (33), faults 11 of 11, 11 of 11, 7 of 7 and 6 of 6 with the release-only flat_eco2_period_cut caught as "flat timing: FAIL", lock, frozen, goals (0 cells added, removed, moved or resized, 159 and 63 nets rerouted), record, rebuilt and equiv passing, every own check of both releases passed, the top's mutant survivors 26, 91, 100 and 109, 6,465 s
+     - +36.9 tile, +22.7 top, +36.9 tile 2.1, +23.9 top 2.1
+     - 0
+     - +10.4 tile, +10.1 top, +10.4 tile 2.1, +10.2 top 2.1
+     - 0
+     - 0
+     - -
+     - release_2_1.rst
+   * - slack-top-2.0, slack-top-2.1
+     - 44da480's layouts
+     - ``--only slack`` on ``cgra_top`` and ``cgra_top_eco2``: the same worst setup path at SS, dfe_in_tdata[59] to u_dfe_in.port_data[59], whose input delay is set against another register nearest the mean clk arrival after the fix's rerouted wires moved the mean by 0.07 ps, with a launch edge 1.2 ps earlier
+     - +22.7 top, +23.9 top 2.1
+     - 0
+     - +10.1 top, +10.2 top 2.1
+     - -
+     - -
+     - -
+     - release_2_1.rst
    * - spare-eco-2.1
      - 1a9ce6f with the metal fix's make include made general, on 44da480's layouts of release 2.0
      - ``make spare-eco spare-eco-diff spare-eco-table`` with ``SPARE_NAME=probe``, ``SPARE_RTL_DIR=rtl`` and the bases in another build folder: 42 and 27 spares taken, 159 and 63 nets rerouted, every final DEF line equal to release 2.1's but the new nets' names, 208 s on four threads

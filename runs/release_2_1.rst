@@ -344,6 +344,17 @@ What was run
        at the top of release 2.1 (11 of 11 and 9 of 9 at release 2.0's
        levels, the release-only faults left out), every own check of both
        releases passing, in 5,878 s; runs/signoff.csv came out unchanged
+   * - rel-2.1b
+     - 44da480
+     - ``make signoff RELEASE=1`` from a clean clone with an empty build
+       folder and the locked copy beside it: SIGNOFF PASS at all four
+       levels with every fault caught, the release-only ones included, in
+       6,465 s (see The second release run)
+   * - slack-top-2.0, slack-top-2.1
+     - 44da480's layouts
+     - ``signoff run signoff/cgra_top.toml --only slack`` and the same for
+       signoff/cgra_top_eco2.toml, to find why the top's setup slack moved
+       (see The top's setup slack)
 
 Release 2.0's levels came out of rec-2.1 with rec-2.0's figures (setup
 +36.9 and +22.7 ps, hold +10.4 and +10.1 ps, 24.82 and 208.63 mW).
@@ -416,6 +427,113 @@ passed on both releases. ``make handoff`` built the 19 views from release
 2.1's layouts and passed every view's check; the flat timing rerun from the
 hand-off files gave +16.9 ps of setup at SS, within 0.1 ps of the layout's.
 
+The second release run
+-----------------------
+
+Run rel-2.1b repeated the release form of ``make signoff`` on 44da480, which
+adds the planted faults of release 2.1's own checks to the release commit.
+It ran from a clean clone with an empty build folder and the locked copy
+beside it, and took 6,465 s. The verdicts and counts below were read from
+the run's output.
+
+.. list-table:: Run rel-2.1b, 44da480
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks passed
+     - faults caught
+   * - ``cgra_row``
+     - SIGNOFF PASS
+     - 31
+     - 11 of 11
+   * - ``cgra_top``
+     - SIGNOFF PASS
+     - 32
+     - 11 of 11
+   * - ``cgra_row_eco2``
+     - SIGNOFF PASS
+     - 32
+     - 7 of 7
+   * - ``cgra_top_eco2``
+     - SIGNOFF PASS
+     - 33
+     - 6 of 6
+
+The faults of ``cgra_top_eco2`` include the release-only flat timing fault,
+``flat_eco2_period_cut``, which the run caught as "flat timing: FAIL".
+``lock``, ``frozen``, ``goals`` (0 cells added, removed, moved or resized,
+with 159 nets rerouted in the tile and 63 at the top), ``record``,
+``rebuilt`` and ``equiv`` passed, and every own check of both releases
+passed. The figures equal rec-2.1's as the README gives them: setup at SS
++36.9, +22.7, +36.9 and +23.9 ps and hold at FF +10.4, +10.1, +10.4 and
++10.2 ps for ``cgra_row``, ``cgra_top``, ``cgra_row_eco2`` and
+``cgra_top_eco2``, flat func setup at SS +17.1 and +16.9 ps for releases 2.0
+and 2.1 with flat hold at FF +10.6 ps for release 2.1, and power 24.82,
+208.63, 24.83 and 208.64 mW. The top's mutant draws left 26 in the draw of
+all modules and 91, 100 and 109 in the control draw, the survivors that the
+README lists.
+
+The top's setup slack
+---------------------
+
+The top's setup slack at SS moved from +22.7 ps in release 2.0 to +23.9 ps
+in release 2.1, although the fix left every cell of the worst path where it
+stood. Runs slack-top-2.0 and slack-top-2.1 timed both final layouts of a
+build of 44da480 with the sign-off command's slack check alone. The worst
+path is the same in both, a DFE input into its port register::
+
+  pass setup/func/SS: 0.022739 ns (at least 0), dfe_in_tdata[59] to u_dfe_in.port_data[59]$_DFF_P_/D
+  pass setup/func/SS: 0.023895 ns (at least 0), dfe_in_tdata[59] to u_dfe_in.port_data[59]$_DFF_P_/D
+
+.. list-table:: Stages of the worst setup path at SS (ps), runs slack-top-2.0 and slack-top-2.1
+   :header-rows: 1
+
+   * - stage
+     - release 2.0
+     - release 2.1
+   * - register that the input delay is set against
+     - ``u_l1_port.u_out_fifo.g_entry[21].word[30]``
+     - ``u_dfe_in.port_data[9]``
+   * - late clock arrival at that register
+     - 524.6
+     - 523.4
+   * - input delay
+     - 661.0
+     - 661.0
+   * - input buffer and five hold buffers to ``D``
+     - 215.7
+     - 215.7
+   * - data arrival
+     - 1,401.3
+     - 1,400.1
+   * - capture clock at ``port_data[59]``, less uncertainty and setup
+     - 1,424.0
+     - 1,424.0
+   * - slack
+     - +22.7
+     - +23.9
+
+Only the launch side differs. The DFE input delay is set against the ``clk``
+register whose clock arrival lies nearest the mean arrival of the spine's
+10,106 ``clk`` registers (``at_mean_arrival`` in
+constraints/cgra_top/func.sdc, from the sign-off command's SDC procedures),
+and the path launches from that register's clock. The fix's rerouted wires
+changed the extracted capacitance of 109 of the top's 693 clock nets, by at
+most 0.27 fF on a ``clk`` net, and ``clknet_leaf_6_axi_aclk``, which took
+the two new flops, gained 1.19 fF. That moved the mean, taken midway between
+early and late at SS and read with the timer on each run's database and
+parasitics, from 488.784 to 488.855 ps, and another register came nearest to
+it. ``u_dfe_in.port_data[9]`` has its midpoint 0.07 ps from that of
+``word[30]``, but its branch of the tree spreads less between early and
+late, so its late arrival is 1.2 ps earlier. The budget's launch edge came
+1.2 ps earlier with it, and the slack grew by as much. The path's cells,
+wires and capture clock are unchanged, and the move is one of the budget's
+reference, not of the path. The top's hold at FF moved from +10.1 to +10.2
+ps on its worst path, an AXI4-Lite input (``axil_awaddr[10]`` to
+``u_axil_slave.aw_addr[8]``) whose input delay is set the same way against
+``axi_aclk``, and that move was not traced further.
+
 What failed or went unchecked
 -----------------------------
 
@@ -435,5 +553,5 @@ What failed or went unchecked
   fault for every own check that reads its files (tests/faults/README.rst),
   and runs faults-2.1-row and faults-2.1-top caught them with
   ``--only faults``, and the whole ``make signoff`` of rec-2.1b caught them
-  too. The release-only flat timing fault of release 2.1 has run only
-  through its make target, since no release run has been made since.
+  too. The release run rel-2.1b caught them all, the release-only flat
+  timing fault included.

@@ -31,55 +31,64 @@ Release 2.1 is a metal-only fix on release 2.0's routed layouts. It adds
 `hold` bit [25] of `AGU0` and `AGU1` in the tile (doc/interface.rst), built
 from release 2.0's spare cells (42 in the tile, 27 at the spine) with every
 other cell, the fill and the masks from V6 up in the tile and from V7 up at
-the top unchanged (doc/spares_2_1.rst, runs/release_2_1.rst). The head's
-rtl/ and tb/ stay release 2.0's; the change is in eco/ and is applied to
-copies. Run rec-2.1, the whole `make signoff` with `--record` on 9bcd54d,
-gave SIGNOFF PASS at all four levels, `cgra_row`, `cgra_top`,
-`cgra_row_eco2` and `cgra_top_eco2`, with the frozen check and the goals of
-no cell added, removed, moved or resized passing, and every own check of
-both releases passing. The release form of `make signoff`, run from a
-clean checkout of 2395fef with the locked copy beside it (run rel-2.1,
+the top unchanged (doc/spares_2_1.rst, runs/release_2_1.rst). Its commit
+builds release 2.0's two levels and the fix on them as two more sign-off
+levels, `cgra_row_eco2` and `cgra_top_eco2`, with the change held as
+patches in `eco/`. The release form of `make signoff`, run from a clean
+checkout of 2395fef with the locked copy beside it (run rel-2.1,
 runs/release_2_1.rst), gave SIGNOFF PASS at all four levels with `lock`,
 `frozen`, `goals`, `faults`, `record` and `rebuilt` passing, every own check
 of both releases passing, and every final DEF, netlist and parasitics file
-equal to rec-2.1's; `make handoff` after it built the hand-off views from
-release 2.1's layouts and passed every view's check.
+equal to those of run rec-2.1. `make handoff` after it built the hand-off
+views from release 2.1's layouts and passed every view's check. Run
+rel-2.1b repeated the release run on 44da480, whose planted faults cover
+every own check of release 2.1, and gave the same verdicts and figures with
+every fault caught.
 
-Release 2.0 is the block's new base. Both levels are laid out again from
-RTL that carries release 1.1's change, the AXI4-Lite slave's SLVERR on a
-write to a read-only register (runs/eco1.rst), and each level carries
-spare cells for a metal-only fix: 18 groups of 16 in the tile and 20 at the
-spine, each group with every kind that a fix is likely to need, within
-17.5 um of every logic cell of the tile and 27.1 um at the spine
-(doc/plan.rst and doc/integration.rst, Spare cells; doc/spares.rst). The
-ports, pin places and pin orders, the outline and the tile abstract's pins
-are release 1.1's. The release form of `make signoff`, run from a clean
-checkout of 9b2fa80 (run rel-2.0, runs/release_2_0.rst), gave SIGNOFF
-PASS at `cgra_row` and `cgra_top` with every fault caught, every figure held
-to runs/signoff.csv and every rebuilt file equal to the committed one, and
-every check of the project's own passed. `make handoff` after it built the
-hand-off views from release 2.0's layouts and passed every view's check.
-runs/release_2_0.rst gives what the spares cost and sets every figure
-beside release 1.1's with the cause of each move. [signoff/pending](signoff/pending)
-is empty.
+Release 2.0 was a new base. Both levels were laid out again from RTL that
+carries release 1.1's change, the AXI4-Lite slave's SLVERR on a write to a
+read-only register (runs/eco1.rst), and each level carries spare cells for
+a metal-only fix: 18 groups of 16 in the tile and 20 at the spine, each
+group with every kind that a fix is likely to need, within 17.5 um of every
+logic cell of the tile and 27.1 um at the spine (doc/plan.rst and
+doc/integration.rst, Spare cells; doc/spares.rst). The ports, pin places and
+pin orders, the outline and the tile abstract's pins are release 1.1's. The
+release form of `make signoff`, run from a clean checkout of 9b2fa80 (run
+rel-2.0, runs/release_2_0.rst), gave SIGNOFF PASS at `cgra_row` and
+`cgra_top` with every fault caught, every figure held to runs/signoff.csv
+and every rebuilt file equal to the committed one, and every check of the
+project's own passed. `make handoff` after it built the hand-off views from
+release 2.0's layouts and passed every view's check. runs/release_2_0.rst
+gives what the spares cost and sets every figure beside release 1.1's with
+the cause of each move. [signoff/pending](signoff/pending) is empty.
 
-Each earlier release builds from its own commit: clone the repository,
-check out the release's commit, make `build/` a link to an empty folder and
-run the `make signoff` form of its row (`make signoff RELEASE=1` for 1.0.1
-and 1.1, `make signoff` for 1.0), then `make handoff`. Release 1.1's
-commit builds release 1.0's levels and its ECO on them, and its
-`eco/` patches. The sign-off command's `lock` check now compares `tb/` with
-release 1.1's bench, which is release 2.0's, while those commits hold
-release 1.0's bench, so their runs fail `lock`, as the head of main did
-before the bench was folded in. No other check has been run on those
-commits with this version of the sign-off command.
+The head is to become release 3.0, a new base laid out again from RTL that
+carries release 2.1's change. rtl/, tb/, model/ and tests/cases hold that
+change, and `make signoff` builds and signs off `cgra_row` and `cgra_top`
+alone. The head has had no whole sign-off run yet, so the figures below are
+those of releases 2.0 and 2.1.
+
+Each release builds from its own commit: clone the repository, check out
+the release's commit, make `build/` a link to an empty folder and run the
+`make signoff` form of its row (`make signoff RELEASE=1` for 1.0.1, 1.1,
+2.0 and 2.1, `make signoff` for 1.0), then `make handoff`. Release 1.1's
+commit builds release 1.0's levels and its ECO on them with its `eco/`
+patches, and release 2.1's commit builds release 2.0's levels and the metal
+fix on them with its `eco/` patches. The sign-off command's `lock` check now
+compares `tb/` with release 2.1's bench as the head holds it in `tb/`.
+Release 2.0's commit holds release 2.0's bench, release 2.1's commit holds
+that bench with release 2.1's change as a patch in `eco/`, and the commits
+of releases 1.0, 1.0.1 and 1.1 hold release 1.0's bench, so the runs of all these
+commits now fail `lock`. Runs rel-2.0, rel-2.1 and rel-2.1b passed `lock`
+against the locked bench of their time.
 
 ## Targets
 
 Figures from run rec-2.0, which the release run rel-2.0 repeated to the
-last digit (runs/release_2_0.rst) and runs rec-2.1 and rel-2.1 repeated for release
-2.0's levels; release 2.1's figures are from rec-2.1, which the release run
-rel-2.1 repeated to the last digit (runs/release_2_1.rst). Figures on paths through the SRAMs rest
+last digit (runs/release_2_0.rst) and runs rec-2.1, rel-2.1 and rel-2.1b
+repeated for release 2.0's levels. Release 2.1's figures are from rec-2.1,
+which the release run rel-2.1 repeated to the last digit and rel-2.1b as far
+as this table gives them (runs/release_2_1.rst). Figures on paths through the SRAMs rest
 on their typical-only views, and the top's figures read the tiles through
 their abstract and timing views, so they are estimates, as are power and
 drop.
@@ -213,8 +222,8 @@ Make `build/` a link to a folder with room for about 6 GB, which a full `make si
 | model/ | reference model, program checker and case generator |
 | tb/, tests/ | top-level testbench, scan benches, generated cases, four-state reset check, assertion arming check, planted faults |
 | constraints/ | SDC by level and mode, with one budgets file |
-| flow/ | floorplan, scan, power grid, placement, spare cells, clock tree, routing, timing ECO, GDS and picture stages, the top's frozen pin places, and the functional ECO stages (flow/eco) |
-| eco/ | the make include of the functional ECO stages |
+| flow/ | floorplan, scan, power grid, placement, spare cells, clock tree, routing, timing ECO, GDS and picture stages, the top's frozen pin places, the functional ECO stages (flow/eco) and the metal-only fix stages on the spares (flow/spare_eco) |
+| eco/ | the make includes of the functional ECO stages (flow/eco) and of the metal-only fix on the spares (flow/spare_eco) |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | runs table and run records |
 | tools/ | tool recipes, synthesis script and layout hooks |
