@@ -105,10 +105,13 @@ set CTS_BUFFERS {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set CTS_MAX_SKEW 25.0
 
 # Timing repair, in ps
-# Hold keeps 10 ps in hand: about 5 ps that flat timing of the top loses inside the tile, and the rest for extraction.
+# Hold is repaired on the global routes and again on the extracted wires. The routed repair keeps 8 ps,
+# for the 2.6 ps by which sign-off read hold at FF below the flow's extraction at the tile's hold-critical
+# ends and the 5 ps that flat timing of the top loses inside the tile. The global routes keep 2 ps more,
+# for what extraction took from the worst 1% of those ends (1.9 ps).
 set SETUP_MARGIN 10.0
 set HOLD_MARGIN 10.0
-set ECO_HOLD_MARGIN 5.0
+set ECO_HOLD_MARGIN 8.0
 
 # Routed repair, which checks slew and capacitance against their limits
 set REPAIR_CONSTANT_PORTS {}

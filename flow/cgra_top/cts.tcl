@@ -90,11 +90,10 @@ time_trees
 set port_offset [report_clock_arrivals $::env(REPORTS_DIR)/4_cts.clocks.rpt slow]
 puts [format "cts: port registers at most %.1f ps off their clock's mean arrival" $port_offset]
 
-# Repair setup and then hold at both corners, with the spine held to its budgets
+# Repair setup at both corners with the spine held to its budgets, and leave hold to the routing stages
 hold_budgets
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
 
 # Legalize the new cells
 detailed_placement

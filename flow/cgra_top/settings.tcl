@@ -79,6 +79,10 @@ set SLVT_SHARE_LIMIT 28
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set PORT_BUFFER BUFx2_ASAP7_75t_R
 set SETUP_MARGIN 10.0
+
+# Hold is repaired on the global routes and again on the extracted wires. The routed repair keeps 5 ps,
+# for the 4.5 ps by which sign-off read hold at FF below the flow's extraction at the spine's hold-critical
+# ends. The global routes keep 5 ps more, for what extraction took from the worst 1% of those ends (4.7 ps).
 set HOLD_MARGIN 10.0
 set ECO_HOLD_MARGIN 5.0
 

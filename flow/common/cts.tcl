@@ -90,11 +90,10 @@ foreach sdc $::env(SDC_FILE) {
 }
 set_propagated_clock [all_clocks]
 
-# Repair setup and then hold at both corners
+# Repair setup at both corners, and leave hold to the routing stages
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
 
 # Legalize the new cells
 detailed_placement

@@ -31,7 +31,7 @@ proc constant_ports {action} {
   }
 }
 
-# Find what is left to mend: setup, hold at either corner, slew and capacitance within the margin
+# Find what is left to mend: setup, hold within its margin at either corner, slew and capacitance within theirs
 proc open_violations {} {
   set setup [worst_slack -max -corner slow]
   set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
@@ -42,7 +42,7 @@ proc open_violations {} {
   constant_ports hold
   puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, least slew and capacitance slack %.1f%% and %.1f%% of their limits" \
     $setup $hold [expr {100.0 * $slew}] [expr {100.0 * $capacitance}]]
-  return [expr {$setup < 0 || $hold < 0 || $slew < $margin || $capacitance < $margin}]
+  return [expr {$setup < 0 || $hold < $::ECO_HOLD_MARGIN || $slew < $margin || $capacitance < $margin}]
 }
 
 # Copy the layout through when nothing fails
@@ -65,7 +65,7 @@ constant_ports free
 repair_design -slew_margin $REPAIR_SLEW_MARGIN -cap_margin $REPAIR_SLEW_MARGIN
 constant_ports hold
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}[hold_options]
 
 # Legalize only the new and resized cells
 set held {}

@@ -12,13 +12,17 @@ utl::teeStringBegin
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_grt.congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 
-# Repair on the global routes, then route what the repair changed
+# Repair slew, capacitance and setup on the global routes
 estimate_parasitics -global_routing
 hold_budgets
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+
+# Repair hold where it misses the margin, keeping setup's margin
+repair_timing -hold -hold_margin $HOLD_MARGIN -setup_margin $SETUP_MARGIN {*}[hold_options]
+
+# Legalize the new cells and route what the repairs changed
 detailed_placement
 check_placement -verbose
 global_connect
