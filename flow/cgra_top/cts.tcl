@@ -13,7 +13,24 @@ set dbu [$block getDbUnitsPerMicron]
 # the tile that much before the spine's registers, and registers on both sides of every tile port line up.
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 source $::env(LAYOUT_HOOKS)
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS {*}[tree_options $CTS_MAX_SKEW]
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -tree_buf $CTS_TRUNK_BUFFER \
+  {*}[tree_options $CTS_MAX_SKEW]
+
+# Move the clk root buffer to its pin
+# The tree builder seats the root where the rows have room, which was 15 um from the pin, and the port
+# then drives that wire. Detailed placement below makes room for it at the pin.
+set clock_port [$block findBTerm $CLOCK_PORT]
+lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+set core [$block getCoreArea]
+foreach iterm [[$clock_port getNet] getITerms] {
+  set root [$iterm getInst]
+  set root_x [expr {$pin_x - [[$root getMaster] getWidth] / 2}]
+  set root_y [expr {max([$core yMin], min($pin_y, [$core yMax] - [[$root getMaster] getHeight]))}]
+  $root setLocation $root_x $root_y
+  puts [format "cts: %s moved to (%.1f, %.1f) um, at the %s pin" [$root getName] \
+    [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] $CLOCK_PORT]
+}
+detailed_placement
 
 # Time the trees as built
 proc time_trees {} {

@@ -94,10 +94,17 @@ set BUDGET_SCRIPT flow/cgra_top/tile_budgets.tcl
 set CROSSTALK_BUFFERS 0
 
 # Clock tree
+set CLOCK_PORT clk
 set CLOCK_WIRE_LAYER M5
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
 set CTS_BUFFERS {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set CTS_MAX_SKEW 30.0
+
+# The trunk's stages are BUFx12f, since every spine register waits for the tile pins plus the tiles' own
+# insertion, and BUFx8 stages driving 90 um each set the spine's mean arrival at 531 ps.
+set CTS_TRUNK_BUFFER BUFx12f_ASAP7_75t_L
+
+# AXI tree and the tiles' clock pins
 set AXI_CLOCK_PORT axi_aclk
 set AXI_DELAY_BUFFER BUFx4_ASAP7_75t_R
 # One delay buffer at the AXI root moves the bridge by about 32.7 ps at SS, so the balance
