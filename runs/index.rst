@@ -606,3 +606,73 @@ means the stage does not give the figure.
      - -
      - -
      - mutants.rst
+   * - hold-gap-2.0
+     - release 2.0's layouts, built from 44da480
+     - sign-off's timing check alone (``--only slack``) at both levels, and the flow's own timing of the final layouts, of the global routing stage and of the filled layout, compared end by end at FF
+     - +36.9 tile, +22.7 top (sign-off)
+     - 0
+     - +10.4 tile, +10.1 top (sign-off), +10.6 and +10.8 (flow)
+     - -
+     - -
+     - -
+     - hold_clock_3_0.rst
+   * - grt-pad-2.0, grt-missed-2.0
+     - release 2.0's global routing stage, run again on its tree stage database of the top
+     - global routing with its repair, the hold repair as release 2.0 ran it and with ``hold_options``: 2,171 and 374 hold buffers for the same 340 ends
+     - -
+     - -
+     - +10.1, +10.0 (global routes)
+     - 0
+     - -
+     - -
+     - hold_clock_3_0.rst
+   * - hold-3.0-row-a
+     - 8fde5f4's tree stage onward on release 2.0's placed tile
+     - final layout of the tile, 728 hold buffers, 27,089 cells
+     - +27.8 (flow)
+     - 0
+     - +8.7 (flow)
+     - 0
+     - 0
+     - 3911.9 (flow)
+     - hold_clock_3_0.rst
+   * - trunk-3.0-a
+     - the hold repair of 8fde5f4 without setup's margin, on release 2.0's placed top
+     - final layout of the top with release 2.0's tree, 2,376 hold buffers, 29,726 cells
+     - +6.0 (flow)
+     - 0
+     - +5.3 (flow)
+     - 0
+     - 0
+     - 5983.5 (flow)
+     - hold_clock_3_0.rst
+   * - trunk-3.0-b0, trunk-3.0-c, trunk-3.0-d
+     - trials of the top's tree on release 2.0's placed top
+     - global routing: spine's mean clk arrival 513.3, 472.9 and 443.1 ps, hold buffers 2,327, 3,068 and 2,849
+     - +12.2, +14.5, +18.9 (global routes)
+     - 0
+     - +9.6, +10.0, +10.0 (global routes)
+     - 0
+     - -
+     - -
+     - hold_clock_3_0.rst
+   * - trunk-3.0-b
+     - 4366e89's tree stage onward on release 2.0's placed top
+     - final layout of the top, spine's mean clk arrival 443.1 ps, port registers within 12.0 ps, 2,862 hold buffers, 30,101 cells
+     - +25.8 (flow)
+     - 0
+     - +5.2 (flow)
+     - 0
+     - 0
+     - 6022.2 (flow)
+     - hold_clock_3_0.rst
+   * - h-clock-3.0
+     - 4366e89, with release 2.1's RTL
+     - ``make gds-row tile-views gds-top`` from an empty build folder, sign-off ``--only slack,clocks`` at both levels (passed), ``make check-flat`` (passed) and ``make check-targets`` (failed ``spares/count/cgra_row`` only); hold buffers 329 tile and 2,731 top, spine's mean clk arrival 418.5 ps
+     - +36.7 tile, +36.4 top (sign-off), +20.7 flat
+     - 0
+     - +9.3 tile, +6.1 top (sign-off), +5.3 flat
+     - 0
+     - 0
+     - 3820.7 tile, 5938.6 top (flow)
+     - hold_clock_3_0.rst
