@@ -133,9 +133,9 @@ $(ROW_FLOW_SDC): constraints/cgra_row/func.sdc
 	@grep -v '^set_case_analysis 0 \[get_ports scan_en\]' $< > $@
 	@! cmp -s $< $@ || { echo "$@: $< has no case analysis on scan_en to free"; rm -f $@; exit 1; }
 
-# Scan stitching by location
+# Scan stitching by clock gate and location
 $(ROW)/3_2_stitch.stamp: FORCE $(ROW)/3_place.odb
-	$(call stamp,$(ROW)/3_place.odb $(FLOW_COMMON)/scan_stitch.tcl $(ROW_LAYOUT_FILES),$(PNR_VERSION))
+	$(call stamp,$(ROW)/3_place.odb $(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/scan_order.tcl $(ROW_LAYOUT_FILES),$(PNR_VERSION))
 $(ROW)/3_2_stitch.odb: $(ROW)/3_2_stitch.stamp
 	$(call layout_stage,$(ROW_ENV),$(FLOW_COMMON)/scan_stitch.tcl,$(ROW)/logs/3_2_stitch.log)
 	@grep "^scan stitch" $(ROW)/logs/3_2_stitch.log

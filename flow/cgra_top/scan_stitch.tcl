@@ -1,6 +1,7 @@
-# Spine scan chains by clock and location
+# Spine scan chains by clock, clock gate and location
 source $::env(SETTINGS)
 source $::env(FLOW_COMMON)/libraries.tcl
+source $::env(FLOW_COMMON)/scan_order.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -33,17 +34,6 @@ proc clock_port {inst} {
   return none
 }
 
-# Find the gate or net that clocks a flop, to count where a chain changes branch
-proc clock_branch {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  return [$net getName]
-}
-
 # Collect the spine's scan flops by clock port, with their places
 array set flops {}
 foreach inst [$block getInsts] {
@@ -58,17 +48,8 @@ foreach inst [$block getInsts] {
   lappend flops($port) [list $inst $x $y]
 }
 
-# Order each clock's flops in a serpentine over strips of rows, south to north
-proc serpentine {entries strip} {
-  set keyed {}
-  foreach entry $entries {
-    lassign $entry inst x y
-    set band [expr {$y / $strip}]
-    lappend keyed [list [expr {$band % 2 ? -$x : $x}] $band $inst]
-  }
-  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
-}
 set strip [expr {round($SCAN_STRIP_HEIGHT * $dbu)}]
+set band [expr {round($SCAN_GROUP_BAND * $dbu)}]
 
 # Cut each clock's order into balanced chains and stitch them from their ports
 set report [open $::env(REPORTS_DIR)/3_2_stitch.chains.rpt w]
@@ -77,26 +58,29 @@ dict for {port chains} $SCAN_SPINE_CHAINS {
   if {![info exists flops($port)]} {
     error "scan stitch: no scan flops on $port"
   }
-  set ordered [serpentine $flops($port) $strip]
+  set ordered [scan_order $flops($port) $strip $band]
   set count [llength $ordered]
+  puts "scan stitch: $count flops on $port below [llength [lsort -unique [lmap entry $ordered {lindex $entry 1}]]] clock gates and clock nets"
   set start 0
   foreach chain $chains index [lsearch -all $chains *] {
     set length [expr {$count / [llength $chains] + ($index < $count % [llength $chains] ? 1 : 0)}]
     set members [lrange $ordered $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # Run a chain whose ports lie at the south end from north to south, so that it ends beside its pins
+    # Run the chain towards its scan output pin, so that it ends beside its pins
     set in_port [$block findBTerm "$SCAN_IN_PORT\[$chain\]"]
-    lassign [$in_port getFirstPinLocation] found pin_x pin_y
-    if {$pin_y < ([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2} {
-      set members [lreverse $members]
-    }
-
-    # Feed the first flop from the chain's scan input
     set out_port [$block findBTerm "$SCAN_OUT_PORT\[$chain\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
       error "scan stitch: no ports for chain $chain"
     }
+    lassign [$out_port getFirstPinLocation] found pin_x pin_y
+    lassign [[lindex $members 0 0] getLocation] head_x head_y
+    lassign [[lindex $members end 0] getLocation] tail_x tail_y
+    if {abs($head_x - $pin_x) + abs($head_y - $pin_y) < abs($tail_x - $pin_x) + abs($tail_y - $pin_y)} {
+      set members [lreverse $members]
+    }
+
+    # Feed the first flop from the chain's scan input
     set previous [$in_port getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "$SCAN_IN_PORT\[$chain\]"]
@@ -105,8 +89,9 @@ dict for {port chains} $SCAN_SPINE_CHAINS {
 
     # Link each flop's QN to the next flop's SI
     set changes 0
-    set branch [clock_branch [lindex $members 0]]
-    foreach inst $members {
+    set branch [lindex $members 0 1]
+    foreach entry $members {
+      lassign $entry inst here
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
@@ -116,7 +101,6 @@ dict for {port chains} $SCAN_SPINE_CHAINS {
         set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
         $qn connect $previous
       }
-      set here [clock_branch $inst]
       if {$here ne $branch} {
         incr changes
         set branch $here
@@ -126,7 +110,7 @@ dict for {port chains} $SCAN_SPINE_CHAINS {
     # Drive the scan output through a buffer beside the last flop, in place of the cell that held it constant
     # The buffer keeps the wire to the pin off the last flop's functional paths. It drives the port's own net,
     # so that the netlist needs no assignment between two names.
-    set last [lindex $members end]
+    set last [lindex $members end 0]
     set out_net [$out_port getNet]
     foreach iterm [$out_net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -143,11 +127,11 @@ dict for {port chains} $SCAN_SPINE_CHAINS {
     # Every flop inverts, since the scan flop has QN only
     set inverting [expr {$length % 2}]
     lappend lengths $length
-    set first_y [expr {[lindex [[lindex $members 0] getLocation] 1] / double($dbu)}]
+    set first_y [expr {[lindex [[lindex $members 0 0] getLocation] 1] / double($dbu)}]
     set last_y [expr {[lindex [$last getLocation] 1] / double($dbu)}]
     puts [format "scan stitch: chain %d on %s has %d flops from y=%.1f to %.1f um, %s, %d clock-gate branch changes" \
       $chain $port $length $first_y $last_y [expr {$inverting ? {inverting} : {not inverting}}] $changes]
-    puts $report "chain $chain length $length inverting $inverting clock $port branch_changes $changes first [[lindex $members 0] getName] last [$last getName]"
+    puts $report "chain $chain length $length inverting $inverting clock $port branch_changes $changes first [[lindex $members 0 0] getName] last [$last getName]"
   }
 }
 close $report

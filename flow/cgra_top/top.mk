@@ -129,9 +129,9 @@ $(TOP_FLOW_SDC): $(TOP_SDC)
 	@grep -v '^set_case_analysis 0 \[get_ports scan_en\]' $< > $@
 	@! cmp -s $< $@ || { echo "$@: $< has no case analysis on scan_en to free"; rm -f $@; exit 1; }
 
-# Spine scan chains by clock and location
+# Spine scan chains by clock, clock gate and location
 $(TOP)/3_2_stitch.stamp: FORCE $(TOP)/3_place.odb
-	$(call stamp,$(TOP)/3_place.odb flow/cgra_top/scan_stitch.tcl $(TOP_LAYOUT_FILES),$(PNR_VERSION))
+	$(call stamp,$(TOP)/3_place.odb flow/cgra_top/scan_stitch.tcl $(FLOW_COMMON)/scan_order.tcl $(TOP_LAYOUT_FILES),$(PNR_VERSION))
 $(TOP)/3_2_stitch.odb: $(TOP)/3_2_stitch.stamp
 	$(call layout_stage,$(TOP_ENV),flow/cgra_top/scan_stitch.tcl,$(TOP)/logs/3_2_stitch.log)
 	@grep "^scan stitch" $(TOP)/logs/3_2_stitch.log

@@ -1,6 +1,7 @@
-# Scan chain stitching by location
+# Scan chain stitching by clock gate and location
 source $::env(SETTINGS)
 source $::env(FLOW_COMMON)/libraries.tcl
+source $::env(FLOW_COMMON)/scan_order.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -20,31 +21,11 @@ if {$count == 0} {
   error "scan stitch: no scan flops"
 }
 
-# Order them in a serpentine over strips of rows, east on even strips and west on odd ones
-set strip [expr {round($SCAN_STRIP_HEIGHT * $dbu)}]
-set keyed {}
-foreach flop $flops {
-  lassign $flop inst x y
-  set row [expr {$y / $strip}]
-  lappend keyed [list [expr {$row % 2 ? -$x : $x}] $row $inst]
-}
-set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+# Order them by clock gate first and by place second
+set ordered [scan_order $flops [expr {round($SCAN_STRIP_HEIGHT * $dbu)}] [expr {round($SCAN_GROUP_BAND * $dbu)}]]
+puts "scan stitch: $count flops below [llength [lsort -unique [lmap entry $ordered {lindex $entry 1}]]] clock gates and clock nets"
 
-# Find the net that clocks a flop, named by the clock gate in front of it
-proc clock_domain {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return none
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  return [$net getName]
-}
-
-# Cut the order into balanced chains, south to north
+# Cut the order into balanced chains
 # Links cross clock-gate branches of the one clock without lockup latches: the tree bounds
 # their skew, and hold repair on the shift paths covers the rest.
 set chains $SCAN_CHAINS
@@ -70,8 +51,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # Link each flop's QN to the next flop's SI
   set crossings 0
-  set domain [clock_domain [lindex $members 0]]
-  foreach inst $members {
+  set domain [lindex $members 0 1]
+  foreach entry $members {
+    lassign $entry inst here
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
@@ -81,7 +63,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
       $qn connect $previous
     }
-    set here [clock_domain $inst]
     if {$here ne $domain} {
       incr crossings
       set domain $here
@@ -90,7 +71,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # Drive the scan output through a buffer beside the last flop, in place of the tie that held it
   # The buffer keeps the wire to the pin off the last flop's functional paths.
-  set last [lindex $members end]
+  set last [lindex $members end 0]
   set buffer [odb::dbInst_create $block [$db findMaster $SCAN_OUT_BUFFER] "scan_out_buffer_$chain"]
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
@@ -105,7 +86,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set inverting [expr {$length % 2}]
   lappend lengths $length
   puts "scan stitch: chain $chain has $length flops, [expr {$inverting ? {inverting} : {not inverting}}], $crossings clock-gate domain changes"
-  puts $report "chain $chain length $length inverting $inverting domain_changes $crossings first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+  puts $report "chain $chain length $length inverting $inverting domain_changes $crossings first [[lindex $members 0 0] getName] last [$last getName]"
 }
 close $report
 
