@@ -39,7 +39,7 @@ set SCAN_CHAINS 4
 set SCAN_IN_PORT scan_in
 set SCAN_OUT_PORT scan_out
 set SCAN_STRIP_HEIGHT 2.7
-set SCAN_GROUP_BAND 21.6
+set SCAN_GROUP_BAND 10.8
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 
 # Spare cells, in groups spread by weighted clustering of the placed logic

@@ -41,7 +41,7 @@ set SCAN_SPINE_CHAINS {clk {32 33 34 35 36 37 38 39 40 41 42 43} axi_aclk {44}}
 set SCAN_IN_PORT scan_in
 set SCAN_OUT_PORT scan_out
 set SCAN_STRIP_HEIGHT 2.7
-set SCAN_GROUP_BAND 10.8
+set SCAN_GROUP_BAND 21.6
 set SCAN_OUT_BUFFER BUFx4_ASAP7_75t_R
 
 # Pins, at release 1.1's places
