@@ -676,3 +676,43 @@ means the stage does not give the figure.
      - 0
      - 3820.7 tile, 5938.6 top (flow)
      - hold_clock_3_0.rst
+   * - base-2.0
+     - 44da480, release 2.0's layouts
+     - ``make gds-row tile-views gds-top``, read by scripts/hold_buffers.py (4,957 top and 1,167 tile hold buffers, as holds-2.0) and by the sign-off command's slack check alone; shift hold at FF +10.1 top, +10.4 tile
+     - +36.9 tile, +22.7 top (slack check)
+     - 0
+     - +10.4 tile, +10.1 top (slack check)
+     - 0
+     - 0
+     - 3949.3 tile, 6185.8 spine, flow
+     - scan_stitch_3_0.rst
+   * - stitch-0
+     - 91fb544
+     - as base-2.0 on the head with release 2.1's RTL, chains by place: 6,295 top and 1,036 tile scan hops across clock gates, 5,681 and 584 hold buffers; shift hold at FF +8.8 top, +10.0 tile; targets check fails spares/count/cgra_row
+     - +35.4 tile, +19.5 top (slack check)
+     - 0
+     - +10.0 tile, +8.8 top (slack check)
+     - 0
+     - 0
+     - 3844.4 tile, 6218.0 spine, flow
+     - scan_stitch_3_0.rst
+   * - stitch-1
+     - 44a7248
+     - as stitch-0 with the chains by clock gate, bands 21.6 um tile and 10.8 um top: 181 and 61 hops across gates, 2,096 and 357 hold buffers; scan shift 45 and 4 chains passed; targets check fails spares/count/cgra_row and budgets/link_in (254.4 ps against 254.3 ps)
+     - +33.8 tile, +16.4 top (slack check)
+     - 0
+     - +10.3 tile, +11.0 top (slack check)
+     - 0
+     - 0
+     - 3847.9 tile, 5883.5 spine, flow
+     - scan_stitch_3_0.rst
+   * - stitch-2
+     - d7e2134
+     - as stitch-1 with bands 10.8 um tile and 21.6 um top: 181 and 61 hops across gates, 1,782 and 506 hold buffers, 171 and 20 of them on scan hops and ports; scan shift 45 and 4 chains passed, floorplan check, flat timing (shift hold at FF +10.5) and the equiv and electrical checks passed; targets check fails spares/count/cgra_row alone
+     - +29.8 tile, +23.8 top (slack check)
+     - 0
+     - +10.6 tile, +10.9 top (slack check)
+     - 0
+     - 0
+     - 3849.7 tile, 5825.0 spine, flow
+     - scan_stitch_3_0.rst
