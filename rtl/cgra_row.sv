@@ -258,6 +258,7 @@ module cgra_row
 
     sram_256x64 u_memory (
       .clk         (clk),
+      .test_enable (scan_en),
       .chip_enable (memory_enable),
       .write_enable(memory_write),
       .address     (memory_address),

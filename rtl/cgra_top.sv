@@ -224,6 +224,7 @@ module cgra_top (
   context_sequencer u_sequencer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
@@ -314,6 +315,7 @@ module cgra_top (
   load_fanout u_load_fanout (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .req_valid    (req_valid),
     .req_read     (req_read),
     .req_row      (req_row),
@@ -346,6 +348,7 @@ module cgra_top (
   csr u_csr (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .access_valid  (access_valid),
     .access_write  (access_write),
     .access_addr   (access_addr),

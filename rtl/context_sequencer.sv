@@ -4,6 +4,7 @@ module context_sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Configuration bus
   input  logic        cfg_valid,
@@ -82,39 +83,90 @@ module context_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic cfg_clk;
+
+  clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     cfg_write_q <= cfg_write;
     cfg_addr_q  <= cfg_addr;
     cfg_wdata_q <= cfg_wdata;
   end
 
-  // Write program registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_address <= 7'd0;
-      length        <= 8'd0;
-      repeat_count  <= 16'd0;
-      bank_select   <= 16'd0;
-      in_mask       <= 128'd0;
-    end else if (cfg_valid_q && cfg_write_q) begin
-      if (cfg_addr_q == START_WORD) begin
-        start_address <= cfg_wdata_q[6:0];
-      end
-      if (cfg_addr_q == LENGTH_WORD) begin
-        length <= cfg_wdata_q[7:0];
-      end
-      if (cfg_addr_q == REPEAT_WORD) begin
-        repeat_count <= cfg_wdata_q[15:0];
-      end
-      if (cfg_addr_q == BANKS_WORD) begin
-        bank_select <= cfg_wdata_q[15:0];
-      end
-      for (int j = 0; j < 4; j++) begin
-        if (cfg_addr_q == {MASK_BLOCK, 2'(j)}) begin
-          in_mask[32*j +: 32] <= cfg_wdata_q;
-        end
-      end
+  // Write program registers behind their own clock gates, which reset opens
+  logic program_write;
+  logic start_clk;
+  logic length_clk;
+  logic repeat_clk;
+  logic banks_clk;
+
+  assign program_write = cfg_valid_q && cfg_write_q;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (program_write && (cfg_addr_q == START_WORD))),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_address <= rst_n ? cfg_wdata_q[6:0] : 7'd0;
+  end
+
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (program_write && (cfg_addr_q == LENGTH_WORD))),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    length <= rst_n ? cfg_wdata_q[7:0] : 8'd0;
+  end
+
+  clock_gate u_repeat_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (program_write && (cfg_addr_q == REPEAT_WORD))),
+    .test_enable (scan_en),
+    .gated_clk   (repeat_clk)
+  );
+
+  always_ff @(posedge repeat_clk) begin
+    repeat_count <= rst_n ? cfg_wdata_q[15:0] : 16'd0;
+  end
+
+  clock_gate u_banks_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (program_write && (cfg_addr_q == BANKS_WORD))),
+    .test_enable (scan_en),
+    .gated_clk   (banks_clk)
+  );
+
+  always_ff @(posedge banks_clk) begin
+    bank_select <= rst_n ? cfg_wdata_q[15:0] : 16'd0;
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_mask
+    logic        mask_clk;
+    logic [31:0] mask_word;
+
+    clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (program_write && (cfg_addr_q == {MASK_BLOCK, 2'(j)}))),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      mask_word <= rst_n ? cfg_wdata_q : 32'd0;
     end
+
+    assign in_mask[32*j +: 32] = mask_word;
   end
 
   // Read program registers

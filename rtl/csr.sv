@@ -4,6 +4,7 @@ module csr #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Accesses from the bridge
   input  logic                    access_valid,
@@ -89,7 +90,16 @@ module csr #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic cfg_clk;
+
+  clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     cfg_write <= issue_write;
     cfg_addr  <= issue_addr;
     cfg_wdata <= issue_wdata;

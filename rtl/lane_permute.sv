@@ -74,7 +74,16 @@ module lane_permute #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic cfg_clk;
+
+  clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     cfg_write_q <= cfg_write;
     cfg_addr_q  <= cfg_addr;
     cfg_wdata_q <= cfg_wdata;

@@ -2,6 +2,7 @@
 module load_fanout (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Requests from the L1 port
   input  logic             req_valid,
@@ -66,17 +67,51 @@ module load_fanout (
     end
   end
 
-  always_ff @(posedge clk) begin
-    trunk_read[0] <= req_read;
-    trunk_row[0]  <= req_row;
-    trunk_addr[0] <= req_addr;
-    trunk_data[0] <= req_data;
-    for (int i = 1; i < TRUNK_STAGES; i++) begin
-      trunk_read[i] <= trunk_read[i-1];
-      trunk_row[i]  <= trunk_row[i-1];
-      trunk_addr[i] <= trunk_addr[i-1];
-      trunk_data[i] <= trunk_data[i-1];
+  // Clock each stage's fields only with a request in it
+  for (genvar i = 0; i < TRUNK_STAGES; i++) begin : g_trunk
+    logic        stage_valid;
+    logic        stage_clk;
+    logic        previous_read;
+    logic [2:0]  previous_row;
+    logic [9:0]  previous_addr;
+    logic [63:0] previous_data;
+    logic        read;
+    logic [2:0]  row;
+    logic [9:0]  addr;
+    logic [63:0] data;
+
+    if (i == 0) begin : g_first
+      assign stage_valid   = req_valid;
+      assign previous_read = req_read;
+      assign previous_row  = req_row;
+      assign previous_addr = req_addr;
+      assign previous_data = req_data;
+    end else begin : g_next
+      assign stage_valid   = trunk_valid[i-1];
+      assign previous_read = trunk_read[i-1];
+      assign previous_row  = trunk_row[i-1];
+      assign previous_addr = trunk_addr[i-1];
+      assign previous_data = trunk_data[i-1];
     end
+
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_valid),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      read <= previous_read;
+      row  <= previous_row;
+      addr <= previous_addr;
+      data <= previous_data;
+    end
+
+    assign trunk_read[i] = read;
+    assign trunk_row[i]  = row;
+    assign trunk_addr[i] = addr;
+    assign trunk_data[i] = data;
   end
 
   assign last_valid = trunk_valid[TRUNK_STAGES-1];
@@ -102,7 +137,17 @@ module load_fanout (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Copy the fields into both branches only with a request
+  logic branch_clk;
+
+  clock_gate u_branch_gate (
+    .clk         (clk),
+    .enable      (last_valid),
+    .test_enable (scan_en),
+    .gated_clk   (branch_clk)
+  );
+
+  always_ff @(posedge branch_clk) begin
     upper_addr <= last_addr;
     upper_data <= last_data;
     lower_addr <= last_addr;

@@ -106,6 +106,7 @@ module row_context
 
   sram_128x64 u_memory (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (memory_enable),
     .write_enable(memory_write),
     .address     (memory_address),

@@ -1,6 +1,7 @@
 // Context memory wrapper
 module sram_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [6:0]  address,
@@ -8,12 +9,23 @@ module sram_128x64 (
   output logic [63:0] read_data
 );
 
+  // Clock the macro only in cycles with an access, since its clock pin draws
+  // power on every edge whether or not the chip enable is set.
+  logic macro_clk;
+
+  clock_gate u_gate (
+    .clk        (clk),
+    .enable     (chip_enable),
+    .test_enable(test_enable),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram7_128x64 u_macro (
     .rd_out (read_data),
     .addr_in(address),
     .we_in  (write_enable),
     .wd_in  (write_data),
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (chip_enable)
   );
 
