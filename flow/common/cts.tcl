@@ -6,22 +6,6 @@ source $::env(FLOW_COMMON)/timing.tcl
 source $::env(FLOW_COMMON)/report.tcl
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the clock until the tree stands
-# The tree builder would give the macros a tree of their own, clocked apart from their registers.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    [$inst findITerm $SRAM_CLOCK_PIN] disconnect
-    lappend srams $inst
-  }
-}
-puts "cts: [llength $srams] SRAM clock pins held off the tree"
-
-# Price clock wires on their layer and build a tree of large buffers with bounded skew
-set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
-source $::env(LAYOUT_HOOKS)
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS {*}[tree_options $CTS_MAX_SKEW]
-
 # Find the driver of a net, or NULL at a port
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -31,6 +15,30 @@ proc net_driver {net} {
   }
   return NULL
 }
+
+# Take the SRAM clock pins off the clock until the tree stands, unless a gate of their own drives them
+# The tree builder would give the macros a tree of their own, clocked apart from their registers.
+# A macro's own gate is placed beside it and is one sink of the registers' tree.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm $SRAM_CLOCK_PIN]
+  set source [net_driver [$pin getNet]]
+  if {$source ne "NULL" && [string match "ICG*" [[[$source getInst] getMaster] getName]]} {
+    puts "cts: [$inst getName] clocked from its own gate [[$source getInst] getName]"
+    continue
+  }
+  $pin disconnect
+  lappend srams $inst
+}
+puts "cts: [llength $srams] SRAM clock pins held off the tree"
+
+# Price clock wires on their layer and build a tree of large buffers with bounded skew
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+source $::env(LAYOUT_HOOKS)
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS {*}[tree_options $CTS_MAX_SKEW]
 
 # Tell whether a clock net lies in front of every clock gate
 proc ungated {net} {
@@ -61,8 +69,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Hang each SRAM on the nearest ungated leaf of the registers' tree
-# The macros' address and data registers sit behind clock gates, and the macro clock must not be gated.
+# Hang each ungated SRAM on the nearest ungated leaf of the registers' tree
+# The gate of a macro's address registers may stand far from it, so the macro must not hang behind that gate.
 foreach sram $srams {
   set pin [$sram findITerm $SRAM_CLOCK_PIN]
   lassign [$pin getAvgXY] found x y
