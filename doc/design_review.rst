@@ -359,3 +359,72 @@ the runs of runs/eco2_bench.rst.
        gave "after 10 steps, row 0 bank 0 (stride 7, length 40, hold 1)
        word 45 is eca1720ae556a0fb, expected 9179cfc742ca01b6". Runs
        eco2-fn-row and eco2-r20
+
+Release 3.0 power
+-----------------
+
+Release 3.0 gates clocks that the function does not need, where the power
+runs of release 2.1 show them (runs/release_3_0_power.rst). Each row gives
+the change, the case that it could break and the test that covers it. The
+rows are a draft and have had no review apart from these checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - case
+     - change
+     - test or run
+   * - P-1
+     - power
+     - Each SRAM macro's clock pin draws power on every edge whether or not
+       ``ce_in`` is set. A gated macro clock could miss an access whose
+       enable is set one edge ahead, such as a host read-back just after a
+       load, a bank read in the first step of a program or an access in
+       the first cycle after a core reset, and the clock tree stage could
+       move the macro back onto the free-running tree.
+     - Each SRAM wrapper clocks its macro through its own ``clock_gate``,
+       enabled by the registered chip enable, with ``scan_en`` as test
+       enable. ``ce_in`` keeps the chip enable. The clock tree stage
+       leaves a macro on a gate of its own.
+     - ``test=loads``, ``test=schedule``, ``test=program_races``,
+       ``test=reset_core``, ``test=cmac16``. The clock tree stage's log
+       names each macro's gate, and the tile's power run shows the gated
+       clock pins (power-h2-row)
+   * - P-2
+     - power
+     - The configuration bus is registered in ``u_csr`` and again in nine
+       units on every cycle, though it carries an access only now and then.
+       Gated, the fields are unknown from reset to the first access, and a
+       reader that looks at them without the valid would see them.
+     - ``u_csr`` clocks its bus fields only with ``issue_valid``, and the
+       seven permute units, the sequencer and the DFE output port clock
+       their copies only with ``cfg_valid``. Every reader qualifies them
+       with the registered valid.
+     - ``test=registers``, ``test=permute``, ``test=reset_core``, the
+       four-state reset check
+   * - P-3
+     - power
+     - The sequencer's program registers sit on the free-running clock
+       behind an enable that only a configuration write sets. Behind a
+       gate they could keep a value through a reset, or miss a write that
+       is followed at once by a start.
+     - One gate for each program word, opened by a write to the word or by
+       the reset. Each register loads 0 in reset and the written word
+       otherwise, and the gate is its only load enable.
+     - ``test=program_races``, ``test=schedule``, ``test=registers``,
+       ``test=reset_core``, and the mutants on the gates' enables
+   * - P-4
+     - power
+     - The load bus fields are registered at every trunk and branch stage
+       on every cycle, though they carry a request in about 1% of the
+       cycles of the workload. Gated, a tile sees the last request's fields
+       while its valids are 0, and back-to-back words must still move one
+       stage a cycle.
+     - Each trunk stage and the branch stage clock their fields only with
+       the valid of the request that enters them.
+     - ``test=loads`` (bank loads of 256 words back to back, a read
+       right after a load of one word), ``test=permute`` (L1 loads of every
+       row), ``test=program_races``, ``test=reset_core``
