@@ -81,7 +81,7 @@ needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top
 
 [[fault]]
 name = "targets_spare_in_halo"
-build = "python3 tests/faults/damage.py move-component build/cgra_row/final.def spare_g17_nand2_0 10000 0"
+build = "python3 tests/faults/damage.py move-component build/cgra_row/final.def spare_g17_nand2_0 12000 0"
 command = "make --no-print-directory check-targets"
 says = "FAIL  spares/keep_out/cgra_row"
 needs = ["build/cgra_row/final.def", "build/cgra_top/final.def", "build/cgra_top/final.spef"]

@@ -95,4 +95,4 @@ reason = "every register is a 32-bit word, so address bits [1:0] are ignored"
 # Each tile's own sign-off power on the workload, SRAMs included, since its
 # timing view carries none and the top's drop must see every tile's current
 [power]
-macro_mw.cgra_row = 24.8
+macro_mw.cgra_row = 20.2
