@@ -627,7 +627,7 @@ means the stage does not give the figure.
      - -
      - hold_clock_3_0.rst
    * - hold-3.0-row-a
-     - 8fde5f4's tree stage onward on release 2.0's placed tile
+     - c7cc722's tree stage onward on release 2.0's placed tile
      - final layout of the tile, 728 hold buffers, 27,089 cells
      - +27.8 (flow)
      - 0
@@ -637,7 +637,7 @@ means the stage does not give the figure.
      - 3911.9 (flow)
      - hold_clock_3_0.rst
    * - trunk-3.0-a
-     - the hold repair of 8fde5f4 without setup's margin, on release 2.0's placed top
+     - the hold repair of c7cc722 without setup's margin, on release 2.0's placed top
      - final layout of the top with release 2.0's tree, 2,376 hold buffers, 29,726 cells
      - +6.0 (flow)
      - 0
@@ -657,7 +657,7 @@ means the stage does not give the figure.
      - -
      - hold_clock_3_0.rst
    * - trunk-3.0-b
-     - 4366e89's tree stage onward on release 2.0's placed top
+     - 3f43392's tree stage onward on release 2.0's placed top
      - final layout of the top, spine's mean clk arrival 443.1 ps, port registers within 12.0 ps, 2,862 hold buffers, 30,101 cells
      - +25.8 (flow)
      - 0
@@ -667,7 +667,7 @@ means the stage does not give the figure.
      - 6022.2 (flow)
      - hold_clock_3_0.rst
    * - h-clock-3.0
-     - 4366e89, with release 2.1's RTL
+     - 3f43392, with release 2.1's RTL
      - ``make gds-row tile-views gds-top`` from an empty build folder, sign-off ``--only slack,clocks`` at both levels (passed), ``make check-flat`` (passed) and ``make check-targets`` (failed ``spares/count/cgra_row`` only); hold buffers 329 tile and 2,731 top, spine's mean clk arrival 418.5 ps
      - +36.7 tile, +36.4 top (sign-off), +20.7 flat
      - 0
@@ -697,7 +697,7 @@ means the stage does not give the figure.
      - 3844.4 tile, 6218.0 spine, flow
      - scan_stitch_3_0.rst
    * - stitch-1
-     - 44a7248
+     - 521b80a
      - as stitch-0 with the chains by clock gate, bands 21.6 um tile and 10.8 um top: 181 and 61 hops across gates, 2,096 and 357 hold buffers; scan shift 45 and 4 chains passed; targets check fails spares/count/cgra_row and budgets/link_in (254.4 ps against 254.3 ps)
      - +33.8 tile, +16.4 top (slack check)
      - 0
@@ -707,7 +707,7 @@ means the stage does not give the figure.
      - 3847.9 tile, 5883.5 spine, flow
      - scan_stitch_3_0.rst
    * - stitch-2
-     - d7e2134
+     - b85e456
      - as stitch-1 with bands 10.8 um tile and 21.6 um top: 181 and 61 hops across gates, 1,782 and 506 hold buffers, 171 and 20 of them on scan hops and ports; scan shift 45 and 4 chains passed, floorplan check, flat timing (shift hold at FF +10.5) and the equiv and electrical checks passed; targets check fails spares/count/cgra_row alone
      - +29.8 tile, +23.8 top (slack check)
      - 0
@@ -716,3 +716,53 @@ means the stage does not give the figure.
      - 0
      - 3849.7 tile, 5825.0 spine, flow
      - scan_stitch_3_0.rst
+   * - 3.0-0
+     - 1a9ce6f
+     - ``make gds-row tile-views gds-top PNR_THREADS=4``, the folded RTL with release 2.0's flow: 584 tile and 5,681 top hold buffers, 26,179 and 32,742 cells; targets check fails spares/count/cgra_row (27 groups, 1.74%); power 24.61 mW tile, spine's own 10.17 mW (``--only power``)
+     - +23.6 tile, +4.1 top (flow)
+     - 0
+     - +10.1 tile, +7.8 top (flow)
+     - 0
+     - 0 (router)
+     - 3844.4 tile, 6218.0 spine (flow)
+     - release_3_0.rst
+   * - 3.0-1
+     - f8e0a77
+     - as 3.0-0 at 8 threads, with the spare covering pulled to every cell, the hold repair and the clk trunk: 212 tile and 3,048 top hold buffers, 25,746 and 30,069 cells, spine's mean clk arrival after the tree 444.3 ps; targets check passed
+     - +26.6 tile, +20.7 top (flow)
+     - 0
+     - +8.2 tile, +5.2 top (flow)
+     - 0
+     - 0 (router)
+     - 3805.7 tile, 5918.2 spine (flow)
+     - release_3_0.rst
+   * - 3.0-2
+     - bc246bb
+     - as 3.0-1 with the chains stitched by clock gate: 190 tile and 1,276 top hold buffers, 25,897 and 28,651 cells, spine's mean clk arrival after the tree 456.0 ps; targets check passed
+     - +26.8 tile, +28.4 top (flow)
+     - 0
+     - +8.6 tile, +6.1 top (flow)
+     - 0
+     - 0 (router)
+     - 3812.0 tile, 5878.7 spine (flow)
+     - release_3_0.rst
+   * - tile-tree-3.0
+     - bc246bb with the tile's tree of BUFx12f alone (not committed)
+     - as 3.0-2 at 4 threads: tile insertion 210.5 ps against 226.9 ps, spine's mean clk arrival after the tree 460.7 ps against 456.0 ps, so not kept
+     - +22.1 tile, +27.3 top (flow)
+     - 0
+     - +8.1 tile, +6.1 top (flow)
+     - 0
+     - 0 (router)
+     - 3795.9 tile, 5772.3 spine (flow)
+     - release_3_0.rst
+   * - 3.0-3
+     - 7d8c882
+     - as 3.0-2 with the power cuts: 289 tile and 909 top hold buffers, 26,339 and 27,763 cells, spine's mean clk arrival after the tree 421.3 ps; sign-off ``--only`` slack, clocks, electrical, power and faults at both levels passed but the tile's spare-in-halo fault (moved in a0fa019), power 20.18 mW tile and 170.52 mW top (spine's own 8.92 mW); scan shift, reset, flat, floorplan and targets checks and make handoff passed
+     - +29.4 tile, +36.7 top (sign-off)
+     - 0
+     - +7.1 tile, +5.4 top (sign-off)
+     - 0
+     - 0 (router)
+     - 3865.0 tile, 5778.7 spine (flow)
+     - release_3_0.rst

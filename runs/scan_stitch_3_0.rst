@@ -47,8 +47,8 @@ Base-2.0 is release 2.0's layouts as the build makes them from commit
 carries release 2.1's RTL, with two more flops in the tile and two more on
 ``axi_aclk``, and its synthesis and placement differ. Run stitch-0 therefore
 builds the head (91fb544) unchanged, so that the change can be judged
-alone. Stitch-1 builds commit 44a7248, with bands of 21.6 um in the tile and
-10.8 um at the spine. Stitch-2 builds d7e2134, which swaps the two bands.
+alone. Stitch-1 builds commit 521b80a, with bands of 21.6 um in the tile and
+10.8 um at the spine. Stitch-2 builds b85e456, which swaps the two bands.
 Each run is ``make gds-row tile-views gds-top`` from an empty build folder
 with four threads.
 

@@ -1,0 +1,277 @@
+Release 3.0
+===========
+
+Release 3.0 is the block's new base. Both levels are laid out again from
+RTL that carries release 2.1's change (``BUS_ERROR`` in ``IRQ_STATUS`` and
+the ``hold`` bit of ``AGU0`` and ``AGU1``, doc/interface.rst), folded into
+rtl/, tb/, model/ and tests/cases, so that the locked bench runs on the
+sources as they stand. The release recovers what release 2.0's layout
+carried and a production base would not: the spine's hold buffers, the
+depth of its ``clk`` tree, and power in both levels. The ports, pin places
+and pin orders of both levels, the outline and the tile abstract's pins are
+release 2.0's, and the spares are placed by release 2.0's plan.
+
+What changed from release 2.1
+-----------------------------
+
+* The sources hold release 2.1's change, and ``make signoff`` and CI build
+  and sign off ``cgra_row`` and ``cgra_top`` alone. Release 2.1's levels
+  (``cgra_row_eco2``, ``cgra_top_eco2``) build only from commit 2395fef.
+  The metal-only fix stages (flow/spare_eco, eco/metal.mk) take the fix's
+  RTL folder and any routed base (``make spare-eco SPARE_NAME=
+  SPARE_RTL_DIR=``).
+* Both levels stitch their scan chains by clock gate first and by place
+  second (runs/scan_stitch_3_0.rst).
+* Hold is repaired where the wires decide it: not on placement parasitics,
+  but on the global routes and in the routed repair, at the ends that miss
+  the margin, with margins taken from the measured gap between the flow's
+  timing and sign-off's (runs/hold_clock_3_0.rst).
+* The top's ``clk`` root buffer stands at its pin and its trunk is built of
+  BUFx12f (runs/hold_clock_3_0.rst).
+* Each SRAM wrapper clocks its macro through a clock gate of its own, opened
+  by the registered chip enable. At the spine the configuration bus copies,
+  the sequencer's program registers and the load bus fields are clocked only
+  when they load (runs/release_3_0_power.rst; doc/design_review.rst, rows
+  P-1 to P-4).
+* The spare stage pulls its covering groups toward the farthest of all
+  logic cells before it adds a group. On the folded RTL the covering had
+  fallen 0.5 um short of the farthest cells, and nine groups of one cell's
+  reach were added (27 groups, 1.74% of the tile's cells, over the 1.5%
+  limit). The tile now has 18 groups and the spine 20, as in release 2.0.
+* Each level's configuration holds its power target as a goal, and the top
+  takes the new tile's power, 20.2 mW, for its drop.
+
+The runs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what ran
+   * - 3.0-0
+     - 1a9ce6f
+     - ``make gds-row tile-views gds-top PNR_THREADS=4``: the folded RTL
+       with release 2.0's flow, and ``--only power`` on both levels
+       (power-3.0-0-row, power-3.0-0-top)
+   * - 3.0-1
+     - 1bb6d9a with the hold repair and trunk (h-clock commits)
+     - the same at 8 threads
+   * - 3.0-2
+     - bc246bb
+     - the same, with the chains stitched by clock gate
+   * - tile-tree-3.0
+     - bc246bb with the tile's tree built of BUFx12f alone (a local edit,
+       not committed)
+     - the same at 4 threads
+   * - 3.0-3
+     - 7d8c882
+     - the same, with the power cuts; then ``--only`` runs of slack,
+       clocks, electrical, power and faults at both levels and the
+       project's own checks
+   * - rec-3.0
+     - a0fa019
+     - ``make signoff`` (with ``--record``), which renewed runs/signoff.csv
+   * - ci-3.0
+     - a0fa019
+     - .ci/run on a clean clone
+   * - rel-3.0
+     - RELEASE_COMMIT
+     - ``make signoff RELEASE=1`` and ``make handoff`` from a clean clone
+
+The layouts are built at 8 threads in make signoff, and the flow repeats
+them exactly at a fixed thread count, so run rec-3.0 rebuilt 3.0-3's final
+DEFs byte for byte. The runs of the sub-records (hold-gap-2.0, trunk-3.0-a
+to trunk-3.0-d, stitch-0 to stitch-2, power-2.1-row and the others) were
+made at 4 threads in clones of their own, each with its change applied
+alone to an earlier head, and measure each change alone. The commits that
+they name are those changes as they stand on the main line.
+
+The recovery targets
+--------------------
+
+Each figure is from release 3.0's final layouts of run rec-3.0. Hold
+buffers are counted by scripts/hold_buffers.py, cells by the targets check
+(make check-targets), the mean arrival by the top's tree stage
+(build/cgra_top/reports/4_cts.clocks.rpt) and power by the sign-off
+command's power check on the locked workload at TT.
+
+.. list-table:: Release 3.0's recovery targets (run rec-3.0)
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 3.0
+     - target
+   * - hold buffers at the spine
+     - 4,957
+     - 909
+     - at most 2,000
+   * - hold buffers in the tile
+     - 1,167
+     - 289
+     - at most 900
+   * - spine cells as placed
+     - 32,240
+     - 27,763
+     - at most 29,500
+   * - tile cells as placed
+     - 27,528
+     - 26,339
+     - at most 27,300
+   * - spine's mean ``clk`` arrival at SS after the tree
+     - 531.0 ps
+     - 421.3 ps
+     - at most 450 ps
+   * - tile power at TT (estimate)
+     - 24.83 mW
+     - ROW_POWER mW
+     - at most 24.40 mW
+   * - spine's own power at TT (estimate)
+     - 10.24 mW
+     - SPINE_POWER mW
+     - at most 9.50 mW
+
+Every target is met. The power figures rest on the SRAMs' typical-only
+Liberty and on the specification's macro power, and the top's on the tile
+figure given to it, so they are estimates.
+
+Hold buffers by group
+---------------------
+
+.. list-table:: Hold buffers of ``cgra_top`` by group (scripts/hold_buffers.py on the final DEFs of release 2.0 and of rec-3.0)
+   :header-rows: 1
+
+   * - group
+     - release 2.1
+     - release 3.0
+   * - scan hops and scan ports
+     - 3,436
+     - 113
+   * - L1 port input registers and FIFOs
+     - 574
+     - 227
+   * - DFE input port registers
+     - 291
+     - 215
+   * - bridge, ``axi_aclk`` to ``clk``
+     - 313
+     - 181
+   * - AXI4-Lite input registers
+     - 176
+     - 158
+   * - permute units, read-back tree, load fan-out and DFE output
+     - 167
+     - 15
+   * - total
+     - 4,957
+     - 909
+
+.. list-table:: Hold buffers of ``cgra_row`` by group (the same runs)
+   :header-rows: 1
+
+   * - group
+     - release 2.1
+     - release 3.0
+   * - sample bank and context memory inputs
+     - 654
+     - 285
+   * - scan hops and the scan output
+     - 325
+     - 4
+   * - context pipeline, load unit and elements
+     - 188
+     - 0
+   * - total
+     - 1,167
+     - 289
+
+Three causes account for the drop, each traced in its record. The chains
+now cross from one clock gate's registers to another's 202 times at the top
+and 61 times in the tile, against 6,265 and 1,110, so the scan hops that
+took 3,436 buffers at the top need 113. The repair no longer pads
+ends that already meet its margin, which release 2.0's repair on global
+routes did with 1,797 of its 2,171 buffers, and it no longer repairs on
+placement parasitics that the global routes then correct. The margins are
+the measured gap to sign-off's timing plus the loss from global routes to
+extraction: 10 ps on global routes at both levels, and 8 ps in the tile
+and 5 ps at the top in the routed repair. The input port registers keep
+their zero minimum input delay and the 8 ps hold uncertainty, and they
+still take most of the top's buffers (600 of 909), which is what the
+constraints ask of them. The tile's remaining buffers sit on the SRAM
+inputs, whose hold rests on the typical-only views, as planned.
+
+The clock tree
+--------------
+
+.. list-table:: The ``clk`` tree at SS (tree stage reports and the final layouts' clock paths)
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 3.0
+   * - root buffer
+     - 15 um from the pin, BUFx12f
+     - at the pin, BUFx12f
+   * - trunk stages to a tile's clock pin
+     - BUFx12f, BUFx8, BUFx8, BUFx12f, BUFx12f, then one BUFx2
+     - five BUFx12f, then one BUFx2
+   * - tile clock pin (``g_row[0]``, final layout)
+     - 282.3 ps
+     - 229.6 ps
+   * - a DFE input FIFO register (final layout)
+     - 512.8 ps, 13 stages
+     - 448.7 ps, 13 stages
+   * - tile's own mean insertion (tile view)
+     - 228.6 ps
+     - 215.1 ps
+   * - spine's mean arrival after the tree
+     - 531.0 ps
+     - 421.3 ps
+   * - port registers off the spine's mean, worst (targets check)
+     - 4.4 ps
+     - 12.0 ps
+
+The spine's registers are balanced against each tile's clock pin plus the
+tile's own insertion, so the spine's mean follows the trunk to the tiles.
+Seating the root at the pin and building the trunk of BUFx12f took 53 ps
+off the tile pins, and the tile's own tree came out 13.5 ps shorter. The
+faster trunk spreads the port registers wider (12.0 ps against 4.4 ps,
+limit 30 ps), and in trial trunk-3.0-b it cost scan hops buffers that the
+stitching by clock gate then took away. Trial tile-tree-3.0 built the
+tile's tree of BUFx12f alone: the tile's insertion fell from 226.9 to
+210.5 ps, but the spine's mean rose from 456.0 to 460.7 ps, because the
+tree balances the spine against the tile's latest registers, so it was not
+kept.
+
+Power by unit and kind
+----------------------
+
+SIGNOFF_POWER_TABLES
+
+The cut
+-------
+
+Release 2.1's tile spends 16.14 of its 24.83 mW in its SRAMs, and 7.93 mW
+of that is the macros' clock pins, which the Liberty charges on every edge
+whatever the chip enable holds. Bank 1 is never enabled in the workload,
+and bank 0 and the context memory are enabled in 61.5% of its cycles. Each
+wrapper now gates its macro's clock with the registered chip enable. At the
+spine, 8.47 of the 10.24 mW were registers and clock, and 877 registers
+loaded on every edge or sat on the ungated clock behind an enable: the
+configuration bus copies (398), the sequencer's program registers (175) and
+the load bus fields (304). They are clocked only when they load. The
+fewer hold buffers and the shorter trunk account for the rest of the
+spine's saving. runs/release_3_0_power.rst gives the split by unit before
+and after and the runs that decided it.
+
+Sign-off
+--------
+
+SIGNOFF_SECTION
+
+Not run or open
+---------------
+
+OPEN_SECTION
