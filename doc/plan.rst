@@ -26,26 +26,37 @@ of that step when the step's beat reaches it. The array never stalls.
      - 7 lane-permute units, context sequencer, DFE stream ports, L1 port with
        load fan-out and read-back tree, AXI4-Lite slave, registers and bridge,
        reset synchronizers
-     - 15,000 of its own; measured 23,277 synthesized and 31,934 placed
-       (run clean-2)
+     - 15,000 of its own; measured 23,034 synthesized and 27,763 placed
+       (run rec-3.0)
      - 8 ``cgra_row``
    * - ``cgra_row``
      - 2 processing elements, switchbox, 2 sample banks with address
        generators, context memory and decode, load and read-back unit
-     - 26,000
+     - 26,000; measured 24,128 synthesized and 26,339 placed (run rec-3.0)
      - 2 ``fakeram_256x64``, 1 ``fakeram7_128x64``
 
-The spine came out half again as large as its estimate. Synthesis gave
-23,277 cells with 10,349 flops (the synthesis of run top-signoff-2): the
-seven lane-permute units hold 3,815 flops in their pattern tables and
-stages, the L1 port 2,603 in its input and output FIFOs and the DFE ports
-2,308 in theirs.
-Layout adds the clock trees, port and hold buffers and electrical repair,
-which took the spine to 34,692 cells after routing in run top-signoff-2.
-That run also held 4,821 buffers against crosstalk on nets into and over the
-tiles, which no limit asks for, and without them the spine has 31,574 cells
-(run top-repair-1). The estimate stands corrected by these figures, and
-nothing was added to or cut from the design to meet it.
+The spine came out half again as large as its estimate. In run rec-3.0
+synthesis gives it 23,034 cells with 10,351 flops, of which 10,347 are on
+the scan chains and 4 in the reset synchronizers. Most of the flops are
+storage: in the first full synthesis (run top-signoff-2) the seven
+lane-permute units held 3,815 flops in their pattern tables and stages, the
+L1 port 2,603 in its input and output FIFOs and the DFE ports 2,308 in
+theirs, and only the two ``BUS_ERROR`` flops have been added since. Layout
+adds the clock trees, port and hold buffers, electrical repair and the spare
+cells. The spine is placed with 27,763 cells: 27,423 logic cells, 909 of
+them hold buffers, 320 spares and 20 tie cells. The tile synthesizes to
+24,128 cells with 3,381 flops and is placed with 26,339: 26,033 logic cells,
+289 of them hold buffers, 288 spares and 18 tie cells. The estimate stands
+corrected by these figures, and nothing was added to or cut from the design
+to meet it.
+
+Earlier layouts were larger. The first full pass held 4,821 buffers against
+crosstalk at the spine, which the top's repair has left out since run
+top-repair-1. Release 2.0 placed 32,240 cells at the spine and 27,528 in the
+tile, with 4,957 and 1,167 hold buffers. Most of the spine's served scan
+hops between the registers of different clock gates, which the stitching
+by clock gate removes (Modes), and the hold repair padded many ends that
+already met its margin (runs/hold_clock_3_0.rst).
 
 Ports and registers are listed in doc/interface.rst.
 
@@ -113,6 +124,70 @@ A reset of one domain alone behaves as follows.
   undefined at power-up. Register files and accumulators are datapath state:
   they are not reset and their contents after a reset are undefined.
 
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
+wrapper, with ``scan_en`` as test enable. A register that loads only now
+and then is clocked through a gate rather than kept on the free-running
+clock behind a load enable, because a register on the free-running clock
+draws its clock power on every edge whatever its data does.
+
+The same holds for the SRAM macros, whose clock pins draw power on every
+edge whatever ``ce_in`` holds. Each SRAM wrapper therefore clocks its macro
+through a gate of its own, enabled by the registered chip enable
+(``memory_enable``), so the macro sees an edge only in a cycle in which it
+reads or writes. ``ce_in`` still carries the chip enable, so a stray edge
+does nothing. The clock tree stage leaves each macro on its own gate, which
+the placer puts beside the macro.
+
+At the spine these registers are gated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - units
+     - gate opens on
+   * - configuration bus fields
+     - ``u_csr``
+     - ``issue_valid``
+   * - copies of the configuration bus
+     - the seven permute units, ``u_sequencer``, ``u_dfe_out``
+     - ``cfg_valid``
+   * - program registers, one gate for each word
+     - ``u_sequencer``
+     - a write to the word, or the reset
+   * - load bus fields, one gate for each stage
+     - ``u_load_fanout``
+     - the valid of the request that enters the stage
+
+Every reader of the configuration fields qualifies them with the registered
+valid. A program register loads 0 in reset and the written word otherwise,
+and its gate is its only load enable. A tile sees the last request's load
+bus fields while its ``ld_valid`` and ``rb_req_valid`` are 0. These gates
+number 21 at the spine and 3 in the tile.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock tree starts at its port. The ``clk`` root buffer stands at the
+``clk`` pin on the south edge, and every stage of the trunk above the
+leaves is a BUFx12f, which carries the clock up the spine with the least
+delay. The tree reaches each tile's ``clk`` pin early by about the tile's
+own insertion, through one BUFx2 that holds the tile back, so that the
+registers on both sides of every tile port see nearly the same edge. The
+``axi_aclk`` tree is delayed at its root to match ``clk`` at the bridge.
+Every port register lies within 30 ps of its clock's mean arrival, from
+which the port budgets count.
+
+In run rec-3.0's layouts the spine's mean ``clk`` arrival at SS after the
+clock tree stage is 421.3 ps, the tiles' ``clk`` pins are reached at 222 to
+235 ps, the tile's own mean insertion is 215.1 ps and the port registers lie
+within 12.0 ps of their clock's mean. Release 2.0's tree, with its root
+buffer 15 um from the pin and a trunk of BUFx8 stages, put the spine's mean
+at 531.0 ps (runs/hold_clock_3_0.rst).
+
 Modes
 -----
 
@@ -121,11 +196,28 @@ In ``func`` both clocks run at their functional periods with ``scan_en`` and
 100 MHz in phase, ``scan_en`` and ``test_mode`` are 1 and both resets are
 held inactive. Every flop is a scan flop except the four synchronizer flops.
 No chain mixes ``clk`` and ``axi_aclk`` registers. Each tile has four chains,
-which the spine passes straight to the top's scan ports. The spine adds its
-own chains.
+which the spine passes straight to the top's scan ports. The spine adds
+twelve ``clk`` chains and one ``axi_aclk`` chain. ``scan_en`` opens every
+clock gate, so every gated register shifts.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
-wrapper, with ``scan_en`` as test enable.
+The chains of both levels are stitched by clock gate first and by place
+second. The flops below one gate form a group, and so do the flops of each
+clock net that no gate drives. The groups are swept by their centres in a
+serpentine over bands 10.8 um wide in the tile and 21.6 um at the spine, and
+each group runs in a serpentine over strips of rows, starting from the
+corner nearest the end of the group before it. The ungated flops of a clock
+run in the middle of its order, with the gated groups split into halves
+before and after them, so that each spine chain runs towards its scan
+output pin. A chain thus changes gate only between groups. This matters
+for hold, because a hop from one gate's registers to another's launches and
+captures on clock paths that part high in the tree, and the derates leave
+it short of hold at FF where a hop below one gate is not.
+
+The order is then cut into chains of equal length. In run rec-3.0's layouts
+the tile's chains hold 846, 845, 845 and 845 flops, and the spine's twelve
+``clk`` chains 842 each and its ``axi_aclk`` chain 243. A chain changes gate
+61 times in all in the tile and 202 times at the spine. The spare flops are
+inserted after stitching and are on no chain.
 
 Row tile
 --------
@@ -966,7 +1058,11 @@ until every logic cell lies within 20 um of one in the tile and within
 30 um at the spine. The pins of the die and of the macros count among the
 places to cover, since repair puts port and hold buffers beside them after
 the spares are in. The flow aims at 17 and 24 um, which leaves room for
-legalization. Further groups then go among the dense control logic, at the
+legalization. The covering settles on a sample of the cells, whose reach
+can fall short of every cell's, so the centre nearest the farthest of all
+cells is then pulled towards it step by step. A group is added at a cell
+only where pulling leaves that cell too far, since a group added for the
+sample's shortfall alone would cover almost nothing. Further groups then go among the dense control logic, at the
 middles of the cells whose nets reach it. In the tile these are the context
 decode, the load unit and the bank address generators, and at the spine the
 AXI4-Lite slave with its registers and bridge, the sequencer and the stream
@@ -975,12 +1071,13 @@ and for 10 of each at the spine. Every centre is kept clear of the macro
 halos, the tile halos at the spine and the placement blockages, and each
 group is built as a stack of four rows about its centre.
 
-In run rec-2.0 (commit 0c16469) the tile has 18 groups of 16, which makes
-288 spares, 1.06% of the 27,222 other placed standard cells, and the spine
-has 20 groups of 16, 320 spares, 1.00% of its 31,900. Every logic cell lies
-within 17.5 um of a spare of each kind in the tile and within 27.1 um at
-the spine. The integration notes, section Spare cells, list every group
-with its place.
+In run rec-3.0's layouts the tile has 18 groups of 16, which makes 288
+spares, 1.11% of the 26,033 other placed standard cells, and the spine has
+20 groups of 16, 320 spares, 1.17% of its 27,423. Every logic cell lies
+within 17.4 um of a spare of each kind in the tile and within 26.1 um at
+the spine. Release 2.0 placed as many groups, at 1.06% and 1.00% and within
+17.5 and 27.1 um (run rec-2.0). The integration notes, section Spare cells,
+list every group with its place.
 
 The spares are inserted after global placement and scan stitching and
 before the clock tree, so detailed placement legalizes them with the logic.
@@ -991,10 +1088,10 @@ gates and the ties are dont_touch, which keeps repair off them. The flops
 are left free, because a held flop stops the tree builder.
 
 The tile's starting utilization stays 53% of the synthesized netlist, which
-holds no spares. In run rec-2.0 the spares and their ties take 43.04 um2,
-0.44% of the tile's 9,704 um2 core, out of the room that placement leaves.
-At the spine they take 47.24 um2, 0.54% of the 8,737 um2 that its rows
-cover.
+holds no spares. The tile's 18 groups and their ties take 43.04 um2 (run
+rec-2.0, with the same groups as release 3.0), 0.44% of the tile's
+9,704 um2 core, out of the room that placement leaves. At the spine the 20
+groups take 47.24 um2, 0.54% of the 8,737 um2 that its rows cover.
 
 RTL freeze
 ----------
@@ -1037,3 +1134,11 @@ Changes since the freeze:
   ``rtl/axil_slave.sv``, ``rtl/bank_agu.sv``, ``rtl/row_load.sv`` and
   ``rtl/cgra_row.sv``, and the bench that checks them is the locked bench,
   since both levels are laid out again from the RTL.
+
+* Release 3.0 clocks the SRAM macros and the spine registers that load
+  rarely through clock gates (Clock gates), to meet each level's power
+  goal on the locked workload: at most 24.40 mW for the tile and 9.50 mW for
+  the spine's own power. runs/release_3_0_power.rst gives release 2.1's
+  power by unit, which chose the registers, and doc/design_review.rst,
+  Release 3.0 power, the cases that the gates could break and the tests
+  that cover them.
