@@ -38,7 +38,7 @@ of that step when the step's beat reaches it. The array never stalls.
 The spine came out half again as large as its estimate. In run rec-3.0
 synthesis gives it 23,034 cells with 10,351 flops, of which 10,347 are on
 the scan chains and 4 in the reset synchronizers. Most of the flops are
-storage: in the first full synthesis (run top-signoff-2) the seven
+storage. In the first full synthesis (run top-signoff-2) the seven
 lane-permute units held 3,815 flops in their pattern tables and stages, the
 L1 port 2,603 in its input and output FIFOs and the DFE ports 2,308 in
 theirs, and only the two ``BUS_ERROR`` flops have been added since. Layout
@@ -165,8 +165,8 @@ At the spine these registers are gated:
 Every reader of the configuration fields qualifies them with the registered
 valid. A program register loads 0 in reset and the written word otherwise,
 and its gate is its only load enable. A tile sees the last request's load
-bus fields while its ``ld_valid`` and ``rb_req_valid`` are 0. These gates
-number 21 at the spine and 3 in the tile.
+bus fields while its ``ld_valid`` and ``rb_req_valid`` are 0. The spine
+has 21 such gates, and the tile one for each of its three macros.
 
 Clock trees
 ~~~~~~~~~~~
