@@ -8,65 +8,89 @@ columns beside the spine and its own M8 and M9 power mesh. The ports and
 registers are in doc/interface.rst, the behaviour in doc/plan.rst and the
 exact place of every DFE and L1 pin in doc/pin_order.rst.
 
-The block that you take is release 2.1, a metal-only fix on release 2.0's
-routed layouts that adds ``BUS_ERROR`` to ``IRQ_STATUS`` and ``IRQ_ENABLE``
-and the ``hold`` bit of the tiles' address generators (doc/interface.rst;
-runs/release_2_1.rst). Every cell of release 2.0 stands where it stood with
-its master, the new logic is built from release 2.0's spare cells, and the
-masks from V6 up in the tile and from V7 up at the top are release 2.0's,
-which the sign-off command's frozen check holds. The outline, ports, pin
-places, pin order, power grid, bump feed points, clock trees, port budgets,
-resets and scan chains are therefore release 2.0's, and so are the figures
-below that rest on them. Release 2.1's own timing, power and drop figures
-are given in the table of this section; the rest of the page gives release
-2.0's.
-
-Release 2.0 was laid out again from RTL that carries release 1.1's change,
-the AXI4-Lite slave's SLVERR on a write to a read-only register
-(doc/interface.rst, Error responses; runs/eco1.rst), with groups of spare
-cells in each level for a metal-only fix (Spare cells, below). Its outline,
-ports, pin places, pin order and the tile abstract's pins are release
-1.1's, which were release 1.0's: the top's pin stage sets every port's box
-from flow/cgra_top/pin_places.tcl, and the sign-off command's rebuilt check
+The block that you take is release 3.0, a new base laid out again at both
+levels from RTL that carries release 2.1's change (``BUS_ERROR`` in
+``IRQ_STATUS`` and ``IRQ_ENABLE``, and the ``hold`` bit of the tiles'
+address generators, doc/interface.rst). Its outline, ports, pin places, pin
+order and the tile abstract's pins are release 2.0's, which were release
+1.0's. The top's pin stage sets every port's box from
+flow/cgra_top/pin_places.tcl, and the sign-off command's rebuilt check
 holds that file, the pin order pages and doc/pin_order.csv to the final
-layout. The timing, power, drop, wire and clock insertion figures below are
-release 2.0's own; runs/release_2_0.rst sets them beside release 1.1's.
+layout. The floorplans, the power grids and the constraints are unchanged
+since release 2.0, so the figures below that rest on them alone are still
+read from release 2.0's layout (run rec-2.0), as each table says.
 
-.. list-table:: Release 2.1 against release 2.0 (runs rec-2.1 and rec-2.0, sign-off)
+Against release 2.0, release 3.0 changes the following:
+
+- The scan chains are stitched by clock gate first and by place second at
+  both levels (Test mode and scan).
+- Hold is repaired only where the wires decide it, on the global routes
+  and in the routed repair, each at the ends that miss its margin, and no
+  longer on placement parasitics. The margins come from the measured gap
+  between the flow's timing and sign-off's (runs/hold_clock_3_0.rst).
+- The top's ``clk`` root buffer stands at its pin and the trunk is built of
+  BUFx12f (Clocks).
+- Clock gates in the RTL cut power: each SRAM wrapper gates its macro's
+  clock with the registered chip enable, and at the spine the
+  configuration bus copies, the sequencer's program registers (one gate for
+  each word) and the load bus fields are gated (doc/plan.rst, Clock gates;
+  runs/release_3_0_power.rst).
+- The spares are placed by the same plan as in release 2.0, and the
+  covering now pulls its groups towards the farthest cell before it adds
+  one (Spare cells).
+
+.. list-table:: Release 3.0 against release 2.1
    :header-rows: 1
 
    * - figure
-     - release 2.0
      - release 2.1
-   * - tile setup at SS / hold at FF
+     - release 3.0
+     - release 3.0 run
+   * - placed standard cells of the spine, of one tile
+     - 32,240, 27,528
+     - 27,763, 26,339
+     - rec-3.0's layouts
+   * - hold buffers at the spine, in one tile
+     - 4,957, 1,167
+     - 909, 289
+     - rec-3.0's layouts
+   * - spine's mean ``clk`` arrival at SS after the clock tree stage
+     - 531.0 ps
+     - 421.3 ps
+     - rec-3.0's layouts
+   * - tile setup at SS / hold at FF, sign-off
      - +36.9 / +10.4 ps
-     - +36.9 / +10.4 ps
-   * - top setup at SS / hold at FF
-     - +22.7 / +10.1 ps
-     - +23.9 / +10.2 ps
-   * - flat func setup at SS / hold at FF
-     - +17.1 / +10.2 ps
-     - +16.9 / +10.6 ps
-   * - tile power / top power, with the tiles' own
-     - 24.82 / 208.63 mW
-     - 24.83 / 208.64 mW
-   * - static IR drop, tile / top
-     - 0.41% / 1.00%
-     - 0.41% / 1.00%
+     - +29.4 / +7.1 ps
+     - trial 3.0-3
+   * - tile power at TT on the locked workload, sign-off
+     - 24.83 mW
+     - 20.18 mW
+     - trial 3.0-3
+   * - spine's own power at TT (the top's less its tiles')
+     - 10.24 mW
+     - 8.92 mW
+     - trial 3.0-3
 
-Each figure on this page names the run that made it. Run rec-2.1 is the
-whole build and sign-off (``make signoff`` with ``--record``) of both
-releases, which rebuilt release 2.0's levels with rec-2.0's figures. Run
-rel-2.1 is its release form from a clean checkout of 2395fef
-(runs/release_2_1.rst); it rebuilt all four levels byte for byte and gave
-the same figures, and ``make handoff`` after it built the views that you
-take from release 2.1's layouts. Run
-rec-2.0 is the whole build and sign-off of release 2.0, and run rel-2.0 is its release form from a clean checkout
-(runs/release_2_0.rst); rel-2.0 rebuilt both levels byte for byte and gave
-the same figures. The other runs are listed in runs/index.rst. The SRAM
-macros have typical-only views, and the top's own figures read the tiles
-through their abstract and timing views, so a figure that rests on either is
-an estimate. The table that gives such a figure says so beside it.
+Each figure on this page names the run that made it. Run rec-3.0 is the
+whole build and sign-off of release 3.0 (``make signoff`` with
+``--record``). It rebuilds byte for byte the layouts of trial 3.0-3, on
+which the sign-off command's timing and power figures above were measured.
+In the table, release 2.1's cells, hold buffers and clock arrival are
+those of release 2.0's layout (run rec-2.0), which its fix kept, its timing
+is from rec-2.1 and its power from power-2.1-row and power-2.1-top
+(runs/release_3_0_power.rst). Release 2.0's figures elsewhere on this page
+are from rec-2.0 and rel-2.0 (runs/release_2_0.rst). The
+other runs are listed in runs/index.rst. The SRAM macros have typical-only
+views, and the top's own figures read the tiles through their abstract and
+timing views, so a figure that rests on either is an estimate. The table
+that gives such a figure says so beside it, and the timing and power
+figures above are estimates for that reason.
+
+Release 2.1 was a metal-only fix on release 2.0's routed layouts, built
+from release 2.0's spare cells with every other cell and the upper masks
+unchanged (runs/release_2_1.rst). Its use of the spares, its unscanned
+registers on spare flops and its figures belong to that old base and are
+kept below only as history, marked as such.
 
 Outline and orientation
 -----------------------
@@ -222,40 +246,29 @@ Routing layers
 The block uses every metal layer over its whole area, so you cannot route
 over it. Reach it only at its edge pins and through the bumps on M9.
 
-.. list-table:: Layer use, with the signal wire of the top and of one tile (run rec-2.0, sign-off)
+.. list-table:: Layer use
    :header-rows: 1
 
    * - layer
      - use inside ``cgra_top``
-     - top wire (mm)
-     - tile wire (mm)
    * - M1
      - cells and rails
-     - 0
-     - 0
    * - M2 to M6
      - the tiles' cells, wires and power straps, which cover each tile
        entirely, and the spine's wires, with power straps on M5
-     - 30.1, 82.5, 44.8, 81.9 and 16.3
-     - 27.7, 48.9, 43.3, 20.4 and 16.0
    * - M7
      - the spine's wires and the top pins, and power straps across every
        tile (0.544 um wide, 8.64 um apart for each rail)
-     - 66.3
-     - 0
    * - M8
      - power mesh, horizontal straps
-     - 0
-     - 0
    * - M9
      - power mesh, vertical straps, which are also the power pins
-     - 0
-     - 0
 
-The top's signal wires stay between x = 105.7 and 149.0 um, over the spine
-and the tiles' inner edges (rec-2.0, final DEF). The gaps between the M8
-and M9 straps are not reserved for your wires, and nothing in them has been
-checked.
+On release 2.0's layout the top's signal wires stayed between x = 105.7 and
+149.0 um, over the spine and the tiles' inner edges (rec-2.0, final DEF).
+Release 3.0's routes were not measured for this page. The gaps between the
+M8 and M9 straps are not reserved for your wires, and nothing in them has
+been checked.
 
 Power
 -----
@@ -286,7 +299,31 @@ The 3% static drop allowed on each rail is shared as 2.2% at the top and
 0.8% inside the tile, because the tile's grid hangs off the top's and the
 two drops add. The IR analysis takes a supply of 0.7 V.
 
-.. list-table:: Static IR drop (run rec-2.0)
+The top's analysis takes each tile as a macro of 20.2 mW, the tile's own
+power on the locked workload at TT (20.18 mW, trial 3.0-3). That figure is
+an estimate, because the SRAM views are typical only.
+
+.. list-table:: Power on the sustained workload at TT (trial 3.0-3, sign-off)
+   :header-rows: 1
+
+   * - level
+     - power
+     - rests on
+   * - one tile
+     - 20.18 mW
+     - SRAM power only as their typical views and the stated 3.0 mW for each
+       256x64 macro and 1.8 mW for each 128x64 macro give it, and activity
+       from a run without cell delays, an estimate
+   * - ``cgra_top``
+     - 170.52 mW, 161.6 mW of it in the eight tiles and 8.92 mW in the
+       spine
+     - each tile at 20.2 mW, an estimate
+
+Release 3.0's static drop is not given on this page. Release 2.0's, with
+each tile at 24.8 mW and 208.63 mW for the whole block, is kept below for
+comparison. Release 3.0 draws less current through the same grid.
+
+.. list-table:: Static IR drop of release 2.0 (run rec-2.0)
    :header-rows: 1
 
    * - level
@@ -312,22 +349,6 @@ two drops add. The IR analysis takes a supply of 0.7 V.
      - at most 1.01%
      - the sum of the worst points of the two levels, an estimate
 
-.. list-table:: Power on the sustained workload at TT (run rec-2.0)
-   :header-rows: 1
-
-   * - level
-     - power
-     - rests on
-   * - one tile
-     - 24.82 mW, 16.14 mW of it counted for the three SRAM macros
-     - SRAM power only as their typical views and the stated 3.0 mW for each
-       256x64 macro and 1.8 mW for each 128x64 macro give it, and activity
-       from a run without cell delays, an estimate
-   * - ``cgra_top``
-     - 208.63 mW, 198.4 mW of it in the eight tiles and 10.2 mW in the
-       spine
-     - each tile at 24.8 mW, an estimate
-
 Clocks
 ------
 
@@ -337,52 +358,39 @@ The block times the two clocks together and has no synchronizer between
 them, so the divider must keep that phase relation at every corner. The
 block does not need to know which ``clk`` edge carries the ``axi_aclk`` edge.
 
-The clock trees inside the block start at the ports. The ``clk`` tree runs
-up the spine and reaches each tile's ``clk`` pin early by about the tile's
-own insertion, so that the registers on both sides of every tile port see
-nearly the same edge. The ``axi_aclk`` tree is delayed at its root to match
-``clk`` at the bridge.
+The clock trees inside the block start at the ports. The ``clk`` root
+buffer stands at the ``clk`` pin on the south edge, and the trunk that
+carries the clock up the spine is built of BUFx12f. The tree reaches each
+tile's ``clk`` pin early by about the tile's own insertion, through one
+BUFx2 that holds each tile back, so that the registers on both sides of
+every tile port see nearly the same edge. The ``axi_aclk`` tree is delayed
+at its root to match ``clk`` at the bridge.
 
-.. list-table:: Clock insertion from the port to the registers, midway between early and late (flat rows from run rel-2.0, sign-off rows from rec-2.0)
+.. list-table:: Clock insertion at SS (rec-3.0's layouts)
    :header-rows: 1
 
-   * - registers
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
+   * - figure
+     - value
      - rests on
-   * - spine, ``clk``
-     - mean 478.0, 466.9 to 489.1
-     - not timed
-     - mean 285.9, 275.6 to 293.1
-     - flat timing with the extracted parasitics of both levels
-       (``make flat-top``, build/cgra_top/flat/func_*.clocks.rpt)
-   * - tiles, ``clk``
-     - mean 485.6, 410.0 to 514.0
-     - not timed
-     - mean 286.5, 245.5 to 308.3
-     - flat timing as above, SRAM clock pins included
-   * - spine, ``axi_aclk``
-     - mean 495.2, 493.7 to 496.1
-     - not timed
-     - mean 260.1, 258.8 to 261.2
-     - flat timing as above
-   * - all, ``clk``, the reference of the port budgets
-     - mean 488.8
-     - mean 365.2
-     - mean 295.2
-     - the top's sign-off, which reads the tiles through their timing
-       views, an estimate
-   * - all, ``axi_aclk``, the reference of the port budgets
-     - mean 493.5
-     - mean 344.7
-     - mean 259.5
-     - the top's sign-off, as above
+   * - spine's mean ``clk`` arrival
+     - 421.3 ps
+     - the flow's clock report after the clock tree stage
+       (build/cgra_top/reports/4_cts.clocks.rpt)
+   * - ``clk`` at the tiles' pins
+     - 222 to 235 ps
+     - the same report
+   * - the tile's own mean insertion, pin to registers
+     - 215.1 ps
+     - the tile's own layout
+   * - port registers, largest distance from their clock's mean
+     - DFE 8.4 ps, L1 12.0 ps, AXI4-Lite 1.1 ps (limit 30 ps)
+     - the targets check (``make check-targets``)
 
-The 5% early and late derates of timing move each figure down or up by
-about 5%. Release 2.0's ``clk`` tree is about 65 ps deeper at SS than
-release 1.1's: its trunk came out with BUFx8 stages and its root buffer
-15 um from the pin (runs/release_2_0.rst, The top's clock tree).
+Release 2.0's tree, with its root buffer 15 um from the pin and a
+trunk of BUFx8 stages, put the spine's mean ``clk`` arrival at 531.0 ps by
+the same report (runs/hold_clock_3_0.rst). Release 2.0's insertion figures
+at the sign-off corners therefore do not describe release 3.0, and release
+3.0's insertion at TT and FF is not given on this page (Open items).
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock port. Balance your clock tree so that the
@@ -397,10 +405,11 @@ Sign-off therefore assumed that the two edges reach ``clk`` and ``axi_aclk``
 together, and the uncertainty is all that covers their skew and jitter.
 Keep the skew between the two ports within 8 ps, jitter included.
 
-Every path between the domains starts and ends in the bridge, and the
-layout of release 2.0 has more room on them than the constraints grant:
+Every path between the domains starts and ends in the bridge. Release
+2.0's layout had more room on them than the constraints grant, as below.
+Release 3.0's were not measured for this page.
 
-.. list-table:: Paths between the clocks (run rel-2.0, flat timing, slack)
+.. list-table:: Paths between the clocks on release 2.0's layout (run rel-2.0, flat timing, slack)
    :header-rows: 1
 
    * - paths
@@ -418,9 +427,9 @@ layout of release 2.0 has more room on them than the constraints grant:
 
 A late ``axi_aclk`` takes its skew from the hold of the first row and the
 setup of the second, and an early one from the setup of the first and the
-hold of the second. So ``axi_aclk`` could arrive up to 45.4 ps after ``clk``
-or 61.6 ps before it before a check failed. No check holds a later layout to
-this room, so do not plan on it. These paths touch neither the SRAMs nor
+hold of the second. So on release 2.0's layout ``axi_aclk`` could arrive
+up to 45.4 ps after ``clk`` or 61.6 ps before it before a check failed. No
+check holds a layout to this room, so do not plan on it. These paths touch neither the SRAMs nor
 the tiles, so these figures are not estimates.
 
 Port timing
@@ -460,30 +469,36 @@ pin and every output comes from a register. Drivers are taken as
 Timing at sign-off
 ------------------
 
-.. list-table:: Worst slack (run rec-2.0)
+.. list-table:: Worst slack, release 3.0 (trial 3.0-3) beside release 2.0 (rec-2.0)
    :header-rows: 1
 
    * - check
-     - setup at SS
-     - hold at FF
+     - release 3.0, setup at SS / hold at FF
+     - release 2.0, setup at SS / hold at FF
      - rests on
    * - ``cgra_row``, sign-off
-     - +36.9 ps
-     - +10.4 ps
+     - +29.4 / +7.1 ps
+     - +36.9 / +10.4 ps
      - SRAM paths on typical-only views with a 10% derate, an estimate
    * - ``cgra_top``, sign-off
-     - +22.7 ps
-     - +10.1 ps
+     - not given on this page
+     - +22.7 / +10.1 ps
      - the tiles' abstract and timing views, an estimate
    * - both levels flat, ``func``
-     - +17.1 ps
-     - +10.2 ps
+     - no negative slack
+     - +17.1 / +10.2 ps
      - the extracted parasitics of both levels, SRAM paths on typical-only
        views, an estimate
    * - both levels flat, ``shift``
-     - +6,928.8 ps
-     - +10.2 ps
+     - no negative slack
+     - +6,928.8 / +10.2 ps
      - as above
+
+Release 3.0's tile figures come from the sign-off command's slack check,
+and its flat figures from the flat timing check (``make check-flat``), which
+passed on these layouts. Hold is now repaired only at the ends that miss
+the repair's margin, so less hold is kept in hand than in release 2.0
+(runs/hold_clock_3_0.rst).
 
 Resets
 ------
@@ -546,8 +561,11 @@ the scan outputs 2.5 ns.
 
 The block has 45 chains, and no chain mixes the two clocks. Chain 4r + c is
 chain c of row tile r, passed straight from the top's ports to the tile.
+Each level orders its flops by clock gate first and by place second, so a
+chain changes clock gate only between the groups of flops below one gate
+(doc/plan.rst, Modes).
 
-.. list-table:: Scan chains (run rec-2.0, stitching reports of both levels)
+.. list-table:: Scan chains (rec-3.0's layouts, stitching reports of both levels)
    :header-rows: 1
 
    * - chains
@@ -555,16 +573,16 @@ chain c of row tile r, passed straight from the top's ports to the tile.
      - clock
      - flops in each
      - inverts the pattern
-   * - 4r, 4r + 1, 4r + 2 (r = 0 to 7)
-     - chains 0, 1 and 2 of tile r
+   * - 4r (r = 0 to 7)
+     - chain 0 of tile r
+     - ``clk``
+     - 846
+     - no
+   * - 4r + 1, 4r + 2, 4r + 3 (r = 0 to 7)
+     - chains 1, 2 and 3 of tile r
      - ``clk``
      - 845
      - yes
-   * - 4r + 3 (r = 0 to 7)
-     - chain 3 of tile r
-     - ``clk``
-     - 844
-     - no
    * - 32 to 43
      - the spine's ``clk`` registers
      - ``clk``
@@ -573,14 +591,16 @@ chain c of row tile r, passed straight from the top's ports to the tile.
    * - 44
      - the spine's ``axi_aclk`` registers
      - ``axi_aclk``
-     - 241
+     - 243
      - yes
 
-A full load therefore takes 845 shift cycles. The scan flops have an
-inverting output, so a chain can invert the pattern, and ``make scan-top``
-shifts a pattern through all 45 chains of the final netlists and checks
-each chain's polarity. All 45 chains passed in run rec-2.0. The spare
-flops are on no chain.
+A full load therefore takes 846 shift cycles. The scan flops have only an
+inverting output, so a chain of an odd number of flops inverts the pattern.
+``make scan-top`` shifts a pattern through all 45 chains of the final
+netlists and checks each chain's polarity. The registers of release 2.1's
+change are ordinary scan flops in release 3.0, so each tile's chains hold
+3,381 flops against release 2.0's 3,379 and the ``axi_aclk`` chain 243
+against 241. The spare flops are on no chain.
 
 Sign-off times two modes, ``func`` and ``shift``. A capture cycle, with
 ``scan_en`` at 0 and ``test_mode`` at 1, has no mode of its own.
@@ -717,26 +737,45 @@ made of the spares ``spare_gNN_<kind>_<k>`` and the tie cell
 the group's spares is on that net, the flops' ``CLK``, ``D``, ``SI`` and
 ``SE`` included, and every output is open. The spares are on no scan chain
 and not on the clock tree. doc/plan.rst, section Spare cells, gives the
-reasons for their kinds and places. The tables below give the groups of run
-rec-2.0, which rel-2.0 rebuilt unchanged.
+reasons for their kinds and places.
+
+Release 3.0 places its spares by the plan that release 2.0 followed, and
+every spare is free. The covering now pulls its groups towards the farthest
+cell before it adds one.
+
+.. list-table:: Spare cells (rec-3.0's layouts, targets check)
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spares
+     - share of the other placed standard cells
+     - reach to a spare of each kind
+   * - ``cgra_row``
+     - 18 of 16
+     - 288
+     - 1.11% of 26,033
+     - 17.4 um (limit 20 um)
+   * - ``cgra_top``
+     - 20 of 16
+     - 320
+     - 1.17% of 27,423
+     - 26.1 um (limit 30 um)
+
+The tables below give every group of rec-3.0's layouts with its place.
 
 .. include:: spares.rst
 
-Spares after release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~
+Release 2.1's use of the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 is a metal-only fix on release 2.0's routed layouts of both
-levels (Using the spares in a metal-only fix, below), and it uses some of
-the spares. The tables below give the spares that it used and those that it
-left, with the reach to the nearest free spare of each kind beside release
-2.0's. They come from the final DEFs and the fix's reports of run
-rec-2.1, in build/cgra_row_eco2 and build/cgra_top_eco2, which rel-2.1
-rebuilt unchanged. Every spare that
-the fix did not use keeps all its inputs on its group's tie net and can
-serve a later fix. A later fix near the changed logic has to reach farther
-for the kinds whose reach grew.
-
-.. include:: spares_2_1.rst
+This is history of the old base. Release 2.1 was a metal-only fix on
+release 2.0's routed layouts, and it used 42 of the tile's spares and 27 of
+the spine's. Afterwards the free spares reached every logic cell within
+39.6 um in the tile and 113.9 um at the spine, and its four new registers
+sat on spare flops off the scan chains. doc/spares_2_1.rst lists the spares
+that it used and left. None of this applies to release 3.0, whose layouts
+carry the change in their own logic.
 
 Using the spares in a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -748,21 +787,21 @@ spare's inputs are cut from the group's tie net, and its inputs and its
 output are wired to the logic in the metal layers only. The inputs that the
 fix does not use stay on the tie net.
 
-Release 2.1 was made this way by the stages in flow/spare_eco and
-eco/metal.mk, with ``make eco-row2`` for the tile and ``make eco-top2`` for
-the spine at commit 2395fef. The same stages now run as ``make
+The stages in flow/spare_eco and eco/metal.mk run such a fix as ``make
 spare-eco-row`` and ``make spare-eco-top``, with the fix's name in
-``SPARE_NAME`` and the folder of its changed RTL in ``SPARE_RTL_DIR``. They find the endpoints that the patched RTL changes and write each
+``SPARE_NAME`` and the folder of its changed RTL in ``SPARE_RTL_DIR``.
+Release 2.1 was made by them on release 2.0's layouts, as ``make eco-row2``
+and ``make eco-top2`` at commit 2395fef. They find the endpoints that the patched RTL changes and write each
 one as a select put on a pin of its base logic. That pin is the endpoint's
 own or a gate input behind it whose output reaches the endpoint alone, so
 the select changes nothing else. Each select is proved equal to the patched
 endpoint by decision diagrams before it is taken. Synthesis maps the selects
 onto the spare kinds left near each endpoint, and each mapped cell takes the
 nearest free spare of its kind. The spares are wired in without moving or
-adding any cell, and only the rewired nets are routed again. The two new
-registers of each level are on spare flops, each with its clock pin joined
-to the nearest leaf of the clock tree in its domain, and they stay off the
-scan chains.
+adding any cell, and only the rewired nets are routed again. A new
+register goes on a spare flop, with its clock pin joined to the nearest
+leaf of the clock tree in its domain, and stays off the scan chains, as
+release 2.1's four did.
 
 A 2:1 multiplexer is the group's ``mux2`` (AO22) with the group's ``inv`` on
 the select. The select drives ``A1``, its inverse drives ``B1``, and the two
@@ -790,13 +829,15 @@ tile's. A fix at the spine changes only the layout of ``cgra_top``.
 Open items
 ----------
 
-signoff/pending holds no open item. Run rel-2.0 gave SIGNOFF PASS at both
-levels with the release bars, and every check of ``make signoff`` that the
-sign-off command does not run passed with it: the scan shift of both
-levels, the reset check, the assertion arming check, flat timing, the
-floorplan check and the targets check, spares included. Its gate-level runs
-passed 24 of 24 at both levels, and its top has no buffers against
-crosstalk, which the top's repair has left out since run top-repair-1.
+The sign-off state of the release, and any open item that signoff/pending
+lists, are given in the README. These figures of release 3.0 are not
+given on this page:
+
+- the top's own sign-off timing and the static drop of both levels
+- the clock insertion at TT and FF and in flat timing, with the means that
+  the port budgets take as their reference
+- the room on the paths between the two clocks and the extent of the top's
+  signal wires
 
 These weaknesses of the design still stand:
 
@@ -804,17 +845,14 @@ These weaknesses of the design still stand:
   unknown value, so a missing reset behind such a branch is caught only in
   the netlist run, not in the RTL run.
 - The L1 port's output FIFO is placed in the middle of the spine rather
-  than at the north end. Its port registers sit at their pins and timing
-  closes.
-
-- Three of the top's control mutants survive (runs/mutants.rst, Release
-  2.0). Their per-cycle trace arguments are complete for one of them only.
-- Release 2.1's metal-only fix used spares of both levels, and the reach
-  to a free spare of several kinds now exceeds the limit that release 2.0's
-  layouts were held to (Spare cells, Spares after release 2.1). A later fix
-  near the changed logic takes spares from farther away. The four new
-  registers of release 2.1 are not scanned, so the scan test does not cover
-  their faults.
+  than at the north end. Its port registers sit at their pins.
+- Three of the top's control mutants survive the bench (runs/mutants.rst,
+  Release 2.0, and runs/release_3_0_power.rst). Their per-cycle trace
+  arguments are complete for one of them only.
+- The ports keep a minimum outside delay of 0 ps and have no hold budget.
+  Most of the spine's 909 hold buffers serve functional paths in the L1
+  port (227), the DFE input port (215) and the AXI4-Lite slave (158), and
+  181 serve the bridge between the clocks (rec-3.0's layouts).
 
 These gaps concern the integration itself:
 
@@ -832,12 +870,13 @@ These gaps concern the integration itself:
 - Capture cycles are not timed in a mode of their own.
 - Every figure that rests on the SRAMs' typical-only views or on the tiles'
   abstract and timing views is an estimate, and so are power and drop.
-- The top's DRC ran on draws of 193 of the die's 962 windows and the
-  tile's on draws of 36 of 108, three draws of each (runs rec-2.0, rel-2.0,
-  row-drc-2.0-seed2, row-drc-2.0-seed3, top-drc-2.0-seed2 and
-  top-drc-2.0-seed3), so part of each die is
-  unchecked. Markers in the rules that stock blocks also break (148,118 at
-  the top, 12,464 in the tile in rec-2.0) were not judged.
-  The kit has no LVS deck, so LVS traced the metal and vias to the cells'
+- The sign-off command's DRC runs on a draw of windows of 10 um, so part of
+  each die goes unchecked. On release 2.0 three draws of each level covered
+  193 of the top's 962 windows and 36 of the tile's 108 each time (runs
+  rec-2.0, rel-2.0, row-drc-2.0-seed2, row-drc-2.0-seed3,
+  top-drc-2.0-seed2 and top-drc-2.0-seed3), and markers in the rules that
+  stock blocks also break (148,118 at the top, 12,464 in the tile in
+  rec-2.0) were not judged.
+- The kit has no LVS deck, so LVS traces the metal and vias to the cells'
   pins without extracting devices, with the SRAMs as black boxes in the
-  tile and the tiles as black boxes at the top (run rel-2.0).
+  tile and the tiles as black boxes at the top.
