@@ -378,7 +378,7 @@ at its root to match ``clk`` at the bridge.
        (build/cgra_top/reports/4_cts.clocks.rpt)
    * - ``clk`` at the tiles' pins
      - 222 to 235 ps
-     - the same report
+     - the top's flow after the clock tree stage
    * - the tile's own mean insertion, pin to registers
      - 215.1 ps
      - the tile's own layout
