@@ -365,8 +365,12 @@ Release 3.0 power
 
 Release 3.0 gates clocks that the function does not need, where the power
 runs of release 2.1 show them (runs/release_3_0_power.rst). Each row gives
-the change, the case that it could break and the test that covers it. The
-rows are a draft and have had no review apart from these checks.
+the case that the change answers and the cases that it could break, with
+the tests that cover them. The change has had no review of its own apart
+from these checks. The bench runs are those of the sign-off command's bench
+check on the RTL and the netlists, and the reset check, the scan shift
+through every chain, the coverage and the mutants are those of run
+rec-3.0.
 
 .. list-table::
    :header-rows: 1
@@ -390,21 +394,24 @@ rows are a draft and have had no review apart from these checks.
        enable. ``ce_in`` keeps the chip enable. The clock tree stage
        leaves a macro on a gate of its own.
      - ``test=loads``, ``test=schedule``, ``test=program_races``,
-       ``test=reset_core``, ``test=cmac16``. The clock tree stage's log
-       names each macro's gate, and the tile's power run shows the gated
-       clock pins (power-h2-row)
+       ``test=reset_core``, ``test=cmac16``, the four-state reset check,
+       scan shift through every chain, coverage and mutants (rec-3.0). The clock tree stage's log names each macro's
+       gate, and the tile's power check shows the gated clock pins
+       (power-h2-row, rec-3.0)
    * - P-2
      - power
      - The configuration bus is registered in ``u_csr`` and again in nine
        units on every cycle, though it carries an access only now and then.
        Gated, the fields are unknown from reset to the first access, and a
-       reader that looks at them without the valid would see them.
+       reader that looks at them without the valid would see them. A gate
+       that scan does not open would stop its registers' shift.
      - ``u_csr`` clocks its bus fields only with ``issue_valid``, and the
        seven permute units, the sequencer and the DFE output port clock
        their copies only with ``cfg_valid``. Every reader qualifies them
        with the registered valid.
      - ``test=registers``, ``test=permute``, ``test=reset_core``, the
-       four-state reset check
+       four-state reset check, scan shift through every chain, coverage
+       and mutants on the gates' enables (rec-3.0)
    * - P-3
      - power
      - The sequencer's program registers sit on the free-running clock
@@ -415,7 +422,8 @@ rows are a draft and have had no review apart from these checks.
        the reset. Each register loads 0 in reset and the written word
        otherwise, and the gate is its only load enable.
      - ``test=program_races``, ``test=schedule``, ``test=registers``,
-       ``test=reset_core``, and the mutants on the gates' enables
+       ``test=reset_core``, the four-state reset check, scan shift through
+       every chain, coverage and mutants on the gates' enables (rec-3.0)
    * - P-4
      - power
      - The load bus fields are registered at every trunk and branch stage
@@ -427,4 +435,80 @@ rows are a draft and have had no review apart from these checks.
        the valid of the request that enters them.
      - ``test=loads`` (bank loads of 256 words back to back, a read
        right after a load of one word), ``test=permute`` (L1 loads of every
-       row), ``test=program_races``, ``test=reset_core``
+       row), ``test=program_races``, ``test=reset_core``, the four-state
+       reset check, scan shift through every chain, coverage and mutants
+       on the gates' enables (rec-3.0)
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base of both levels. Besides the clock gates above,
+it changes how the layout is built, and each change answers a case that
+release 2.0's layouts showed. The rows name the runs that chose each change
+and the checks that hold the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - L-1
+     - area
+     - Release 2.0 stitched its chains by place alone. They changed clock
+       gate 6,265 times at the top and 1,110 times in the tile, and those
+       hops took 2,890 and 295 hold buffers (run holds-2.0,
+       runs/hold_buffers_2_0.rst).
+     - Chains are stitched by clock gate first and by place second at both
+       levels (doc/plan.rst, Modes). In rec-3.0's layouts a chain changes
+       gate 202 times at the spine and 61 times in the tile.
+     - Runs base-2.0 and stitch-0 to stitch-2 (runs/scan_stitch_3_0.rst).
+       Scan shift through every chain with its polarity, the floorplan
+       check of the chains, the targets check of spares off the chains and
+       the sign-off command's hold at FF in ``shift`` (rec-3.0)
+   * - L-2
+     - area
+     - Release 2.0 repaired hold after the tree, on the global routes and
+       in the routed repair, and padded every end that met the margin
+       narrowly by a whole buffer. On its global routes 1,797 of the
+       2,171 buffers served ends that already met the 10 ps margin (runs
+       grt-pad-2.0 and grt-missed-2.0).
+     - No hold repair on placement parasitics. The repair on global routes
+       goes to 10 ps and the routed repair to 8 ps in the tile and 5 ps at
+       the top, each at the ends under its margin alone. The margins come
+       from the gap measured between the flow's timing and sign-off's. The
+       hold buffers fall to 909 at the spine and 289 in the tile
+       (rec-3.0's layouts).
+     - Runs hold-gap-2.0, grt-pad-2.0, grt-missed-2.0, hold-3.0-row-a and
+       h-clock-3.0 (runs/hold_clock_3_0.rst). The sign-off command's hold
+       at FF in both modes at both levels, and flat timing (rec-3.0)
+   * - L-3
+     - timing
+     - The tree builder seated release 2.0's ``clk`` root buffer 15 um
+       from the pin and built the trunk of BUFx8, so the spine's mean
+       ``clk`` arrival at SS came to 531.0 ps. A faster trunk could move
+       the port registers away from their clock's mean.
+     - The root buffer stands at the pin and every trunk stage is a
+       BUFx12f. The spine's mean arrival is 421.3 ps, and the port
+       registers lie within 12.0 ps of their clock's mean (rec-3.0's
+       layouts).
+     - Runs trunk-3.0-a to trunk-3.0-d and h-clock-3.0
+       (runs/hold_clock_3_0.rst). The targets check of the port registers
+       within 30 ps of their clock's mean, the sign-off command's clocks
+       check and flat timing (rec-3.0)
+   * - L-4
+     - power
+     - Release 2.1 spent 24.83 mW in the tile, of which about 4.7 mW was
+       macro clock power that bought no access, and 10.24 mW in the spine,
+       8.47 mW of it in registers and their clock (runs power-2.1-row and
+       power-2.1-top).
+     - The clock gates of rows P-1 to P-4. The tile draws 20.18 mW and the
+       spine 8.92 mW of its own (trial 3.0-3, estimates on typical-only
+       SRAM views).
+     - Runs power-h1-row, power-h2-row, power-h2-top, function-h2-row and
+       function-h2-top (runs/release_3_0_power.rst). The sign-off
+       command's power check against each level's goal, at most 24.40 mW
+       for the tile and 9.50 mW for the spine's own power (rec-3.0)
