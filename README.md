@@ -125,12 +125,11 @@ Known weaknesses, found by probes or by reasoning:
   test, which the sign-off command's equivalence check then confirms. They
   have not been run on release 2.0's layout; release 2.1's metal-only fix
   uses the stages of flow/spare_eco instead.
-- Release 2.1's four new registers are on spare flops off the scan chains,
-  so scan neither sets nor reads them, and stuck-at faults on them and on
-  the select inputs that they drive are found only by functional tests
-  (runs/release_2_1.rst). The spares that the fix left reach every logic
-  cell within 39.6 um in the tile and 113.9 um at the spine, beyond the
-  20 and 30 um that release 2.0's spares were placed to.
+- In release 2.1 the four new registers sit on spare flops off the scan
+  chains, and the spares that its fix left reach every logic cell within
+  39.6 um in the tile and 113.9 um at the spine (runs/release_2_1.rst).
+  This concerns release 2.1's base alone. Release 3.0 builds the registers
+  into its own logic and scans them, and all its spares are free.
 - Four of the top's mutants survive (runs/mutants.rst, Release 2.0). In
   the draw of all modules, 26, the DFE input FIFO's count with an empty
   pop, survived in the release run rel-2.0 and in a later run of the check
@@ -143,18 +142,12 @@ Known weaknesses, found by probes or by reasoning:
   sets for every input. All four are complete for the inputs that the
   specification allows, but the sign-off command could not prove any of
   them.
-- The top's `clk` tree is about 65 ps deeper at SS than release 1.1's,
-  since the tree builder gave its trunk BUFx8 stages and placed its root
-  15 um from the pin; a trunk of BUFx12f alone gave it back but cost 995
-  cells (runs/release_2_0.rst).
-- The top's 4,957 hold buffers are 15% of the spine's cells. 69% of them
-  sit on scan shift paths, almost all on hops from one clock gate's
-  registers to another's, since the chains are stitched by place, and 19%
-  on the input port registers, whose minimum input delay is 0 ps. The endpoints behind
-  them end with a median hold slack of 26 ps at FF against the flow's
-  10 ps margin, and the L1 port and bridge paths with 60 and 97 ps
-  (runs/hold_buffers_2_0.rst). Stitching by clock gate, a hold budget at
-  the ports and a single hold repair are open for the next base.
+- The ports keep a minimum input delay of 0 ps and no hold budget. Of the
+  spine's 909 hold buffers in run rec-3.0's layouts, 600 serve functional
+  paths in the L1 port, the DFE input port and the AXI4-Lite slave, 181
+  the bridge between the clocks and about 100 scan hops
+  (runs/hold_clock_3_0.rst and runs/scan_stitch_3_0.rst give how release
+  3.0 cut release 2.0's 4,957).
 - The sign-off command's DRC runs on a draw of windows of 10 um. On
   release 2.0 it ran three draws at each level, 193 of the top's 962 windows and 36 of
   the tile's 108 each time (runs rec-2.0, rel-2.0 and two more seeds), and all passed, so part of each die has
@@ -167,7 +160,7 @@ Known weaknesses, found by probes or by reasoning:
   supplies included, for opens, shorts and port labels, and sees that each
   n-well reaches a tap. It extracts no devices, so no transistor of the GDS
   is compared with a netlist.
-- The `axi_aclk` scan chain has 241 flops, all that domain holds.
+- The `axi_aclk` scan chain has 243 flops, all that domain holds.
 
 ## Using the repository
 
