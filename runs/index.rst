@@ -766,3 +766,13 @@ means the stage does not give the figure.
      - 0 (router)
      - 3865.0 tile, 5778.7 spine (flow)
      - release_3_0.rst
+   * - ci-3.0
+     - a0fa019
+     - ``.ci/run`` in a clean clone with an empty HOME: 16 steps passed in 727 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_3_0.rst

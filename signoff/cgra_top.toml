@@ -146,5 +146,6 @@ needs = ["build/cgra_top/final.def"]
 
 # Release 3.0's target for the spine's own power, the tiles taken off
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "spine_power_mw"
+value = "power_mw - macro_power_mw"
 max = 9.50
