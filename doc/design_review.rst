@@ -370,7 +370,7 @@ the tests that cover them. The change has had no review of its own apart
 from these checks. The bench runs are those of the sign-off command's bench
 check on the RTL and the netlists, and the reset check, the scan shift
 through every chain, the coverage and the mutants are those of run
-rec-3.0.
+rec-3.0b.
 
 .. list-table::
    :header-rows: 1
@@ -395,9 +395,9 @@ rec-3.0.
        leaves a macro on a gate of its own.
      - ``test=loads``, ``test=schedule``, ``test=program_races``,
        ``test=reset_core``, ``test=cmac16``, the four-state reset check,
-       scan shift through every chain, coverage and mutants (rec-3.0). The clock tree stage's log names each macro's
+       scan shift through every chain, coverage and mutants (rec-3.0b). The clock tree stage's log names each macro's
        gate, and the tile's power check shows the gated clock pins
-       (power-h2-row, rec-3.0)
+       (power-h2-row, rec-3.0b)
    * - P-2
      - power
      - The configuration bus is registered in ``u_csr`` and again in nine
@@ -411,7 +411,7 @@ rec-3.0.
        with the registered valid.
      - ``test=registers``, ``test=permute``, ``test=reset_core``, the
        four-state reset check, scan shift through every chain, coverage
-       and mutants on the gates' enables (rec-3.0)
+       and mutants on the gates' enables (rec-3.0b)
    * - P-3
      - power
      - The sequencer's program registers sit on the free-running clock
@@ -423,7 +423,7 @@ rec-3.0.
        otherwise, and the gate is its only load enable.
      - ``test=program_races``, ``test=schedule``, ``test=registers``,
        ``test=reset_core``, the four-state reset check, scan shift through
-       every chain, coverage and mutants on the gates' enables (rec-3.0)
+       every chain, coverage and mutants on the gates' enables (rec-3.0b)
    * - P-4
      - power
      - The load bus fields are registered at every trunk and branch stage
@@ -437,7 +437,7 @@ rec-3.0.
        right after a load of one word), ``test=permute`` (L1 loads of every
        row), ``test=program_races``, ``test=reset_core``, the four-state
        reset check, scan shift through every chain, coverage and mutants
-       on the gates' enables (rec-3.0)
+       on the gates' enables (rec-3.0b)
 
 Release 3.0
 -----------
@@ -463,12 +463,12 @@ and the checks that hold the result.
        hops took 2,890 and 295 hold buffers (run holds-2.0,
        runs/hold_buffers_2_0.rst).
      - Chains are stitched by clock gate first and by place second at both
-       levels (doc/plan.rst, Modes). In rec-3.0's layouts a chain changes
+       levels (doc/plan.rst, Modes). In rec-3.0b's layouts a chain changes
        gate 202 times at the spine and 61 times in the tile.
      - Runs base-2.0 and stitch-0 to stitch-2 (runs/scan_stitch_3_0.rst).
        Scan shift through every chain with its polarity, the floorplan
        check of the chains, the targets check of spares off the chains and
-       the sign-off command's hold at FF in ``shift`` (rec-3.0)
+       the sign-off command's hold at FF in ``shift`` (rec-3.0b)
    * - L-2
      - area
      - Release 2.0 repaired hold after the tree, on the global routes and
@@ -481,10 +481,10 @@ and the checks that hold the result.
        the top, each at the ends under its margin alone. The margins come
        from the gap measured between the flow's timing and sign-off's. The
        hold buffers fall to 909 at the spine and 289 in the tile
-       (rec-3.0's layouts).
+       (rec-3.0b's layouts).
      - Runs hold-gap-2.0, grt-pad-2.0, grt-missed-2.0, hold-3.0-row-a and
        h-clock-3.0 (runs/hold_clock_3_0.rst). The sign-off command's hold
-       at FF in both modes at both levels, and flat timing (rec-3.0)
+       at FF in both modes at both levels, and flat timing (rec-3.0b)
    * - L-3
      - timing
      - The tree builder seated release 2.0's ``clk`` root buffer 15 um
@@ -493,12 +493,12 @@ and the checks that hold the result.
        the port registers away from their clock's mean.
      - The root buffer stands at the pin and every trunk stage is a
        BUFx12f. The spine's mean arrival is 421.3 ps, and the port
-       registers lie within 12.0 ps of their clock's mean (rec-3.0's
+       registers lie within 12.0 ps of their clock's mean (rec-3.0b's
        layouts).
      - Runs trunk-3.0-a to trunk-3.0-d and h-clock-3.0
        (runs/hold_clock_3_0.rst). The targets check of the port registers
        within 30 ps of their clock's mean, the sign-off command's clocks
-       check and flat timing (rec-3.0)
+       check and flat timing (rec-3.0b)
    * - L-4
      - power
      - Release 2.1 spent 24.83 mW in the tile, of which about 4.7 mW was
@@ -506,9 +506,9 @@ and the checks that hold the result.
        8.47 mW of it in registers and their clock (runs power-2.1-row and
        power-2.1-top).
      - The clock gates of rows P-1 to P-4. The tile draws 20.18 mW and the
-       spine 8.92 mW of its own (trial 3.0-3, estimates on typical-only
+       spine 8.92 mW of its own (rec-3.0b, estimates on typical-only
        SRAM views).
      - Runs power-h1-row, power-h2-row, power-h2-top, function-h2-row and
        function-h2-top (runs/release_3_0_power.rst). The sign-off
        command's power check against each level's goal, at most 24.40 mW
-       for the tile and 9.50 mW for the spine's own power (rec-3.0)
+       for the tile and 9.50 mW for the spine's own power (rec-3.0b)

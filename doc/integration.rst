@@ -49,32 +49,31 @@ Against release 2.0, release 3.0 changes the following:
    * - placed standard cells of the spine, of one tile
      - 32,240, 27,528
      - 27,763, 26,339
-     - rec-3.0's layouts
+     - rec-3.0b
    * - hold buffers at the spine, in one tile
      - 4,957, 1,167
      - 909, 289
-     - rec-3.0's layouts
+     - rec-3.0b
    * - spine's mean ``clk`` arrival at SS after the clock tree stage
      - 531.0 ps
      - 421.3 ps
-     - rec-3.0's layouts
+     - rec-3.0b
    * - tile setup at SS / hold at FF, sign-off
      - +36.9 / +10.4 ps
      - +29.4 / +7.1 ps
-     - trial 3.0-3
+     - rec-3.0b
    * - tile power at TT on the locked workload, sign-off
      - 24.83 mW
      - 20.18 mW
-     - trial 3.0-3
+     - rec-3.0b
    * - spine's own power at TT (the top's less its tiles')
      - 10.24 mW
      - 8.92 mW
-     - trial 3.0-3
+     - rec-3.0b
 
-Each figure on this page names the run that made it. Run rec-3.0 is the
+Each figure on this page names the run that made it. Run rec-3.0b is the
 whole build and sign-off of release 3.0 (``make signoff`` with
-``--record``). It rebuilds byte for byte the layouts of trial 3.0-3, on
-which the sign-off command's timing and power figures above were measured.
+``--record``, runs/release_3_0.rst).
 In the table, release 2.1's cells, hold buffers and clock arrival are
 those of release 2.0's layout (run rec-2.0), which its fix kept, its timing
 is from rec-2.1 and its power from power-2.1-row and power-2.1-top
@@ -300,10 +299,10 @@ The 3% static drop allowed on each rail is shared as 2.2% at the top and
 two drops add. The IR analysis takes a supply of 0.7 V.
 
 The top's analysis takes each tile as a macro of 20.2 mW, the tile's own
-power on the locked workload at TT (20.18 mW, trial 3.0-3). That figure is
+power on the locked workload at TT (20.18 mW, rec-3.0b). That figure is
 an estimate, because the SRAM views are typical only.
 
-.. list-table:: Power on the sustained workload at TT (trial 3.0-3, sign-off)
+.. list-table:: Power on the sustained workload at TT (rec-3.0b, sign-off)
    :header-rows: 1
 
    * - level
@@ -319,34 +318,26 @@ an estimate, because the SRAM views are typical only.
        spine
      - each tile at 20.2 mW, an estimate
 
-Release 3.0's static drop is not given on this page. Release 2.0's, with
-each tile at 24.8 mW and 208.63 mW for the whole block, is kept below for
-comparison. Release 3.0 draws less current through the same grid.
-
-.. list-table:: Static IR drop of release 2.0 (run rec-2.0)
+.. list-table:: Static IR drop of release 3.0 (run rec-3.0b)
    :header-rows: 1
 
    * - level
      - limit
-     - ``VDD``
-     - ``VSS``
+     - worst rail
      - rests on
    * - ``cgra_row``
      - 0.8%
-     - 0.397% (2.78 mV)
-     - 0.414% (2.90 mV)
+     - 0.32% (2.26 mV)
      - the tile's M6 pins as ideal supplies, SRAM power as stated, an
        estimate
    * - ``cgra_top``
      - 2.2%
-     - 1.00% (7.01 mV), at the ``clk`` root buffer near the south edge
-     - 0.594% (4.16 mV)
-     - the feed points as ideal supplies and each tile as a 24.8 mW macro,
+     - 0.62% (4.36 mV)
+     - the feed points as ideal supplies and each tile as a 20.2 mW macro,
        an estimate
    * - both, added
      - 3%
-     - at most 1.40%
-     - at most 1.01%
+     - at most 0.94%
      - the sum of the worst points of the two levels, an estimate
 
 Clocks
@@ -366,7 +357,7 @@ BUFx2 that holds each tile back, so that the registers on both sides of
 every tile port see nearly the same edge. The ``axi_aclk`` tree is delayed
 at its root to match ``clk`` at the bridge.
 
-.. list-table:: Clock insertion at SS (rec-3.0's layouts)
+.. list-table:: Clock insertion at SS (rec-3.0b's layouts)
    :header-rows: 1
 
    * - figure
@@ -388,9 +379,10 @@ at its root to match ``clk`` at the bridge.
 
 Release 2.0's tree, with its root buffer 15 um from the pin and a
 trunk of BUFx8 stages, put the spine's mean ``clk`` arrival at 531.0 ps by
-the same report (runs/hold_clock_3_0.rst). Release 2.0's insertion figures
-at the sign-off corners therefore do not describe release 3.0, and release
-3.0's insertion at TT and FF is not given on this page (Open items).
+the same report (runs/hold_clock_3_0.rst). The sign-off command's clocks check
+gives the mean arrival at the spine's registers as 391.9, 292.9 and 238.1 ps
+for ``clk`` and 394.2, 275.5 and 208.1 ps for ``axi_aclk`` at SS, TT and FF
+(run rec-3.0b, with extracted parasitics).
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock port. Balance your clock tree so that the
@@ -469,7 +461,7 @@ pin and every output comes from a register. Drivers are taken as
 Timing at sign-off
 ------------------
 
-.. list-table:: Worst slack, release 3.0 (trial 3.0-3) beside release 2.0 (rec-2.0)
+.. list-table:: Worst slack, release 3.0 (rec-3.0b) beside release 2.0 (rec-2.0)
    :header-rows: 1
 
    * - check
@@ -481,22 +473,21 @@ Timing at sign-off
      - +36.9 / +10.4 ps
      - SRAM paths on typical-only views with a 10% derate, an estimate
    * - ``cgra_top``, sign-off
-     - not given on this page
+     - +36.7 / +5.4 ps
      - +22.7 / +10.1 ps
      - the tiles' abstract and timing views, an estimate
    * - both levels flat, ``func``
-     - no negative slack
+     - +15.1 / +7.7 ps
      - +17.1 / +10.2 ps
      - the extracted parasitics of both levels, SRAM paths on typical-only
        views, an estimate
    * - both levels flat, ``shift``
-     - no negative slack
+     - +6,957.0 / +7.7 ps
      - +6,928.8 / +10.2 ps
      - as above
 
-Release 3.0's tile figures come from the sign-off command's slack check,
-and its flat figures from the flat timing check (``make check-flat``), which
-passed on these layouts. Hold is now repaired only at the ends that miss
+Release 3.0's level figures come from the sign-off command's slack check,
+and its flat figures from the flat timing check (``make check-flat``). Hold is now repaired only at the ends that miss
 the repair's margin, so less hold is kept in hand than in release 2.0
 (runs/hold_clock_3_0.rst).
 
@@ -565,7 +556,7 @@ Each level orders its flops by clock gate first and by place second, so a
 chain changes clock gate only between the groups of flops below one gate
 (doc/plan.rst, Modes).
 
-.. list-table:: Scan chains (rec-3.0's layouts, stitching reports of both levels)
+.. list-table:: Scan chains (rec-3.0b's layouts, stitching reports of both levels)
    :header-rows: 1
 
    * - chains
@@ -743,7 +734,7 @@ Release 3.0 places its spares by the plan that release 2.0 followed, and
 every spare is free. The covering now pulls its groups towards the farthest
 cell before it adds one.
 
-.. list-table:: Spare cells (rec-3.0's layouts, targets check)
+.. list-table:: Spare cells (rec-3.0b's layouts, targets check)
    :header-rows: 1
 
    * - level
@@ -762,7 +753,7 @@ cell before it adds one.
      - 1.17% of 27,423
      - 26.1 um (limit 30 um)
 
-The tables below give every group of rec-3.0's layouts with its place.
+The tables below give every group of rec-3.0b's layouts with its place.
 
 .. include:: spares.rst
 
@@ -830,14 +821,9 @@ Open items
 ----------
 
 The sign-off state of the release, and any open item that signoff/pending
-lists, are given in the README. These figures of release 3.0 are not
-given on this page:
-
-- the top's own sign-off timing and the static drop of both levels
-- the clock insertion at TT and FF and in flat timing, with the means that
-  the port budgets take as their reference
-- the room on the paths between the two clocks and the extent of the top's
-  signal wires
+lists, are given in the README. The room on the paths between the two
+clocks and the extent of the top's signal wires are not given for release
+3.0 on this page.
 
 These weaknesses of the design still stand:
 
@@ -847,12 +833,13 @@ These weaknesses of the design still stand:
 - The L1 port's output FIFO is placed in the middle of the spine rather
   than at the north end. Its port registers sit at their pins.
 - Three of the top's control mutants survive the bench (runs/mutants.rst,
-  Release 2.0, and runs/release_3_0_power.rst). Their per-cycle trace
-  arguments are complete for one of them only.
+  Release 2.0, and runs/release_3_0.rst). Each has a per-cycle argument
+  for the inputs that the specification allows, which the sign-off command
+  could not prove.
 - The ports keep a minimum outside delay of 0 ps and have no hold budget.
   Most of the spine's 909 hold buffers serve functional paths in the L1
   port (227), the DFE input port (215) and the AXI4-Lite slave (158), and
-  181 serve the bridge between the clocks (rec-3.0's layouts).
+  181 serve the bridge between the clocks (rec-3.0b's layouts).
 
 These gaps concern the integration itself:
 

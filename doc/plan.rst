@@ -27,12 +27,12 @@ of that step when the step's beat reaches it. The array never stalls.
        load fan-out and read-back tree, AXI4-Lite slave, registers and bridge,
        reset synchronizers
      - 15,000 of its own; measured 23,034 synthesized and 27,763 placed
-       (run rec-3.0)
+       (run rec-3.0b)
      - 8 ``cgra_row``
    * - ``cgra_row``
      - 2 processing elements, switchbox, 2 sample banks with address
        generators, context memory and decode, load and read-back unit
-     - 26,000; measured 24,128 synthesized and 26,339 placed (run rec-3.0)
+     - 26,000; measured 24,128 synthesized and 26,339 placed (run rec-3.0b)
      - 2 ``fakeram_256x64``, 1 ``fakeram7_128x64``
 
 The spine came out half again as large as its estimate. In run rec-3.0
@@ -181,7 +181,7 @@ registers on both sides of every tile port see nearly the same edge. The
 Every port register lies within 30 ps of its clock's mean arrival, from
 which the port budgets count.
 
-In run rec-3.0's layouts the spine's mean ``clk`` arrival at SS after the
+In run rec-3.0b's layouts the spine's mean ``clk`` arrival at SS after the
 clock tree stage is 421.3 ps, the tiles' ``clk`` pins are reached at 222 to
 235 ps, the tile's own mean insertion is 215.1 ps and the port registers lie
 within 12.0 ps of their clock's mean. Release 2.0's tree, with its root
@@ -213,7 +213,7 @@ for hold, because a hop from one gate's registers to another's launches and
 captures on clock paths that part high in the tree, and the derates leave
 it short of hold at FF where a hop below one gate is not.
 
-The order is then cut into chains of equal length. In run rec-3.0's layouts
+The order is then cut into chains of equal length. In run rec-3.0b's layouts
 the tile's chains hold 846, 845, 845 and 845 flops, and the spine's twelve
 ``clk`` chains 842 each and its ``axi_aclk`` chain 243. A chain changes gate
 61 times in all in the tile and 202 times at the spine. The spare flops are
@@ -1071,7 +1071,7 @@ and for 10 of each at the spine. Every centre is kept clear of the macro
 halos, the tile halos at the spine and the placement blockages, and each
 group is built as a stack of four rows about its centre.
 
-In run rec-3.0's layouts the tile has 18 groups of 16, which makes 288
+In run rec-3.0b's layouts the tile has 18 groups of 16, which makes 288
 spares, 1.11% of the 26,033 other placed standard cells, and the spine has
 20 groups of 16, 320 spares, 1.17% of its 27,423. Every logic cell lies
 within 17.4 um of a spare of each kind in the tile and within 26.1 um at

@@ -72,17 +72,19 @@ The runs
        project's own checks
    * - rec-3.0
      - a0fa019
-     - ``make signoff`` (with ``--record``), which renewed runs/signoff.csv
+     - ``make signoff`` (with ``--record``), failed at the top's goals
+       check alone (below)
+   * - rec-3.0b
+     - 99d22ab
+     - ``make signoff`` (with ``--record``), which renewed runs/signoff.csv,
+       and ``make handoff``
    * - ci-3.0
      - a0fa019
      - .ci/run on a clean clone
-   * - rel-3.0
-     - RELEASE_COMMIT
-     - ``make signoff RELEASE=1`` and ``make handoff`` from a clean clone
 
 The layouts are built at 8 threads in make signoff, and the flow repeats
-them exactly at a fixed thread count, so run rec-3.0 rebuilt 3.0-3's final
-DEFs byte for byte. The runs of the sub-records (hold-gap-2.0, trunk-3.0-a
+them exactly at a fixed thread count, so runs rec-3.0 and rec-3.0b rebuilt
+3.0-3's final DEFs byte for byte. The runs of the sub-records (hold-gap-2.0, trunk-3.0-a
 to trunk-3.0-d, stitch-0 to stitch-2, power-2.1-row and the others) were
 made at 4 threads in clones of their own, each with its change applied
 alone to an earlier head, and measure each change alone. The commits that
@@ -91,13 +93,13 @@ they name are those changes as they stand on the main line.
 The recovery targets
 --------------------
 
-Each figure is from release 3.0's final layouts of run rec-3.0. Hold
+Each figure is from release 3.0's final layouts of run rec-3.0b. Hold
 buffers are counted by scripts/hold_buffers.py, cells by the targets check
 (make check-targets), the mean arrival by the top's tree stage
 (build/cgra_top/reports/4_cts.clocks.rpt) and power by the sign-off
 command's power check on the locked workload at TT.
 
-.. list-table:: Release 3.0's recovery targets (run rec-3.0)
+.. list-table:: Release 3.0's recovery targets (run rec-3.0b)
    :header-rows: 1
 
    * - figure
@@ -126,11 +128,11 @@ command's power check on the locked workload at TT.
      - at most 450 ps
    * - tile power at TT (estimate)
      - 24.83 mW
-     - ROW_POWER mW
+     - 20.18 mW
      - at most 24.40 mW
    * - spine's own power at TT (estimate)
      - 10.24 mW
-     - SPINE_POWER mW
+     - 8.92 mW
      - at most 9.50 mW
 
 Every target is met. The power figures rest on the SRAMs' typical-only
@@ -248,7 +250,132 @@ kept.
 Power by unit and kind
 ----------------------
 
-SIGNOFF_POWER_TABLES
+The sign-off command's power check gives each level's power by kind, and
+its per-instance table (power/instances.tsv) each cell's. The tables below
+split the instances by the unit of their name and by kind. Synthesis leaves
+the logic cells and the clock buffers unnamed, so those stand in one row.
+The SRAM column is what the macros' Liberty gives, and the sign-off command
+adds the specification's 7.80 mW a tile for the macros on top of it, which
+no change can reduce. Release 2.1's figures are from run power-2.1-row and
+power-2.1-top on its final layouts (runs/release_3_0_power.rst), release
+3.0's from rec-3.0b.
+
+.. list-table:: Tile power by unit and kind at TT, mW (power-2.1-row and rec-3.0b)
+   :header-rows: 1
+
+   * - unit
+     - clock, 2.1 / 3.0
+     - registers, 2.1 / 3.0
+     - logic, 2.1 / 3.0
+     - hold buffers, 2.1 / 3.0
+     - SRAM by Liberty, 2.1 / 3.0
+   * - sample banks (``g_bank``)
+     - 0.005 / 0.008
+     - 0.049 / 0.051
+     - -
+     - -
+     - 5.572 / 1.927
+   * - context (``u_context``)
+     - 0.018 / 0.020
+     - 0.331 / 0.330
+     - -
+     - -
+     - 2.772 / 1.754
+   * - elements (``u_pe0``, ``u_pe1``)
+     - 0.038 / 0.038
+     - 2.043 / 2.021
+     - -
+     - -
+     - -
+   * - load unit (``u_load``)
+     - 0.000 / 0.000
+     - 0.220 / 0.222
+     - -
+     - -
+     - -
+   * - unnamed cells
+     - 1.380 / 1.435
+     - 0.206 / 0.209
+     - 4.360 / 4.360
+     - 0.040 / 0.002
+     - -
+   * - total
+     - 1.442 / 1.500
+     - 2.850 / 2.834
+     - 4.360 / 4.360
+     - 0.040 / 0.002
+     - 8.343 / 3.681
+
+With the specification's macro power the tile comes to 24.83 mW in
+release 2.1 and 20.18 mW in release 3.0. The sign-off command's own split
+of release 3.0's tile is clock 1.50, sequential 2.83, combinational 4.36
+and macros 11.48 mW.
+
+.. list-table:: The spine's own power by unit and kind at TT, mW (power-2.1-top and rec-3.0b)
+   :header-rows: 1
+
+   * - unit
+     - clock, 2.1 / 3.0
+     - registers, 2.1 / 3.0
+     - logic, 2.1 / 3.0
+     - hold buffers, 2.1 / 3.0
+   * - permute units (``g_permute``)
+     - 0.040 / 0.042
+     - 2.329 / 2.004
+     - -
+     - -
+   * - DFE ports (``u_dfe_in``, ``u_dfe_out``)
+     - 0.017 / 0.018
+     - 1.040 / 1.050
+     - -
+     - -
+   * - L1 port (``u_l1_port``)
+     - 0.015 / 0.015
+     - 0.477 / 0.476
+     - -
+     - -
+   * - sequencer (``u_sequencer``)
+     - 0.000 / 0.003
+     - 0.512 / 0.260
+     - -
+     - -
+   * - load fan-out (``u_load_fanout``)
+     - 0.000 / 0.002
+     - 0.390 / 0.073
+     - -
+     - -
+   * - read-back tree (``u_readback_tree``)
+     - 0.000 / 0.000
+     - 0.386 / 0.387
+     - -
+     - -
+   * - registers, bridge and AXI4-Lite slave
+     - 0.000 / 0.000
+     - 0.475 / 0.429
+     - -
+     - -
+   * - status and reset synchronizers
+     - 0.000 / 0.000
+     - 0.051 / 0.051
+     - -
+     - -
+   * - unnamed cells, the clock tree among them
+     - 2.734 / 2.644
+     - 0.006 / 0.005
+     - 1.389 / 1.263
+     - 0.376 / 0.199
+   * - total
+     - 2.806 / 2.724
+     - 5.668 / 4.734
+     - 1.389 / 1.263
+     - 0.376 / 0.199
+
+The spine's own power is 10.24 mW in release 2.1 and 8.92 mW in release
+3.0 (170.52 mW for the top less 161.6 mW for eight tiles at 20.2 mW). The
+largest cut is in the registers (0.93 mW), where the sequencer's program
+registers, the load bus fields and the permute units' configuration copies
+no longer take every edge. The clock tree saves 0.09 mW and the hold buffers
+0.18 mW.
 
 The cut
 -------
@@ -269,9 +396,100 @@ and after and the runs that decided it.
 Sign-off
 --------
 
-SIGNOFF_SECTION
+The first whole run, rec-3.0 on a0fa019, gave SIGNOFF PASS at ``cgra_row``
+and failed ``cgra_top`` on its goals check alone: the spine's power goal
+gave the formula as the figure's name, which the check reads only as a
+goal's ``value``, so it measured no such figure. Every other check of both
+levels passed, and so did every check of the project's own. 99d22ab names
+the goal ``spine_power_mw`` with the formula as its value, and run
+rec-3.0b repeated the whole run on it.
+
+::
+
+  REC_SUMMARY
+
+.. list-table:: Sign-off figures (rec-3.0b; setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 3.0
+   * - tile setup / hold
+     - +36.9 / +10.4 ps
+     - +29.4 / +7.1 ps
+   * - top setup / hold
+     - +23.9 / +10.2 ps
+     - +36.7 / +5.4 ps
+   * - flat ``func`` setup / hold
+     - +16.9 / +10.6 ps
+     - +15.1 / +7.7 ps
+   * - flat ``shift`` setup at SS / hold at FF
+     - +6.93 ns / +10.2 ps (release 2.0)
+     - +6.96 ns / +7.7 ps
+   * - shift hold at FF, tile / top
+     - +10.4 / +10.1 ps (release 2.0)
+     - +7.1 / +5.4 ps
+   * - tile / top power at TT
+     - 24.83 / 208.64 mW
+     - 20.18 / 170.52 mW
+   * - static IR drop, tile / top
+     - 0.41% / 1.00%
+     - 0.32% / 0.62%
+   * - port registers off the spine's mean (targets check)
+     - 4.4 ps
+     - 12.0 ps
+   * - mutants, all / control, tile
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+   * - mutants, all / control, top
+     - 29 of 30 / 17 of 20
+     - 30 of 30 / 17 of 20
+   * - coverage, lines / branches, top
+     - 100% / 99.56%
+     - 100% / 99.56%
+
+The tile's setup fell by 7.5 ps and its hold by 3.3 ps, and the top's hold
+by 4.7 ps, because the repair now keeps only its margin where release 2.0's
+kept a whole buffer in hand (runs/hold_clock_3_0.rst): the hold slack at FF
+lies 1.9 to 2.4 ps above the routed repair's 5 ps at the top and below the
+tile's 8 ps margin by 0.9 ps, inside the gap measured between the flow's
+timing and sign-off's. The top's setup rose by 12.8 ps with the shorter
+trunk, which brings the spine's registers nearer the port budgets' mean.
+The top's surviving control mutants are release 2.0's three, 91, 100 and
+108 (release 2.0's 109, renumbered by the changed RTL), with the arguments
+of runs/mutants.rst. In the draw of all modules, 6 and 29 were set aside by
+rule, and the check proved 26 (the DFE input FIFO's count with an empty
+pop, which survived release 2.0's release run) and 27 equivalent to the
+design, and the draw of all modules scored 100%.
 
 Not run or open
 ---------------
 
-OPEN_SECTION
+* The top's hold at FF is +5.4 ps and the tile's +7.1 ps, less than
+  release 2.0 kept, because the repair now stops at its margin. The gap
+  between the flow's hold and sign-off's was measured on release 2.0's
+  layouts (runs/hold_clock_3_0.rst), not again on release 3.0's.
+* 600 of the spine's 909 hold buffers stay on the input port registers,
+  whose minimum input delay is 0 ps, and 181 on the bridge between the
+  clocks. The constraints were kept as they are, so those buffers are what
+  they ask for.
+* The tile's remaining 285 hold buffers are on the SRAM inputs, whose hold
+  rests on the typical-only views and stays as planned.
+* The spine's mean arrival after the tree moved between 421.3 and 460.7 ps
+  over the trials with the same trunk, because the tree balances the spine
+  against each tile's latest registers. Release 3.0's 421.3 ps is within
+  the 450 ps target, but a later base can land above it without a change of
+  its own.
+* The power figures rest on activity without cell delays, on the SRAMs'
+  typical-only Liberty and on the specification's macro power, so they are
+  estimates, and glitch power is left out.
+* The sign-off command's DRC ran on its default draw of windows, 36 of the
+  tile's 108 and 193 of the top's 962; no further seeds were run on
+  release 3.0.
+* The sub-records' runs measured each change alone in clones; only the
+  3.0-x trials and the whole runs measured them together.
+* The metal-only fix stages (eco/metal.mk, flow/spare_eco) were run on
+  release 2.0's layouts with release 2.1's change after they were made
+  general (run spare-eco-2.1, which rebuilt release 2.1's final DEFs but
+  for the new nets' names). They have not run on release 3.0's layouts,
+  since no fix for them exists yet.

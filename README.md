@@ -25,6 +25,7 @@ release's handle, since a clone may not carry the tags.
 | 1.1 | 67bc1ec | 67bc1ec, an ECO on 308bffd | rel-1.1, `make signoff RELEASE=1` (runs/release_1_1.rst) |
 | 2.0 | 9b2fa80 | 9b2fa80 | rel-2.0, `make signoff RELEASE=1` (runs/release_2_0.rst) |
 | 2.1 | 2395fef | 9bcd54d, a metal fix on 9b2fa80 | rel-2.1, `make signoff RELEASE=1` (runs/release_2_1.rst) |
+| 3.0 | the commit after 99d22ab that records rec-3.0b | 99d22ab | rec-3.0b, `make signoff` with `--record` (runs/release_3_0.rst) |
 
 Release 2.1 is a metal-only fix on release 2.0's routed layouts. It adds
 `BUS_ERROR` to `IRQ_STATUS` and `IRQ_ENABLE` bit [3] at the spine and the
@@ -60,13 +61,29 @@ and every rebuilt file equal to the committed one, and every check of the
 project's own passed. `make handoff` after it built the hand-off views from
 release 2.0's layouts and passed every view's check. runs/release_2_0.rst
 gives what the spares cost and sets every figure beside release 1.1's with
-the cause of each move. [signoff/pending](signoff/pending) is empty.
+the cause of each move.
 
-The head is to become release 3.0, a new base laid out again from RTL that
-carries release 2.1's change. rtl/, tb/, model/ and tests/cases hold that
-change, and `make signoff` builds and signs off `cgra_row` and `cgra_top`
-alone. The head has had no whole sign-off run yet, so the figures below are
-those of releases 2.0 and 2.1.
+Release 3.0 is the block's new base, and the head builds it. Both levels
+are laid out again from RTL that carries release 2.1's change, now in rtl/,
+tb/, model/ and tests/cases, and `make signoff` builds and signs off
+`cgra_row` and `cgra_top` alone. The release recovers what release 2.0's
+layout carried: the chains are stitched by clock gate first, hold is
+repaired only where the wires decide it, the `clk` root buffer stands at its
+pin with a BUFx12f trunk, and clock gates cut the SRAM macro clocks and the
+spine's registers that seldom load. Against release 2.1 the spine's hold
+buffers fell from 4,957 to 909 and the tile's from 1,167 to 289, the spine's
+placed cells from 32,240 to 27,763 and the tile's from 27,528 to 26,339, the
+spine's mean `clk` arrival after the tree from 531.0 to 421.3 ps, the tile's
+power from 24.83 to 20.18 mW and the spine's own from 10.24 to 8.92 mW,
+each within its target (runs/release_3_0.rst). The ports, pin places and
+pin orders, the outline and the tile abstract's pins are release 2.0's,
+and each level holds spares as release 2.0 planned them. The whole
+`make signoff` with `--record` on 99d22ab (run rec-3.0b) gave SIGNOFF PASS
+at both levels with every check of the project's own passing, and
+`make handoff` built the hand-off views from release 3.0's layouts with
+every view's check passing. The release form of `make signoff` is to run
+from a clean checkout of the commit that records rec-3.0b.
+[signoff/pending](signoff/pending) is empty.
 
 Each release builds from its own commit: clone the repository, check out
 the release's commit, make `build/` a link to an empty folder and run the
@@ -84,33 +101,43 @@ against the locked bench of their time.
 
 ## Targets
 
-Figures from run rec-2.0, which the release run rel-2.0 repeated to the
-last digit (runs/release_2_0.rst) and runs rec-2.1, rel-2.1 and rel-2.1b
-repeated for release 2.0's levels. Release 2.1's figures are from rec-2.1,
-which the release run rel-2.1 repeated to the last digit and rel-2.1b as far
-as this table gives them (runs/release_2_1.rst). Figures on paths through the SRAMs rest
+Figures from run rec-3.0b, the whole `make signoff` with `--record` on
+99d22ab (runs/release_3_0.rst). Release 2.1's
+figures are in runs/release_2_1.rst. Figures on paths through the SRAMs rest
 on their typical-only views, and the top's figures read the tiles through
 their abstract and timing views, so they are estimates, as are power and
 drop.
 
 | target | limit | measured |
 |---|---|---|
-| core clock 983.04 MHz, setup at SS, tile and top | slack >= 0 | +36.9 ps and +22.7 ps; release 2.1 +36.9 and +23.9 ps |
-| flat timing over both levels, setup at SS | slack >= 0 | +17.1 ps; release 2.1 +16.9 ps |
-| hold at FF, tile, top and flat | slack >= 0 | +10.4, +10.1 and +10.2 ps; release 2.1 +10.4, +10.2 and +10.6 ps |
-| scan shift at 100 MHz, flat, setup at SS | slack >= 0 | +6.93 ns |
+| core clock 983.04 MHz, setup at SS, tile and top | slack >= 0 | +29.4 ps and +36.7 ps |
+| flat timing over both levels, setup at SS | slack >= 0 | +15.1 ps |
+| hold at FF, tile, top and flat | slack >= 0 | +7.1, +5.4 and +7.7 ps |
+| scan shift at 100 MHz, flat, setup at SS | slack >= 0 | +6.96 ns |
 | complex 16-bit and 8-bit MACs per cycle | at least 16 and 32 | 16.0 and 32.0 |
-| SLVT share of cells | at most 28% | tile 11.6%, spine 0.5%, array 10.2% |
-| starting utilization of the tile | 53% | 52.8%, 58.9% after routing |
+| SLVT share of cells | at most 28% | tile 12.7%, spine 0.1%, array 11.3% |
+| starting utilization of the tile | 53% | 52.7%, 58.0% after routing |
 | channels between tiles | at most 10 um | 4.32 um |
 | routing layers | tile M1-M6, top M1-M7, M8-M9 power | as limited |
-| static IR drop per rail | 3% in all: 0.8% tile, 2.2% top | 0.41% tile, 1.00% top with 208.63 mW; release 2.1 the same with 208.64 mW |
-| port registers against the spine's mean clock | within 30 ps | 4.4 ps worst |
-| tile port budgets, one set for all eight tiles | spine within its share | every group, load bus 597.3 ps of 732.4 ps |
-| cells as placed | about 223,000 | 252,464 (8 x 27,528 and 32,240), 2,788 of them spare and tie cells |
-| spare cells | about 1% of each level's cells, every kind within 20 um (tile) and 30 um (spine) | 1.06% and 1.00%, within 17.5 um and 27.1 um; after release 2.1's fix, 246 and 293 free, within 39.6 and 113.9 um (doc/spares_2_1.rst) |
+| static IR drop per rail | 3% in all: 0.8% tile, 2.2% top | 0.32% tile, 0.62% top with 170.52 mW |
+| port registers against the spine's mean clock | within 30 ps | 12.0 ps worst |
+| tile port budgets, one set for all eight tiles | spine within its share | every group, load bus 604.4 ps of 732.4 ps |
+| cells as placed | about 223,000 | 238,475 (8 x 26,339 and 27,763), 2,788 of them spare and tie cells |
+| spare cells | about 1% of each level's cells, every kind within 20 um (tile) and 30 um (spine) | 1.11% and 1.17%, within 17.4 um and 26.1 um |
 | outline | die at most 93,721 um2, tile 9,705 um2 | 255.042 x 367.470 um, tile 112.32 x 86.4 um |
-| scan chains | every chain shifts | 45 chains, 241 to 845 flops |
+| scan chains | every chain shifts | 45 chains, 243 to 846 flops |
+
+Release 3.0's own targets, against release 2.1:
+
+| figure | release 2.1 | target | release 3.0 |
+|---|---|---|---|
+| hold buffers at the spine | 4,957 | at most 2,000 | 909 |
+| hold buffers in the tile | 1,167 | at most 900 | 289 |
+| spine cells as placed | 32,240 | at most 29,500 | 27,763 |
+| tile cells as placed | 27,528 | at most 27,300 | 26,339 |
+| spine's mean `clk` arrival at SS after the tree | 531.0 ps | at most 450 ps | 421.3 ps |
+| tile power at TT on the locked workload | 24.83 mW | at most 24.40 mW | 20.18 mW |
+| spine's own power at TT | 10.24 mW | at most 9.50 mW | 8.92 mW |
 
 Known weaknesses, found by probes or by reasoning:
 
@@ -130,31 +157,27 @@ Known weaknesses, found by probes or by reasoning:
   39.6 um in the tile and 113.9 um at the spine (runs/release_2_1.rst).
   This concerns release 2.1's base alone. Release 3.0 builds the registers
   into its own logic and scans them, and all its spares are free.
-- Four of the top's mutants survive (runs/mutants.rst, Release 2.0). In
-  the draw of all modules, 26, the DFE input FIFO's count with an empty
-  pop, survived in the release run rel-2.0 and in a later run of the check
-  alone, while an earlier run set it aside. In the control draw, 91 is a
-  tile's `read_done` reset, 100 the bridge's `start && idle` load enable
-  and 109 a permute unit's `link_valid` reset. Each has a per-cycle
-  argument backed by equal port traces. The argument for 26 needs no rule,
-  and those for 100, 91 and 109 rest on the clock relation, schedule rule
-  3 and the minimum reset length of four cycles, which the specification
-  sets for every input. All four are complete for the inputs that the
-  specification allows, but the sign-off command could not prove any of
-  them.
+- Three of the top's control mutants survive (runs/mutants.rst, Release
+  2.0; runs/release_3_0.rst). 91 is a tile's `read_done` reset, 100 the
+  bridge's `start && idle` load enable and 108 (release 2.0's 109) a
+  permute unit's `link_valid` reset. Each has a per-cycle argument backed
+  by equal port traces, resting on the clock relation, schedule rule 3 and
+  the minimum reset length of four cycles, which the specification sets
+  for every input. The arguments are complete for the inputs that the
+  specification allows, but the sign-off command could not prove them. In
+  run rec-3.0b it proved 26, the DFE input FIFO's count with an empty pop,
+  which survived release 2.0's release run, equivalent to the design.
 - The ports keep a minimum input delay of 0 ps and no hold budget. Of the
-  spine's 909 hold buffers in run rec-3.0's layouts, 600 serve functional
+  spine's 909 hold buffers in run rec-3.0b's layouts, 600 serve functional
   paths in the L1 port, the DFE input port and the AXI4-Lite slave, 181
   the bridge between the clocks and about 100 scan hops
   (runs/hold_clock_3_0.rst and runs/scan_stitch_3_0.rst give how release
   3.0 cut release 2.0's 4,957).
-- The sign-off command's DRC runs on a draw of windows of 10 um. On
-  release 2.0 it ran three draws at each level, 193 of the top's 962 windows and 36 of
-  the tile's 108 each time (runs rec-2.0, rel-2.0 and two more seeds), and all passed, so part of each die has
-  had no DRC run. On release 2.1, every window that a rerouted shape crosses
-  was checked, by the default draw (rec-2.1, whose windows rel-2.1 drew
-  again) and further seeds, and the windows that no rerouted shape crosses
-  only as far as those draws reached.
+- The sign-off command's DRC runs on a draw of windows of 10 um, 36 of
+  the tile's 108 windows and 193 of the top's 962 in each run. Release 3.0
+  has had its default draw only (runs rec-3.0 and rec-3.0b), and it
+  passed, so most of each die has had no DRC run on this layout. Release
+  2.0 had three draws at each level and passed all of them.
 - ASAP7 has no LVS deck. The sign-off command's LVS holds each cell's
   layout to the library's, traces the GDS's metal and vias to every pin,
   supplies included, for opens, shorts and port labels, and sees that each
@@ -170,8 +193,8 @@ beside the tile's flow through global placement with its stage checks, the
 equivalence proof of that netlist, the assertion arming check, the bench
 runs in the four-state simulator, the early sign-off run of both levels
 and the floorplan check. Each step logs to `build/ci/NAME.log`. A clean
-checkout took 12 minutes on 15 cores in run ci-2.1, which also ran release
-2.1's function checks.
+checkout took 12 minutes on 15 cores in run ci-3.0, beside a whole sign-off
+run.
 
 | target | result |
 |---|---|
