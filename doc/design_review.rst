@@ -483,7 +483,7 @@ and the checks that hold the result.
        hold buffers fall to 909 at the spine and 289 in the tile
        (rec-3.0b's layouts).
      - Runs hold-gap-2.0, grt-pad-2.0, grt-missed-2.0, hold-3.0-row-a and
-       h-clock-3.0 (runs/hold_clock_3_0.rst). The sign-off command's hold
+       hold-clock-3.0 (runs/hold_clock_3_0.rst). The sign-off command's hold
        at FF in both modes at both levels, and flat timing (rec-3.0b)
    * - L-3
      - timing
@@ -495,7 +495,7 @@ and the checks that hold the result.
        BUFx12f. The spine's mean arrival is 421.3 ps, and the port
        registers lie within 12.0 ps of their clock's mean (rec-3.0b's
        layouts).
-     - Runs trunk-3.0-a to trunk-3.0-d and h-clock-3.0
+     - Runs trunk-3.0-a to trunk-3.0-d and hold-clock-3.0
        (runs/hold_clock_3_0.rst). The targets check of the port registers
        within 30 ps of their clock's mean, the sign-off command's clocks
        check and flat timing (rec-3.0b)

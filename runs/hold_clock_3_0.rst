@@ -8,7 +8,7 @@ on the global routes and in the routed repair alone, with margins taken
 from the measured gap between the flow's timing and sign-off's, and
 the repair no longer pads ends that already meet its margin. At the top,
 the ``clk`` root buffer now stands at its pin and the trunk is built of
-BUFx12f. Every figure but those of run h-clock-3.0 comes from release 2.0's
+BUFx12f. Every figure but those of run hold-clock-3.0 comes from release 2.0's
 layouts: the gap from its final layouts, and each trial from its placed
 layouts (``3_4_detail.odb`` of both levels, with release 2.0's tile views at
 the top), so that the trials measure these changes alone.
@@ -291,19 +291,19 @@ requirement of the sample banks is unchanged. Its buffers fell with the
 padding and the repair on placement parasitics gone. Trial trunk-3.0-a reached only +6.0 ps of setup
 at SS, since it ran before the hold repair kept setup's margin.
 
-Run h-clock-3.0
+Run hold-clock-3.0
 ---------------
 
-Run h-clock-3.0 built the branch from an empty build folder
+Run hold-clock-3.0 built the branch from an empty build folder
 (``make gds-row tile-views gds-top PNR_THREADS=4 SYNTH_THREADS=4 EQ_THREADS=4``),
 with release 2.1's RTL as the head of main holds it, so its layouts are new
 ones and not comparable cell for cell with release 2.0's. A second build
 with the committed scripts gave the same final DEFs and parasitics. The
 sign-off figures come from ``signoff run ... --only slack,clocks -j 4`` at
-each level (``--out build/so/h-clock-row`` and ``build/so/h-clock-top``),
+each level (``--out build/so/hold-clock-row`` and ``build/so/hold-clock-top``),
 which passed.
 
-.. list-table:: Run h-clock-3.0
+.. list-table:: Run hold-clock-3.0
    :header-rows: 1
 
    * - figure
@@ -344,12 +344,12 @@ scan hops.
 Not checked
 -----------
 
-* On h-clock-3.0 only the sign-off command's ``slack`` and ``clocks``
+* On hold-clock-3.0 only the sign-off command's ``slack`` and ``clocks``
   checks, flat timing and the targets check ran. Electrical limits, DRC,
   LVS, IR drop, scan shift and equivalence of the final netlists were not
   run, and the committed pictures and pin files were not rebuilt.
 * The 5 ps that flat timing loses inside the tile was not measured again.
-  In h-clock-3.0 flat hold at FF was +5.3 ps, against +8.5 ps in the tile
+  In hold-clock-3.0 flat hold at FF was +5.3 ps, against +8.5 ps in the tile
   alone and +6.2 ps at the top alone, by the flow's timing.
 * The trials of the top used release 2.0's tile views, and only
   trunk-3.0-a and trunk-3.0-b went past the global routing stage.

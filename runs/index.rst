@@ -666,7 +666,7 @@ means the stage does not give the figure.
      - 0
      - 6022.2 (flow)
      - hold_clock_3_0.rst
-   * - h-clock-3.0
+   * - hold-clock-3.0
      - 3f43392, with release 2.1's RTL
      - ``make gds-row tile-views gds-top`` from an empty build folder, sign-off ``--only slack,clocks`` at both levels (passed), ``make check-flat`` (passed) and ``make check-targets`` (failed ``spares/count/cgra_row`` only); hold buffers 329 tile and 2,731 top, spine's mean clk arrival 418.5 ps
      - +36.7 tile, +36.4 top (sign-off), +20.7 flat

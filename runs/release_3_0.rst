@@ -56,7 +56,7 @@ The runs
        with release 2.0's flow, and ``--only power`` on both levels
        (power-3.0-0-row, power-3.0-0-top)
    * - 3.0-1
-     - 1bb6d9a with the hold repair and trunk (h-clock commits)
+     - f8e0a77
      - the same at 8 threads
    * - 3.0-2
      - bc246bb
@@ -82,9 +82,10 @@ The runs
      - a0fa019
      - .ci/run on a clean clone
 
-The layouts are built at 8 threads in make signoff, and the flow repeats
-them exactly at a fixed thread count, so runs rec-3.0 and rec-3.0b rebuilt
-3.0-3's final DEFs byte for byte. The runs of the sub-records (hold-gap-2.0, trunk-3.0-a
+The layouts are built at 8 threads, as make signoff builds them. Runs
+rec-3.0 and rec-3.0b ran in the build folder of 3.0-3, and their build step
+redid no layout stage, since no stage's inputs had changed, so their final
+DEFs are 3.0-3's. The release run rebuilds them from an empty folder. The runs of the sub-records (hold-gap-2.0, trunk-3.0-a
 to trunk-3.0-d, stitch-0 to stitch-2, power-2.1-row and the others) were
 made at 4 threads in clones of their own, each with its change applied
 alone to an earlier head, and measure each change alone. The commits that
