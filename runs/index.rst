@@ -776,3 +776,23 @@ means the stage does not give the figure.
      - -
      - -
      - release_3_0.rst
+   * - rec-3.0
+     - a0fa019
+     - ``make signoff`` with ``--record``: SIGNOFF PASS at cgra_row, cgra_top failed its goals check alone (the spine's power goal named a formula as its figure); every own check passed
+     - +29.4 tile, +36.7 top (sign-off)
+     - 0
+     - +7.1 tile, +5.4 top (sign-off)
+     - 0
+     - 0
+     - 3828.3 tile, 5700.1 spine
+     - release_3_0.rst
+   * - rec-3.0b
+     - 99d22ab
+     - ``make signoff`` with ``--record``: SIGNOFF PASS at cgra_row (30 passed) and cgra_top (31), every own check passed, runs/signoff.csv renewed, 2,714 s; power 20.18 mW tile, 170.52 mW top, spine's own 8.92 mW; flat func +15.1 setup, +7.7 hold
+     - +29.4 tile, +36.7 top (sign-off)
+     - 0
+     - +7.1 tile, +5.4 top (sign-off)
+     - 0
+     - 0
+     - 3828.3 tile, 5700.1 spine
+     - release_3_0.rst

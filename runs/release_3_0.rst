@@ -407,7 +407,23 @@ rec-3.0b repeated the whole run on it.
 
 ::
 
-  REC_SUMMARY
+  signoff summary, 2714 s, flags --record
+  build          passed       3 s  build.log
+  handoff        passed       2 s  handoff.log
+  cgra_row       passed     891 s  cgra_row.log
+  cgra_top       passed    1725 s  cgra_top.log
+  scan-row       passed       0 s  scan-row.log
+  scan-top       passed       4 s  scan-top.log
+  reset          passed       1 s  reset.log
+  arming         passed       0 s  arming.log
+  flat           passed      21 s  flat.log
+  floorplan      passed       5 s  floorplan.log
+  targets        passed      62 s  targets.log
+  cgra_row: SIGNOFF PASS cgra_row: 30 passed; not applicable: frozen, antenna, levels, record
+  cgra_top: SIGNOFF PASS cgra_top: 31 passed; not applicable: frozen, antenna, record
+
+runs/release_3_0_excerpt.txt holds every check line of both levels and of
+the project's own checks.
 
 .. list-table:: Sign-off figures (rec-3.0b; setup at SS, hold at FF)
    :header-rows: 1
