@@ -34,6 +34,10 @@ constraints and flow its figures come from, and its sign-off run.
      - 2395fef
      - 9bcd54d, metal fix on 9b2fa80
      - rel-2.1 (release_2_1.rst)
+   * - 3.0
+     - c40f732
+     - 99d22ab
+     - rel-3.0 (release_3_0.rst)
 
 Runs table
 ----------
@@ -795,4 +799,24 @@ means the stage does not give the figure.
      - 0
      - 0
      - 3828.3 tile, 5700.1 spine
+     - release_3_0.rst
+   * - rel-3.0
+     - c40f732
+     - ``make signoff RELEASE=1`` and ``make handoff`` on a clean clone with the locked copy beside it: SIGNOFF PASS at cgra_row (31) and cgra_top (32), lock, goals, faults, record and rebuilt passed, every own check passed, final DEFs, netlists and SPEF equal to rec-3.0b's, 3,238 s
+     - +29.4 tile, +36.7 top (sign-off)
+     - 0
+     - +7.1 tile, +5.4 top (sign-off)
+     - 0
+     - 0
+     - 3828.3 tile, 5700.1 spine
+     - release_3_0.rst
+   * - row-drc-3.0-seed2, row-drc-3.0-seed3, top-drc-3.0-seed2
+     - c40f732
+     - the sign-off command's DRC alone with ``--seed 2`` and ``--seed 3`` (tile) and ``--seed 2`` (top) on release 3.0's layouts: passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
      - release_3_0.rst

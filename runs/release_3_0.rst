@@ -81,6 +81,10 @@ The runs
    * - ci-3.0
      - a0fa019
      - .ci/run on a clean clone
+   * - rel-3.0
+     - c40f732
+     - ``make signoff RELEASE=1`` and ``make handoff`` from a clean clone
+       with an empty build folder and the locked copy beside it
 
 The layouts are built at 8 threads, as make signoff builds them. Runs
 rec-3.0 and rec-3.0b ran in the build folder of 3.0-3, and their build step
@@ -479,6 +483,17 @@ rule, and the check proved 26 (the DFE input FIFO's count with an empty
 pop, which survived release 2.0's release run) and 27 equivalent to the
 design, and the draw of all modules scored 100%.
 
+The release run
+---------------
+
+Run rel-3.0 ran ``make signoff RELEASE=1`` and then ``make handoff`` on a
+clean clone of c40f732 with an empty build folder, in 3,238 s. It gave
+SIGNOFF PASS at ``cgra_row`` (31 passed) and ``cgra_top`` (32 passed), with
+``lock``, ``goals``, ``faults`` (13 of 13 at each level), ``record`` (17 and
+19 figures) and ``rebuilt`` passing, and every own check passing. Every
+final DEF, netlist and SPEF of both levels equals rec-3.0b's byte for byte,
+and the hand-off views passed every check.
+
 Not run or open
 ---------------
 
@@ -501,8 +516,10 @@ Not run or open
   typical-only Liberty and on the specification's macro power, so they are
   estimates, and glitch power is left out.
 * The sign-off command's DRC ran on its default draw of windows, 36 of the
-  tile's 108 and 193 of the top's 962; no further seeds were run on
-  release 3.0.
+  tile's 108 and 193 of the top's 962, and on the seed 2 and 3 draws in the
+  tile and the seed 2 draw at the top (runs row-drc-3.0-seed2,
+  row-drc-3.0-seed3, top-drc-3.0-seed2), all passing; the rest of each die
+  had no DRC run.
 * The sub-records' runs measured each change alone in clones; only the
   3.0-x trials and the whole runs measured them together.
 * The metal-only fix stages (eco/metal.mk, flow/spare_eco) were run on

@@ -25,7 +25,7 @@ release's handle, since a clone may not carry the tags.
 | 1.1 | 67bc1ec | 67bc1ec, an ECO on 308bffd | rel-1.1, `make signoff RELEASE=1` (runs/release_1_1.rst) |
 | 2.0 | 9b2fa80 | 9b2fa80 | rel-2.0, `make signoff RELEASE=1` (runs/release_2_0.rst) |
 | 2.1 | 2395fef | 9bcd54d, a metal fix on 9b2fa80 | rel-2.1, `make signoff RELEASE=1` (runs/release_2_1.rst) |
-| 3.0 | the commit after 99d22ab that records rec-3.0b | 99d22ab | rec-3.0b, `make signoff` with `--record` (runs/release_3_0.rst) |
+| 3.0 | c40f732 | 99d22ab | rel-3.0, `make signoff RELEASE=1` (runs/release_3_0.rst) |
 
 Release 2.1 is a metal-only fix on release 2.0's routed layouts. It adds
 `BUS_ERROR` to `IRQ_STATUS` and `IRQ_ENABLE` bit [3] at the spine and the
@@ -81,8 +81,12 @@ and each level holds spares as release 2.0 planned them. The whole
 `make signoff` with `--record` on 99d22ab (run rec-3.0b) gave SIGNOFF PASS
 at both levels with every check of the project's own passing, and
 `make handoff` built the hand-off views from release 3.0's layouts with
-every view's check passing. The release form of `make signoff` is to run
-from a clean checkout of the commit that records rec-3.0b.
+every view's check passing. The release form of `make signoff`, run from a clean
+checkout of c40f732 with the locked copy beside it (run rel-3.0), gave
+SIGNOFF PASS at both levels with `lock`, `goals`, `faults`, `record` and
+`rebuilt` passing, every own check passing and every final DEF, netlist and
+parasitics file equal to rec-3.0b's, and `make handoff` after it passed
+every view's check.
 [signoff/pending](signoff/pending) is empty.
 
 Each release builds from its own commit: clone the repository, check out
@@ -175,8 +179,10 @@ Known weaknesses, found by probes or by reasoning:
   3.0 cut release 2.0's 4,957).
 - The sign-off command's DRC runs on a draw of windows of 10 um, 36 of
   the tile's 108 windows and 193 of the top's 962 in each run. Release 3.0
-  has had its default draw only (runs rec-3.0 and rec-3.0b), and it
-  passed, so most of each die has had no DRC run on this layout. Release
+  has had its default draw and the `--seed 2` and `--seed 3` draws in the
+  tile and `--seed 2` at the top (runs row-drc-3.0-seed2, row-drc-3.0-seed3,
+  top-drc-3.0-seed2), all passed, so part of each die has had no DRC run on
+  this layout. Release
   2.0 had three draws at each level and passed all of them.
 - ASAP7 has no LVS deck. The sign-off command's LVS holds each cell's
   layout to the library's, traces the GDS's metal and vias to every pin,
