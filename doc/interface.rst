@@ -939,8 +939,9 @@ Resets
        yet passed to the bridge
      - discarded, without a response
      - ``reset_axi``, "AXI reset around the handshake of a core-register
-       write" (a master that drops its request at the reset and one that
-       sees the reset two edges late. A write not taken leaves SEQ_REPEAT
+       write" (a master that drops its request at its first edge in reset,
+       one that sees the reset two edges late and one that drops its valids
+       at the fall of ``axi_aresetn``. A write not taken leaves SEQ_REPEAT
        old, some writes taken in the edges before the reset acts leave it
        old too, and no response comes after the release.)
    * - core reset during L1 traffic

@@ -51,12 +51,14 @@ module axil_slave (
   localparam logic [9:0] SEQ_STATUS_WORD = 10'h041;
   localparam logic [9:0] BANK_OWNER_WORD = 10'h046;
 
+  // EXECUTE is the first cycle after the handshake edge, EXECUTE_HELD any later one
   typedef enum logic [2:0] {
     WAIT_REQUEST,
     HANDSHAKE,
     EXECUTE,
     WAIT_CORE,
-    RESPOND
+    RESPOND,
+    EXECUTE_HELD
   } slave_state_t;
 
   logic        aw_valid;
@@ -76,6 +78,8 @@ module axil_slave (
   logic [3:0]  irq_status;
   logic [3:0]  irq_enable;
 
+  logic        taken;
+  logic        executing;
   logic        local_word;
   logic        core_word;
   logic        read_only_word;
@@ -112,6 +116,12 @@ module axil_slave (
   assign read_only_word = (access_addr == ID_WORD) || (access_addr == RESET_WORD)
                        || (access_addr == SEQ_STATUS_WORD) || (access_addr == BANK_OWNER_WORD);
 
+  // Drop an access whose valids fell before the handshake edge
+  // A master drops its valids at an AXI reset without a transfer. In the first
+  // EXECUTE cycle the registered valids still hold the pins at that edge.
+  assign taken     = access_write ? (aw_valid && w_valid) : ar_valid;
+  assign executing = ((state == EXECUTE) && taken) || (state == EXECUTE_HELD);
+
   // Answer at once unless the core must be asked
   always_comb begin
     finish       = 1'b0;
@@ -119,7 +129,7 @@ module axil_slave (
     finish_rdata = 32'd0;
     bridge_start = 1'b0;
     clear_mask   = 4'd0;
-    if (state == EXECUTE) begin
+    if (executing) begin
       if (access_write && (!access_whole || read_only_word)) begin
         finish       = 1'b1;
         finish_error = 1'b1;
@@ -176,11 +186,15 @@ module axil_slave (
           axil_arready <= 1'b0;
           state        <= EXECUTE;
         end
-        EXECUTE: begin
-          if (finish) begin
+        EXECUTE, EXECUTE_HELD: begin
+          if (!executing) begin
+            state <= WAIT_REQUEST;
+          end else if (finish) begin
             state <= RESPOND;
           end else if (bridge_start) begin
             state <= WAIT_CORE;
+          end else begin
+            state <= EXECUTE_HELD;
           end
         end
         WAIT_CORE: begin
