@@ -35,7 +35,7 @@ set scan_output_share 0.25
 set tile_input_share 0.25
 set tile_output_share 0.20
 set tile_input_min 30.0
-set tile_output_min -30.0
+set tile_output_min -37.0
 
 # Tile ports in functional mode, the spine's share of the period by group
 # The load bus, read-back, reset and scan ports cross the spine from shared

@@ -976,9 +976,9 @@ tile registers them at its pins.
 
 The minimum input delay is +30 ps. A spine register's fastest clock-to-Q at
 FF is 62 ps derated and its clock can lead the mean by 30 ps, so its data
-never changes sooner than 32 ps after the mean. The minimum output delay is
--30 ps. A spine register holds for 7 ps at FF after a clock that can trail
-the mean by 30 ps, so the tile must hold its outputs for 37 ps.
+never changes sooner than 32 ps after the mean. A spine register holds for
+7 ps at FF after a clock that can trail the mean by 30 ps, so the tile must
+hold its outputs for 37 ps, and the minimum output delay is -37 ps.
 
 In shift mode the maximum delays are 25% of the 10 ns period on inputs and
 20% on outputs, and the minimum delays are the same as in functional mode.

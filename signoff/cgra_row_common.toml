@@ -14,7 +14,7 @@ sdc = ["constraints/cgra_row/shift.sdc", "constraints/cgra_row/drivers.sdc"]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.030, 0.2543]
-output_ns = [-0.030, 0.2034]
+output_ns = [-0.037, 0.2034]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -22,7 +22,7 @@ load_ff = 4.0
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.030, 2.5]
-output_ns = [-0.030, 2.0]
+output_ns = [-0.037, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
