@@ -493,8 +493,9 @@ at target 3 (the plan, section "Tile registers").
      - as ``PE0_CFG``
 
 When a step advances a generator, ``t = offset + stride`` (the plan, section
-"Sample banks and address generators"). With hold 0 the offset becomes ``t -
-length`` if ``t >= length``, else ``t``. With hold 1 a step with ``t >=
+"Sample banks and address generators"). ``t`` is formed and compared at full
+width, and the new offset is kept to 9 bits. With hold 0 the offset becomes
+``t - length`` if ``t >= length``, else ``t``. With hold 1 a step with ``t >=
 length`` leaves the offset unchanged, so the generator stays on its last
 address until its register is written again. A length of 0 with hold 1
 therefore keeps the generator on its base. Writing the register sets the
@@ -561,7 +562,8 @@ AXI4-Lite accesses
    * - AXI read presented while a write waits for the core, or a write
        while a read waits
      - served after the waiting access, which completes first. The slave
-       holds one access at a time.
+       holds one access at a time and takes no new address until the
+       response of the access before has been taken.
      - ``registers``, "a read presented while a write waits for the core"
        (a read of ID 1 to 11 AXI cycles behind a SEQ_LENGTH write)
    * - AXI read of an RW register after the response of a write to it
@@ -969,8 +971,9 @@ Resets
        program cut, then row 2's bank 0 read back and the context run
        again)
    * - core reset while the DFE output FIFO drops beats
-     - No beat is dropped once the reset acts, so DFE_OVERFLOW cleared
-       during the reset stays clear and ``DFE_DROP_COUNT`` reads 0 after.
+     - No beat is dropped once the reset acts. A drop before the reset acts
+       can still set DFE_OVERFLOW up to 8 ``clk`` cycles later. Cleared after
+       that, the flag stays clear, and ``DFE_DROP_COUNT`` reads 0.
      - ``reset_core``, "core reset while the output FIFO drops beats"
    * - AXI reset during a program, DFE or L1 traffic
      - The core is not affected. The program runs to its end, and DFE and

@@ -95,11 +95,13 @@ flops, so that the tester controls the reset directly.
 
 Reset assertion therefore takes effect at the third rising edge of the
 domain's clock after the reset input falls. Until that edge the ports work
-normally, and a transfer accepted there is discarded when the reset acts.
-From that edge until the reset ends, every ready and valid output of the
-domain is 0. Release takes four or five edges after the reset input rises.
-The first transfer can be made in the first cycle in which a ready is 1
-again. A reset must be held low for at least four cycles of its own clock.
+normally, and a transfer accepted there is discarded when the reset acts,
+except an AXI4-Lite access already passed to the bridge, which the core
+completes without a response. From that edge until the reset ends, every
+ready and valid output of the domain is 0. Release takes four or five edges
+after the reset input rises. The first transfer can be made in the first
+cycle in which a ready is 1 again. A reset must be held low for at least
+four cycles of its own clock.
 
 The core's clocked reset is registered once more in the spine and drives the
 ``rst_n`` input of each tile, which the tile treats as a synchronous reset.
@@ -115,14 +117,14 @@ A reset of one domain alone behaves as follows.
   in flight when the core reset acts is completed with SLVERR.
 * AXI domain in reset: every AXI ready and valid and ``irq`` are 0, and the
   interrupt registers return to 0. The core keeps running with its
-  configuration. A bridge request in flight completes in the core and its
-  response is dropped.
+  configuration.
 * The core side of the bridge accepts a request only after it has seen the
   request line low at least once since its own reset ended, so a request that
   was answered with SLVERR during a core reset is never carried out later.
 * SRAM contents (sample banks, context memories) survive both resets and are
-  undefined at power-up. Register files and accumulators are datapath state:
-  they are not reset and their contents after a reset are undefined.
+  undefined at power-up. Register files, accumulators and packing registers
+  are datapath state: they are not reset and their contents after a reset
+  are undefined.
 
 Clock gates
 ~~~~~~~~~~~
@@ -460,7 +462,8 @@ Each row has two banks of 256 words of 64 bits, single-ported and without a
 write mask, each with an address generator (``bank_agu``) and a 32-bit
 packing register. The generator's address is ``(base + offset) mod 256``.
 When a step advances it, ``t = offset + stride`` and the offset becomes
-``t - length`` if ``t >= length``, else ``t``, kept to 9 bits. Writing the
+``t - length`` if ``t >= length``, else ``t``. ``t`` is formed and compared
+at full width, and the new offset is kept to 9 bits. Writing the
 generator's register, and a tile reset, set the offset to 0. Otherwise the
 offset carries over from one pass to the next and from one program to the
 next, so you write the register before a program that needs a fresh start.
@@ -784,10 +787,11 @@ Other header bits are ignored. A header with another command is consumed,
 does nothing and sets the L1_CMD_ERROR interrupt flag. Word addresses step by
 one per word and wrap within the target (256 words for banks, 128 for the
 context memory, 256 for tile registers), also past the target's end. A LOAD
-writes its data beats in
-order. A READ returns one beat per word on ``l1_out``, in order, at up to one
-beat per cycle. Commands are carried out in order, and a read after a load
-to the same word returns the loaded data.
+writes its data beats in order. A READ returns one beat per word on
+``l1_out``, in order, at one beat per cycle while ``l1_out_ready`` is 1 and
+nothing holds the command back. A LOAD takes one data beat per cycle.
+Commands are carried out in order, and a read after a load to the same word
+returns the loaded data.
 
 Load bus and read-back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -830,8 +834,10 @@ Latencies and depths
        which the address handshake completes to the edge at which
        ``axil_rvalid`` or ``axil_bvalid`` rises
      - 1 ``axi_aclk`` cycle
-   * - core-domain register access over the bridge, seen at the AXI ports
-     - about 28 ``clk`` cycles
+   * - core-domain register access over the bridge, from the ``axi_aclk``
+       edge at which the address handshake completes to the edge at which
+       ``axil_rvalid`` or ``axil_bvalid`` rises
+     - 18 ``clk`` cycles (9 ``axi_aclk`` cycles)
    * - DFE input FIFO
      - 16 beats
    * - DFE output FIFO, output register included
@@ -847,14 +853,16 @@ arrives while 16 are held is dropped even if one leaves in the same cycle.
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
 
-The slave handles one access at a time. When a read and a write are both
-waiting, the read is served first, so a read and a write of one register
-presented together return the value from before the write. A write is
-accepted only with ``axil_awvalid`` and ``axil_wvalid`` both high, and takes
-the whole word: a write with ``axil_wstrb`` other than 4'hF is answered with
-SLVERR and changes nothing. An unmapped address gives SLVERR, with read data
-0. A write to a read-only register (``ID``, ``RESET_STATUS``, ``SEQ_STATUS``
-or ``BANK_OWNER``) is answered with SLVERR and changes nothing.
+The slave handles one access at a time and takes no new address until the
+response of the access before has been taken. When a read and a write are
+both waiting, the read is served first, so a read and a write of one
+register presented together return the value from before the write. A
+write is accepted only with ``axil_awvalid`` and ``axil_wvalid`` both high,
+and takes the whole word: a write with ``axil_wstrb`` other than 4'hF is
+answered with SLVERR and changes nothing. An unmapped address gives SLVERR,
+with read data 0. A write to a read-only register (``ID``,
+``RESET_STATUS``, ``SEQ_STATUS`` or ``BANK_OWNER``) is answered with SLVERR
+and changes nothing.
 
 The slave answers these refusals itself, as it answers the AXI-domain
 registers and every core-domain access while the core is in reset, and
@@ -895,9 +903,10 @@ beside the macro, with room for the hold buffers that its 50 ps hold
 requirement needs at every corner.
 
 The DFE ports have 661 ps of outside delay. That leaves 1017.25 - 661 - 30
-= 326 ps between the pin and the port register, so every DFE input goes
-straight to a flop and every DFE output comes straight from one. The L1
-ports leave 527 ps and the AXI4-Lite ports, on the 2034.5 ps clock, 988 ps.
+= 326 ps between the pin and the port register, so every DFE input except
+``dfe_out_tready`` goes straight to a flop and every DFE output comes
+straight from one. The L1 ports leave 527 ps and the AXI4-Lite ports, on
+the 2034.5 ps clock, 988 ps.
 
 Long spine paths (load fan-out, read-back, configuration) are registered
 about every 100 um.
