@@ -837,6 +837,13 @@ Interrupt flags
        are dropped" (DFE_OVERFLOW reads set after its clear) and "drop
        count read while beats are dropped" (a program that ends into a full
        output FIFO leaves DONE and DFE_OVERFLOW set)
+   * - time from an event to its flag
+     - DFE_OVERFLOW and L1_CMD_ERROR are set within 8 ``clk`` cycles of
+       their event: the dropped beat, or the bad header taken at
+       ``l1_in``, or, behind a waiting command, the end of that command.
+     - ``backpressure``, "drop count and DFE_OVERFLOW cleared while beats
+       are dropped", and ``registers``, "interrupt flags", show each flag
+       set after its event. Neither times the 8 cycles.
    * - ``IRQ_STATUS`` read in the cycle in which a flag is set
      - returns the flag either set or clear. Every later read shows it set
        until software clears it.

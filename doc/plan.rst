@@ -837,7 +837,8 @@ Latencies and depths
    * - core-domain register access over the bridge, from the ``axi_aclk``
        edge at which the address handshake completes to the edge at which
        ``axil_rvalid`` or ``axil_bvalid`` rises
-     - 18 ``clk`` cycles (9 ``axi_aclk`` cycles)
+     - 18 ``clk`` cycles (9 ``axi_aclk`` cycles), 12 for a write that the
+       core refuses
    * - DFE input FIFO
      - 16 beats
    * - DFE output FIFO, output register included
