@@ -512,3 +512,104 @@ and the checks that hold the result.
        function-h2-top (runs/release_3_0_power.rst). The sign-off
        command's power check against each level's goal, at most 24.40 mW
        for the tile and 9.50 mW for the spine's own power (rec-3.0b)
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 mends one fault of the AXI4-Lite slave and one budget of the
+tile, in one new layout of both levels. The rows give the case that release
+3.0 fails or eases, the change and the check that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R-1
+     - high
+     - The slave raised its readies from the valids registered an edge
+       before and moved on to the access whatever the valids were at the
+       edge at which its readies were high. A master that drops its valids
+       at the fall of ``axi_aresetn`` had a write of 0x1234 to
+       ``SEQ_REPEAT`` that no handshake took carried out, and a read had
+       the same cause.
+     - The slave takes an access only if its valids were high at that
+       edge, which the registered valids show in the first cycle after it,
+       and else waits for the next request without an answer. Its own
+       answer and the bridge's round trip keep their cycles.
+     - ``test=reset_axi``, "AXI reset around the handshake of a
+       core-register write", with the master that drops its valids at the
+       fall (failed at two positions on release 3.0's RTL, passes all
+       twelve in both simulators), coverage and mutants (rec-3.0.1b)
+   * - R-2
+     - medium
+     - The tile's minimum output delay of -30 ps asked for 30 ps plus the
+       8 ps uncertainty after the mean clock, though a spine register
+       needs the tile's outputs held for 37 ps (doc/plan.rst, Tile port
+       budgets). Timing against the budgets alone was 7 ps optimistic at
+       FF.
+     - The minimum output delay is -37 ps in both modes, in the
+       constraints, the tile's sign-off budgets and the hand-off budgets.
+     - The sign-off command's hold at FF at ``cgra_row`` in ``func`` and
+       ``shift`` and its port budget check, hold at the top and flat
+       timing (rec-3.0.1b)
+
+Review of the speed grade plan
+------------------------------
+
+The plan's 1,105.92 MHz grade was reviewed from the requirements, the plan
+and the grade's limits, with release 3.0's figures. Its levels
+``cgra_row_1106`` and ``cgra_top_1106`` are not built yet, so every test
+below is still to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - SG-1
+     - high
+     - Tile port budgets kept as shares of the 904.22 ps period fall below
+       what the spine's side measured on release 3.0's trials (row link
+       226 ps against 239 ps, load bus 651 ps against 690 ps, read-back
+       633 ps against 639 ps), and neither of the last two can take a
+       register.
+     - The faster grade's tile budgets are set in ps from what each side
+       measures, one set for all eight tiles, in each grade's own
+       configuration.
+     - Port budget and slack checks at ``cgra_row_1106`` and
+       ``cgra_top_1106``, flat timing at 1,105.92 MHz (open)
+   * - SG-2
+     - high
+     - Chip port delays scaled with the period would leave the DFE's
+       neighbour 73 ps short, since its 661 ps is unregistered front-end
+       muxing that does not get faster (L1 51 ps, AXI4-Lite 113 ps).
+     - The faster grade keeps 661, 460 and 1,017 ps, which leaves about
+       213 ps from a DFE pin to its register.
+     - Port budget checks and setup at SS on the ``dfe_*``, ``l1_*`` and
+       ``axil_*`` ports at ``cgra_top_1106`` (open)
+   * - SG-3
+     - medium
+     - The tile's worst path is SLVT and LVT full adders, and an SLVT swap
+       of its slowest stage saves about 30 ps of the 84 ps needed, so
+       threshold voltage alone does not close it.
+     - The M1 to M2 stage split and a clock that launches 37 ps late are
+       the larger levers.
+     - The first measurement of the layouts at the faster grade, by path
+       class (open)
+   * - SG-4
+     - medium
+     - A grade that misses after three trials leaves items pending, which
+       the release form of the sign-off command does not allow.
+     - The 983.04 MHz levels take the release form, and the faster grade's
+       levels run without it and must end SIGNOFF OPEN with only their
+       listed items.
+     - The release run (open)

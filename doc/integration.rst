@@ -8,10 +8,16 @@ columns beside the spine and its own M8 and M9 power mesh. The ports and
 registers are in doc/interface.rst, the behaviour in doc/plan.rst and the
 exact place of every DFE and L1 pin in doc/pin_order.rst.
 
-The block that you take is release 3.0, a new base laid out again at both
-levels from RTL that carries release 2.1's change (``BUS_ERROR`` in
+The block that you take is release 3.0.1. It is release 3.0, a new base
+laid out again at both levels from RTL that carries release 2.1's change (``BUS_ERROR`` in
 ``IRQ_STATUS`` and ``IRQ_ENABLE``, and the ``hold`` bit of the tiles'
-address generators, doc/interface.rst). Its outline, ports, pin places, pin
+address generators, doc/interface.rst), with two mends in a new layout of
+both levels. The AXI4-Lite slave takes an access only if its valids were
+high at the edge at which its readies were, so a write that a master drops
+at the fall of ``axi_aresetn`` is not carried out, and the tile's minimum
+output delay is -37 ps, so that the tile's output hold budget keeps the
+whole 8 ps hold uncertainty beyond the 37 ps that a spine register needs
+(doc/design_review.rst, R-1 and R-2). Its outline, ports, pin places, pin
 order and the tile abstract's pins are release 2.0's, which were release
 1.0's. The top's pin stage sets every port's box from
 flow/cgra_top/pin_places.tcl, and the sign-off command's rebuilt check
@@ -39,41 +45,42 @@ Against release 2.0, release 3.0 changes the following:
   covering now pulls its groups towards the farthest cell before it adds
   one (Spare cells).
 
-.. list-table:: Release 3.0 against release 2.1
+.. list-table:: Release 3.0.1 against release 2.1
    :header-rows: 1
 
    * - figure
      - release 2.1
-     - release 3.0
-     - release 3.0 run
+     - release 3.0.1
+     - release 3.0.1 run
    * - placed standard cells of the spine, of one tile
      - 32,240, 27,528
-     - 27,763, 26,339
-     - rec-3.0b
+     - 27,765, 26,415
+     - rec-3.0.1b
    * - hold buffers at the spine, in one tile
      - 4,957, 1,167
-     - 909, 289
-     - rec-3.0b
+     - 1,000, 340
+     - rec-3.0.1b
    * - spine's mean ``clk`` arrival at SS after the clock tree stage
      - 531.0 ps
-     - 421.3 ps
-     - rec-3.0b
+     - 438.2 ps
+     - rec-3.0.1b
    * - tile setup at SS / hold at FF, sign-off
      - +36.9 / +10.4 ps
-     - +29.4 / +7.1 ps
-     - rec-3.0b
+     - +28.2 / +7.6 ps
+     - rec-3.0.1b
    * - tile power at TT on the locked workload, sign-off
      - 24.83 mW
-     - 20.18 mW
-     - rec-3.0b
+     - 20.13 mW
+     - rec-3.0.1b
    * - spine's own power at TT (the top's less its tiles')
      - 10.24 mW
-     - 8.92 mW
-     - rec-3.0b
+     - 8.41 mW
+     - rec-3.0.1b
 
-Each figure on this page names the run that made it. Run rec-3.0b is the
-whole build and sign-off of release 3.0 (``make signoff`` with
-``--record``, runs/release_3_0.rst).
+Each figure on this page names the run that made it. Run rec-3.0.1b is the
+whole build and sign-off of release 3.0.1 (``make signoff`` with
+``--record``, runs/release_3_0_1.rst), and release 3.0's figures are in
+runs/release_3_0.rst.
 In the table, release 2.1's cells, hold buffers and clock arrival are
 those of release 2.0's layout (run rec-2.0), which its fix kept, its timing
 is from rec-2.1 and its power from power-2.1-row and power-2.1-top
@@ -265,7 +272,7 @@ over it. Reach it only at its edge pins and through the bumps on M9.
 
 On release 2.0's layout the top's signal wires stayed between x = 105.7 and
 149.0 um, over the spine and the tiles' inner edges (rec-2.0, final DEF).
-Release 3.0's routes were not measured for this page. The gaps between the
+Release 3.0.1's routes were not measured for this page. The gaps between the
 M8 and M9 straps are not reserved for your wires, and nothing in them has
 been checked.
 
@@ -299,26 +306,26 @@ The 3% static drop allowed on each rail is shared as 2.2% at the top and
 two drops add. The IR analysis takes a supply of 0.7 V.
 
 The top's analysis takes each tile as a macro of 20.2 mW, the tile's own
-power on the locked workload at TT (20.18 mW, rec-3.0b). That figure is
+power on the locked workload at TT (20.13 mW, rec-3.0.1b). That figure is
 an estimate, because the SRAM views are typical only.
 
-.. list-table:: Power on the sustained workload at TT (rec-3.0b, sign-off)
+.. list-table:: Power on the sustained workload at TT (rec-3.0.1b, sign-off)
    :header-rows: 1
 
    * - level
      - power
      - rests on
    * - one tile
-     - 20.18 mW
+     - 20.13 mW
      - SRAM power only as their typical views and the stated 3.0 mW for each
        256x64 macro and 1.8 mW for each 128x64 macro give it, and activity
        from a run without cell delays, an estimate
    * - ``cgra_top``
-     - 170.52 mW, 161.6 mW of it in the eight tiles and 8.92 mW in the
+     - 170.01 mW, 161.6 mW of it in the eight tiles and 8.41 mW in the
        spine
      - each tile at 20.2 mW, an estimate
 
-.. list-table:: Static IR drop of release 3.0 (run rec-3.0b)
+.. list-table:: Static IR drop of release 3.0.1 (run rec-3.0.1b)
    :header-rows: 1
 
    * - level
@@ -332,12 +339,12 @@ an estimate, because the SRAM views are typical only.
        estimate
    * - ``cgra_top``
      - 2.2%
-     - 0.62% (4.36 mV)
+     - 0.59% (4.13 mV)
      - the feed points as ideal supplies and each tile as a 20.2 mW macro,
        an estimate
    * - both, added
      - 3%
-     - at most 0.94%
+     - at most 0.91%
      - the sum of the worst points of the two levels, an estimate
 
 Clocks
@@ -357,32 +364,32 @@ BUFx2 that holds each tile back, so that the registers on both sides of
 every tile port see nearly the same edge. The ``axi_aclk`` tree is delayed
 at its root to match ``clk`` at the bridge.
 
-.. list-table:: Clock insertion at SS (rec-3.0b's layouts)
+.. list-table:: Clock insertion at SS (rec-3.0.1b's layouts)
    :header-rows: 1
 
    * - figure
      - value
      - rests on
    * - spine's mean ``clk`` arrival
-     - 421.3 ps
+     - 438.2 ps
      - the flow's clock report after the clock tree stage
        (build/cgra_top/reports/4_cts.clocks.rpt)
    * - ``clk`` at the tiles' pins
-     - 222 to 235 ps
+     - 207 to 240 ps
      - the top's flow after the clock tree stage
    * - the tile's own mean insertion, pin to registers
-     - 215.1 ps
+     - 214.9 ps
      - the tile's own layout
    * - port registers, largest distance from their clock's mean
-     - DFE 8.4 ps, L1 12.0 ps, AXI4-Lite 1.1 ps (limit 30 ps)
+     - DFE 10.5 ps, L1 11.9 ps, AXI4-Lite 2.3 ps (limit 30 ps)
      - the targets check (``make check-targets``)
 
 Release 2.0's tree, with its root buffer 15 um from the pin and a
 trunk of BUFx8 stages, put the spine's mean ``clk`` arrival at 531.0 ps by
 the same report (runs/hold_clock_3_0.rst). The sign-off command's clocks check
-gives the mean arrival at the spine's registers as 391.9, 292.9 and 238.1 ps
-for ``clk`` and 394.2, 275.5 and 208.1 ps for ``axi_aclk`` at SS, TT and FF
-(run rec-3.0b, with extracted parasitics).
+gives the mean arrival at the spine's port registers as 401.9, 303.1 and
+248.2 ps for ``clk`` and 436.4, 304.9 and 229.8 ps for ``axi_aclk`` at SS,
+TT and FF (run rec-3.0.1b, with extracted parasitics).
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock port. Balance your clock tree so that the
@@ -399,7 +406,7 @@ Keep the skew between the two ports within 8 ps, jitter included.
 
 Every path between the domains starts and ends in the bridge. Release
 2.0's layout had more room on them than the constraints grant, as below.
-Release 3.0's were not measured for this page.
+Release 3.0.1's were not measured for this page.
 
 .. list-table:: Paths between the clocks on release 2.0's layout (run rel-2.0, flat timing, slack)
    :header-rows: 1
@@ -461,32 +468,32 @@ pin and every output comes from a register. Drivers are taken as
 Timing at sign-off
 ------------------
 
-.. list-table:: Worst slack, release 3.0 (rec-3.0b) beside release 2.0 (rec-2.0)
+.. list-table:: Worst slack, release 3.0.1 (rec-3.0.1b) beside release 2.0 (rec-2.0)
    :header-rows: 1
 
    * - check
-     - release 3.0, setup at SS / hold at FF
+     - release 3.0.1, setup at SS / hold at FF
      - release 2.0, setup at SS / hold at FF
      - rests on
    * - ``cgra_row``, sign-off
-     - +29.4 / +7.1 ps
+     - +28.2 / +7.6 ps
      - +36.9 / +10.4 ps
      - SRAM paths on typical-only views with a 10% derate, an estimate
    * - ``cgra_top``, sign-off
-     - +36.7 / +5.4 ps
+     - +36.2 / +3.0 ps
      - +22.7 / +10.1 ps
      - the tiles' abstract and timing views, an estimate
    * - both levels flat, ``func``
-     - +15.1 / +7.7 ps
+     - +17.5 / +5.7 ps
      - +17.1 / +10.2 ps
      - the extracted parasitics of both levels, SRAM paths on typical-only
        views, an estimate
    * - both levels flat, ``shift``
-     - +6,957.0 / +7.7 ps
+     - +6,950.5 / +5.7 ps
      - +6,928.8 / +10.2 ps
      - as above
 
-Release 3.0's level figures come from the sign-off command's slack check,
+Release 3.0.1's level figures come from the sign-off command's slack check,
 and its flat figures from the flat timing check (``make check-flat``). Hold is now repaired only at the ends that miss
 the repair's margin, so less hold is kept in hand than in release 2.0
 (runs/hold_clock_3_0.rst).
@@ -556,7 +563,7 @@ Each level orders its flops by clock gate first and by place second, so a
 chain changes clock gate only between the groups of flops below one gate
 (doc/plan.rst, Modes).
 
-.. list-table:: Scan chains (rec-3.0b's layouts, stitching reports of both levels)
+.. list-table:: Scan chains (rec-3.0.1b's layouts, stitching reports of both levels)
    :header-rows: 1
 
    * - chains
@@ -589,7 +596,7 @@ A full load therefore takes 846 shift cycles. The scan flops have only an
 inverting output, so a chain of an odd number of flops inverts the pattern.
 ``make scan-top`` shifts a pattern through all 45 chains of the final
 netlists and checks each chain's polarity. The registers of release 2.1's
-change are ordinary scan flops in release 3.0, so each tile's chains hold
+change are ordinary scan flops since release 3.0, so each tile's chains hold
 3,381 flops against release 2.0's 3,379 and the ``axi_aclk`` chain 243
 against 241. The spare flops are on no chain.
 
@@ -730,11 +737,11 @@ the group's spares is on that net, the flops' ``CLK``, ``D``, ``SI`` and
 and not on the clock tree. doc/plan.rst, section Spare cells, gives the
 reasons for their kinds and places.
 
-Release 3.0 places its spares by the plan that release 2.0 followed, and
+Release 3.0.1 places its spares by the plan that release 2.0 followed, and
 every spare is free. The covering now pulls its groups towards the farthest
 cell before it adds one.
 
-.. list-table:: Spare cells (rec-3.0b's layouts, targets check)
+.. list-table:: Spare cells (rec-3.0.1b's layouts, targets check)
    :header-rows: 1
 
    * - level
@@ -745,15 +752,15 @@ cell before it adds one.
    * - ``cgra_row``
      - 18 of 16
      - 288
-     - 1.11% of 26,033
-     - 17.4 um (limit 20 um)
+     - 1.10% of 26,109
+     - 17.5 um (limit 20 um)
    * - ``cgra_top``
      - 20 of 16
      - 320
-     - 1.17% of 27,423
-     - 26.1 um (limit 30 um)
+     - 1.17% of 27,425
+     - 28.5 um (limit 30 um)
 
-The tables below give every group of rec-3.0b's layouts with its place.
+The tables below give every group of rec-3.0.1b's layouts with its place.
 
 .. include:: spares.rst
 
@@ -765,7 +772,7 @@ release 2.0's routed layouts, and it used 42 of the tile's spares and 27 of
 the spine's. Afterwards the free spares reached every logic cell within
 39.6 um in the tile and 113.9 um at the spine, and its four new registers
 sat on spare flops off the scan chains. doc/spares_2_1.rst lists the spares
-that it used and left. None of this applies to release 3.0, whose layouts
+that it used and left. None of this applies to release 3.0.1, whose layouts
 carry the change in their own logic.
 
 Using the spares in a metal-only fix
@@ -820,10 +827,10 @@ tile's. A fix at the spine changes only the layout of ``cgra_top``.
 Open items
 ----------
 
-The sign-off state of the release, and any open item that signoff/pending
+The sign-off state of the release, and any open item that tb/pending
 lists, are given in the README. The room on the paths between the two
 clocks and the extent of the top's signal wires are not given for release
-3.0 on this page.
+3.0.1 on this page.
 
 These weaknesses of the design still stand:
 
@@ -833,13 +840,13 @@ These weaknesses of the design still stand:
 - The L1 port's output FIFO is placed in the middle of the spine rather
   than at the north end. Its port registers sit at their pins.
 - Three of the top's control mutants survive the bench (runs/mutants.rst,
-  Release 2.0, and runs/release_3_0.rst). Each has a per-cycle argument
+  Release 2.0, and runs/release_3_0_1.rst). Each has a per-cycle argument
   for the inputs that the specification allows, which the sign-off command
   could not prove.
 - The ports keep a minimum outside delay of 0 ps and have no hold budget.
-  Most of the spine's 909 hold buffers serve functional paths in the L1
-  port (227), the DFE input port (215) and the AXI4-Lite slave (158), and
-  181 serve the bridge between the clocks (rec-3.0b's layouts).
+  Most of the spine's 1,000 hold buffers serve functional paths in the L1
+  port (288), the DFE input port (284) and the AXI4-Lite slave (171), and
+  175 serve the bridge between the clocks (rec-3.0.1b's layouts).
 
 These gaps concern the integration itself:
 

@@ -820,3 +820,73 @@ means the stage does not give the figure.
      - 0
      - -
      - release_3_0.rst
+   * - base-3.0-rerun
+     - b44e66d
+     - ``make gds-row tile-views gds-top`` from an empty build folder: 26,339 tile and 27,763 spine cells, 289 and 909 hold buffers, spine's mean clk arrival after the tree 421.3 ps, as rec-3.0b
+     - +15.1 tile, +29.8 top (flow)
+     - 0
+     - +8.5 tile, +7.7 top (flow)
+     - 0
+     - 0 (router)
+     - 3865.0 tile, 5778.7 spine (flow)
+     - release_3_0_1.rst
+   * - bench-3.0-drop
+     - 4778930 with release 3.0's rtl/axil_slave.sv
+     - ``make bench``: reset_axi failed at two positions of the master dropping its valids at the fall ("SEQ_REPEAT ... after a write that the port never took"), 11 runs passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_3_0_1.rst
+   * - bench-3.0.1
+     - 4778930
+     - ``make bench``: 12 runs passed; ``--only lock,design,bench,coverage`` on cgra_top passed, lines 99.82%, branches 99.57%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_3_0_1.rst
+   * - 3.0.1-0
+     - ed47d1d
+     - ``make gds-row tile-views gds-top``: 26,415 tile and 27,765 spine cells, 340 and 1,000 hold buffers, spine's mean clk arrival after the tree 438.2 ps; ``make equiv-row`` equivalent
+     - +17.5 tile, +34.9 top (flow)
+     - 0
+     - +8.4 tile, +6.0 top (flow)
+     - 0
+     - 0 (router)
+     - 3867.4 tile, 5732.8 spine (flow)
+     - release_3_0_1.rst
+   * - rec-3.0.1
+     - ed47d1d
+     - ``make signoff`` with ``--record``: every check passed at both levels but rebuilt (release 3.0's pictures in doc/images), every own check passed, 3,629 s; power 20.13 mW tile, 170.01 mW top, spine's own 8.41 mW; flat func +17.5 setup, +5.7 hold
+     - +28.2 tile, +36.2 top (sign-off)
+     - 0
+     - +7.6 tile, +3.0 top (sign-off)
+     - 0
+     - 0
+     - 3830.7 tile, 5654.1 spine
+     - release_3_0_1.rst
+   * - rec-3.0.1b
+     - 02f9707
+     - ``make signoff`` with ``--record``: SIGNOFF PASS at cgra_row (30 passed) and cgra_top (31), every own check passed, runs/signoff.csv renewed with the same figures, 3,414 s; the top's mutant survivors 26, 91, 100 and 109
+     - +28.2 tile, +36.2 top (sign-off)
+     - 0
+     - +7.6 tile, +3.0 top (sign-off)
+     - 0
+     - 0
+     - 3830.7 tile, 5654.1 spine
+     - release_3_0_1.rst
+   * - row-drc-3.0.1-seed2
+     - ed47d1d's layouts
+     - the sign-off command's DRC alone with ``--seed 2`` on the tile: passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - release_3_0_1.rst

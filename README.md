@@ -63,7 +63,7 @@ release 2.0's layouts and passed every view's check. runs/release_2_0.rst
 gives what the spares cost and sets every figure beside release 1.1's with
 the cause of each move.
 
-Release 3.0 is the block's new base, and the head builds it. Both levels
+Release 3.0 was the block's new base. Both levels
 are laid out again from RTL that carries release 2.1's change, now in rtl/,
 tb/, model/ and tests/cases, and `make signoff` builds and signs off
 `cgra_row` and `cgra_top` alone. The release recovers what release 2.0's
@@ -87,61 +87,83 @@ SIGNOFF PASS at both levels with `lock`, `goals`, `faults`, `record` and
 `rebuilt` passing, every own check passing and every final DEF, netlist and
 parasitics file equal to rec-3.0b's, and `make handoff` after it passed
 every view's check.
-[signoff/pending](signoff/pending) is empty.
+
+Release 3.0.1 mends release 3.0 in one new layout of both levels, and the
+head builds it. The AXI4-Lite slave takes an access only if its valids were
+high at the edge at which its readies were, so a write that a master drops
+at the fall of `axi_aresetn` is no longer carried out (doc/design_review.rst,
+R-1). The tile's minimum output delay is -37 ps in both modes, so that the
+tile holds its outputs for the 37 ps that a spine register needs with the
+whole 8 ps hold uncertainty on top (doc/plan.rst, Tile port budgets; R-2).
+The bench is the locked one, whose `reset_axi` run gained a master that
+drops its valids at the fall. Both levels were laid out again from these
+sources with release 3.0's flow, and the ports, pin places and pin orders,
+the outline and the tile abstract's pins are unchanged. The whole
+`make signoff` with `--record` on 02f9707 (run rec-3.0.1b) gave SIGNOFF
+PASS at both levels with every check of the project's own passing, the
+tile's output hold at FF +25.1 ps against the -37 ps budget and the tile,
+top and flat hold at FF +7.6, +3.0 and +5.7 ps (runs/release_3_0_1.rst).
+[tb/pending](tb/pending), the list of open items, is empty.
 
 Each release builds from its own commit: clone the repository, check out
 the release's commit, make `build/` a link to an empty folder and run the
-`make signoff` form of its row (`make signoff RELEASE=1` for 1.0.1, 1.1,
-2.0 and 2.1, `make signoff` for 1.0), then `make handoff`. Release 1.1's
+`make signoff` form of its row (`make signoff RELEASE=1` for every release
+but 1.0, `make signoff` for 1.0), then `make handoff`. Release 1.1's
 commit builds release 1.0's levels and its ECO on them with its `eco/`
 patches, and release 2.1's commit builds release 2.0's levels and the metal
-fix on them with its `eco/` patches. The sign-off command's `lock` check now
-compares `tb/` with release 2.1's bench as the head holds it in `tb/`.
-Release 2.0's commit holds release 2.0's bench, release 2.1's commit holds
-that bench with release 2.1's change as a patch in `eco/`, and the commits
-of releases 1.0, 1.0.1 and 1.1 hold release 1.0's bench, so the runs of all these
-commits now fail `lock`. Runs rel-2.0, rel-2.1 and rel-2.1b passed `lock`
+fix on them with its `eco/` patches. The head keeps both kinds of stage
+outside `make signoff` and CI. The functional ECO stages (eco/flow.mk,
+flow/eco) ran at 67bc1ec for release 1.1, and the metal-only fix stages
+(eco/metal.mk, flow/spare_eco) at 2395fef for release 2.1 and again at
+1a9ce6f on release 2.0's layouts (run spare-eco-2.1). Release 3.0 and
+release 3.0.1 use neither. The sign-off command's `lock` check now compares
+`tb/` with release 3.0.1's bench. Release 3.0's commit holds the bench
+without the master that drops its valids at the fall of `axi_aresetn`,
+release 2.0's commit release 2.0's bench, release 2.1's commit that bench
+with release 2.1's change as a patch in `eco/`, and the commits of releases
+1.0, 1.0.1 and 1.1 release 1.0's bench, so the runs of all these commits now
+fail `lock`. Runs rel-2.0, rel-2.1, rel-2.1b and rel-3.0 passed `lock`
 against the locked bench of their time.
 
 ## Targets
 
-Figures from run rec-3.0b, the whole `make signoff` with `--record` on
-99d22ab (runs/release_3_0.rst). Release 2.1's
-figures are in runs/release_2_1.rst. Figures on paths through the SRAMs rest
+Figures from run rec-3.0.1b, the whole `make signoff` with `--record` on
+02f9707 (runs/release_3_0_1.rst). Release 3.0's figures are in
+runs/release_3_0.rst. Figures on paths through the SRAMs rest
 on their typical-only views, and the top's figures read the tiles through
 their abstract and timing views, so they are estimates, as are power and
 drop.
 
 | target | limit | measured |
 |---|---|---|
-| core clock 983.04 MHz, setup at SS, tile and top | slack >= 0 | +29.4 ps and +36.7 ps |
-| flat timing over both levels, setup at SS | slack >= 0 | +15.1 ps |
-| hold at FF, tile, top and flat | slack >= 0 | +7.1, +5.4 and +7.7 ps |
-| scan shift at 100 MHz, flat, setup at SS | slack >= 0 | +6.96 ns |
+| core clock 983.04 MHz, setup at SS, tile and top | slack >= 0 | +28.2 ps and +36.2 ps |
+| flat timing over both levels, setup at SS | slack >= 0 | +17.5 ps |
+| hold at FF, tile, top and flat | slack >= 0 | +7.6, +3.0 and +5.7 ps |
+| scan shift at 100 MHz, flat, setup at SS | slack >= 0 | +6.95 ns |
 | complex 16-bit and 8-bit MACs per cycle | at least 16 and 32 | 16.0 and 32.0 |
-| SLVT share of cells | at most 28% | tile 12.7%, spine 0.1%, array 11.3% |
+| SLVT share of cells | at most 28% | tile 11.3%, spine 0.4%, array 10.1% |
 | starting utilization of the tile | 53% | 52.7%, 58.0% after routing |
 | channels between tiles | at most 10 um | 4.32 um |
 | routing layers | tile M1-M6, top M1-M7, M8-M9 power | as limited |
-| static IR drop per rail | 3% in all: 0.8% tile, 2.2% top | 0.32% tile, 0.62% top with 170.52 mW |
-| port registers against the spine's mean clock | within 30 ps | 12.0 ps worst |
-| tile port budgets, one set for all eight tiles | spine within its share | every group, load bus 604.4 ps of 732.4 ps |
-| cells as placed | about 223,000 | 238,475 (8 x 26,339 and 27,763), 2,788 of them spare and tie cells |
-| spare cells | about 1% of each level's cells, every kind within 20 um (tile) and 30 um (spine) | 1.11% and 1.17%, within 17.4 um and 26.1 um |
+| static IR drop per rail | 3% in all: 0.8% tile, 2.2% top | 0.32% tile, 0.59% top with 170.01 mW |
+| port registers against the spine's mean clock | within 30 ps | 11.9 ps worst |
+| tile port budgets, one set for all eight tiles | spine within its share | every group, load bus 620.3 ps of 732.4 ps |
+| cells as placed | about 223,000 | 239,085 (8 x 26,415 and 27,765), 2,788 of them spare and tie cells |
+| spare cells | about 1% of each level's cells, every kind within 20 um (tile) and 30 um (spine) | 1.10% and 1.17%, within 17.5 um and 28.5 um |
 | outline | die at most 93,721 um2, tile 9,705 um2 | 255.042 x 367.470 um, tile 112.32 x 86.4 um |
 | scan chains | every chain shifts | 45 chains, 243 to 846 flops |
 
-Release 3.0's own targets, against release 2.1:
+Release 3.0's own targets, against release 2.1, held by release 3.0.1:
 
-| figure | release 2.1 | target | release 3.0 |
-|---|---|---|---|
-| hold buffers at the spine | 4,957 | at most 2,000 | 909 |
-| hold buffers in the tile | 1,167 | at most 900 | 289 |
-| spine cells as placed | 32,240 | at most 29,500 | 27,763 |
-| tile cells as placed | 27,528 | at most 27,300 | 26,339 |
-| spine's mean `clk` arrival at SS after the tree | 531.0 ps | at most 450 ps | 421.3 ps |
-| tile power at TT on the locked workload | 24.83 mW | at most 24.40 mW | 20.18 mW |
-| spine's own power at TT | 10.24 mW | at most 9.50 mW | 8.92 mW |
+| figure | release 2.1 | target | release 3.0 | release 3.0.1 |
+|---|---|---|---|---|
+| hold buffers at the spine | 4,957 | at most 2,000 | 909 | 1,000 |
+| hold buffers in the tile | 1,167 | at most 900 | 289 | 340 |
+| spine cells as placed | 32,240 | at most 29,500 | 27,763 | 27,765 |
+| tile cells as placed | 27,528 | at most 27,300 | 26,339 | 26,415 |
+| spine's mean `clk` arrival at SS after the tree | 531.0 ps | at most 450 ps | 421.3 ps | 438.2 ps |
+| tile power at TT on the locked workload | 24.83 mW | at most 24.40 mW | 20.18 mW | 20.13 mW |
+| spine's own power at TT | 10.24 mW | at most 9.50 mW | 8.92 mW | 8.41 mW |
 
 Known weaknesses, found by probes or by reasoning:
 
@@ -162,28 +184,39 @@ Known weaknesses, found by probes or by reasoning:
   This concerns release 2.1's base alone. Release 3.0 builds the registers
   into its own logic and scans them, and all its spares are free.
 - Three of the top's control mutants survive (runs/mutants.rst, Release
-  2.0; runs/release_3_0.rst). 91 is a tile's `read_done` reset, 100 the
-  bridge's `start && idle` load enable and 108 (release 2.0's 109) a
+  2.0; runs/release_3_0_1.rst). 91 is a tile's `read_done` reset, 100 the
+  bridge's `start && idle` load enable and 109 (release 3.0's 108) a
   permute unit's `link_valid` reset. Each has a per-cycle argument backed
   by equal port traces, resting on the clock relation, schedule rule 3 and
   the minimum reset length of four cycles, which the specification sets
   for every input. The arguments are complete for the inputs that the
   specification allows, but the sign-off command could not prove them. In
-  run rec-3.0b it proved 26, the DFE input FIFO's count with an empty pop,
-  which survived release 2.0's release run, equivalent to the design.
+  the `all` draw 26, the DFE input FIFO's count with an empty pop,
+  survives runs rec-3.0.1 and rec-3.0.1b, though rec-3.0b proved it
+  equivalent to the design, whose DFE input port has not changed since.
 - The ports keep a minimum input delay of 0 ps and no hold budget. Of the
-  spine's 909 hold buffers in run rec-3.0b's layouts, 600 serve functional
-  paths in the L1 port, the DFE input port and the AXI4-Lite slave, 181
-  the bridge between the clocks and about 100 scan hops
-  (runs/hold_clock_3_0.rst and runs/scan_stitch_3_0.rst give how release
-  3.0 cut release 2.0's 4,957).
+  spine's 1,000 hold buffers in run rec-3.0.1b's layouts, 743 serve
+  functional paths in the L1 port, the DFE input port and the AXI4-Lite
+  slave, 175 the bridge between the clocks and 69 scan hops and scan ports
+  (runs/release_3_0_1.rst; runs/hold_clock_3_0.rst and
+  runs/scan_stitch_3_0.rst give how release 3.0 cut release 2.0's 4,957).
+  Release 3.0's layout had 600 on those ports, and which ends the new
+  layout left short was not traced.
+- Hold sits at the repair's margin. The top's sign-off hold at FF is
+  +3.0 ps where the flow's routed repair ended at +6.0 ps, and the gap
+  between the two was measured path by path on release 2.0's layouts only
+  (runs/hold_clock_3_0.rst).
+- The bench does not reach the AXI4-Lite slave's EXECUTE_HELD state, which
+  an access enters only when it finds the bridge still busy, as after a
+  short AXI reset behind a bridge access. Its two lines are the top's only
+  uncovered lines. The bound of 8 `clk` cycles from an event to
+  DFE_OVERFLOW or L1_CMD_ERROR is not timed by the bench.
 - The sign-off command's DRC runs on a draw of windows of 10 um, 36 of
-  the tile's 108 windows and 193 of the top's 962 in each run. Release 3.0
-  has had its default draw and the `--seed 2` and `--seed 3` draws in the
-  tile and `--seed 2` at the top (runs row-drc-3.0-seed2, row-drc-3.0-seed3,
-  top-drc-3.0-seed2), all passed, so part of each die has had no DRC run on
-  this layout. Release
-  2.0 had three draws at each level and passed all of them.
+  the tile's 108 windows and 193 of the top's 962 in each run. Release
+  3.0.1 has had its default draw at both levels and the `--seed 2` draw in
+  the tile (run row-drc-3.0.1-seed2), all passed, so part of each die has
+  had no DRC run on this layout. Release 3.0 had three draws in the tile
+  and two at the top, and release 2.0 three at each level, and all passed.
 - ASAP7 has no LVS deck. The sign-off command's LVS holds each cell's
   layout to the library's, traces the GDS's metal and vias to every pin,
   supplies included, for opens, shorts and port labels, and sees that each
@@ -242,10 +275,10 @@ Make `build/` a link to a folder with room for about 6 GB, which a full `make si
 | rtl/ | SystemVerilog, one module per file |
 | sim/ | behavioural models of the two SRAM macros and the clock-gate cell |
 | model/ | reference model, program checker and case generator |
-| tb/, tests/ | top-level testbench, scan benches, generated cases, four-state reset check, assertion arming check, planted faults |
+| tb/, tests/ | top-level testbench, scan benches, the list of open items (tb/pending), generated cases, four-state reset check, assertion arming check, planted faults |
 | constraints/ | SDC by level and mode, with one budgets file |
 | flow/ | floorplan, scan, power grid, placement, spare cells, clock tree, routing, timing ECO, GDS and picture stages, the top's frozen pin places, the functional ECO stages (flow/eco) and the metal-only fix stages on the spares (flow/spare_eco) |
 | eco/ | the make includes of the functional ECO stages (flow/eco) and of the metal-only fix on the spares (flow/spare_eco) |
-| signoff/ | sign-off configuration, locked limits and open items |
+| signoff/ | sign-off configuration and locked limits, those of the 1,105.92 MHz grade among them |
 | runs/ | runs table and run records |
 | tools/ | tool recipes, synthesis script and layout hooks |
