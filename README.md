@@ -64,7 +64,7 @@ gives what the spares cost and sets every figure beside release 1.1's with
 the cause of each move.
 
 Release 3.0 was the block's new base. Both levels
-are laid out again from RTL that carries release 2.1's change, now in rtl/,
+were laid out again from RTL that carries release 2.1's change, now in rtl/,
 tb/, model/ and tests/cases, and `make signoff` builds and signs off
 `cgra_row` and `cgra_top` alone. The release recovers what release 2.0's
 layout carried: the chains are stitched by clock gate first, hold is
@@ -90,9 +90,9 @@ every view's check.
 
 Release 3.0.1 mends release 3.0 in one new layout of both levels, and the
 head builds it. The AXI4-Lite slave takes an access only if its valids were
-high at the edge at which its readies were, so a write that a master drops
-at the fall of `axi_aresetn` is no longer carried out (doc/design_review.rst,
-R-1). The tile's minimum output delay is -37 ps in both modes, so that the
+high at the edge at which its readies were, so a write whose master drops
+its valids at the fall of `axi_aresetn` before that edge is not carried out
+(doc/design_review.rst, R-1). The tile's minimum output delay is -37 ps in both modes, so that the
 tile holds its outputs for the 37 ps that a spine register needs with the
 whole 8 ps hold uncertainty on top (doc/plan.rst, Tile port budgets; R-2).
 The bench is the locked one, whose `reset_axi` run gained a master that
