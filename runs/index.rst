@@ -38,6 +38,10 @@ constraints and flow its figures come from, and its sign-off run.
      - c40f732
      - 99d22ab
      - rel-3.0 (release_3_0.rst)
+   * - 3.0.1
+     - d54eeb7
+     - 02f9707
+     - rel-3.0.1 (release_3_0_1.rst)
 
 Runs table
 ----------
@@ -880,13 +884,23 @@ means the stage does not give the figure.
      - 0
      - 3830.7 tile, 5654.1 spine
      - release_3_0_1.rst
-   * - row-drc-3.0.1-seed2
+   * - row-drc-3.0.1-seed2, row-drc-3.0.1-seed3
      - ed47d1d's layouts
-     - the sign-off command's DRC alone with ``--seed 2`` on the tile: passed
+     - the sign-off command's DRC alone with ``--seed 2`` and ``--seed 3`` on the tile: passed
      - -
      - -
      - -
      - -
      - 0
      - -
+     - release_3_0_1.rst
+   * - rel-3.0.1
+     - d54eeb7
+     - ``make signoff RELEASE=1`` and ``make handoff`` on a clean clone with the locked copy beside it: SIGNOFF PASS at cgra_row (31) and cgra_top (32), lock, goals, faults (13 of 13 each), record and rebuilt passed, every own check passed, final DEFs, netlists and SPEF equal to rec-3.0.1b's, the top's mutant survivors 26, 91, 100 and 109, 3,959 s
+     - +28.2 tile, +36.2 top (sign-off)
+     - 0
+     - +7.6 tile, +3.0 top (sign-off)
+     - 0
+     - 0
+     - 3830.7 tile, 5654.1 spine
      - release_3_0_1.rst

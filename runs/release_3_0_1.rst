@@ -92,16 +92,26 @@ The runs
      - 02f9707
      - ``make signoff`` (with ``--record``) with the renewed pictures,
        which renewed runs/signoff.csv
-   * - row-drc-3.0.1-seed2
+   * - row-drc-3.0.1-seed2, row-drc-3.0.1-seed3
      - ed47d1d's layouts
-     - the sign-off command's DRC alone on the tile with ``--seed 2``
+     - the sign-off command's DRC alone on the tile with ``--seed 2`` and
+       ``--seed 3``
+   * - rel-3.0.1
+     - d54eeb7
+     - ``make signoff RELEASE=1`` and ``make handoff`` from a clean clone
+       with an empty build folder and the locked copy beside it
 
 Every layout run is at 8 threads, as ``make signoff`` builds. Runs
 rec-3.0.1 and rec-3.0.1b reused 3.0.1-0's layouts, whose stage inputs had
 not changed, and the release run rebuilds them from an empty folder. Run
 rec-3.0.1b gave SIGNOFF PASS at ``cgra_row`` (30 passed) and ``cgra_top``
 (31), every own check passed, and its figures equal rec-3.0.1's. Its check
-lines are in runs/release_3_0_1_excerpt.txt.
+lines are in runs/release_3_0_1_excerpt.txt. The release run rel-3.0.1 on
+d54eeb7 gave SIGNOFF PASS at ``cgra_row`` (31 passed) and ``cgra_top``
+(32) in 3,959 s, with ``lock``, ``goals``, ``faults`` (13 of 13 at each
+level), ``record`` and ``rebuilt`` passing and every own check passing.
+Its final DEFs, netlists and parasitics files are byte-equal to
+rec-3.0.1b's, and ``make handoff`` after it passed every view's check.
 
 Figures
 -------
@@ -222,9 +232,9 @@ What was not run or not met
 * Three of the top's control mutants survive, 91, 100 and 109 (release
   3.0's 108), and in the ``all`` draw 26 survives, which rec-3.0b proved
   equivalent. Their arguments are those of runs/mutants.rst.
-* DRC ran on the default draw at both levels and on the ``--seed 2`` draw
-  in the tile (row-drc-3.0.1-seed2), so part of each die has had no DRC run
-  on this layout.
+* DRC ran on the default draw at both levels and on the ``--seed 2`` and
+  ``--seed 3`` draws in the tile (row-drc-3.0.1-seed2, row-drc-3.0.1-seed3),
+  all passed, so part of each die has had no DRC run on this layout.
 * The bound of 8 ``clk`` cycles from an event to DFE_OVERFLOW or
   L1_CMD_ERROR (doc/interface.rst, Interrupt flags) is not timed by the
   bench.

@@ -26,6 +26,7 @@ release's handle, since a clone may not carry the tags.
 | 2.0 | 9b2fa80 | 9b2fa80 | rel-2.0, `make signoff RELEASE=1` (runs/release_2_0.rst) |
 | 2.1 | 2395fef | 9bcd54d, a metal fix on 9b2fa80 | rel-2.1, `make signoff RELEASE=1` (runs/release_2_1.rst) |
 | 3.0 | c40f732 | 99d22ab | rel-3.0, `make signoff RELEASE=1` (runs/release_3_0.rst) |
+| 3.0.1 | d54eeb7 | 02f9707 | rel-3.0.1, `make signoff RELEASE=1` (runs/release_3_0_1.rst) |
 
 Release 2.1 is a metal-only fix on release 2.0's routed layouts. It adds
 `BUS_ERROR` to `IRQ_STATUS` and `IRQ_ENABLE` bit [3] at the spine and the
@@ -102,7 +103,12 @@ the outline and the tile abstract's pins are unchanged. The whole
 `make signoff` with `--record` on 02f9707 (run rec-3.0.1b) gave SIGNOFF
 PASS at both levels with every check of the project's own passing, the
 tile's output hold at FF +25.1 ps against the -37 ps budget and the tile,
-top and flat hold at FF +7.6, +3.0 and +5.7 ps (runs/release_3_0_1.rst).
+top and flat hold at FF +7.6, +3.0 and +5.7 ps. The release form of
+`make signoff`, run from a clean checkout of d54eeb7 with the locked copy
+beside it (run rel-3.0.1), gave SIGNOFF PASS at both levels with `lock`,
+`goals`, `faults`, `record` and `rebuilt` passing, every own check passing
+and every final DEF, netlist and parasitics file equal to rec-3.0.1b's, and
+`make handoff` after it passed every view's check (runs/release_3_0_1.rst).
 [tb/pending](tb/pending), the list of open items, is empty.
 
 Each release builds from its own commit: clone the repository, check out
@@ -192,7 +198,7 @@ Known weaknesses, found by probes or by reasoning:
   for every input. The arguments are complete for the inputs that the
   specification allows, but the sign-off command could not prove them. In
   the `all` draw 26, the DFE input FIFO's count with an empty pop,
-  survives runs rec-3.0.1 and rec-3.0.1b, though rec-3.0b proved it
+  survives runs rec-3.0.1, rec-3.0.1b and rel-3.0.1, though rec-3.0b proved it
   equivalent to the design, whose DFE input port has not changed since.
 - The ports keep a minimum input delay of 0 ps and no hold budget. Of the
   spine's 1,000 hold buffers in run rec-3.0.1b's layouts, 743 serve
@@ -213,8 +219,9 @@ Known weaknesses, found by probes or by reasoning:
   DFE_OVERFLOW or L1_CMD_ERROR is not timed by the bench.
 - The sign-off command's DRC runs on a draw of windows of 10 um, 36 of
   the tile's 108 windows and 193 of the top's 962 in each run. Release
-  3.0.1 has had its default draw at both levels and the `--seed 2` draw in
-  the tile (run row-drc-3.0.1-seed2), all passed, so part of each die has
+  3.0.1 has had its default draw at both levels and the `--seed 2` and
+  `--seed 3` draws in the tile (runs row-drc-3.0.1-seed2 and
+  row-drc-3.0.1-seed3), all passed, so part of each die has
   had no DRC run on this layout. Release 3.0 had three draws in the tile
   and two at the top, and release 2.0 three at each level, and all passed.
 - ASAP7 has no LVS deck. The sign-off command's LVS holds each cell's
