@@ -884,9 +884,9 @@ means the stage does not give the figure.
      - 0
      - 3830.7 tile, 5654.1 spine
      - release_3_0_1.rst
-   * - row-drc-3.0.1-seed2, row-drc-3.0.1-seed3
+   * - row-drc-3.0.1-seed2, row-drc-3.0.1-seed3, top-drc-3.0.1-seed2
      - ed47d1d's layouts
-     - the sign-off command's DRC alone with ``--seed 2`` and ``--seed 3`` on the tile: passed
+     - the sign-off command's DRC alone with ``--seed 2`` and ``--seed 3`` (tile) and ``--seed 2`` (top): passed
      - -
      - -
      - -
@@ -903,4 +903,14 @@ means the stage does not give the figure.
      - 0
      - 0
      - 3830.7 tile, 5654.1 spine
+     - release_3_0_1.rst
+   * - ci-3.0.1
+     - ddf5ef9
+     - ``.ci/run`` in a clean clone with an empty HOME: 16 steps passed in 827 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - release_3_0_1.rst

@@ -92,14 +92,18 @@ The runs
      - 02f9707
      - ``make signoff`` (with ``--record``) with the renewed pictures,
        which renewed runs/signoff.csv
-   * - row-drc-3.0.1-seed2, row-drc-3.0.1-seed3
+   * - row-drc-3.0.1-seed2, row-drc-3.0.1-seed3, top-drc-3.0.1-seed2
      - ed47d1d's layouts
-     - the sign-off command's DRC alone on the tile with ``--seed 2`` and
-       ``--seed 3``
+     - the sign-off command's DRC alone with ``--seed 2`` and ``--seed 3``
+       in the tile and ``--seed 2`` at the top
    * - rel-3.0.1
      - d54eeb7
      - ``make signoff RELEASE=1`` and ``make handoff`` from a clean clone
        with an empty build folder and the locked copy beside it
+   * - ci-3.0.1
+     - ddf5ef9
+     - .ci/run on a clean clone with an empty HOME: 16 steps passed in
+       827 s
 
 Every layout run is at 8 threads, as ``make signoff`` builds. Runs
 rec-3.0.1 and rec-3.0.1b reused 3.0.1-0's layouts, whose stage inputs had
@@ -232,9 +236,10 @@ What was not run or not met
 * Three of the top's control mutants survive, 91, 100 and 109 (release
   3.0's 108), and in the ``all`` draw 26 survives, which rec-3.0b proved
   equivalent. Their arguments are those of runs/mutants.rst.
-* DRC ran on the default draw at both levels and on the ``--seed 2`` and
-  ``--seed 3`` draws in the tile (row-drc-3.0.1-seed2, row-drc-3.0.1-seed3),
-  all passed, so part of each die has had no DRC run on this layout.
+* DRC ran on the default draw at both levels, on the ``--seed 2`` and
+  ``--seed 3`` draws in the tile and on the ``--seed 2`` draw at the top
+  (row-drc-3.0.1-seed2, row-drc-3.0.1-seed3, top-drc-3.0.1-seed2), all
+  passed, so part of each die has had no DRC run on this layout.
 * The bound of 8 ``clk`` cycles from an event to DFE_OVERFLOW or
   L1_CMD_ERROR (doc/interface.rst, Interrupt flags) is not timed by the
   bench.

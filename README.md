@@ -219,9 +219,10 @@ Known weaknesses, found by probes or by reasoning:
   DFE_OVERFLOW or L1_CMD_ERROR is not timed by the bench.
 - The sign-off command's DRC runs on a draw of windows of 10 um, 36 of
   the tile's 108 windows and 193 of the top's 962 in each run. Release
-  3.0.1 has had its default draw at both levels and the `--seed 2` and
-  `--seed 3` draws in the tile (runs row-drc-3.0.1-seed2 and
-  row-drc-3.0.1-seed3), all passed, so part of each die has
+  3.0.1 has had its default draw at both levels, the `--seed 2` and
+  `--seed 3` draws in the tile and the `--seed 2` draw at the top (runs
+  row-drc-3.0.1-seed2, row-drc-3.0.1-seed3 and top-drc-3.0.1-seed2), all
+  passed, so part of each die has
   had no DRC run on this layout. Release 3.0 had three draws in the tile
   and two at the top, and release 2.0 three at each level, and all passed.
 - ASAP7 has no LVS deck. The sign-off command's LVS holds each cell's
@@ -239,8 +240,8 @@ beside the tile's flow through global placement with its stage checks, the
 equivalence proof of that netlist, the assertion arming check, the bench
 runs in the four-state simulator, the early sign-off run of both levels
 and the floorplan check. Each step logs to `build/ci/NAME.log`. A clean
-checkout took 12 minutes on 15 cores in run ci-3.0, beside a whole sign-off
-run.
+checkout with an empty HOME took 14 minutes on 15 cores in run ci-3.0.1,
+beside a DRC run of the sign-off command.
 
 | target | result |
 |---|---|
